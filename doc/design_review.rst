@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and were given only the requirements and the plan. They worked
+concrete cases through it cycle by cycle, recomputed its area, pin and timing
+budgets, and reported only faults that they could show with a failing case.
+Every finding below changed the plan as stated, and no requirement was eased.
+A later change to the architecture is reviewed the same way.
+
+The testbench runs are selected with ``+test=NAME``. The two Murphi models, of
+the commit protocol and of the store pipeline, are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A store and a lookup of the same bytes are taken in one cycle. The
+       lookup waits in its cycle 2 for the store's cycles 2 and 3 and answers
+       after 7 cycles. A miss queued behind a hit that waits for a drain
+       answers after about 130.
+     - High
+     - No lookup waits inside a load pipe. A hit refused a bank answers in
+       cycle 5 with ``rsp_retry``. The unit reports each written store on
+       ``lsu_st_done``, and the load-store unit forwards from its own queue
+       until then.
+     - ``store_lookup``, with the store and lookup from 2 cycles before to 4
+       after each other. The ``load_latency_cycles`` figure of ``workload``.
+   * - O2
+     - Two byte stores to one doubleword are taken two cycles apart. The later
+       merge read is registered at the edge of the earlier write, reads the old
+       word and loses the earlier byte. A word taken from a bypass can also
+       fail its parity check.
+     - High
+     - A read at the edge of a write to the same entry returns the old word.
+       The merge takes the word from a one-cycle write history, and a word
+       taken from it is not parity checked.
+     - ``merge``, with spacings of 1, 2 and 3 cycles. The store pipeline
+       model.
+   * - O3
+     - During a drain, a store to a new line waits in the skid buffer. A snoop
+       to that line finds no tag and does not abort the thread.
+     - High
+     - Snoops are also compared with the stores in the skid buffer and in
+       store cycle 1.
+     - ``snoop``, asserting the abort in the cycle after the compare. The
+       store pipeline model.
+   * - O4
+     - A thread's last store, a partial one, waits in store cycle 2 behind the
+       other thread's drain. The end of the transaction overtakes it, and the
+       drain sends its byte enables with old data.
+     - High
+     - Completion sends the end only after every store is handed over, and the
+       verify pass starts only when no store of the thread remains in the skid
+       buffer or the store pipe.
+     - ``commit``, checked against the reference model's memory image
+   * - O5
+     - An abort with save mask ``16'hFFFF`` streams 16 register pairs into the
+       diagnostic record, which fills all 32 doublewords and leaves no room for
+       its header.
+     - Medium
+     - The register file no longer streams at abort. The unit writes the whole
+       32-doubleword record itself.
+     - ``snapshot``, reading the record and the snapshot over APB
+   * - L1
+     - With a toggle handshake on APB, ``rst_n`` alone returns the acknowledge
+       toggle to 0 while the request toggle stays 1, and the last write is
+       replayed after the reset.
+     - High
+     - A four-phase level handshake whose idle state is the reset value on
+       both sides. A new request waits for a low acknowledge.
+     - ``reset_clk`` and ``reset_pclk``, each resetting one domain in the
+       middle of an APB write and read, with an access in the first cycle
+       after the reset
+   * - L2
+     - A parity error in the verify pass aborts the thread. The L2 then
+       acknowledges the commit request, and nothing releases the snoops it
+       defers.
+     - High
+     - Any abort between the request and the commit point sends
+       ``l2_commit_cancel``. In the acknowledge cycle the abort wins.
+     - ``aborts``, cancelling by parity, snoop and abort event before, in and
+       after the acknowledge cycle. ``commit``. The commit protocol model.
+   * - L3
+     - Thread 1 holds 30 lines. Thread 0's constrained transaction overflows
+       on every retry, and its single-thread request stops thread 1 without
+       freeing its lines.
+     - High
+     - Raising a thread's single-thread request aborts the other thread's open
+       transaction with cause yield. Only one request is raised at a time, and
+       only while that constrained transaction is open.
+     - ``retry``, with ``LINES`` at 32 and at 24
+   * - L4
+     - A lookup waiting for a drain reads a line that was freed and allocated
+       to the other thread, and returns that thread's bytes.
+     - High
+     - Removed with O1, since no lookup waits. The lines of a commit stay
+       visible until ``l2_commit_done``.
+     - ``store_lookup``, which also allocates a line again in the cycle after
+       ``l2_commit_done``
+   * - L5
+     - A transaction begin sent in the first cycle after ``rst_n`` rises is
+       dropped by input flops still in reset. Readies accept transfers during
+       reset.
+     - Medium
+     - ``cmp_ev_ready`` is added, and every ready is gated by the synchronized
+       reset so that it falls with ``rst_n``.
+     - ``reset_clk``, sending every port's first transfer in the first cycle
+       after the reset and checking that nothing is taken during it
+   * - B1
+     - Byte masks written two cycles ahead of the data let a lookup see a
+       store's mask bits with old data, or meet a mask write at the same edge.
+     - High
+     - Masks, data and parity are written at one edge in store cycle 3, and a
+       new line becomes visible to lookups at that edge.
+     - ``store_lookup`` and ``merge``
+   * - B2
+     - Four banks and three mask macros with their halos in the southeast arm
+       leave under 4 um for each pin channel. The macros' 50 ps hold would
+       also take about 5,900 delay cells.
+     - High
+     - The mask macros move to the southwest quadrant. The macros are clocked
+       from a branch 60 to 80 ps early.
+     - The first placement run and its picture in ``runs/``. The hold-buffer
+       count after the clock tree in the table of runs.
+   * - B3
+     - The verify and drain passes take every bank, and a merge read during
+       the other thread's commit merges whatever the bank outputs hold.
+     - High
+     - A store waits in cycle 2 until its banks are granted, with the skid
+       buffer taking the back-pressure. The verify pass gives way to store
+       reads.
+     - ``merge``, with partial stores of one thread during the other thread's
+       full commit
+   * - B4
+     - Two refused grants in a row hold a later lookup without a conflict to 7
+       cycles.
+     - High
+     - Removed with O1. A load pipe refused four times in a row is granted
+       ahead of the store read once.
+     - ``conflicts``. The ``load_latency_cycles`` figure of ``workload``,
+       which the locked goal holds to 6.
+   * - B5
+     - Counting the snapshot macros' entries shows the same fault as O5. A
+       region of 16 entries in two macros gives the record 32 doublewords, all
+       of which 16 pairs would fill.
+     - Medium
+     - As O5
+     - ``snapshot``

@@ -22,7 +22,7 @@ Parameters
 ========== ======= ==========================================================
 Name       Value   Meaning
 ========== ======= ==========================================================
-LINES      32      Store-cache lines shared by both threads
+LINES      32      Store-cache lines shared by both threads (24 to 32)
 THREADS    2       Hardware threads
 PA_BITS    52      Physical byte address width
 L2_CREDITS 8       Drain beats that the L2 can take before it returns a credit
@@ -304,8 +304,8 @@ Parity
 Each doubleword of a data bank has one even-parity bit. Parity is checked on
 every read of a written doubleword: lookup, merge read, verify pass and drain
 pass. A parity error in a lookup or merge read, or in the verify pass, aborts
-the thread of the line with cause parity. A lookup with a parity error answers
-as a miss. A parity error in the drain pass sets ``l2_poison`` on that beat
+the thread of the line with cause parity, unless the thread has passed its
+commit point. A lookup with a parity error answers as a miss. A parity error in the drain pass sets ``l2_poison`` on that beat
 and the error status bit (register ``ERROR``).
 
 A write of 1 to register ``INJECT`` flips the parity of the next doubleword
@@ -354,7 +354,8 @@ idle       No transaction
 capture    Open, and the register pairs of the save mask are arriving
 active     Open, captured
 flush      End received at depth 1. Waiting until none of the thread's
-           stores remains in the store pipe, and the commit engine is free
+           stores remains in the port buffer or the store pipe, and the
+           commit engine is free
 verify     ``l2_commit_req`` sent. Reading back every written doubleword and
            waiting for ``l2_commit_ack``
 drain      Past the commit point. Sending the lines to the L2
@@ -455,8 +456,8 @@ Commit
 ~~~~~~
 
 One commit is handled at a time. At the end event at depth 1 the thread enters
-flush. When none of its stores remains in the store pipe and no other commit is
-in progress:
+flush. When none of its stores remains in the port buffer or the store pipe
+and no other commit is in progress:
 
 - A thread that holds no line commits at once. ``cmp_commit_done[t]`` pulses
   and the thread returns to idle without an L2 handshake.
@@ -550,8 +551,9 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is
 asserted asynchronously and released through a reset synchronizer, two
 ``clk`` (or ``pclk``) edges after it rises. While the ``clk`` domain is in
-reset, every ready output of the ``clk`` ports is low, snoops are ignored, and
-every other ``clk`` output is low. The load-store unit, register file, L2 and
+reset, every ready output of the ``clk`` ports is low, and snoops are ignored.
+The readies fall as soon as ``rst_n`` falls. Every other ``clk`` output is low
+from the first ``clk`` edge after ``rst_n`` falls until the reset ends. The load-store unit, register file, L2 and
 completion are reset with ``rst_n`` and hold nothing of the unit's from before
 it. After the reset the unit holds no lines, no transaction is open, it has
 eight credits, and the registers hold their reset values.

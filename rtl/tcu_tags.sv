@@ -1,0 +1,154 @@
+// Store-cache tags
+
+module tcu_tags
+  import tcu_pkg::*;
+#(
+  parameter int LINES = 32
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // Store compare and allocation
+  input  logic [LINE_ADDR_BITS-1:0]              store_line_addr,
+  input  logic                                   store_thread,
+  output logic [LINES-1:0]                       store_hit_lines,
+  output logic [LINES-1:0]                       free_line,
+  output logic                                   any_free,
+  input  logic                                   alloc_valid,
+  input  logic [LINES-1:0]                       alloc_lines,
+
+  // Store write
+  input  logic                                   write_valid,
+  input  logic [LINES-1:0]                       write_lines,
+  input  logic [15:0]                            write_doublewords,
+  input  logic [15:0]                            write_parity,
+
+  // Load compares
+  input  logic [LINE_ADDR_BITS-1:0]              load0_line_addr,
+  input  logic                                   load0_thread,
+  output logic [LINES-1:0]                       load0_hit_lines,
+  input  logic [LINE_ADDR_BITS-1:0]              load1_line_addr,
+  input  logic                                   load1_thread,
+  output logic [LINES-1:0]                       load1_hit_lines,
+
+  // Snoop compare
+  input  logic [LINE_ADDR_BITS-1:0]              snoop_line_addr,
+  output logic [1:0]                             snoop_hit,
+
+  // Thread clear
+  input  logic [1:0]                             clear_threads,
+
+  // Line state
+  output logic [LINES-1:0]                       allocated,
+  output logic [LINES-1:0]                       line_thread,
+  output logic [LINES-1:0][LINE_ADDR_BITS-1:0]   tags,
+  output logic [LINES-1:0][15:0]                 written,
+  output logic [LINES-1:0][15:0]                 parity,
+  output logic [1:0][5:0]                        held_lines
+);
+
+  logic [LINES-1:0] visible;
+  logic [LINES-1:0] snoop_match;
+
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic allocate;
+    logic store_write;
+    logic clear;
+    logic tag_clk;
+    logic check_clk;
+
+    assign allocate = alloc_valid & alloc_lines[line];
+    assign store_write = write_valid & write_lines[line];
+    assign clear = clear_threads[line_thread[line]];
+
+    // Tag and thread
+    tcu_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (allocate),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
+
+    logic [LINE_ADDR_BITS-1:0] tag_q;
+    logic                      thread_q;
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= store_line_addr;
+      thread_q <= store_thread;
+    end
+
+    assign tags[line] = tag_q;
+    assign line_thread[line] = thread_q;
+
+    // Written and parity bits
+    tcu_clock_gate u_check_gate (
+      .clk       (clk),
+      .enable    (allocate | store_write),
+      .scan_en   (scan_en),
+      .gated_clk (check_clk)
+    );
+
+    logic [15:0] written_q;
+    logic [15:0] parity_q;
+
+    always_ff @(posedge check_clk) begin
+      if (allocate) begin
+        written_q <= '0;
+      end else begin
+        written_q <= written_q | write_doublewords;
+        parity_q <= (parity_q & ~write_doublewords) | (write_parity & write_doublewords);
+      end
+    end
+
+    assign written[line] = written_q;
+    assign parity[line] = parity_q;
+
+    // Allocated and visible bits
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        allocated[line] <= 1'b0;
+        visible[line] <= 1'b0;
+      end else if (allocate) begin
+        allocated[line] <= !clear_threads[store_thread];
+        visible[line] <= 1'b0;
+      end else if (clear) begin
+        allocated[line] <= 1'b0;
+        visible[line] <= 1'b0;
+      end else if (store_write) begin
+        visible[line] <= 1'b1;
+      end
+    end
+
+    // Compare ports
+    assign store_hit_lines[line] = allocated[line] & (line_thread[line] == store_thread)
+                                   & (tags[line] == store_line_addr);
+    assign load0_hit_lines[line] = visible[line] & (line_thread[line] == load0_thread)
+                                   & (tags[line] == load0_line_addr);
+    assign load1_hit_lines[line] = visible[line] & (line_thread[line] == load1_thread)
+                                   & (tags[line] == load1_line_addr);
+    assign snoop_match[line] = allocated[line] & (tags[line] == snoop_line_addr);
+  end
+
+  // Snoop hit per thread
+  assign snoop_hit[0] = |(snoop_match & ~line_thread);
+  assign snoop_hit[1] = |(snoop_match & line_thread);
+
+  // Lowest free line
+  logic [MAX_LINES-1:0] free_first;
+
+  assign free_first = first_set(MAX_LINES'(~allocated));
+  assign free_line = free_first[LINES-1:0];
+  assign any_free = ~&allocated;
+
+  // Count lines per thread
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_lines <= '0;
+    end else begin
+      held_lines[0] <= count_ones(MAX_LINES'(allocated & ~line_thread));
+      held_lines[1] <= count_ones(MAX_LINES'(allocated & line_thread));
+    end
+  end
+
+endmodule

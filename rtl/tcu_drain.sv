@@ -137,7 +137,7 @@ module tcu_drain
                         & (ack_seen | ack_q) & !abort_thread;
   assign walk_init = start | commit_point;
   assign walk_done = !cur_valid & !next_valid & !(|remaining);
-  assign remaining_first = MAX_LINES'(first_set(MAX_LINES'(remaining)));
+  assign remaining_first = LINES'(first_set(MAX_LINES'(remaining)));
   assign thread_lines = allocated & (start ? (start_thread ? line_thread : ~line_thread)
                                            : (thread ? line_thread : ~line_thread));
 

@@ -27,7 +27,7 @@ module tcu_skid #(
   logic head_clk;
   logic tail_clk;
 
-  // Ready falls with the reset
+  // Ready falls with the reset, and after a cycle in which the head was held
   assign in_ready = ready_q & rst_n;
   assign push = in_valid & in_ready;
   assign take = pop & head_valid;
@@ -47,7 +47,7 @@ module tcu_skid #(
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
-      ready_q <= !(head_valid_next & tail_valid_next);
+      ready_q <= !(head_valid_next & tail_valid_next) & !(head_valid & !take);
     end
   end
 

@@ -135,19 +135,24 @@ module tcu_tags
   assign snoop_hit[1] = |(snoop_match & line_thread);
 
   // Lowest free line
-  logic [MAX_LINES-1:0] free_first;
+  logic [LINES-1:0] free_lines;
 
-  assign free_first = first_set(MAX_LINES'(~allocated));
-  assign free_line = free_first[LINES-1:0];
-  assign any_free = ~&allocated;
+  assign free_lines = ~allocated;
+  assign free_line = LINES'(first_set(MAX_LINES'(free_lines)));
+  assign any_free = |free_lines;
 
   // Count lines per thread
+  logic [1:0][LINES-1:0] thread_lines;
+
+  assign thread_lines[0] = allocated & ~line_thread;
+  assign thread_lines[1] = allocated & line_thread;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_lines <= '0;
     end else begin
-      held_lines[0] <= count_ones(MAX_LINES'(allocated & ~line_thread));
-      held_lines[1] <= count_ones(MAX_LINES'(allocated & line_thread));
+      held_lines[0] <= count_ones(MAX_LINES'(thread_lines[0]));
+      held_lines[1] <= count_ones(MAX_LINES'(thread_lines[1]));
     end
   end
 

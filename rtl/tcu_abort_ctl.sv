@@ -75,8 +75,6 @@ module tcu_abort_ctl
   output logic [15:0]                rf_rd_mask
 );
 
-  thread_state_t [1:0] state;
-
   // Head event decode
   logic is_begin;
   logic is_end;
@@ -117,6 +115,7 @@ module tcu_abort_ctl
   logic [1:0] retry_fire;
   logic [1:0] commit_empty;
   logic [1:0] commit_now;
+  logic [1:0] idle;
 
   // Single-thread request, thread 0 first
   assign raise_single[0] = timer_done[0] & wants_single[0] & !single_request[1];
@@ -127,7 +126,7 @@ module tcu_abort_ctl
 
     thread_state_t current;
 
-    assign current = state[thread];
+    assign idle[thread] = current == STATE_IDLE;
 
     // Event acceptance
     assign event_here[thread] = ev_valid & (ev_thread == THREAD);
@@ -158,34 +157,18 @@ module tcu_abort_ctl
     assign parity_any[thread] = parity_error[0][thread] | parity_error[1][thread]
                                 | parity_error[2][thread] | parity_error[3][thread];
 
-    always_comb begin
-      if (parity_error[0][thread]) begin
-        parity_first[thread] = parity_address[0];
-      end else if (parity_error[1][thread]) begin
-        parity_first[thread] = parity_address[1];
-      end else if (parity_error[2][thread]) begin
-        parity_first[thread] = parity_address[2];
-      end else begin
-        parity_first[thread] = parity_address[3];
-      end
-    end
+    assign parity_first[thread] = parity_error[0][thread] ? parity_address[0]
+                                : parity_error[1][thread] ? parity_address[1]
+                                : parity_error[2][thread] ? parity_address[2]
+                                : parity_address[3];
 
     // Cause priority
-    always_comb begin
-      if (parity_any[thread]) begin
-        cause[thread] = CAUSE_PARITY;
-      end else if (snoop_hit[thread]) begin
-        cause[thread] = CAUSE_SNOOP;
-      end else if (overflow[thread]) begin
-        cause[thread] = CAUSE_OVERFLOW;
-      end else if (explicit_abort[thread]) begin
-        cause[thread] = CAUSE_EXPLICIT;
-      end else if (nest_abort[thread]) begin
-        cause[thread] = CAUSE_NEST;
-      end else begin
-        cause[thread] = CAUSE_YIELD;
-      end
-    end
+    assign cause[thread] = parity_any[thread] ? CAUSE_PARITY
+                         : snoop_hit[thread] ? CAUSE_SNOOP
+                         : overflow[thread] ? CAUSE_OVERFLOW
+                         : explicit_abort[thread] ? CAUSE_EXPLICIT
+                         : nest_abort[thread] ? CAUSE_NEST
+                         : CAUSE_YIELD;
 
     assign abort_now[thread] = abortable[thread] & (parity_any[thread] | snoop_hit[thread] | overflow[thread]
                                                     | explicit_abort[thread] | nest_abort[thread]
@@ -222,7 +205,7 @@ module tcu_abort_ctl
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state[thread] <= STATE_IDLE;
+        current <= STATE_IDLE;
         depth[thread] <= '0;
         constrained[thread] <= 1'b0;
         save_mask[thread] <= '0;
@@ -233,7 +216,11 @@ module tcu_abort_ctl
         case (current)
           STATE_IDLE: begin
             if (opens) begin
-              state[thread] <= (ev_mask == 16'd0) ? STATE_ACTIVE : STATE_CAPTURE;
+              if (ev_mask == 16'd0) begin
+                current <= STATE_ACTIVE;
+              end else begin
+                current <= STATE_CAPTURE;
+              end
               depth[thread] <= 4'd1;
               constrained[thread] <= ev_constrained;
               save_mask[thread] <= ev_mask;
@@ -241,7 +228,7 @@ module tcu_abort_ctl
           end
           STATE_CAPTURE, STATE_ACTIVE, STATE_FLUSH, STATE_VERIFY: begin
             if (abort_now[thread]) begin
-              state[thread] <= STATE_RESTORE;
+              current <= STATE_RESTORE;
               if (constrained[thread] & (retry_count[thread] != 4'd15)) begin
                 retry_count[thread] <= retry_count[thread] + 4'd1;
               end
@@ -250,7 +237,7 @@ module tcu_abort_ctl
                 depth[thread] <= depth[thread] + 4'd1;
               end
               if (!capture_pending[thread]) begin
-                state[thread] <= STATE_ACTIVE;
+                current <= STATE_ACTIVE;
               end
             end else if (current == STATE_ACTIVE) begin
               if (event_here[thread] & is_begin) begin
@@ -258,32 +245,36 @@ module tcu_abort_ctl
               end else if (event_here[thread] & is_end) begin
                 depth[thread] <= depth[thread] - 4'd1;
                 if (depth[thread] == 4'd1) begin
-                  state[thread] <= STATE_FLUSH;
+                  current <= STATE_FLUSH;
                 end
               end
             end else if (current == STATE_FLUSH) begin
               if (commit_start[thread]) begin
-                state[thread] <= STATE_VERIFY;
+                current <= STATE_VERIFY;
               end else if (commit_empty[thread]) begin
-                state[thread] <= STATE_IDLE;
+                current <= STATE_IDLE;
               end
             end else if (commit_point & (commit_thread == THREAD)) begin
-              state[thread] <= STATE_DRAIN;
+              current <= STATE_DRAIN;
             end
           end
           STATE_DRAIN: begin
             if (drain_end & (commit_thread == THREAD)) begin
-              state[thread] <= STATE_WAIT_DONE;
+              current <= STATE_WAIT_DONE;
             end
           end
           STATE_WAIT_DONE: begin
             if (commit_now[thread]) begin
-              state[thread] <= STATE_IDLE;
+              current <= STATE_IDLE;
             end
           end
           STATE_RESTORE: begin
             if (restore_done[thread]) begin
-              state[thread] <= constrained[thread] ? STATE_BACKOFF : STATE_IDLE;
+              if (constrained[thread]) begin
+                current <= STATE_BACKOFF;
+              end else begin
+                current <= STATE_IDLE;
+              end
               backoff_timer[thread] <= lfsr & backoff_mask;
             end
           end
@@ -291,11 +282,11 @@ module tcu_abort_ctl
             if (!timer_done[thread]) begin
               backoff_timer[thread] <= backoff_timer[thread] - 16'd1;
             end else if (retry_fire[thread]) begin
-              state[thread] <= STATE_IDLE;
+              current <= STATE_IDLE;
             end
           end
           default: begin
-            state[thread] <= STATE_IDLE;
+            current <= STATE_IDLE;
           end
         endcase
 
@@ -360,7 +351,7 @@ module tcu_abort_ctl
   assign ev_pop = ev_valid & take[ev_thread];
 
   // Capture request
-  assign capture_start = ev_pop & is_begin & (state[ev_thread] == STATE_IDLE) & (ev_mask != 16'd0);
+  assign capture_start = ev_pop & is_begin & idle[ev_thread] & (ev_mask != 16'd0);
   assign capture_thread = ev_thread;
   assign capture_mask = ev_mask;
 

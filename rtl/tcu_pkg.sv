@@ -38,8 +38,8 @@ package tcu_pkg;
   function automatic logic [MAX_LINES-1:0] first_set(input logic [MAX_LINES-1:0] bits);
     logic [MAX_LINES-1:0] prefix;
     prefix = bits;
-    for (int step = 1; step < MAX_LINES; step = step * 2) begin
-      prefix = prefix | (prefix << step);
+    for (int level = 0; level < LINE_INDEX_BITS; level++) begin
+      prefix = prefix | (prefix << (1 << level));
     end
     return bits & ~(prefix << 1);
   endfunction

@@ -66,8 +66,15 @@ module tcu_regs (
   regs_state_t state;
   logic        acknowledge_q;
   logic        error_bit;
-  logic [1:0][15:0] commits;
-  logic [1:0][15:0] aborts;
+  logic [15:0] commits [2];
+  logic [15:0] aborts [2];
+  logic [5:0]  lines_total;
+  logic [3:0]  retries0;
+  logic [3:0]  retries1;
+
+  assign lines_total = held_lines[0] + held_lines[1];
+  assign retries0 = retry_count[0];
+  assign retries1 = retry_count[1];
 
   // Decode the access
   logic        start;
@@ -87,7 +94,7 @@ module tcu_regs (
     read_value = '0;
     case (request_addr)
       WORD_CTRL:     read_value = {24'd0, backoff_limit, retry_threshold};
-      WORD_STATUS:   read_value = {22'd0, held_lines[0] + held_lines[1], single_request, open};
+      WORD_STATUS:   read_value = {22'd0, lines_total, single_request, open};
       WORD_ERROR:    read_value = {31'd0, error_bit};
       WORD_INJECT:   read_value = {31'd0, inject_armed};
       WORD_LFSR:     read_value = {16'd0, lfsr};
@@ -95,7 +102,7 @@ module tcu_regs (
       WORD_COMMITS1: read_value = {16'd0, commits[1]};
       WORD_ABORTS0:  read_value = {16'd0, aborts[0]};
       WORD_ABORTS1:  read_value = {16'd0, aborts[1]};
-      WORD_RETRIES:  read_value = {24'd0, retry_count[1], retry_count[0]};
+      WORD_RETRIES:  read_value = {24'd0, retries1, retries0};
       default:       mapped = window;
     endcase
   end

@@ -113,8 +113,8 @@ module tcu_snapshot (
   always_comb begin
     logic [15:0] prefix;
     prefix = remaining;
-    for (int step = 1; step < 16; step = step * 2) begin
-      prefix = prefix | (prefix << step);
+    for (int level = 0; level < 4; level++) begin
+      prefix = prefix | (prefix << (1 << level));
     end
     remaining_first = remaining & ~(prefix << 1);
   end
@@ -175,16 +175,18 @@ module tcu_snapshot (
   assign restore_done[1] = (state == ENGINE_RESTORE) & !restore_read & served;
 
   // Record doublewords 2k and 2k+1
+  logic [4:0][63:0] served_record;
   logic [1:0][63:0] record_words;
 
-  always_comb begin
-    case (entry)
-      4'd0: record_words = {record[served][1], record[served][0]};
-      4'd1: record_words = {record[served][3], record[served][2]};
-      4'd2: record_words = {64'd0, record[served][4]};
-      default: record_words = '0;
-    endcase
-  end
+  assign served_record = served ? record[1] : record[0];
+
+  assign record_words[0] = (entry == 4'd0) ? served_record[0]
+                         : (entry == 4'd1) ? served_record[2]
+                         : (entry == 4'd2) ? served_record[4]
+                         : 64'd0;
+  assign record_words[1] = (entry == 4'd0) ? served_record[1]
+                         : (entry == 4'd1) ? served_record[3]
+                         : 64'd0;
 
   // Write port, capture first
   assign snap_write_enable = capture_valid | record_write;

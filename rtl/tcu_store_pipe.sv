@@ -260,15 +260,9 @@ module tcu_store_pipe
     assign history_hit[half] = history_valid & (history_index == s3_index)
                                & (history_quadword == s3_quadword) & history_doublewords[half];
 
-    always_comb begin
-      if (history_hit[half]) begin
-        old_word[half] = history_data[half];
-      end else if (s3_read[half]) begin
-        old_word[half] = read_word[half];
-      end else begin
-        old_word[half] = '0;
-      end
-    end
+    assign old_word[half] = history_hit[half] ? history_data[half]
+                          : s3_read[half] ? read_word[half]
+                          : 64'd0;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       assign merged_word[half][8*lane +: 8] = s3_lanes[8*half + lane] ? s3_data[64*half + 8*lane +: 8]

@@ -1,0 +1,28 @@
+# Continuous integration and sign-off runs
+
+SIGNOFF_CORES ?= 8
+CI_FUNCTION ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early signoff-function
+
+# Check the sources and the bench against the locked limits
+signoff-function:
+	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION) --out $(BUILD)/signoff/function
+
+# Judge constraints and taps on the placed database
+ci-early: place-ci
+	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
+
+# Run every CI step, keep going past a failure and count the results
+ci:
+	@passed=0; failed=0; \
+	for step in signoff-function place-ci ci-early check-floorplan check-floorplan-bad; do \
+	    echo "ci: step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

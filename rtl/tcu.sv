@@ -159,7 +159,7 @@ module tcu
     .pop        (store_pop)
   );
 
-  // Load skid buffers, never held
+  // Load port buffers, never held
   logic [1:0]               load_head_valid;
   logic [1:0]               load_head_thread;
   logic [1:0][5:0]          load_head_id;
@@ -167,7 +167,8 @@ module tcu
   logic [1:0][3:0]          load_head_size;
 
   tcu_skid #(
-    .WIDTH (1 + 6 + PA_BITS + 4)
+    .WIDTH (1 + 6 + PA_BITS + 4),
+    .HOLD  (1'b0)
   ) u_load0_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -183,7 +184,8 @@ module tcu
   );
 
   tcu_skid #(
-    .WIDTH (1 + 6 + PA_BITS + 4)
+    .WIDTH (1 + 6 + PA_BITS + 4),
+    .HOLD  (1'b0)
   ) u_load1_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),

@@ -1,7 +1,8 @@
 // Two-entry skid buffer
 
 module tcu_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HOLD = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,12 +26,11 @@ module tcu_skid #(
   logic head_valid_next;
   logic tail_valid_next;
   logic head_clk;
-  logic tail_clk;
 
   // Ready falls with the reset, and after a cycle in which the head was held
   assign in_ready = ready_q & rst_n;
   assign push = in_valid & in_ready;
-  assign take = pop & head_valid;
+  assign take = (pop | !HOLD) & head_valid;
 
   // Entry moves
   assign shift = take & tail_valid;
@@ -42,11 +42,9 @@ module tcu_skid #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      tail_valid <= 1'b0;
       ready_q <= 1'b1;
     end else begin
       head_valid <= head_valid_next;
-      tail_valid <= tail_valid_next;
       ready_q <= !(head_valid_next & tail_valid_next) & !(head_valid & !take);
     end
   end
@@ -63,16 +61,31 @@ module tcu_skid #(
     head_data <= shift ? tail_data : in_data;
   end
 
-  // Tail entry
-  tcu_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (load_tail),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
+  // Tail entry, left out where the head is never held
+  if (HOLD) begin : g_tail
+    logic tail_clk;
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_valid <= 1'b0;
+      end else begin
+        tail_valid <= tail_valid_next;
+      end
+    end
+
+    tcu_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (load_tail),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_data <= in_data;
+    end
+  end else begin : g_no_tail
+    assign tail_valid = 1'b0;
+    assign tail_data = '0;
   end
 
 endmodule

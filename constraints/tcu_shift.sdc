@@ -10,6 +10,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # The tester drives the resets directly, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while the chains shift, since a
+# reset during shift would clear the pattern. The bypassed rst_n would
+# otherwise reach the ready outputs and the acknowledge synchronizer
+# through gates alone.
+set_case_analysis 1 [get_ports rst_n]
+# Same for the APB reset.
+set_case_analysis 1 [get_ports presetn]
 
 source [file join [file dirname [info script]] tcu_common.sdc]
 

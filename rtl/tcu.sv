@@ -109,7 +109,7 @@ module tcu
   output logic         apb_pslverr
 );
 
-  // Reset synchronizers
+  // Synchronize the resets
   logic core_rst_n;
   logic apb_rst_n;
 
@@ -127,10 +127,10 @@ module tcu
     .sync_rst_n (apb_rst_n)
   );
 
-  // Chains are stitched in the layout
+  // Tie off scan outputs until the chains are stitched
   assign scan_out = '0;
 
-  // Store skid buffer
+  // Buffer the store port
   logic                store_head_valid;
   logic                store_head_thread;
   logic [PA_BITS-1:0]  store_head_addr;
@@ -159,7 +159,7 @@ module tcu
     .pop        (store_pop)
   );
 
-  // Load port buffers, never held
+  // Buffer the load ports, never held
   logic [1:0]               load_head_valid;
   logic [1:0]               load_head_thread;
   logic [1:0][5:0]          load_head_id;
@@ -200,7 +200,7 @@ module tcu
     .pop        (1'b1)
   );
 
-  // Event skid buffer
+  // Buffer the completion events
   logic        event_valid;
   logic [1:0]  event_type;
   logic        event_thread;
@@ -613,7 +613,7 @@ module tcu
     .write_mask    (mask_write_mask[92 +: 46])
   );
 
-  // Snoop hits on stores not yet in the tags
+  // Match snoops against stores not yet in the tags
   logic [1:0] snoop_store_hit;
   logic [1:0] snoop_hit;
   logic       snoop_head_match;
@@ -625,7 +625,7 @@ module tcu
   assign snoop_store_hit[1] = (snoop_head_match & store_head_thread) | (snoop_tail_match & store_tail_thread);
   assign snoop_hit = {2{snoop_valid}} & snoop_threads & (snoop_tag_hit | snoop_store_hit);
 
-  // Thread state
+  // Summarize stores and lines per thread
   logic [1:0] store_busy;
   logic [1:0] holds_lines;
 

@@ -75,7 +75,7 @@ module tcu_abort_ctl
   output logic [15:0]                rf_rd_mask
 );
 
-  // Head event decode
+  // Decode the head event
   logic is_begin;
   logic is_end;
   logic is_abort;
@@ -117,7 +117,7 @@ module tcu_abort_ctl
   logic [1:0] commit_now;
   logic [1:0] idle;
 
-  // Single-thread request, thread 0 first
+  // Raise one single-thread request, thread 0 first
   assign raise_single[0] = timer_done[0] & wants_single[0] & !single_request[1];
   assign raise_single[1] = timer_done[1] & wants_single[1] & !single_request[0] & !raise_single[0];
 
@@ -128,7 +128,7 @@ module tcu_abort_ctl
 
     assign idle[thread] = current == STATE_IDLE;
 
-    // Event acceptance
+    // Take or hold the event
     assign event_here[thread] = ev_valid & (ev_thread == THREAD);
 
     always_comb begin
@@ -148,7 +148,7 @@ module tcu_abort_ctl
                                   | (current == STATE_FLUSH);
     assign open[thread] = abortable[thread] | (current == STATE_DRAIN) | (current == STATE_WAIT_DONE);
 
-    // Abort sources
+    // Collect abort sources
     assign explicit_abort[thread] = event_here[thread] & is_abort
                                     & ((current == STATE_CAPTURE) | (current == STATE_ACTIVE));
     assign nest_abort[thread] = event_here[thread] & is_begin & (depth[thread] == 4'd15)
@@ -162,7 +162,7 @@ module tcu_abort_ctl
                                 : parity_error[2][thread] ? parity_address[2]
                                 : parity_address[3];
 
-    // Cause priority
+    // Pick the cause by priority
     assign cause[thread] = parity_any[thread] ? CAUSE_PARITY
                          : snoop_hit[thread] ? CAUSE_SNOOP
                          : overflow[thread] ? CAUSE_OVERFLOW
@@ -174,7 +174,7 @@ module tcu_abort_ctl
                                                     | explicit_abort[thread] | nest_abort[thread]
                                                     | yield_abort[thread]);
 
-    // Commit decisions
+    // Decide commits
     assign flush_ready[thread] = (current == STATE_FLUSH) & !store_busy[thread] & holds_lines[thread];
     assign commit_empty[thread] = (current == STATE_FLUSH) & !store_busy[thread] & !holds_lines[thread]
                                   & !commit_busy & !abort_now[thread];
@@ -183,12 +183,12 @@ module tcu_abort_ctl
     assign clear_threads[thread] = abort_now[thread]
                                    | (commit_complete & (commit_thread == THREAD) & (current == STATE_WAIT_DONE));
 
-    // Backoff end
+    // End the backoff
     assign timer_done[thread] = (current == STATE_BACKOFF) & (backoff_timer[thread] == 16'd0);
     assign wants_single[thread] = retry_count[thread] > retry_threshold;
     assign retry_fire[thread] = timer_done[thread] & (!wants_single[thread] | raise_single[thread]);
 
-    // Backoff mask from the retry count and limit
+    // Build the backoff mask from count and limit
     logic [3:0]  limit;
     logic [4:0]  mask_bits;
     logic [15:0] backoff_mask;
@@ -290,12 +290,12 @@ module tcu_abort_ctl
           end
         endcase
 
-        // Commit clears the retry count
+        // Clear the retry count at commit
         if (commit_now[thread]) begin
           retry_count[thread] <= '0;
         end
 
-        // Single-thread request
+        // Raise and drop the single-thread request
         if (raise_single[thread]) begin
           single_request[thread] <= 1'b1;
         end else if (commit_now[thread] | abort_now[thread]) begin
@@ -304,14 +304,14 @@ module tcu_abort_ctl
       end
     end
 
-    // Begin address
+    // Keep the begin address
     always_ff @(posedge clk) begin
       if (opens) begin
         begin_iaddr[thread] <= ev_iaddr;
       end
     end
 
-    // Abort record fields
+    // Latch the abort record
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         aborted[thread] <= 1'b0;
@@ -337,7 +337,7 @@ module tcu_abort_ctl
       end
     end
 
-    // Record doublewords
+    // Assemble record doublewords
     assign record[thread][0] = {38'd0, THREAD, constrained[thread], retry_count[thread], depth[thread],
                                 record_code[thread], 5'd0, record_cause[thread]};
     assign record[thread][1] = begin_iaddr[thread];
@@ -350,12 +350,12 @@ module tcu_abort_ctl
 
   assign ev_pop = ev_valid & take[ev_thread];
 
-  // Capture request
+  // Request the capture
   assign capture_start = ev_pop & is_begin & idle[ev_thread] & (ev_mask != 16'd0);
   assign capture_thread = ev_thread;
   assign capture_mask = ev_mask;
 
-  // Port registers
+  // Register the port outputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_abort <= '0;

@@ -56,7 +56,7 @@ module tcu_apb_bridge (
     end
   end
 
-  // Address and data, held while a request is out
+  // Hold address and data while a request is out
   always_ff @(posedge pclk) begin
     if (state != BRIDGE_BUSY) begin
       request_write <= apb_pwrite;

@@ -56,7 +56,7 @@ module tcu_bank_arbiter (
   assign need_a = load_need[first];
   assign need_b = load_need[!first];
 
-  // Pairwise conflicts
+  // Find pairwise conflicts
   logic conflict_ab;
   logic conflict_as;
   logic conflict_bs;
@@ -71,7 +71,7 @@ module tcu_bank_arbiter (
   assign conflict_bv = |(need_b[3:0] & verify_banks);
   assign conflict_sv = |(store_banks & verify_banks);
 
-  // Grants in priority order
+  // Grant in priority order
   logic grant_urgent_a;
   logic grant_urgent_b;
   logic grant_store;
@@ -109,7 +109,7 @@ module tcu_bank_arbiter (
     end
   end
 
-  // Data bank addresses
+  // Steer data bank addresses
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic by_store;
     logic by_verify;
@@ -128,7 +128,7 @@ module tcu_bank_arbiter (
                                      | (load_entry[1] & {7{by_load[1]}});
   end
 
-  // Mask macro addresses
+  // Steer mask macro addresses
   for (genvar mask = 0; mask < 3; mask++) begin : g_mask
     logic [1:0] by_load;
 

@@ -110,7 +110,7 @@ module tcu_drain
 
   assign busy = (state == ENGINE_VERIFY) | (state == ENGINE_DRAIN) | (state == ENGINE_WAIT_DONE);
 
-  // Line walker
+  // Walk the thread's lines
   logic [LINES-1:0]            remaining;
   logic                        next_valid;
   logic [LINES-1:0]            next_lines;
@@ -218,7 +218,7 @@ module tcu_drain
     cur_parity <= next_parity;
   end
 
-  // Check stage, one cycle after the read
+  // Check parity one cycle after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -247,7 +247,7 @@ module tcu_drain
     assign check_error[bank] = check_written[bank] & ((^bank_read_data[bank]) != check_parity[bank]);
   end
 
-  // Verify pass result
+  // Report verify pass errors
   logic [1:0] first_error;
 
   assign first_error = check_error[0] ? 2'd0 : check_error[1] ? 2'd1 : check_error[2] ? 2'd2 : 2'd3;
@@ -267,7 +267,7 @@ module tcu_drain
     end
   end
 
-  // Engine state
+  // Step the engine
   logic [2:0] quiet_count;
 
   always_ff @(posedge clk) begin
@@ -327,7 +327,7 @@ module tcu_drain
 
   assign commit_complete = (state == ENGINE_WAIT_DONE) & done_q;
 
-  // Beat credits
+  // Count beat credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(L2_CREDITS);
@@ -336,7 +336,7 @@ module tcu_drain
     end
   end
 
-  // Commit handshake outputs
+  // Drive the commit handshake
   logic cancel;
 
   assign cancel = (state == ENGINE_VERIFY) & abort_thread;
@@ -353,7 +353,7 @@ module tcu_drain
     end
   end
 
-  // Beat outputs, zero while not valid
+  // Drive beats, zero while not valid
   logic         beat_valid;
   logic [127:0] beat_line_mask;
   logic [31:0]  beat_enables;

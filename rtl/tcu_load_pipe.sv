@@ -43,7 +43,7 @@ module tcu_load_pipe
   output logic [15:0]              rsp_hit
 );
 
-  // Stage 1: tag compare
+  // Stage 1: compare tags
   logic [15:0] s1_lanes;
   logic [1:0]  s1_doublewords;
   logic [2:0]  s1_masks;
@@ -95,7 +95,7 @@ module tcu_load_pipe
     s2_need <= {s1_masks, s1_banks};
   end
 
-  // Stage 2: read port request
+  // Stage 2: request read ports
   logic [2:0]  refused;
   logic [15:0] s2_line_written;
   logic [15:0] s2_line_parity;
@@ -166,7 +166,7 @@ module tcu_load_pipe
     s3_parity <= s2_line_parity[2*s2_addr[6:4] +: 2];
   end
 
-  // Stage 3: macro read and parity check
+  // Stage 3: read macros and check parity
   logic             s3_good;
   logic [1:0][63:0] s3_words;
   logic [1:0]       s3_error;
@@ -252,7 +252,7 @@ module tcu_load_pipe
     assign s4_bytes[8*lane +: 8] = s4_rotated[8*lane +: 8] & {8{s4_hit[lane]}};
   end
 
-  // Response registers, zero while not valid
+  // Register the response, zero while not valid
   logic rsp_clk;
 
   tcu_clock_gate u_rsp_gate (

@@ -77,7 +77,7 @@ package tcu_pkg;
     return {1'b0, level4[0]} + {1'b0, level4[1]};
   endfunction
 
-  // Byte lanes covered within a quadword
+  // List byte lanes covered within a quadword
   function automatic logic [15:0] quadword_bytes(input logic [3:0] offset, input logic [3:0] size);
     logic [4:0] last;
     logic [15:0] lanes;
@@ -88,7 +88,7 @@ package tcu_pkg;
     return lanes;
   endfunction
 
-  // Mask macros holding bytes of a quadword
+  // Find mask macros holding bytes of a quadword
   function automatic logic [2:0] quadword_masks(input logic [2:0] quadword, input logic [15:0] lanes);
     logic [2:0] masks;
     masks = '0;
@@ -106,12 +106,12 @@ package tcu_pkg;
     return masks;
   endfunction
 
-  // Line byte mask from the three mask macros
+  // Join the three mask macro words
   function automatic logic [127:0] line_mask(input logic [3*46-1:0] words);
     return {words[92 +: 36], words[46 +: 46], words[0 +: 46]};
   endfunction
 
-  // Mask macro words from a line byte mask
+  // Split a line byte mask into mask macro words
   function automatic logic [3*46-1:0] mask_words(input logic [127:0] bytes);
     return {10'b0, bytes[92 +: 36], bytes[46 +: 46], bytes[0 +: 46]};
   endfunction

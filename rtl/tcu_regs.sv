@@ -107,7 +107,7 @@ module tcu_regs (
     endcase
   end
 
-  // Handshake
+  // Answer each request once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= REGS_IDLE;
@@ -154,7 +154,7 @@ module tcu_regs (
   assign acknowledge = acknowledge_q & rst_n;
   assign snap_read_entry = {request_addr[7:6], request_addr[5:2]};
 
-  // Control and error registers
+  // Update control and error registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_threshold <= 4'd4;
@@ -179,7 +179,7 @@ module tcu_regs (
     end
   end
 
-  // Backoff LFSR, x^16 + x^14 + x^13 + x^11 + 1
+  // Advance the backoff LFSR, x^16 + x^14 + x^13 + x^11 + 1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lfsr <= 16'hACE1;
@@ -190,7 +190,7 @@ module tcu_regs (
     end
   end
 
-  // Commit and abort counters
+  // Count commits and aborts
   for (genvar thread = 0; thread < 2; thread++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -32,7 +32,7 @@ module tcu_skid #(
   assign push = in_valid & in_ready;
   assign take = (pop | !HOLD) & head_valid;
 
-  // Entry moves
+  // Move entries
   assign shift = take & tail_valid;
   assign load_head = push & (!head_valid | (take & !tail_valid));
   assign load_tail = push & head_valid & !take;
@@ -49,7 +49,7 @@ module tcu_skid #(
     end
   end
 
-  // Head entry
+  // Load the head entry
   tcu_clock_gate u_head_gate (
     .clk       (clk),
     .enable    (load_head | shift),
@@ -61,7 +61,7 @@ module tcu_skid #(
     head_data <= shift ? tail_data : in_data;
   end
 
-  // Tail entry, left out where the head is never held
+  // Load the tail entry, left out where the head is never held
   if (HOLD) begin : g_tail
     logic tail_clk;
 

@@ -72,7 +72,7 @@ module tcu_snapshot (
     capture_data <= rf_cap_data;
   end
 
-  // Pairs still to arrive
+  // Track pairs still to arrive
   logic [1:0][15:0] pending;
 
   for (genvar thread = 0; thread < 2; thread++) begin : g_pending
@@ -109,7 +109,7 @@ module tcu_snapshot (
   assign record_write = (state == ENGINE_RECORD) & !capture_valid;
   assign restore_read = (state == ENGINE_RESTORE) & |remaining;
 
-  // Lowest pair still to restore
+  // Pick the lowest pair to restore
   always_comb begin
     logic [15:0] prefix;
     prefix = remaining;
@@ -174,7 +174,7 @@ module tcu_snapshot (
   assign restore_done[0] = (state == ENGINE_RESTORE) & !restore_read & !served;
   assign restore_done[1] = (state == ENGINE_RESTORE) & !restore_read & served;
 
-  // Record doublewords 2k and 2k+1
+  // Select record doublewords 2k and 2k+1
   logic [4:0][63:0] served_record;
   logic [1:0][63:0] record_words;
 
@@ -188,12 +188,12 @@ module tcu_snapshot (
                          : (entry == 4'd1) ? served_record[3]
                          : 64'd0;
 
-  // Write port, capture first
+  // Share the write port, capture first
   assign snap_write_enable = capture_valid | record_write;
   assign snap_write_address = capture_valid ? {capture_pair_thread, 1'b0, capture_pair} : {served, 1'b1, entry};
   assign snap_write_data = capture_valid ? capture_data : record_words;
 
-  // Read port, restore first
+  // Share the read port, restore first
   logic apb_grant;
 
   assign apb_grant = apb_read_request & !restore_read & !apb_read_valid;
@@ -209,7 +209,7 @@ module tcu_snapshot (
     end
   end
 
-  // Restore pairs to the register file
+  // Send restored pairs to the register file
   logic       read_valid;
   logic       read_thread;
   logic [3:0] read_pair;

@@ -99,7 +99,7 @@ module tcu_store_pipe
   logic [1:0]                  history_doublewords;
   logic [1:0][63:0]            history_data;
 
-  // Stage 1: tag compare or allocation
+  // Stage 1: compare tags or allocate
 
   logic             s1_enabled;
   logic             s1_hit;
@@ -125,7 +125,7 @@ module tcu_store_pipe
   assign overflow[0] = s1_overflow & !head_thread;
   assign overflow[1] = s1_overflow & head_thread;
 
-  // Byte lanes and partial doublewords
+  // Find byte lanes and partial doublewords
   assign s1_lanes = quadword_bytes(head_addr[3:0], head_size);
 
   for (genvar half = 0; half < 2; half++) begin : g_partial
@@ -147,7 +147,7 @@ module tcu_store_pipe
   assign s1_history_match = s3_valid & (|(s3_lines & hit_lines)) & (s3_quadword == head_addr[6:4]);
   assign s1_written = s1_line_written[2*head_addr[6:4] +: 2] | (s3_doublewords & {2{s1_history_match}});
 
-  // Stage 2: merge read request
+  // Stage 2: request the merge read
 
   logic [1:0] s2_need;
   logic       s2_clk;
@@ -209,7 +209,7 @@ module tcu_store_pipe
     end
   end
 
-  // Stage 3: merge, parity and write
+  // Stage 3: merge, add parity and write
 
   logic s3_clk;
 
@@ -278,7 +278,7 @@ module tcu_store_pipe
   assign flip[1] = inject_armed & s3_doublewords[1] & !s3_doublewords[0];
   assign inject_used = s3_valid & inject_armed & !s3_kill;
 
-  // Data bank writes
+  // Write the data banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_write
     assign bank_write_enable[bank] = s3_valid & s3_doublewords[bank % 2] & (s3_quadword[0] == 1'(bank / 2));
     assign bank_write_data[bank] = merged_word[bank % 2];
@@ -286,7 +286,7 @@ module tcu_store_pipe
 
   assign bank_write_address = {s3_index, s3_quadword[2:1]};
 
-  // Byte mask writes, in full for a new line
+  // Write byte masks, in full for a new line
   logic [127:0] s3_line_bytes;
 
   assign s3_line_bytes = 128'(s3_lanes) << {s3_quadword, 4'b0000};
@@ -295,13 +295,13 @@ module tcu_store_pipe
   assign mask_write_data = mask_words(s3_line_bytes);
   assign mask_write_mask = s3_allocate ? {3*46{1'b1}} : mask_words(s3_line_bytes);
 
-  // Tag updates
+  // Update the tags
   assign write_valid = s3_valid;
   assign write_lines = s3_lines;
   assign write_doublewords = 16'(s3_doublewords) << {s3_quadword, 1'b0};
   assign write_parity = 16'(merged_parity) << {s3_quadword, 1'b0};
 
-  // History of this write
+  // Keep this write as history
   logic history_clk;
 
   always_ff @(posedge clk) begin
@@ -326,7 +326,7 @@ module tcu_store_pipe
     history_data <= merged_word;
   end
 
-  // Parity error and store report
+  // Report parity errors and written stores
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity_error <= '0;
@@ -346,7 +346,7 @@ module tcu_store_pipe
     end
   end
 
-  // Stores still in the pipe
+  // Flag stores still in the pipe
   assign pipe_busy[0] = (s2_valid & !s2_thread) | (s3_valid & !s3_thread);
   assign pipe_busy[1] = (s2_valid & s2_thread) | (s3_valid & s3_thread);
 

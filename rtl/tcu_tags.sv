@@ -62,7 +62,7 @@ module tcu_tags
     assign store_write = write_valid & write_lines[line];
     assign clear = clear_threads[line_thread[line]];
 
-    // Tag and thread
+    // Write tag and thread at allocation
     tcu_clock_gate u_tag_gate (
       .clk       (clk),
       .enable    (allocate),
@@ -81,7 +81,7 @@ module tcu_tags
     assign tags[line] = tag_q;
     assign line_thread[line] = thread_q;
 
-    // Written and parity bits
+    // Update written and parity bits
     tcu_clock_gate u_check_gate (
       .clk       (clk),
       .enable    (allocate | store_write),
@@ -104,7 +104,7 @@ module tcu_tags
     assign written[line] = written_q;
     assign parity[line] = parity_q;
 
-    // Allocated and visible bits
+    // Set and clear the line bits, dropping an allocation whose thread aborts at this edge
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         allocated[line] <= 1'b0;
@@ -120,7 +120,7 @@ module tcu_tags
       end
     end
 
-    // Compare ports
+    // Compare the four ports
     assign store_hit_lines[line] = allocated[line] & (line_thread[line] == store_thread)
                                    & (tags[line] == store_line_addr);
     assign load0_hit_lines[line] = visible[line] & (line_thread[line] == load0_thread)
@@ -130,11 +130,11 @@ module tcu_tags
     assign snoop_match[line] = allocated[line] & (tags[line] == snoop_line_addr);
   end
 
-  // Snoop hit per thread
+  // Split snoop hits by thread
   assign snoop_hit[0] = |(snoop_match & ~line_thread);
   assign snoop_hit[1] = |(snoop_match & line_thread);
 
-  // Lowest free line
+  // Find the lowest free line
   logic [LINES-1:0] free_lines;
 
   assign free_lines = ~allocated;

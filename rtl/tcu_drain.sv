@@ -376,20 +376,20 @@ module tcu_drain
   );
 
   always_ff @(posedge beat_clk) begin
-    if (!rst_n | !beat_valid) begin
-      l2_valid <= 1'b0;
-      l2_addr <= '0;
-      l2_data <= '0;
-      l2_be <= '0;
-      l2_last <= 1'b0;
-      l2_poison <= 1'b0;
-    end else begin
+    if (rst_n & beat_valid) begin
       l2_valid <= 1'b1;
       l2_addr <= {check_tag, check_beat};
       l2_data <= beat_data;
       l2_be <= beat_enables;
       l2_last <= check_last;
       l2_poison <= |check_error;
+    end else begin
+      l2_valid <= 1'b0;
+      l2_addr <= '0;
+      l2_data <= '0;
+      l2_be <= '0;
+      l2_last <= 1'b0;
+      l2_poison <= 1'b0;
     end
   end
 

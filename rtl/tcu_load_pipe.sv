@@ -263,18 +263,18 @@ module tcu_load_pipe
   );
 
   always_ff @(posedge rsp_clk) begin
-    if (!rst_n | !s4_valid) begin
-      rsp_valid <= 1'b0;
-      rsp_id <= '0;
-      rsp_retry <= 1'b0;
-      rsp_data <= '0;
-      rsp_hit <= '0;
-    end else begin
+    if (rst_n & s4_valid) begin
       rsp_valid <= 1'b1;
       rsp_id <= s4_id;
       rsp_retry <= s4_retry;
       rsp_data <= s4_bytes;
       rsp_hit <= s4_hit;
+    end else begin
+      rsp_valid <= 1'b0;
+      rsp_id <= '0;
+      rsp_retry <= 1'b0;
+      rsp_data <= '0;
+      rsp_hit <= '0;
     end
   end
 

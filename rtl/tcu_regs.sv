@@ -150,8 +150,7 @@ module tcu_regs (
     end
   end
 
-  // Drop the acknowledge with the reset
-  assign acknowledge = acknowledge_q & rst_n;
+  assign acknowledge = acknowledge_q;
   assign snap_read_entry = {request_addr[7:6], request_addr[5:2]};
 
   // Update control and error registers

@@ -21,7 +21,7 @@ module tcu_reset_sync (
     end
   end
 
-  // Follow the pin while it is low, and in test mode
-  assign sync_rst_n = rst_n & (test_mode | second_stage);
+  // Let the tester drive the reset pin directly
+  assign sync_rst_n = test_mode ? rst_n : second_stage;
 
 endmodule

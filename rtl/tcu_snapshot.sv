@@ -238,16 +238,16 @@ module tcu_snapshot (
   );
 
   always_ff @(posedge restore_clk) begin
-    if (!rst_n | !read_valid) begin
-      rf_wr_valid <= 1'b0;
-      rf_wr_thread <= 1'b0;
-      rf_wr_pair <= '0;
-      rf_wr_data <= '0;
-    end else begin
+    if (rst_n & read_valid) begin
       rf_wr_valid <= 1'b1;
       rf_wr_thread <= read_thread;
       rf_wr_pair <= read_pair;
       rf_wr_data <= snap_read_data;
+    end else begin
+      rf_wr_valid <= 1'b0;
+      rf_wr_thread <= 1'b0;
+      rf_wr_pair <= '0;
+      rf_wr_data <= '0;
     end
   end
 

@@ -213,7 +213,7 @@ module tcu_abort_ctl
         backoff_timer[thread] <= '0;
         single_request[thread] <= 1'b0;
       end else begin
-        case (current)
+        unique case (current)
           STATE_IDLE: begin
             if (opens) begin
               if (ev_mask == 16'd0) begin
@@ -284,9 +284,6 @@ module tcu_abort_ctl
             end else if (retry_fire[thread]) begin
               current <= STATE_IDLE;
             end
-          end
-          default: begin
-            current <= STATE_IDLE;
           end
         endcase
 

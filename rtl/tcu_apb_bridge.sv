@@ -111,9 +111,6 @@ module tcu_apb_bridge (
             state <= BRIDGE_IDLE;
           end
         end
-        default: begin
-          state <= BRIDGE_IDLE;
-        end
       endcase
     end
   end

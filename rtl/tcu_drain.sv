@@ -278,7 +278,7 @@ module tcu_drain
       verify_failed <= 1'b0;
       quiet_count <= '0;
     end else begin
-      case (state)
+      unique case (state)
         ENGINE_IDLE: begin
           if (start) begin
             state <= ENGINE_VERIFY;
@@ -317,9 +317,6 @@ module tcu_drain
           if (quiet_count == 3'd1) begin
             state <= ENGINE_IDLE;
           end
-        end
-        default: begin
-          state <= ENGINE_IDLE;
         end
       endcase
     end

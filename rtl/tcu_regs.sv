@@ -116,7 +116,7 @@ module tcu_regs (
       response_error <= 1'b0;
       snap_read_request <= 1'b0;
     end else begin
-      case (state)
+      unique case (state)
         REGS_IDLE: begin
           if (read & window) begin
             state <= REGS_WINDOW;
@@ -142,9 +142,6 @@ module tcu_regs (
             state <= REGS_IDLE;
             acknowledge_q <= 1'b0;
           end
-        end
-        default: begin
-          state <= REGS_IDLE;
         end
       endcase
     end

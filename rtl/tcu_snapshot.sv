@@ -164,9 +164,6 @@ module tcu_snapshot (
             state <= ENGINE_IDLE;
           end
         end
-        default: begin
-          state <= ENGINE_IDLE;
-        end
       endcase
     end
   end

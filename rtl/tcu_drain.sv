@@ -133,28 +133,35 @@ module tcu_drain
   logic                        walking;
 
   assign abort_thread = abort_now[thread];
-  assign commit_point = (state == ENGINE_VERIFY) & walk_done & !check_valid & !verify_failed
+  assign commit_point = (state == ENGINE_VERIFY) & !walk_init & walk_done & !check_valid & !verify_failed
                         & (ack_seen | ack_q) & !abort_thread;
-  assign walk_init = start | commit_point;
   assign walk_done = !cur_valid & !next_valid & !(|remaining);
   assign remaining_first = LINES'(first_set(MAX_LINES'(remaining)));
-  assign thread_lines = allocated & (start ? (start_thread ? line_thread : ~line_thread)
-                                           : (thread ? line_thread : ~line_thread));
+  assign thread_lines = allocated & (thread ? line_thread : ~line_thread);
 
+  assign walking = ((state == ENGINE_VERIFY) | (state == ENGINE_DRAIN)) & !walk_init;
   assign verify_banks = cur_written[4*beat +: 4];
-  assign verify_request = (state == ENGINE_VERIFY) & cur_valid & |verify_banks;
+  assign verify_request = walking & (state == ENGINE_VERIFY) & cur_valid & |verify_banks;
   assign verify_entry = {cur_index, beat};
-  assign drain_request = (state == ENGINE_DRAIN) & cur_valid & (credits != 4'd0);
+  assign drain_request = walking & (state == ENGINE_DRAIN) & cur_valid & (credits != 4'd0);
   assign drain_entry = {cur_index, beat};
   assign drain_mask_entry = cur_index;
 
-  assign walking = (state == ENGINE_VERIFY) | (state == ENGINE_DRAIN);
   assign issue = drain_request
-                 | ((state == ENGINE_VERIFY) & cur_valid & (!(|verify_banks) | verify_grant));
+                 | (walking & (state == ENGINE_VERIFY) & cur_valid & (!(|verify_banks) | verify_grant));
   assign advance = walking & (!cur_valid | (issue & (beat == 2'd3)));
   assign refill = walking & (!next_valid | advance);
   assign last_beat = (beat == 2'd3) & !next_valid & !(|remaining);
   assign drain_end = drain_request & last_beat;
+
+  // Start the walk in the first cycle of each pass, off the abort path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_init <= 1'b0;
+    end else begin
+      walk_init <= start | commit_point;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

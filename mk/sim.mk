@@ -1,0 +1,37 @@
+# Testbench simulation
+
+SIM := $(BUILD)/sim
+SIM_RTL = $(filter-out -% +%,$(shell cat rtl/files.f 2>/dev/null))
+SIM_MODELS := sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v sim/fakeregfile_64x64.v sim/asap7_cells.v
+SIM_BENCH := tb/tcu_tb_pkg.sv tb/tcu_tb.sv
+SIM_CASES := tests/cases/workload_ops.hex tests/cases/workload_image.hex
+SIM_RUNS ?= workload store_lookup merge conflicts snoop aborts commit retry snapshot parity reset_clk reset_pclk
+SIM_PERIOD ?= 1.25
+
+.PHONY: sim cases
+
+$(SIM)/tcu_tb: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(SIM)
+	verilator --binary --timing -Wno-fatal --top-module tcu_tb -j 4 --Mdir $(SIM)/obj -o tcu_tb \
+	    $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM)/build.log 2>&1 || { tail -20 $(SIM)/build.log; exit 1; }
+	cp $(SIM)/obj/tcu_tb $@
+
+# Run every run from the project root and stop on the first failure
+sim: $(SIM)/tcu_tb $(SIM_CASES)
+	@for run in $(SIM_RUNS); do \
+	    start=$$(date +%s.%N); \
+	    $(SIM)/tcu_tb +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM)/$$run.log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    grep '^FIGURE' $(SIM)/$$run.log || true; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM)/$$run.log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(SIM)/$$run.log; then \
+	        echo "sim: $$run FAIL after $${seconds}s"; \
+	        grep -m 1 'BENCH FAIL' $(SIM)/$$run.log || tail -n 5 $(SIM)/$$run.log; \
+	        exit 1; \
+	    fi; \
+	    echo "sim: $$run PASS in $${seconds}s"; \
+	done
+
+# Regenerate the workload program and the model's images
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases

@@ -1,0 +1,3522 @@
+`timescale 1ns/1ps
+// TCU top-level testbench
+module tcu_tb;
+  import tcu_tb_pkg::*;
+
+  // clocks, resets and test
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  // store port
+  logic lsu_st_valid = 1'b0;
+  wire lsu_st_ready;
+  logic lsu_st_thread = 1'b0;
+  logic [51:0] lsu_st_addr = '0;
+  logic [3:0] lsu_st_size = '0;
+  logic [127:0] lsu_st_data = '0;
+  wire lsu_st_done;
+  wire lsu_st_done_thread;
+
+  // load ports
+  logic [1:0] ld_valid = '0;
+  logic [1:0] ld_thread = '0;
+  logic [5:0] ld_id [2] = '{default: '0};
+  logic [51:0] ld_addr [2] = '{default: '0};
+  logic [3:0] ld_size [2] = '{default: '0};
+  wire [1:0] ld_ready;
+  wire [1:0] rsp_valid;
+  wire [1:0] rsp_retry;
+  wire [5:0] rsp_id [2];
+  wire [127:0] rsp_data [2];
+  wire [15:0] rsp_hit [2];
+
+  // snoop port
+  logic snp_valid = 1'b0;
+  logic [44:0] snp_addr = '0;
+  logic [1:0] snp_threads = '0;
+
+  // register file port
+  wire rf_rd_req;
+  wire rf_rd_thread;
+  wire [15:0] rf_rd_mask;
+  logic rf_cap_valid = 1'b0;
+  logic rf_cap_thread = 1'b0;
+  logic [3:0] rf_cap_pair = '0;
+  logic [127:0] rf_cap_data = '0;
+  wire rf_wr_valid;
+  wire rf_wr_thread;
+  wire [3:0] rf_wr_pair;
+  wire [127:0] rf_wr_data;
+
+  // L2 port
+  wire l2_commit_req;
+  wire l2_commit_thread;
+  wire l2_commit_cancel;
+  logic l2_commit_ack = 1'b0;
+  logic l2_commit_done = 1'b0;
+  wire l2_valid;
+  wire [46:0] l2_addr;
+  wire [255:0] l2_data;
+  wire [31:0] l2_be;
+  wire l2_last;
+  wire l2_poison;
+  logic l2_credit = 1'b0;
+
+  // completion port
+  logic cmp_ev_valid = 1'b0;
+  wire cmp_ev_ready;
+  logic [1:0] cmp_ev_type = '0;
+  logic cmp_ev_thread = 1'b0;
+  logic [15:0] cmp_ev_mask = '0;
+  logic cmp_ev_constrained = 1'b0;
+  logic [7:0] cmp_ev_code = '0;
+  logic [63:0] cmp_ev_iaddr = '0;
+  wire [1:0] cmp_abort;
+  wire [5:0] cmp_abort_cause;
+  wire [1:0] cmp_commit_done;
+  wire [1:0] cmp_retry;
+  wire [1:0] cmp_single_thread_req;
+
+  // APB port
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  tcu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lsu_st_valid(lsu_st_valid),
+    .lsu_st_ready(lsu_st_ready),
+    .lsu_st_thread(lsu_st_thread),
+    .lsu_st_addr(lsu_st_addr),
+    .lsu_st_size(lsu_st_size),
+    .lsu_st_data(lsu_st_data),
+    .lsu_st_done(lsu_st_done),
+    .lsu_st_done_thread(lsu_st_done_thread),
+    .lsu_ld0_valid(ld_valid[0]),
+    .lsu_ld0_ready(ld_ready[0]),
+    .lsu_ld0_thread(ld_thread[0]),
+    .lsu_ld0_id(ld_id[0]),
+    .lsu_ld0_addr(ld_addr[0]),
+    .lsu_ld0_size(ld_size[0]),
+    .lsu_ld0_rsp_valid(rsp_valid[0]),
+    .lsu_ld0_rsp_id(rsp_id[0]),
+    .lsu_ld0_rsp_retry(rsp_retry[0]),
+    .lsu_ld0_rsp_data(rsp_data[0]),
+    .lsu_ld0_rsp_hit(rsp_hit[0]),
+    .lsu_ld1_valid(ld_valid[1]),
+    .lsu_ld1_ready(ld_ready[1]),
+    .lsu_ld1_thread(ld_thread[1]),
+    .lsu_ld1_id(ld_id[1]),
+    .lsu_ld1_addr(ld_addr[1]),
+    .lsu_ld1_size(ld_size[1]),
+    .lsu_ld1_rsp_valid(rsp_valid[1]),
+    .lsu_ld1_rsp_id(rsp_id[1]),
+    .lsu_ld1_rsp_retry(rsp_retry[1]),
+    .lsu_ld1_rsp_data(rsp_data[1]),
+    .lsu_ld1_rsp_hit(rsp_hit[1]),
+    .snp_valid(snp_valid),
+    .snp_addr(snp_addr),
+    .snp_threads(snp_threads),
+    .rf_rd_req(rf_rd_req),
+    .rf_rd_thread(rf_rd_thread),
+    .rf_rd_mask(rf_rd_mask),
+    .rf_cap_valid(rf_cap_valid),
+    .rf_cap_thread(rf_cap_thread),
+    .rf_cap_pair(rf_cap_pair),
+    .rf_cap_data(rf_cap_data),
+    .rf_wr_valid(rf_wr_valid),
+    .rf_wr_thread(rf_wr_thread),
+    .rf_wr_pair(rf_wr_pair),
+    .rf_wr_data(rf_wr_data),
+    .l2_commit_req(l2_commit_req),
+    .l2_commit_thread(l2_commit_thread),
+    .l2_commit_cancel(l2_commit_cancel),
+    .l2_commit_ack(l2_commit_ack),
+    .l2_commit_done(l2_commit_done),
+    .l2_valid(l2_valid),
+    .l2_addr(l2_addr),
+    .l2_data(l2_data),
+    .l2_be(l2_be),
+    .l2_last(l2_last),
+    .l2_poison(l2_poison),
+    .l2_credit(l2_credit),
+    .cmp_ev_valid(cmp_ev_valid),
+    .cmp_ev_ready(cmp_ev_ready),
+    .cmp_ev_type(cmp_ev_type),
+    .cmp_ev_thread(cmp_ev_thread),
+    .cmp_ev_mask(cmp_ev_mask),
+    .cmp_ev_constrained(cmp_ev_constrained),
+    .cmp_ev_code(cmp_ev_code),
+    .cmp_ev_iaddr(cmp_ev_iaddr),
+    .cmp_abort(cmp_abort),
+    .cmp_abort_cause(cmp_abort_cause),
+    .cmp_commit_done(cmp_commit_done),
+    .cmp_retry(cmp_retry),
+    .cmp_single_thread_req(cmp_single_thread_req),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // run control
+  string run_name = "workload";
+  longint cycle = 0;
+  longint cycle_limit = 60000;
+  bit trace = 1'b0;
+  event tick;
+  real period = 1.25;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (cycle %0d, run %s)", reason, cycle, run_name);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void say(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // clk from the period that the run is given
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk at 100 MHz, started off the clk grid
+  initial begin
+    #3.3;
+    forever begin
+      pclk = ~pclk;
+      #5.0;
+    end
+  end
+
+  // reset and start-up
+  bit reset_seen = 1'b0;
+  longint reset_fall = -1;
+  longint reset_rise = -1;
+  bit unit_up = 1'b0;
+  longint up_cycle = -1;
+
+  // thread model
+  thread_state_t state [2] = '{T_IDLE, T_IDLE};
+  int depth [2] = '{0, 0};
+  logic [15:0] save_mask [2] = '{default: '0};
+  bit constrained [2] = '{0, 0};
+  logic [63:0] begin_iaddr [2] = '{default: '0};
+  int retry_count [2] = '{0, 0};
+  bit single_req [2] = '{0, 0};
+  longint single_fall [2] = '{-10, -10};
+  logic [127:0] snapshot [2][16];
+  logic [15:0] capture_left [2] = '{default: '0};
+  longint capture_end [2] = '{-1, -1};
+  logic [15:0] restore_left [2] = '{default: '0};
+  bit restore_known [2] = '{0, 0};
+  longint restore_end [2] = '{-1, -1};
+  longint restore_limit [2] = '{-1, -1};
+  longint abort_cycle [2] = '{-100, -100};
+  longint flush_cycle [2] = '{-1, -1};
+  longint done_cycle [2] = '{-100, -100};
+  longint commit_done_due [2] = '{-1, -1};
+  longint retry_cycle [2] = '{-100, -100};
+  longint backoff_start [2] = '{-1, -1};
+  longint rd_first [2] = '{-1, -1};
+  longint rd_last [2] = '{-1, -1};
+  logic [15:0] commits [2] = '{default: '0};
+  logic [15:0] aborts [2] = '{default: '0};
+  logic [2:0] last_cause [2] = '{default: '0};
+  int commit_total = 0;
+  int abort_total = 0;
+
+  // diagnostic record expected for each thread's last abort
+  logic [63:0] diag [2][32];
+  bit diag_valid [2] = '{0, 0};
+  int diag_lines_low [2] = '{0, 0};
+  int diag_lines_high [2] = '{0, 0};
+  logic [63:0] diag_dw2_other [2] = '{default: '0};
+
+  // store cache model
+  line_t image [2][logic [44:0]];
+  line_t visible [2][logic [44:0]];
+  int slot_owner [LINES];
+  logic [44:0] slot_line [LINES];
+  longint last_free = -100;
+  store_t stores [$];
+  store_t reported [$];
+  int store_seq = 0;
+  bit inject_armed = 1'b0;
+  logic [15:0] last_dw_write [2][logic [44:0]];
+
+  // lookups in flight and their answers
+  lookup_t lookups [2][$];
+  logic [5:0] next_id [2] = '{default: '0};
+  int max_latency = 0;
+  int lookups_answered = 0;
+  int lookups_hit = 0;
+  int lookups_retried = 0;
+  longint retry_seen [$];
+  int conflict_winner = -1;
+  int last_grant = -1;
+  int pair_conflicts = 0;
+  answer_t answers [$];
+  longint beat_cycles [$];
+
+  // abort expectations
+  abort_expect_t expects [2][$];
+
+  // commit engine model
+  bit commit_open = 1'b0;
+  bit commit_thread = 1'b0;
+  longint commit_req_cycle = -1;
+  longint commit_ack_cycle = -1;
+  bit commit_draining = 1'b0;
+  bit commit_reading = 1'b0;
+  longint flush_ready [2] = '{-1, -1};
+  beat_t beats [$];
+  bit beats_in_order = 1'b1;
+  int commit_lines = 0;
+  longint commit_free_cycle = 0;
+  longint window_start [$];
+  longint window_end [$];
+  int credits = L2_CREDITS;
+  int credit_history [16];
+  int beats_total = 0;
+  longint drain_first = -1;
+  longint drain_last = -1;
+  longint drain_bytes = 0;
+  bit drain_measure = 1'b0;
+  bit poison_seen = 1'b0;
+
+  // store-ready holds, judged a few cycles later
+  longint hold_cycles [$];
+
+  // register model
+  logic [7:0] ctrl = 8'h84;
+  bit lfsr_known = 1'b1;
+  logic [15:0] lfsr_seq [$];
+  bit error_bit = 1'b0;
+
+  // port queues
+  store_req_t st_q [$];
+  load_req_t ld_q [2][$];
+  snoop_req_t sn_q [$];
+  event_req_t ev_q [$];
+  longint ev_blocked_since = -1;
+  capture_req_t cap_q [$];
+
+  // register file knobs
+  int rf_order = 0;
+  int rf_gap = 0;
+  int rf_delay = 1;
+
+  // L2 knobs
+  longint ack_due [$];
+  longint done_due [$];
+  longint credit_due [$];
+  int ack_delay = 4;
+  int done_delay = 3;
+  int credit_delay = 2;
+  bit ack_auto = 1'b1;
+  bit done_auto = 1'b1;
+  bit credit_auto = 1'b1;
+  bit hold_stores = 1'b0;
+
+  // cycle sequence: outputs, tests, inputs, transfers
+  initial begin
+    for (int i = 0; i < LINES; i++) begin
+      slot_owner[i] = -1;
+      slot_line[i] = '0;
+    end
+    for (int i = 0; i < 16; i++) credit_history[i] = L2_CREDITS;
+    for (int t = 0; t < 2; t++) begin
+      for (int k = 0; k < 16; k++) snapshot[t][k] = '0;
+      for (int k = 0; k < 32; k++) diag[t][k] = '0;
+    end
+    lfsr_seq.push_back(16'hACE1);
+    forever begin
+      @(negedge clk);
+      cycle++;
+      if (cycle > cycle_limit) fail("watchdog: run did not finish");
+      watch_outputs();
+      #(period / 16.0);
+      ->tick;
+      #(period / 16.0);
+      drive_inputs();
+      #(period / 16.0);
+      watch_inputs();
+    end
+  end
+
+  task automatic step(int count = 1);
+    repeat (count) @(tick);
+  endtask
+
+  // byte and doubleword helpers
+  function automatic logic [127:0] span_bytes(logic [51:0] addr, logic [3:0] size);
+    logic [127:0] bytes = '0;
+    for (int j = 0; j <= int'(size); j++) bytes[int'(addr[6:0]) + j] = 1'b1;
+    return bytes;
+  endfunction
+
+  function automatic logic [15:0] span_dws(logic [51:0] addr, logic [3:0] size);
+    logic [15:0] dws = '0;
+    for (int j = 0; j <= int'(size); j++) dws[(int'(addr[6:0]) + j) / 8] = 1'b1;
+    return dws;
+  endfunction
+
+  function automatic logic [15:0] partial_dws(logic [51:0] addr, logic [3:0] size);
+    logic [127:0] bytes = span_bytes(addr, size);
+    logic [15:0] dws = '0;
+    for (int d = 0; d < 16; d++) dws[d] = (bytes[d*8 +: 8] != 8'h00) && (bytes[d*8 +: 8] != 8'hFF);
+    return dws;
+  endfunction
+
+  function automatic int lowest_bit(logic [15:0] value);
+    for (int i = 0; i < 16; i++) if (value[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic int count_lines(bit t);
+    return image[t].num();
+  endfunction
+
+  function automatic int slots_used();
+    int used = 0;
+    for (int i = 0; i < LINES; i++) if (slot_owner[i] >= 0) used++;
+    return used;
+  endfunction
+
+  // LFSR value a number of cycles after it starts to advance
+  function automatic logic [15:0] lfsr_after(longint steps);
+    if (steps < 0) return 16'hACE1;
+    while (lfsr_seq.size() <= steps) lfsr_seq.push_back(lfsr_next(lfsr_seq[lfsr_seq.size() - 1]));
+    return lfsr_seq[steps];
+  endfunction
+
+  function automatic bit lfsr_near(logic [15:0] value, longint first, longint last);
+    for (longint k = first - 4; k <= last + 4; k++)
+      if (lfsr_after(k - up_cycle) == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int backoff_limit();
+    return (ctrl[7:4] == 0) ? 1 : int'(ctrl[7:4]);
+  endfunction
+
+  // commit windows, in which a verify or drain pass may hold the banks
+  function automatic bit window_near(longint first, longint last);
+    if (commit_reading && commit_req_cycle - 3 <= last) return 1'b1;
+    for (int i = 0; i < window_start.size(); i++)
+      if (window_start[i] <= last && window_end[i] >= first) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void window_close(longint last);
+    window_start.push_back(commit_req_cycle - 3);
+    window_end.push_back(last);
+    while (window_start.size() > 8) begin
+      void'(window_start.pop_front());
+      void'(window_end.pop_front());
+    end
+  endfunction
+
+  function automatic bit retry_near(longint first, longint last);
+    foreach (retry_seen[i]) if (retry_seen[i] >= first && retry_seen[i] <= last) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a store may be held in cycle 2 around this cycle
+  function automatic bit hold_near(longint first, longint last);
+    return window_near(first, last) || retry_near(first - 6, last + 6) || !unit_up;
+  endfunction
+
+  // clear the model for a reset of the clk domain
+  function automatic void reset_model();
+    for (int t = 0; t < 2; t++) begin
+      state[t] = T_IDLE;
+      depth[t] = 0;
+      save_mask[t] = '0;
+      constrained[t] = 1'b0;
+      retry_count[t] = 0;
+      single_req[t] = 1'b0;
+      single_fall[t] = -10;
+      capture_left[t] = '0;
+      capture_end[t] = -1;
+      restore_left[t] = '0;
+      restore_known[t] = 1'b0;
+      restore_end[t] = -1;
+      abort_cycle[t] = -100;
+      flush_cycle[t] = -1;
+      done_cycle[t] = -100;
+      commit_done_due[t] = -1;
+      backoff_start[t] = -1;
+      rd_first[t] = -1;
+      rd_last[t] = -1;
+      commits[t] = '0;
+      aborts[t] = '0;
+      diag_valid[t] = 1'b0;
+      image[t].delete();
+      visible[t].delete();
+      lookups[t].delete();
+      expects[t].delete();
+      ld_q[t].delete();
+    end
+    for (int i = 0; i < LINES; i++) slot_owner[i] = -1;
+    stores.delete();
+    reported.delete();
+    inject_armed = 1'b0;
+    commit_open = 1'b0;
+    commit_draining = 1'b0;
+    commit_ack_cycle = -1;
+    beats.delete();
+    credits = L2_CREDITS;
+    for (int i = 0; i < 16; i++) credit_history[i] = L2_CREDITS;
+    commit_free_cycle = 0;
+    conflict_winner = -1;
+    last_grant = -1;
+    ctrl = 8'h84;
+    lfsr_known = 1'b1;
+    error_bit = 1'b0;
+    st_q.delete();
+    sn_q.delete();
+    ev_q.delete();
+    cap_q.delete();
+    ack_due.delete();
+    done_due.delete();
+    credit_due.delete();
+    hold_cycles.delete();
+    unit_up = 1'b0;
+  endfunction
+
+  function automatic void expect_abort(int t, logic [2:0] cause, longint first, longint last, bit definite,
+                                       logic [63:0] conflict = '0, logic [7:0] code = '0, logic [63:0] iaddr = '0);
+    abort_expect_t item;
+    item.cause = cause;
+    item.first = first;
+    item.last = last;
+    item.definite = definite;
+    item.conflict = conflict;
+    item.code = code;
+    item.iaddr = iaddr;
+    expects[t].push_back(item);
+  endfunction
+
+  function automatic bit abortable(int t);
+    return state[t] == T_CAPTURE || state[t] == T_ACTIVE || state[t] == T_FLUSH || state[t] == T_VERIFY;
+  endfunction
+
+  function automatic void free_slots(int t);
+    for (int i = 0; i < LINES; i++) if (slot_owner[i] == t) slot_owner[i] = -1;
+    last_free = cycle;
+    foreach (image[1 - t][line]) if (image[1 - t][line].first_take >= cycle - 8) image[1 - t][line].slot_exact = 1'b0;
+  endfunction
+
+  // take a store into the model
+  function automatic void take_store();
+    store_t item;
+    line_t entry;
+    logic [44:0] line;
+    logic [15:0] dws;
+    logic [15:0] partial;
+    int first_dw;
+    int slot;
+    int t;
+    t = lsu_st_thread;
+    line = lsu_st_addr[51:7];
+    item.id = store_seq++;
+    item.thread = lsu_st_thread;
+    item.addr = lsu_st_addr;
+    item.size = lsu_st_size;
+    item.data = lsu_st_data;
+    item.take = cycle;
+    item.report = -1;
+    item.maybe = 1'b0;
+    item.dropped = 1'b0;
+    item.inject = inject_armed;
+    inject_armed = 1'b0;
+
+    // check the quadword rule of the bench itself
+    if (int'(lsu_st_addr[3:0]) + int'(lsu_st_size) > 15) fail("bench sent a store across a quadword");
+
+    if (!(state[t] == T_CAPTURE || state[t] == T_ACTIVE)) begin
+      item.maybe = 1'b1;
+      stores.push_back(item);
+      return;
+    end
+
+    // allocate the lowest free line or overflow
+    if (!image[t].exists(line)) begin
+      slot = -1;
+      for (int i = 0; i < LINES; i++) begin
+        if (slot_owner[i] < 0) begin
+          slot = i;
+          break;
+        end
+      end
+      if (slot < 0) begin
+        item.dropped = 1'b1;
+        stores.push_back(item);
+        expect_abort(t, CAUSE_OVERFLOW, cycle + 2, hold_near(cycle - 2, cycle + 2) ? cycle + 60 : cycle + 2,
+                     last_free < cycle - 8, {12'h0, line, 7'h0});
+        return;
+      end
+      slot_owner[slot] = t;
+      slot_line[slot] = line;
+      entry.data = '0;
+      entry.held = '0;
+      entry.written = '0;
+      entry.bad_parity = '0;
+      for (int d = 0; d < 16; d++) entry.dw_take[d] = -100;
+      entry.slot = slot;
+      entry.slot_exact = (last_free < cycle - 8) && !hold_near(cycle - 4, cycle + 4);
+      entry.first_take = cycle;
+    end else begin
+      entry = image[t][line];
+    end
+
+    // merge reads of flipped words abort unless the write history supplies the word
+    dws = span_dws(lsu_st_addr, lsu_st_size);
+    partial = partial_dws(lsu_st_addr, lsu_st_size);
+    first_dw = lowest_bit(dws);
+    for (int d = 0; d < 16; d++) begin
+      if (!dws[d]) continue;
+      if (partial[d] && entry.written[d] && entry.bad_parity[d]) begin
+        if (cycle - entry.dw_take[d] <= 3)
+          expect_abort(t, CAUSE_PARITY, cycle + 2, cycle + 14, 1'b0, {12'h0, line, d[3:0], 3'h0});
+        else
+          expect_abort(t, CAUSE_PARITY, cycle + 2, hold_near(cycle - 2, cycle + 4) ? cycle + 60 : cycle + 14, 1'b1,
+                       {12'h0, line, d[3:0], 3'h0});
+      end
+      entry.bad_parity[d] = item.inject && (d == first_dw);
+      entry.dw_take[d] = cycle;
+    end
+    for (int j = 0; j <= int'(lsu_st_size); j++) begin
+      entry.data[(int'(lsu_st_addr[6:0]) + j) * 8 +: 8] = lsu_st_data[(int'(lsu_st_addr[3:0]) + j) * 8 +: 8];
+      entry.held[int'(lsu_st_addr[6:0]) + j] = 1'b1;
+    end
+    entry.written |= dws;
+    image[t][line] = entry;
+    stores.push_back(item);
+  endfunction
+
+  // a reported store becomes visible to lookups taken from the next cycle
+  function automatic void make_visible(store_t item);
+    line_t entry;
+    logic [44:0] line;
+    logic [15:0] dws;
+    int t;
+    if (item.maybe || item.dropped) return;
+    t = item.thread;
+    line = item.addr[51:7];
+    if (!image[t].exists(line)) return;
+    if (visible[t].exists(line)) begin
+      entry = visible[t][line];
+    end else begin
+      entry = image[t][line];
+      entry.data = '0;
+      entry.held = '0;
+      entry.written = '0;
+      entry.bad_parity = '0;
+    end
+    dws = span_dws(item.addr, item.size);
+    for (int d = 0; d < 16; d++) if (dws[d]) entry.bad_parity[d] = item.inject && (d == lowest_bit(dws));
+    for (int j = 0; j <= int'(item.size); j++) begin
+      entry.data[(int'(item.addr[6:0]) + j) * 8 +: 8] = item.data[(int'(item.addr[3:0]) + j) * 8 +: 8];
+      entry.held[int'(item.addr[6:0]) + j] = 1'b1;
+    end
+    entry.written |= dws;
+    visible[t][line] = entry;
+  endfunction
+
+  // what a lookup taken now may see
+  function automatic lookup_t snap_lookup(int t, logic [5:0] id, logic [51:0] addr, logic [3:0] size);
+    lookup_t item;
+    line_t entry;
+    logic [44:0] line;
+    int offset;
+    item.thread = t;
+    item.id = id;
+    item.addr = addr;
+    item.size = size;
+    item.take = cycle;
+    item.visible = 1'b0;
+    item.held = '0;
+    item.data = '0;
+    item.parity_error = 1'b0;
+    item.commit_gone = 1'b0;
+    line = addr[51:7];
+    if (visible[t].exists(line)) begin
+      entry = visible[t][line];
+      item.visible = 1'b1;
+      for (int j = 0; j <= int'(size); j++) begin
+        offset = int'(addr[6:0]) + j;
+        if (entry.held[offset]) begin
+          item.held[j] = 1'b1;
+          item.data[j*8 +: 8] = entry.data[offset*8 +: 8];
+        end
+      end
+      item.parity_error = (span_dws(addr, size) & entry.written & entry.bad_parity) != 0;
+    end
+    return item;
+  endfunction
+
+  // read ports a lookup needs: four banks, then three mask macros
+  function automatic logic [6:0] lookup_ports(lookup_t item);
+    logic [6:0] ports = '0;
+    int offset;
+    for (int j = 0; j <= int'(item.size); j++) begin
+      offset = int'(item.addr[6:0]) + j;
+      ports[(offset / 8) % 4] = 1'b1;
+      ports[4 + ((offset < 46) ? 0 : (offset < 92) ? 1 : 2)] = 1'b1;
+    end
+    return ports;
+  endfunction
+
+  // stores whose bytes are undefined for a lookup
+  function automatic bit store_undefined(store_t item, lookup_t look);
+    if (item.dropped || item.thread != look.thread) return 1'b0;
+    if (item.addr[51:7] != look.addr[51:7]) return 1'b0;
+    if (item.take > look.take + 5) return 1'b0;
+    return item.report < 0 || item.report >= look.take;
+  endfunction
+
+  function automatic bit merge_possible(longint when);
+    foreach (stores[i])
+      if (partial_dws(stores[i].addr, stores[i].size) != 0 && stores[i].take <= when) return 1'b1;
+    foreach (reported[i])
+      if (partial_dws(reported[i].addr, reported[i].size) != 0 && reported[i].take <= when && reported[i].report >= when)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit line_pending(lookup_t look);
+    foreach (stores[i]) if (store_undefined(stores[i], look)) return 1'b1;
+    foreach (reported[i]) if (store_undefined(reported[i], look)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // check one byte of an answer against the model
+  function automatic bit byte_allowed(lookup_t look, int j, bit hit, logic [7:0] value);
+    bit undefined = 1'b0;
+    int offset = int'(look.addr[6:0]) + j;
+    store_t item;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < ((pass == 0) ? stores.size() : reported.size()); i++) begin
+        item = (pass == 0) ? stores[i] : reported[i];
+        if (!store_undefined(item, look)) continue;
+        if (offset < int'(item.addr[6:0]) || offset > int'(item.addr[6:0]) + int'(item.size)) continue;
+        undefined = 1'b1;
+        if (hit && value == item.data[(int'(item.addr[3:0]) + offset - int'(item.addr[6:0])) * 8 +: 8]) return 1'b1;
+      end
+    end
+    if (undefined && !hit && value == 8'h00) return 1'b1;
+    if (hit != look.held[j]) return 1'b0;
+    return value == look.data[j*8 +: 8];
+  endfunction
+
+  // judge one answer of a load port
+  function automatic void check_answer(int p, lookup_t look, bit other_same, lookup_t other);
+    int t = look.thread;
+    bit pending = line_pending(look);
+    bit could_hit = look.visible || pending;
+    bit must_miss = (abort_cycle[t] == look.take + 1);
+    bit may_miss;
+    bit all_miss = (rsp_hit[p] == '0) && (rsp_data[p] == '0);
+    bit other_could;
+    bit ok = 1'b1;
+    logic [15:0] want_hit;
+    may_miss = must_miss || (abort_cycle[t] >= look.take + 2 && abort_cycle[t] <= look.take + 5)
+               || done_cycle[t] == look.take || done_cycle[t] == look.take - 1;
+    lookups_answered++;
+
+    // refused a read port
+    if (rsp_retry[p]) begin
+      lookups_retried++;
+      retry_seen.push_back(cycle);
+      if (!all_miss) fail($sformatf("port %0d: rsp_retry with rsp_hit %h", p, rsp_hit[p]));
+      if (must_miss) fail($sformatf("port %0d: rsp_retry for a lookup taken after its thread aborted", p));
+      if (!could_hit) fail($sformatf("port %0d: rsp_retry for a lookup of line %h that misses", p, look.addr[51:7]));
+      other_could = other_same && (other.visible || line_pending(other));
+      if (!(window_near(look.take - 3, look.take + 5) || merge_possible(look.take + 2)
+            || (other_could && (lookup_ports(look) & lookup_ports(other)) != 0)))
+        fail($sformatf("port %0d: rsp_retry taken in cycle %0d with no other reader of its banks", p, look.take));
+      return;
+    end
+    if (cycle - look.take > max_latency) max_latency = int'(cycle - look.take);
+
+    // a parity error answers as a miss and aborts
+    if (look.parity_error && !pending && !must_miss) begin
+      if (!all_miss) fail($sformatf("port %0d: lookup of a word with a parity error did not answer as a miss", p));
+      foreach (expects[t][i])
+        if (expects[t][i].cause == CAUSE_PARITY && expects[t][i].first == look.take + 2) begin
+          expects[t][i].definite = 1'b1;
+          expects[t][i].last = look.take + 9;
+        end
+      return;
+    end
+
+    // bytes held, in request order
+    for (int j = 0; j < 16; j++) begin
+      if (j > int'(look.size)) begin
+        if (rsp_hit[p][j] || rsp_data[p][j*8 +: 8] != 8'h00) ok = 1'b0;
+      end else if (!byte_allowed(look, j, rsp_hit[p][j], rsp_data[p][j*8 +: 8])) begin
+        ok = 1'b0;
+      end
+    end
+    if (must_miss) begin
+      if (!all_miss) fail($sformatf("port %0d: lookup taken after its thread aborted hit %h", p, rsp_hit[p]));
+    end else if (!ok && !(may_miss && all_miss)) begin
+      want_hit = look.held;
+      fail($sformatf("port %0d: lookup id %0d thread %0d addr %h size %0d taken in cycle %0d: got hit %h data %h, expected hit %h data %h",
+                     p, look.id, t, look.addr, look.size, look.take, rsp_hit[p], rsp_data[p], want_hit, look.data));
+    end
+    if (rsp_hit[p] != '0) lookups_hit++;
+  endfunction
+
+  // two lookups of one cycle: one read port each, or a conflict won in turn
+  function automatic void check_pair(lookup_t a, lookup_t b);
+    bit sure_a;
+    bit sure_b;
+    bit quiet;
+    int winner;
+    sure_a = a.visible && !line_pending(a) && !a.parity_error && abort_cycle[a.thread] < a.take - 8
+             && done_cycle[a.thread] < a.take - 8;
+    sure_b = b.visible && !line_pending(b) && !b.parity_error && abort_cycle[b.thread] < b.take - 8
+             && done_cycle[b.thread] < b.take - 8;
+    quiet = !window_near(a.take - 6, a.take + 8) && !merge_possible(a.take + 4);
+    if (sure_a && sure_b && quiet) begin
+      if ((lookup_ports(a) & lookup_ports(b)) != 0) begin
+        if (rsp_retry[0] == rsp_retry[1])
+          fail($sformatf("lookups taken in cycle %0d need one read port: expected rsp_retry on exactly one, got %b",
+                         a.take, rsp_retry));
+        winner = rsp_retry[0] ? 1 : 0;
+        pair_conflicts++;
+        if (conflict_winner >= 0 && last_grant == conflict_winner && winner == conflict_winner)
+          fail($sformatf("load port %0d won the read port twice in a row", winner));
+        conflict_winner = winner;
+        last_grant = winner;
+      end else begin
+        if (rsp_retry != 2'b00) fail($sformatf("lookups taken in cycle %0d need different read ports: both must be served", a.take));
+        last_grant = -1;
+      end
+    end else if (a.visible && !rsp_retry[0] && !(b.visible && !rsp_retry[1])) begin
+      last_grant = 0;
+    end else if (b.visible && !rsp_retry[1] && !(a.visible && !rsp_retry[0])) begin
+      last_grant = 1;
+    end else if (a.visible && b.visible) begin
+      last_grant = -1;
+    end
+  endfunction
+
+  function automatic void check_answers();
+    lookup_t look [2];
+    bit has [2];
+    for (int p = 0; p < 2; p++) begin
+      has[p] = 1'b0;
+      if (lookups[p].size() > 0 && lookups[p][0].take < cycle - 5)
+        fail($sformatf("port %0d: lookup id %0d taken in cycle %0d was not answered in cycle 5", p, lookups[p][0].id,
+                       lookups[p][0].take));
+      if (rsp_valid[p]) begin
+        if (lookups[p].size() == 0 || lookups[p][0].id != rsp_id[p])
+          fail($sformatf("port %0d: answer with id %0d that no lookup waits for", p, rsp_id[p]));
+        look[p] = lookups[p].pop_front();
+        if (cycle - look[p].take != 5)
+          fail($sformatf("port %0d: lookup id %0d answered %0d cycles after it was taken", p, look[p].id, cycle - look[p].take));
+        has[p] = 1'b1;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (!has[p]) continue;
+      check_answer(p, look[p], has[1 - p] && look[1 - p].take == look[p].take, look[1 - p]);
+      answers.push_back('{p, look[p].thread, look[p].addr, look[p].take, rsp_retry[p], rsp_hit[p], rsp_data[p]});
+    end
+    if (has[0] && has[1]) check_pair(look[0], look[1]);
+    else if (has[0] && look[0].visible && !rsp_retry[0]) last_grant = 0;
+    else if (has[1] && look[1].visible && !rsp_retry[1]) last_grant = 1;
+    while (retry_seen.size() > 0 && retry_seen[0] < cycle - 40) void'(retry_seen.pop_front());
+  endfunction
+
+  // store reports, in the order of the stores
+  function automatic void check_store_done();
+    store_t item;
+    if (!lsu_st_done) begin
+      foreach (stores[i]) begin
+        if (stores[i].maybe || stores[i].dropped) continue;
+        if (cycle > stores[i].take + 12 && !hold_near(stores[i].take, cycle))
+          fail($sformatf("store of thread %0d to %h taken in cycle %0d was not reported", stores[i].thread, stores[i].addr,
+                         stores[i].take));
+        if (cycle > stores[i].take + 400)
+          fail($sformatf("store taken in cycle %0d was not reported in 400 cycles", stores[i].take));
+        break;
+      end
+    end else begin
+      forever begin
+        if (stores.size() == 0) fail("lsu_st_done with no store outstanding");
+        item = stores[0];
+        if ((item.maybe || item.dropped) && (item.thread != lsu_st_done_thread || item.dropped)) begin
+          void'(stores.pop_front());
+          continue;
+        end
+        break;
+      end
+      if (item.thread != lsu_st_done_thread)
+        fail($sformatf("lsu_st_done for thread %0d, but the oldest store is of thread %0d", lsu_st_done_thread, item.thread));
+      if (cycle < item.take + 3)
+        fail($sformatf("store taken in cycle %0d reported after %0d cycles", item.take, cycle - item.take));
+      void'(stores.pop_front());
+      item.report = cycle;
+      reported.push_back(item);
+    end
+    while (reported.size() > 0 && reported[0].report < cycle - 12) void'(reported.pop_front());
+    while (stores.size() > 0 && (stores[0].maybe || stores[0].dropped) && stores[0].take < cycle - 60)
+      void'(stores.pop_front());
+  endfunction
+
+  // build the expected drain of a thread from its lines in line order
+  function automatic void build_beats(int t);
+    int order [$];
+    logic [44:0] keys [$];
+    int swap;
+    beat_t beat;
+    line_t entry;
+    beats.delete();
+    beats_in_order = 1'b1;
+    foreach (image[t][line]) begin
+      keys.push_back(line);
+      order.push_back(image[t][line].slot);
+      if (!image[t][line].slot_exact) beats_in_order = 1'b0;
+    end
+    for (int i = 0; i < order.size(); i++)
+      for (int k = 0; k + 1 < order.size() - i; k++)
+        if (order[k] > order[k + 1]) begin
+          swap = order[k];
+          order[k] = order[k + 1];
+          order[k + 1] = swap;
+          swap = 0;
+          {keys[k], keys[k + 1]} = {keys[k + 1], keys[k]};
+        end
+    foreach (keys[i]) begin
+      entry = image[t][keys[i]];
+      for (int b = 0; b < 4; b++) begin
+        beat.addr = {keys[i], b[1:0]};
+        beat.data = entry.data[b*256 +: 256];
+        beat.be = entry.held[b*32 +: 32];
+        beat.last = 1'b0;
+        beats.push_back(beat);
+      end
+    end
+    if (beats.size() > 0) beats[beats.size() - 1].last = 1'b1;
+    commit_lines = keys.size();
+  endfunction
+
+  // finish a thread's restore
+  function automatic void end_restore(int t);
+    if (constrained[t]) begin
+      state[t] = T_BACKOFF;
+      backoff_start[t] = restore_end[t];
+      if (retry_count[t] > int'(ctrl[3:0])) expect_abort(1 - t, CAUSE_YIELD, cycle, cycle + 100000, 1'b0);
+    end else begin
+      state[t] = T_IDLE;
+    end
+  endfunction
+
+  // an abort seen on cmp_abort
+  function automatic void observe_abort(int t, logic [2:0] cause);
+    abort_expect_t chosen;
+    bit found = 1'b0;
+    int best = 9;
+    int lines_low = 0;
+    int lines_high = 0;
+    int depth_now;
+    int retry_after;
+    foreach (expects[t][i]) begin
+      if (expects[t][i].first > cycle || expects[t][i].last < cycle) continue;
+      if (expects[t][i].definite && expects[t][i].first == cycle && expects[t][i].last == cycle)
+        if (cause_rank(expects[t][i].cause) < best) best = cause_rank(expects[t][i].cause);
+      if (expects[t][i].cause == cause && (!found || expects[t][i].first == cycle)) begin
+        chosen = expects[t][i];
+        found = 1'b1;
+      end
+    end
+    if (!found)
+      fail($sformatf("cmp_abort of thread %0d with cause %0d (%s), which nothing raised in state %s", t, cause,
+                     cause_name(cause), state_name(state[t])));
+    if (cause_rank(cause) > best)
+      fail($sformatf("thread %0d aborted with cause %s while a cause of higher priority met it", t, cause_name(cause)));
+    say($sformatf("thread %0d aborted, cause %s, in %s", t, cause_name(cause), state_name(state[t])));
+
+    // cancel of an open request
+    if (commit_open && commit_thread == t && !commit_draining) begin
+      if (!(l2_commit_cancel && l2_commit_thread == t))
+        fail($sformatf("thread %0d aborted in verify without l2_commit_cancel", t));
+      commit_open = 1'b0;
+      commit_free_cycle = cycle + 1;
+      window_close(cycle + 2);
+      beats.delete();
+    end
+
+    // diagnostic record
+    foreach (image[t][line]) begin
+      lines_high++;
+      if (image[t][line].first_take <= cycle - 2) lines_low++;
+    end
+    if (hold_near(cycle - 8, cycle)) lines_low = visible[t].num();
+    depth_now = (state[t] == T_FLUSH || state[t] == T_VERIFY) ? 0 : depth[t];
+    retry_after = constrained[t] ? ((retry_count[t] < 15) ? retry_count[t] + 1 : 15) : retry_count[t];
+    for (int k = 0; k < 32; k++) diag[t][k] = '0;
+    diag[t][0] = {38'h0, t[0], constrained[t], retry_after[3:0], depth_now[3:0], chosen.code, 5'h0, cause};
+    diag[t][1] = begin_iaddr[t];
+    diag[t][2] = (cause == CAUSE_EXPLICIT) ? chosen.iaddr : 64'h0;
+    diag_dw2_other[t] = (cause == CAUSE_NEST) ? chosen.iaddr : diag[t][2];
+    diag[t][3] = chosen.conflict;
+    diag[t][4] = {48'h0, save_mask[t]};
+    diag_lines_low[t] = lines_low;
+    diag_lines_high[t] = lines_high;
+    diag_valid[t] = 1'b1;
+
+    // thread state
+    retry_count[t] = retry_after;
+    aborts[t] = aborts[t] + 1;
+    abort_total++;
+    last_cause[t] = cause;
+    workload_abort(t, cause);
+    abort_cycle[t] = cycle;
+    state[t] = T_RESTORE;
+    restore_left[t] = save_mask[t];
+    restore_known[t] = (save_mask[t] != 0);
+    restore_end[t] = -1;
+    restore_limit[t] = cycle + 80;
+    foreach (stores[i]) if (stores[i].thread == t) stores[i].maybe = 1'b1;
+    for (int i = st_q.size() - 1; i >= 0; i--) if (st_q[i].thread == t) st_q.delete(i);
+    image[t].delete();
+    visible[t].delete();
+    free_slots(t);
+    expects[t].delete();
+    if (single_req[t]) begin
+      single_req[t] = 1'b0;
+      single_fall[t] = cycle;
+    end
+  endfunction
+
+  // a commit of thread t completes
+  function automatic void commit_complete(int t);
+    say($sformatf("thread %0d committed", t));
+    commits[t] = commits[t] + 1;
+    commit_total++;
+    workload_commit(t);
+    retry_count[t] = 0;
+    state[t] = T_IDLE;
+    flush_cycle[t] = -1;
+    if (single_req[t]) begin
+      single_req[t] = 1'b0;
+      single_fall[t] = cycle;
+    end
+  endfunction
+
+  // a drain beat against the thread's lines
+  function automatic void check_beat();
+    beat_t want;
+    int t = commit_thread;
+    int found;
+    int bytes = 0;
+    logic [15:0] bad_words;
+    bit want_poison;
+    if (!commit_open || !commit_reading) fail("drain beat with no commit past its commit point");
+    if (commit_ack_cycle < 0 || cycle <= commit_ack_cycle + 1) fail("drain beat before l2_commit_ack was received");
+    if (credits <= 0) fail("drain beat sent without a credit");
+    credits--;
+    if (!commit_draining) begin
+      commit_draining = 1'b1;
+      state[t] = T_DRAIN;
+      say($sformatf("thread %0d drains %0d lines", t, commit_lines));
+    end
+    if (beats.size() == 0) fail("more drain beats than the thread's lines need");
+
+    // lines drain in line order, four beats each
+    if (!beats_in_order && l2_addr[1:0] == 2'b00 && beats[0].addr != l2_addr) begin
+      found = -1;
+      foreach (beats[i]) if (beats[i].addr == l2_addr && found < 0) found = i;
+      if (found < 0) fail($sformatf("drain beat address %h is not a line of thread %0d", l2_addr, t));
+      for (int b = 3; b >= 0; b--) begin
+        want = beats[found + b];
+        beats.delete(found + b);
+        beats.push_front(want);
+      end
+      for (int i = 0; i < beats.size(); i++) beats[i].last = (i == beats.size() - 1);
+    end
+    want = beats.pop_front();
+    if (l2_addr != want.addr) fail($sformatf("drain beat address %h, expected %h", l2_addr, want.addr));
+    if (l2_be != want.be) fail($sformatf("drain beat %h byte enables %h, expected %h", l2_addr, l2_be, want.be));
+    for (int i = 0; i < 32; i++)
+      if (want.be[i] && l2_data[i*8 +: 8] != want.data[i*8 +: 8])
+        fail($sformatf("drain beat %h byte %0d is %h, expected %h", l2_addr, i, l2_data[i*8 +: 8], want.data[i*8 +: 8]));
+    if (l2_last != want.last) fail($sformatf("drain beat %h: l2_last %b, expected %b", l2_addr, l2_last, want.last));
+
+    // poison only for a flipped word, which the verify pass would have caught
+    want_poison = 1'b0;
+    if (image[t].exists(l2_addr[46:2])) begin
+      bad_words = image[t][l2_addr[46:2]].written & image[t][l2_addr[46:2]].bad_parity;
+      want_poison = bad_words[l2_addr[1:0]*4 +: 4] != 4'h0;
+    end
+    if (l2_poison != want_poison) fail($sformatf("drain beat %h: l2_poison %b, expected %b", l2_addr, l2_poison, want_poison));
+    if (l2_poison) error_bit = 1'b1;
+    workload_beat(t);
+
+    for (int i = 0; i < 32; i++) bytes += l2_be[i];
+    if (drain_measure) begin
+      if (drain_first < 0) drain_first = cycle;
+      drain_last = cycle;
+      drain_bytes += bytes;
+    end
+    beats_total++;
+    beat_cycles.push_back(cycle);
+    if (credit_auto) credit_due.push_back(cycle + credit_delay);
+    if (l2_last) begin
+      state[t] = T_WAIT_DONE;
+      commit_reading = 1'b0;
+      window_close(cycle + 2);
+      if (done_auto) done_due.push_back(cycle + done_delay);
+    end
+  endfunction
+
+  function automatic bit stores_left(int t);
+    foreach (stores[i]) if (stores[i].thread == t && !stores[i].maybe && !stores[i].dropped) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_zero_outputs(string when);
+    if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) fail($sformatf("a ready is high %s", when));
+    if (lsu_st_done || lsu_st_done_thread || rsp_valid != 2'b00 || rsp_retry != 2'b00 || rsp_id[0] != 0 || rsp_id[1] != 0
+        || rsp_data[0] != 0 || rsp_data[1] != 0 || rsp_hit[0] != 0 || rsp_hit[1] != 0)
+      fail($sformatf("a store or load output is not low %s", when));
+    if (rf_rd_req || rf_rd_thread || rf_rd_mask != 0 || rf_wr_valid || rf_wr_thread || rf_wr_pair != 0 || rf_wr_data != 0)
+      fail($sformatf("a register file output is not low %s", when));
+    if (l2_commit_req || l2_commit_thread || l2_commit_cancel || l2_valid || l2_addr != 0 || l2_data != 0 || l2_be != 0
+        || l2_last || l2_poison)
+      fail($sformatf("an L2 output is not low %s", when));
+    if (cmp_abort != 0 || cmp_abort_cause != 0 || cmp_commit_done != 0 || cmp_retry != 0 || cmp_single_thread_req != 0)
+      fail($sformatf("a completion output is not low %s", when));
+  endfunction
+
+  // print the active outputs of a cycle
+  function automatic void trace_outputs();
+    string text = "";
+    if (lsu_st_done) text = {text, $sformatf(" st_done t%0d", lsu_st_done_thread)};
+    if (!lsu_st_ready) text = {text, " st_hold"};
+    for (int p = 0; p < 2; p++)
+      if (rsp_valid[p]) text = {text, $sformatf(" rsp%0d id%0d retry%b hit%h", p, rsp_id[p], rsp_retry[p], rsp_hit[p])};
+    if (rf_rd_req) text = {text, $sformatf(" rd_req t%0d %h", rf_rd_thread, rf_rd_mask)};
+    if (rf_wr_valid) text = {text, $sformatf(" rf_wr t%0d pair%0d", rf_wr_thread, rf_wr_pair)};
+    if (l2_commit_req) text = {text, $sformatf(" commit_req t%0d", l2_commit_thread)};
+    if (l2_commit_cancel) text = {text, $sformatf(" cancel t%0d", l2_commit_thread)};
+    if (l2_valid) text = {text, $sformatf(" beat %h be %h last%b", l2_addr, l2_be, l2_last)};
+    if (cmp_abort != 0) text = {text, $sformatf(" abort %b cause %h", cmp_abort, cmp_abort_cause)};
+    if (cmp_commit_done != 0) text = {text, $sformatf(" commit_done %b", cmp_commit_done)};
+    if (cmp_retry != 0) text = {text, $sformatf(" retry %b", cmp_retry)};
+    if (cmp_single_thread_req != 0) text = {text, $sformatf(" single %b", cmp_single_thread_req)};
+    if (!cmp_ev_ready) text = {text, " ev_hold"};
+    if (text != "") $display("[%0d] out%s", cycle, text);
+  endfunction
+
+  function automatic void trace_inputs();
+    string text = "";
+    if (lsu_st_valid) text = {text, $sformatf(" st%s t%0d %h/%0d", lsu_st_ready ? "" : "(wait)", lsu_st_thread, lsu_st_addr, lsu_st_size)};
+    for (int p = 0; p < 2; p++)
+      if (ld_valid[p]) text = {text, $sformatf(" ld%0d t%0d id%0d %h/%0d", p, ld_thread[p], ld_id[p], ld_addr[p], ld_size[p])};
+    if (snp_valid) text = {text, $sformatf(" snoop %h t%b", snp_addr, snp_threads)};
+    if (cmp_ev_valid) text = {text, $sformatf(" ev%s type%0d t%0d", cmp_ev_ready ? "" : "(wait)", cmp_ev_type, cmp_ev_thread)};
+    if (rf_cap_valid) text = {text, $sformatf(" cap t%0d pair%0d", rf_cap_thread, rf_cap_pair)};
+    if (l2_commit_ack) text = {text, " ack"};
+    if (l2_commit_done) text = {text, " done"};
+    if (l2_credit) text = {text, " credit"};
+    if (text != "") $display("[%0d] in %s", cycle, text);
+  endfunction
+
+  // outputs of this cycle
+  function automatic void watch_outputs();
+    int t;
+    int low;
+    if (!reset_seen) return;
+    if (trace) trace_outputs();
+    if (!rst_n) begin
+      if (cycle >= reset_fall + 1) check_zero_outputs("in reset");
+      return;
+    end
+    if (!unit_up) begin
+      if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) begin
+        unit_up = 1'b1;
+        up_cycle = cycle;
+        say($sformatf("unit ready %0d cycles after rst_n rose", cycle - reset_rise));
+      end else begin
+        if (cycle > reset_rise + 6) fail("readies did not rise after the reset ended");
+        check_zero_outputs("before the reset synchronizer released");
+        return;
+      end
+    end
+    if ($isunknown({lsu_st_ready, lsu_st_done, lsu_st_done_thread, ld_ready, rsp_valid, rsp_retry, rsp_id[0], rsp_id[1],
+                    rsp_data[0], rsp_data[1], rsp_hit[0], rsp_hit[1], rf_rd_req, rf_rd_thread, rf_rd_mask, rf_wr_valid,
+                    rf_wr_thread, rf_wr_pair, rf_wr_data, l2_commit_req, l2_commit_thread, l2_commit_cancel, l2_valid,
+                    l2_addr, l2_data, l2_be, l2_last, l2_poison, cmp_ev_ready, cmp_abort, cmp_abort_cause,
+                    cmp_commit_done, cmp_retry, cmp_single_thread_req}))
+      fail("an output is unknown");
+
+    // qualified outputs are zero while their qualifier is low
+    if (!lsu_st_done && lsu_st_done_thread) fail("lsu_st_done_thread high without lsu_st_done");
+    for (int p = 0; p < 2; p++)
+      if (!rsp_valid[p] && (rsp_retry[p] || rsp_id[p] != 0 || rsp_data[p] != 0 || rsp_hit[p] != 0))
+        fail($sformatf("load port %0d response signals not zero without rsp_valid", p));
+    if (!rf_rd_req && (rf_rd_thread || rf_rd_mask != 0)) fail("rf_rd signals not zero without rf_rd_req");
+    if (!rf_wr_valid && (rf_wr_thread || rf_wr_pair != 0 || rf_wr_data != 0)) fail("rf_wr signals not zero without rf_wr_valid");
+    if (!l2_commit_req && !l2_commit_cancel && l2_commit_thread) fail("l2_commit_thread high without request or cancel");
+    if (!l2_valid && (l2_addr != 0 || l2_data != 0 || l2_be != 0 || l2_last || l2_poison))
+      fail("drain signals not zero without l2_valid");
+    for (int i = 0; i < 2; i++)
+      if (!cmp_abort[i] && cmp_abort_cause[3*i +: 3] != 0) fail($sformatf("cmp_abort_cause of thread %0d without cmp_abort", i));
+
+    // readies
+    if (ld_ready != 2'b11) fail($sformatf("load ready low (%b) outside reset", ld_ready));
+    if (!lsu_st_ready) hold_cycles.push_back(cycle);
+    while (hold_cycles.size() > 0 && hold_cycles[0] <= cycle - 10) begin
+      if (!(hold_near(hold_cycles[0] - 8, hold_cycles[0] + 2) || hold_cycles[0] < up_cycle + 3 || hold_stores))
+        fail($sformatf("lsu_st_ready low in cycle %0d with no drain or load priority to hold the store pipe", hold_cycles[0]));
+      void'(hold_cycles.pop_front());
+    end
+
+    check_store_done();
+    check_answers();
+
+    // register capture request
+    if (rf_rd_req) begin
+      t = rf_rd_thread;
+      if (rd_first[t] < 0 || cycle < rd_first[t]) fail($sformatf("rf_rd_req for thread %0d that no begin asked for", t));
+      if (rf_rd_mask != save_mask[t])
+        fail($sformatf("rf_rd_mask %h for thread %0d, expected %h", rf_rd_mask, t, save_mask[t]));
+      rd_first[t] = -1;
+      schedule_capture(t, rf_rd_mask);
+    end
+    for (int i = 0; i < 2; i++)
+      if (rd_first[i] >= 0 && cycle > rd_last[i]) fail($sformatf("no rf_rd_req after the begin of thread %0d", i));
+
+    // restore pairs in ascending order
+    if (rf_wr_valid) begin
+      t = rf_wr_thread;
+      if (state[t] != T_RESTORE || restore_left[t] == 0)
+        fail($sformatf("rf_wr of thread %0d in state %s with nothing to restore", t, state_name(state[t])));
+      if (capture_left[t] != 0 || cycle <= capture_end[t])
+        fail($sformatf("rf_wr of thread %0d before its capture ended", t));
+      low = lowest_bit(restore_left[t]);
+      if (rf_wr_pair != low) fail($sformatf("rf_wr pair %0d of thread %0d, expected pair %0d", rf_wr_pair, t, low));
+      if (rf_wr_data != snapshot[t][low])
+        fail($sformatf("rf_wr pair %0d of thread %0d: data %h, expected %h", low, t, rf_wr_data, snapshot[t][low]));
+      restore_left[t][low] = 1'b0;
+      if (restore_left[t] == 0) begin
+        restore_end[t] = cycle;
+        end_restore(t);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (state[i] == T_RESTORE && restore_known[i] && capture_left[i] == 0
+          && cycle > ((abort_cycle[i] > capture_end[i]) ? abort_cycle[i] : capture_end[i]) + 80)
+        fail($sformatf("restore of thread %0d did not finish", i));
+      if (state[i] == T_RESTORE && !restore_known[i] && cycle >= restore_limit[i]) begin
+        restore_end[i] = -1;
+        end_restore(i);
+      end
+    end
+
+    // commit request and cancel
+    if (l2_commit_cancel) begin
+      if (l2_commit_req) fail("l2_commit_req and l2_commit_cancel in one cycle");
+      if (!cmp_abort[l2_commit_thread]) fail("l2_commit_cancel without an abort of its thread");
+      if (!(commit_open && commit_thread == l2_commit_thread && !commit_draining))
+        fail("l2_commit_cancel with no request in verify");
+    end
+    if (l2_commit_req) begin
+      t = l2_commit_thread;
+      if (state[t] != T_FLUSH) fail($sformatf("l2_commit_req for thread %0d in state %s", t, state_name(state[t])));
+      if (commit_open || cycle < commit_free_cycle) fail("l2_commit_req while another commit is in progress");
+      if (image[t].num() == 0) fail($sformatf("l2_commit_req for thread %0d, which holds no line", t));
+      commit_open = 1'b1;
+      commit_reading = 1'b1;
+      commit_thread = t[0];
+      commit_req_cycle = cycle;
+      commit_ack_cycle = -1;
+      commit_draining = 1'b0;
+      build_beats(t);
+      state[t] = T_VERIFY;
+      say($sformatf("thread %0d requests its commit, %0d lines", t, commit_lines));
+      foreach (image[t][line]) begin
+        for (int d = 0; d < 16; d++)
+          if (image[t][line].written[d] && image[t][line].bad_parity[d])
+            expect_abort(t, CAUSE_PARITY, cycle, cycle + 8 * commit_lines + 60, 1'b1, {12'h0, line, d[3:0], 3'h0});
+      end
+      if (ack_auto) ack_due.push_back(cycle + ack_delay);
+    end
+
+    // drain beats
+    credit_history[cycle % 16] = credits;
+    if (l2_valid) begin
+      check_beat();
+    end else if (commit_open && commit_draining && commit_reading) begin
+      low = L2_CREDITS;
+      for (int i = 0; i < 9; i++) if (credit_history[(cycle - i) % 16] < low) low = credit_history[(cycle - i) % 16];
+      if (low > 4) fail($sformatf("drain paused with %0d credits available", credits));
+    end
+    if (commit_open && commit_reading && !commit_draining && commit_ack_cycle >= 0
+        && cycle > ((commit_ack_cycle > commit_req_cycle + 8 * commit_lines) ? commit_ack_cycle : commit_req_cycle + 8 * commit_lines) + 80)
+      fail("drain did not start after the acknowledge");
+
+    // retries before aborts, so that a yield finds its cause
+    for (int i = 0; i < 2; i++) if (cmp_retry[i]) handle_retry(i);
+    for (int i = 0; i < 2; i++) if (cmp_abort[i]) observe_abort(i, cmp_abort_cause[3*i +: 3]);
+    for (int i = 0; i < 2; i++) begin
+      for (int k = expects[i].size() - 1; k >= 0; k--) begin
+        if (expects[i][k].last >= cycle) continue;
+        if (expects[i][k].definite)
+          fail($sformatf("thread %0d did not abort with cause %s by cycle %0d (state %s)", i,
+                         cause_name(expects[i][k].cause), expects[i][k].last, state_name(state[i])));
+        expects[i].delete(k);
+      end
+    end
+
+    // commit done pulses
+    for (int i = 0; i < 2; i++) begin
+      if (commit_done_due[i] == cycle) begin
+        if (!cmp_commit_done[i]) fail($sformatf("no cmp_commit_done for thread %0d the cycle after l2_commit_done arrived", i));
+        commit_done_due[i] = -1;
+        commit_complete(i);
+      end else if (cmp_commit_done[i]) begin
+        if (state[i] == T_FLUSH && image[i].num() == 0 && !stores_left(i) && !commit_open && cycle > flush_cycle[i])
+          commit_complete(i);
+        else
+          fail($sformatf("cmp_commit_done for thread %0d in state %s without a finished commit", i, state_name(state[i])));
+      end
+    end
+
+    // a thread in flush must move on once its stores are written and the engine is free
+    for (int i = 0; i < 2; i++) begin
+      if (state[i] == T_FLUSH && !commit_open && !stores_left(i) && cycle >= commit_free_cycle) begin
+        if (flush_ready[i] < 0) flush_ready[i] = cycle;
+        else if (cycle > flush_ready[i] + 24 && !hold_near(cycle - 24, cycle))
+          fail($sformatf("thread %0d stays in flush with its stores written and the engine free", i));
+      end else begin
+        flush_ready[i] = -1;
+      end
+    end
+
+    // single-thread requests
+    if (cmp_single_thread_req == 2'b11) fail("both single-thread requests raised");
+    for (int i = 0; i < 2; i++)
+      if (cmp_single_thread_req[i] != single_req[i])
+        if (!(cmp_single_thread_req[i] && !single_req[i] && cycle <= single_fall[i] + 1))
+          fail($sformatf("cmp_single_thread_req[%0d] is %b, expected %b", i, cmp_single_thread_req[i], single_req[i]));
+  endfunction
+
+  // end of a backoff
+  function automatic void handle_retry(int t);
+    int bits;
+    logic [15:0] mask;
+    longint delay;
+    bit match;
+    int other = 1 - t;
+    if (!(state[t] == T_BACKOFF || (state[t] == T_RESTORE && !restore_known[t] && constrained[t])))
+      fail($sformatf("cmp_retry of thread %0d in state %s", t, state_name(state[t])));
+    bits = (retry_count[t] + 1 < backoff_limit()) ? retry_count[t] + 1 : backoff_limit();
+    mask = 16'((32'h1 << bits) - 1);
+    if (state[t] == T_BACKOFF && backoff_start[t] >= 0) begin
+      delay = cycle - backoff_start[t];
+      say($sformatf("thread %0d retries %0d cycles after its restore, mask %h", t, delay, mask));
+      if (delay < 1 || delay > 1 + longint'(mask) + 4)
+        fail($sformatf("backoff of thread %0d lasted %0d cycles, outside 1 + (lfsr & %h)", t, delay, mask));
+      if (lfsr_known) begin
+        match = 1'b0;
+        for (longint k = backoff_start[t] - 4; k <= backoff_start[t] + 2; k++)
+          for (int o = -1; o <= 3; o++)
+            if (delay == 1 + longint'(lfsr_after(k - up_cycle) & mask) + o) match = 1'b1;
+        if (!match) fail($sformatf("backoff of thread %0d (%0d cycles) does not follow the LFSR", t, delay));
+      end
+    end
+    if (retry_count[t] > int'(ctrl[3:0])) begin
+      if (single_req[other]) fail($sformatf("thread %0d retried above the threshold while thread %0d holds its request", t, other));
+      if (!cmp_single_thread_req[t]) fail($sformatf("no cmp_single_thread_req with the retry of thread %0d above the threshold", t));
+      single_req[t] = 1'b1;
+      say($sformatf("thread %0d asks for single-thread mode", t));
+      foreach (expects[other][i]) if (expects[other][i].cause == CAUSE_YIELD) expects[other][i].last = cycle + 2;
+      if (abortable(other)) expect_abort(other, CAUSE_YIELD, cycle, cycle + 2, !(state[other] == T_VERIFY && commit_ack_cycle >= 0));
+    end
+    state[t] = T_IDLE;
+    retry_cycle[t] = cycle;
+  endfunction
+
+  function automatic logic [127:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // the register file answers a capture request
+  function automatic void schedule_capture(int t, logic [15:0] mask);
+    int pairs [$];
+    int pick;
+    int swap;
+    longint due;
+    capture_req_t item;
+    for (int k = 0; k < 16; k++) if (mask[k]) pairs.push_back(k);
+    if (rf_order == 1) pairs.reverse();
+    if (rf_order == 2)
+      for (int i = pairs.size() - 1; i > 0; i--) begin
+        pick = $urandom_range(0, i);
+        swap = pairs[i];
+        pairs[i] = pairs[pick];
+        pairs[pick] = swap;
+      end
+    due = cycle + rf_delay;
+    foreach (pairs[i]) begin
+      if (rf_gap > 0) due += $urandom_range(0, rf_gap);
+      item.due = due;
+      item.thread = t[0];
+      item.pair = pairs[i][3:0];
+      item.data = random_data();
+      cap_q.push_back(item);
+      due++;
+    end
+  endfunction
+
+  function automatic bit store_open(int t);
+    return state[t] == T_CAPTURE || state[t] == T_ACTIVE;
+  endfunction
+
+  function automatic bit end_waits_for_stores(int t);
+    foreach (st_q[i]) if (st_q[i].thread == t) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // drive the inputs of this cycle
+  function automatic void drive_inputs();
+    int pick;
+
+    // store port
+    lsu_st_valid = 1'b0;
+    lsu_st_thread = 1'b0;
+    lsu_st_addr = '0;
+    lsu_st_size = '0;
+    lsu_st_data = '0;
+    if (st_q.size() > 0 && !hold_stores && (store_open(st_q[0].thread) || !rst_n)) begin
+      lsu_st_valid = 1'b1;
+      lsu_st_thread = st_q[0].thread;
+      lsu_st_addr = st_q[0].addr;
+      lsu_st_size = st_q[0].size;
+      lsu_st_data = st_q[0].data;
+    end
+
+    // load ports
+    for (int p = 0; p < 2; p++) begin
+      ld_valid[p] = 1'b0;
+      ld_thread[p] = 1'b0;
+      ld_id[p] = '0;
+      ld_addr[p] = '0;
+      ld_size[p] = '0;
+      if (ld_q[p].size() > 0) begin
+        ld_valid[p] = 1'b1;
+        ld_thread[p] = ld_q[p][0].thread;
+        ld_id[p] = next_id[p];
+        ld_addr[p] = ld_q[p][0].addr;
+        ld_size[p] = ld_q[p][0].size;
+      end
+    end
+
+    // snoop port
+    snp_valid = 1'b0;
+    snp_addr = '0;
+    snp_threads = '0;
+    if (sn_q.size() > 0) begin
+      snp_valid = 1'b1;
+      snp_addr = sn_q[0].line;
+      snp_threads = sn_q[0].threads;
+      void'(sn_q.pop_front());
+    end
+
+    // completion port
+    cmp_ev_valid = 1'b0;
+    cmp_ev_type = '0;
+    cmp_ev_thread = 1'b0;
+    cmp_ev_mask = '0;
+    cmp_ev_constrained = 1'b0;
+    cmp_ev_code = '0;
+    cmp_ev_iaddr = '0;
+    if (ev_q.size() > 0 && !(ev_q[0].kind == EV_END && end_waits_for_stores(ev_q[0].thread))) begin
+      cmp_ev_valid = 1'b1;
+      cmp_ev_type = ev_q[0].kind;
+      cmp_ev_thread = ev_q[0].thread;
+      cmp_ev_mask = ev_q[0].mask;
+      cmp_ev_constrained = ev_q[0].constrained;
+      cmp_ev_code = ev_q[0].code;
+      cmp_ev_iaddr = ev_q[0].iaddr;
+    end
+
+    // register file captures, earliest first
+    rf_cap_valid = 1'b0;
+    rf_cap_thread = 1'b0;
+    rf_cap_pair = '0;
+    rf_cap_data = '0;
+    pick = -1;
+    foreach (cap_q[i]) if (cap_q[i].due <= cycle && (pick < 0 || cap_q[i].due < cap_q[pick].due)) pick = i;
+    if (pick >= 0) begin
+      rf_cap_valid = 1'b1;
+      rf_cap_thread = cap_q[pick].thread;
+      rf_cap_pair = cap_q[pick].pair;
+      rf_cap_data = cap_q[pick].data;
+      cap_q.delete(pick);
+    end
+
+    // L2 answers
+    l2_commit_ack = 1'b0;
+    l2_commit_done = 1'b0;
+    l2_credit = 1'b0;
+    if (ack_due.size() > 0 && ack_due[0] <= cycle) begin
+      l2_commit_ack = 1'b1;
+      void'(ack_due.pop_front());
+    end
+    if (done_due.size() > 0 && done_due[0] <= cycle) begin
+      l2_commit_done = 1'b1;
+      void'(done_due.pop_front());
+    end
+    if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      l2_credit = 1'b1;
+      void'(credit_due.pop_front());
+    end
+  endfunction
+
+  // open a transaction at depth 0
+  function automatic void open_transaction(int t);
+    depth[t] = 1;
+    save_mask[t] = cmp_ev_mask;
+    constrained[t] = cmp_ev_constrained;
+    begin_iaddr[t] = cmp_ev_iaddr;
+    capture_end[t] = -1;
+    if (cmp_ev_mask != 0) begin
+      state[t] = T_CAPTURE;
+      capture_left[t] = cmp_ev_mask;
+      rd_first[t] = cycle + 1;
+      rd_last[t] = cycle + 6;
+    end else begin
+      state[t] = T_ACTIVE;
+    end
+    if (state[1 - t] == T_BACKOFF && retry_count[1 - t] > int'(ctrl[3:0]))
+      expect_abort(t, CAUSE_YIELD, cycle, cycle + 100000, 1'b0);
+  endfunction
+
+  function automatic bit event_can_go(logic [1:0] kind, int t);
+    case (state[t])
+      T_IDLE, T_ACTIVE: return 1'b1;
+      T_CAPTURE: return kind != EV_END;
+      T_RESTORE, T_BACKOFF: return kind != EV_BEGIN;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // a transaction event taken from the port
+  function automatic void take_event();
+    int t = cmp_ev_thread;
+    case (cmp_ev_type)
+      EV_BEGIN: begin
+        case (state[t])
+          T_IDLE: open_transaction(t);
+          T_RESTORE: begin
+            if (restore_known[t] || constrained[t])
+              fail($sformatf("begin of thread %0d taken during its restore", t));
+            end_restore(t);
+            open_transaction(t);
+          end
+          T_CAPTURE, T_ACTIVE: begin
+            if (depth[t] == 15) expect_abort(t, CAUSE_NEST, cycle + 1, cycle + 8, 1'b1, 64'h0, 8'h0, cmp_ev_iaddr);
+            else depth[t]++;
+          end
+          default: fail($sformatf("begin of thread %0d taken in state %s", t, state_name(state[t])));
+        endcase
+      end
+      EV_END: begin
+        case (state[t])
+          T_IDLE, T_RESTORE, T_BACKOFF: ;
+          T_ACTIVE: begin
+            depth[t]--;
+            if (depth[t] == 0) begin
+              state[t] = T_FLUSH;
+              flush_cycle[t] = cycle;
+            end
+          end
+          default: fail($sformatf("end of thread %0d taken in state %s", t, state_name(state[t])));
+        endcase
+      end
+      EV_ABORT: begin
+        case (state[t])
+          T_IDLE, T_RESTORE, T_BACKOFF: ;
+          T_CAPTURE, T_ACTIVE: expect_abort(t, CAUSE_EXPLICIT, cycle + 1, cycle + 8, 1'b1, 64'h0, cmp_ev_code, cmp_ev_iaddr);
+          default: fail($sformatf("abort event of thread %0d taken in state %s", t, state_name(state[t])));
+        endcase
+      end
+      default: fail("bench sent a reserved event type");
+    endcase
+  endfunction
+
+  // transfers of this cycle
+  function automatic void watch_inputs();
+    lookup_t look;
+    if (trace) trace_inputs();
+    if (!reset_seen && rst_n) return;
+    if (!rst_n) begin
+      if (!reset_seen || reset_rise >= 0 || reset_fall < 0) begin
+        reset_seen = 1'b1;
+        reset_fall = cycle;
+        reset_rise = -1;
+        reset_model();
+        say("rst_n asserted");
+      end
+      if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) fail("a ready is high while rst_n is low");
+      return;
+    end
+    if (reset_rise < 0) begin
+      reset_rise = cycle;
+      say("rst_n released");
+    end
+    if (!unit_up) begin
+      if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) fail("a ready rose between clock edges");
+      return;
+    end
+
+    // lookups see the stores reported before this cycle
+    for (int p = 0; p < 2; p++) begin
+      if (ld_valid[p] && ld_ready[p]) begin
+        look = snap_lookup(ld_thread[p], ld_id[p], ld_addr[p], ld_size[p]);
+        if (look.parity_error) begin
+          for (int j = 0; j <= int'(look.size); j++) begin
+            if (look.parity_error && visible[look.thread][look.addr[51:7]].bad_parity[(int'(look.addr[6:0]) + j) / 8]
+                && visible[look.thread][look.addr[51:7]].written[(int'(look.addr[6:0]) + j) / 8]) begin
+              expect_abort(look.thread, CAUSE_PARITY, cycle + 2, cycle + 9, 1'b0,
+                           {12'h0, look.addr[51:7], 4'((int'(look.addr[6:0]) + j) / 8), 3'h0});
+              break;
+            end
+          end
+        end
+        lookups[p].push_back(look);
+        void'(ld_q[p].pop_front());
+        next_id[p]++;
+      end
+    end
+    foreach (reported[i]) if (reported[i].report == cycle) make_visible(reported[i]);
+    for (int i = 0; i < 2; i++)
+      if (done_cycle[i] == cycle - 1) begin
+        image[i].delete();
+        visible[i].delete();
+        free_slots(i);
+      end
+
+    // L2 answers
+    if (l2_credit) begin
+      credits++;
+      if (credits > L2_CREDITS) fail("bench returned more credits than beats");
+    end
+    if (l2_commit_ack && commit_open && commit_ack_cycle < 0 && !commit_draining) commit_ack_cycle = cycle;
+    if (l2_commit_done && commit_open && state[commit_thread] == T_WAIT_DONE) begin
+      done_cycle[commit_thread] = cycle;
+      commit_done_due[commit_thread] = cycle + 2;
+      commit_open = 1'b0;
+      commit_free_cycle = cycle + 2;
+    end
+
+    // store
+    if (lsu_st_valid && lsu_st_ready) begin
+      take_store();
+      void'(st_q.pop_front());
+    end
+
+    // snoop compared in the next cycle
+    if (snp_valid) begin
+      for (int t = 0; t < 2; t++) begin
+        if (!snp_threads[t] || !image[t].exists(snp_addr)) continue;
+        case (state[t])
+          T_CAPTURE, T_ACTIVE, T_FLUSH:
+            expect_abort(t, CAUSE_SNOOP, cycle + 2, cycle + 2, 1'b1, {12'h0, snp_addr, 7'h0});
+          T_VERIFY:
+            expect_abort(t, CAUSE_SNOOP, cycle + 2, cycle + 2, commit_ack_cycle < 0 || commit_ack_cycle == cycle,
+                         {12'h0, snp_addr, 7'h0});
+          default: ;
+        endcase
+      end
+    end
+
+    // transaction events, before this cycle's capture
+    if (cmp_ev_valid && cmp_ev_ready) begin
+      take_event();
+      void'(ev_q.pop_front());
+      ev_blocked_since = -1;
+    end else if (cmp_ev_valid && event_can_go(cmp_ev_type, cmp_ev_thread)) begin
+      if (ev_blocked_since < 0) ev_blocked_since = cycle;
+      else if (cycle > ev_blocked_since + 12)
+        fail($sformatf("event %0d of thread %0d not taken in state %s", cmp_ev_type, cmp_ev_thread, state_name(state[cmp_ev_thread])));
+    end else begin
+      ev_blocked_since = -1;
+    end
+
+    // register pairs
+    if (rf_cap_valid) begin
+      if (!capture_left[rf_cap_thread][rf_cap_pair]) fail("bench sent a pair that was not asked for");
+      snapshot[rf_cap_thread][rf_cap_pair] = rf_cap_data;
+      capture_left[rf_cap_thread][rf_cap_pair] = 1'b0;
+      if (capture_left[rf_cap_thread] == 0) begin
+        capture_end[rf_cap_thread] = cycle;
+        if (state[rf_cap_thread] == T_CAPTURE) state[rf_cap_thread] = T_ACTIVE;
+      end
+    end
+  endfunction
+
+  // APB master
+  int apb_count = 0;
+  int pclk_reset_edges = 0;
+  int clk_reset_pclk_edges = 0;
+  int apb_transfers = 0;
+
+  always @(posedge pclk) begin
+    pclk_reset_edges <= presetn ? 0 : pclk_reset_edges + 1;
+    clk_reset_pclk_edges <= rst_n ? 0 : clk_reset_pclk_edges + 1;
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit now,
+                              output logic [31:0] rdata, output bit err, output bit abandoned);
+    int waited = 0;
+    rdata = '0;
+    err = 1'b0;
+    abandoned = 1'b0;
+    if (!now) @(negedge pclk);
+    while (!presetn) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : '0;
+    @(negedge pclk);
+    if (!presetn) begin
+      abandoned = 1'b1;
+    end else begin
+      apb_penable = 1'b1;
+      forever begin
+        if (!presetn) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          err = apb_pslverr;
+          break;
+        end
+        @(negedge pclk);
+        waited++;
+        if (waited > 3000) fail($sformatf("APB transfer to %h did not end", addr));
+      end
+      if (!abandoned) @(negedge pclk);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_transfers++;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit abandoned;
+    apb_transfer(1'b1, addr, data, 1'b0, rdata, err, abandoned);
+    if (abandoned) fail($sformatf("APB write to %h abandoned", addr));
+    if (err) fail($sformatf("apb_pslverr on a write to %h", addr));
+    case (addr)
+      REG_CTRL: ctrl = data[7:0];
+      REG_ERROR: if (data[0]) error_bit = 1'b0;
+      REG_INJECT: inject_armed = data[0];
+      REG_LFSR: if (data[15:0] != 0) lfsr_known = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+    bit err;
+    bit abandoned;
+    apb_transfer(1'b0, addr, '0, 1'b0, data, err, abandoned);
+    if (abandoned) fail($sformatf("APB read of %h abandoned", addr));
+    if (err) fail($sformatf("apb_pslverr on a read of %h", addr));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] want, string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data != want) fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, want));
+  endtask
+
+  // APB outputs in every pclk cycle
+  initial begin
+    forever begin
+      @(negedge pclk);
+      #1.0;
+      if (!presetn) begin
+        apb_count = 0;
+        if (pclk_reset_edges >= 1 && (apb_pready || apb_pslverr || apb_prdata != 0))
+          fail("an APB output is not low while presetn is low");
+        continue;
+      end
+      if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) fail("an APB output is unknown");
+      if (apb_psel && !apb_penable) apb_count = 1;
+      else if (apb_psel) apb_count++;
+      else apb_count = 0;
+      if (!apb_pready && (apb_pslverr || apb_prdata != 0)) fail("apb_prdata or apb_pslverr not zero while apb_pready is low");
+      if (apb_pready) begin
+        if (!(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
+        if (apb_count < 4) fail($sformatf("APB transfer ended after %0d pclk cycles", apb_count));
+        if (clk_reset_pclk_edges >= 3) fail("APB transfer ended while the clk domain was in reset");
+      end
+    end
+  end
+
+  // run helpers
+  longint iaddr_seq = 64'h0000_4000_0000_1000;
+
+  function automatic logic [51:0] line_addr(int n);
+    logic [44:0] line;
+    line = 45'h0_1A2B_3C00 + 45'(n) * 45'h1_0003;
+    return {line, 7'h0};
+  endfunction
+
+  task automatic push_event(logic [1:0] kind, int t, logic [15:0] mask = '0, bit constr = 1'b0, logic [7:0] code = '0);
+    event_req_t item;
+    item.kind = kind;
+    item.thread = t[0];
+    item.mask = mask;
+    item.constrained = constr;
+    item.code = code;
+    iaddr_seq += 64'h44;
+    item.iaddr = iaddr_seq;
+    ev_q.push_back(item);
+  endtask
+
+  task automatic wait_events(int limit = 3000);
+    int waited = 0;
+    while (ev_q.size() > 0) begin
+      step();
+      if (++waited > limit) fail("events were not taken");
+    end
+  endtask
+
+  task automatic tx_begin(int t, logic [15:0] mask = '0, bit constr = 1'b0);
+    push_event(EV_BEGIN, t, mask, constr);
+    wait_events();
+  endtask
+
+  task automatic tx_end(int t);
+    push_event(EV_END, t);
+  endtask
+
+  task automatic st(int t, logic [51:0] addr, int size, logic [127:0] data);
+    store_req_t item;
+    item.thread = t[0];
+    item.addr = addr;
+    item.size = size[3:0];
+    item.data = data;
+    st_q.push_back(item);
+  endtask
+
+  // store every byte of a line
+  task automatic fill_line(int t, logic [51:0] addr);
+    for (int q = 0; q < 8; q++) st(t, addr + 52'(q * 16), 15, random_data());
+  endtask
+
+  task automatic wait_stores(int limit = 3000);
+    int waited = 0;
+    while (st_q.size() > 0 || stores_left(0) || stores_left(1)) begin
+      step();
+      if (++waited > limit) fail("stores were not written");
+    end
+  endtask
+
+  task automatic ld(int p, int t, logic [51:0] addr, int size);
+    load_req_t item;
+    item.thread = t[0];
+    item.addr = addr;
+    item.size = size[3:0];
+    ld_q[p].push_back(item);
+  endtask
+
+  task automatic wait_loads();
+    int waited = 0;
+    while (ld_q[0].size() > 0 || ld_q[1].size() > 0 || lookups[0].size() > 0 || lookups[1].size() > 0) begin
+      step();
+      if (++waited > 3000) fail("lookups were not answered");
+    end
+  endtask
+
+  task automatic snoop(logic [51:0] addr, logic [1:0] threads);
+    snoop_req_t item;
+    item.line = addr[51:7];
+    item.threads = threads;
+    sn_q.push_back(item);
+  endtask
+
+  task automatic wait_state(int t, thread_state_t want, int limit = 3000);
+    int waited = 0;
+    while (state[t] != want) begin
+      step();
+      if (++waited > limit)
+        fail($sformatf("thread %0d did not reach state %s (in %s)", t, state_name(want), state_name(state[t])));
+    end
+  endtask
+
+  task automatic wait_restful(int t, int limit = 3000);
+    int waited = 0;
+    while (!(state[t] == T_IDLE || state[t] == T_ACTIVE)) begin
+      step();
+      if (++waited > limit) fail($sformatf("thread %0d stays in %s", t, state_name(state[t])));
+    end
+  endtask
+
+  task automatic commit(int t);
+    tx_end(t);
+    wait_events();
+    wait_state(t, T_IDLE);
+  endtask
+
+  task automatic wait_capture(int t);
+    int waited = 0;
+    while (state[t] == T_CAPTURE || rd_first[t] >= 0) begin
+      step();
+      if (++waited > 3000) fail("capture did not end");
+    end
+  endtask
+
+  task automatic wait_beat();
+    int waited = 0;
+    while (!commit_draining) begin
+      step();
+      if (++waited > 3000) fail("drain did not start");
+    end
+  endtask
+
+  task automatic settle(int count = 8);
+    int waited = 0;
+    while (st_q.size() > 0 || ld_q[0].size() > 0 || ld_q[1].size() > 0 || lookups[0].size() > 0
+           || lookups[1].size() > 0 || ev_q.size() > 0 || cap_q.size() > 0 || sn_q.size() > 0 || stores_left(0)
+           || stores_left(1)) begin
+      step();
+      if (++waited > 5000) fail("traffic did not drain");
+    end
+    step(count);
+  endtask
+
+  task automatic expect_abort_seen(int t, longint when, logic [2:0] cause, string what);
+    if (abort_cycle[t] != when || last_cause[t] != cause)
+      fail($sformatf("%s: expected cmp_abort[%0d] with cause %s in cycle %0d, last abort was cycle %0d cause %s", what, t,
+                     cause_name(cause), when, abort_cycle[t], cause_name(last_cause[t])));
+  endtask
+
+  // register values the model predicts
+  function automatic logic [31:0] status_now();
+    logic [31:0] value = '0;
+    for (int t = 0; t < 2; t++) begin
+      value[t] = state[t] inside {T_CAPTURE, T_ACTIVE, T_FLUSH, T_VERIFY, T_DRAIN, T_WAIT_DONE};
+      value[2 + t] = single_req[t];
+    end
+    value[9:4] = 6'(slots_used());
+    return value;
+  endfunction
+
+  function automatic logic [11:0] window_addr(int t, int region, int entry, int word);
+    return 12'h800 | 12'(t << 9) | 12'(region << 8) | 12'(entry << 4) | 12'(word << 2);
+  endfunction
+
+  // read a thread's diagnostic record over APB
+  task automatic check_record(int t, int words = 32);
+    logic [31:0] data;
+    logic [63:0] dword;
+    int lines;
+    if (!diag_valid[t]) fail("no abort to read the record of");
+    for (int k = 0; k < words; k++) begin
+      apb_read(window_addr(t, 1, k / 2, (k % 2) * 2), data);
+      dword[31:0] = data;
+      apb_read(window_addr(t, 1, k / 2, (k % 2) * 2 + 1), data);
+      dword[63:32] = data;
+      if (k == 2) begin
+        if (dword != diag[t][2] && dword != diag_dw2_other[t])
+          fail($sformatf("record of thread %0d word 2 is %h, expected %h", t, dword, diag[t][2]));
+      end else if (k == 4) begin
+        lines = int'(dword[21:16]);
+        if (dword[15:0] != diag[t][4][15:0] || dword[63:22] != 0 || lines < diag_lines_low[t] || lines > diag_lines_high[t])
+          fail($sformatf("record of thread %0d word 4 is %h, expected mask %h and %0d to %0d lines", t, dword,
+                         diag[t][4][15:0], diag_lines_low[t], diag_lines_high[t]));
+      end else if (dword != diag[t][k]) begin
+        fail($sformatf("record of thread %0d word %0d is %h, expected %h", t, k, dword, diag[t][k]));
+      end
+    end
+    say($sformatf("record of thread %0d read, %0d words", t, words));
+  endtask
+
+  task automatic check_snapshot(int t, logic [15:0] mask);
+    logic [31:0] data;
+    for (int k = 0; k < 16; k++) begin
+      if (!mask[k]) continue;
+      for (int w = 0; w < 4; w++) begin
+        apb_read(window_addr(t, 0, k, w), data);
+        if (data != snapshot[t][k][w*32 +: 32])
+          fail($sformatf("snapshot of thread %0d pair %0d word %0d is %h, expected %h", t, k, w, data, snapshot[t][k][w*32 +: 32]));
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    apb_expect(REG_COMMITS0, {16'h0, commits[0]}, "COMMITS0");
+    apb_expect(REG_COMMITS1, {16'h0, commits[1]}, "COMMITS1");
+    apb_expect(REG_ABORTS0, {16'h0, aborts[0]}, "ABORTS0");
+    apb_expect(REG_ABORTS1, {16'h0, aborts[1]}, "ABORTS1");
+    apb_expect(REG_RETRIES, {24'h0, 4'(retry_count[1]), 4'(retry_count[0])}, "RETRIES");
+  endtask
+
+  // workload program and the model's commit images, from make_cases.py
+  localparam int PROGRAM_WORDS = 32768;
+  localparam int IMAGE_WORDS = 16384;
+  logic [255:0] program_words [PROGRAM_WORDS];
+  logic [383:0] image_words [IMAGE_WORDS];
+  bit workload_mode = 1'b0;
+  int outcome_index [2] = '{0, 0};
+  bit image_open = 1'b0;
+  bit thread_drained [2] = '{0, 0};
+  beat_t image_beats [logic [46:0]];
+  int model_lookups = 0;
+  int model_commits = 0;
+  int model_aborts = 0;
+
+  // next outcome of a thread in the model's list
+  function automatic int next_outcome(int t);
+    int index = outcome_index[t];
+    logic [7:0] tag;
+    forever begin
+      if (index >= IMAGE_WORDS) fail($sformatf("workload: no outcome left for thread %0d", t));
+      tag = image_words[index][383:376];
+      if (tag == 8'h00) fail($sformatf("workload: the model has no more outcomes for thread %0d", t));
+      if ((tag == 8'hC0 || tag == 8'hA0) && image_words[index][368] == t[0]) break;
+      index++;
+    end
+    outcome_index[t] = index + 1;
+    return index;
+  endfunction
+
+  function automatic void workload_beat(int t);
+    int index;
+    beat_t beat;
+    if (!workload_mode) return;
+    if (!image_open) begin
+      index = next_outcome(t);
+      if (image_words[index][383:376] != 8'hC0)
+        fail($sformatf("workload: thread %0d drains, but the model expects an abort", t));
+      image_beats.delete();
+      for (int k = 0; k < 4 * int'(image_words[index][367:352]); k++) begin
+        beat.addr = image_words[index + 1 + k][366:320];
+        beat.be = image_words[index + 1 + k][319:288];
+        beat.data = image_words[index + 1 + k][255:0];
+        beat.last = 1'b0;
+        image_beats[beat.addr] = beat;
+      end
+      image_open = 1'b1;
+      thread_drained[t] = 1'b1;
+      model_commits++;
+    end
+    if (!image_beats.exists(l2_addr)) fail($sformatf("workload: beat %h is not in the model's image", l2_addr));
+    beat = image_beats[l2_addr];
+    if (l2_be != beat.be) fail($sformatf("workload: beat %h byte enables %h, model %h", l2_addr, l2_be, beat.be));
+    for (int i = 0; i < 32; i++)
+      if (beat.be[i] && l2_data[i*8 +: 8] != beat.data[i*8 +: 8])
+        fail($sformatf("workload: beat %h byte %0d is %h, model %h", l2_addr, i, l2_data[i*8 +: 8], beat.data[i*8 +: 8]));
+    image_beats.delete(l2_addr);
+    if (l2_last) begin
+      if (image_beats.num() != 0) fail($sformatf("workload: %0d beats of the model's image were not drained", image_beats.num()));
+      image_open = 1'b0;
+    end
+  endfunction
+
+  function automatic void workload_abort(int t, logic [2:0] cause);
+    int index;
+    if (!workload_mode) return;
+    index = next_outcome(t);
+    if (image_words[index][383:376] != 8'hA0 || image_words[index][354:352] != cause)
+      fail($sformatf("workload: thread %0d aborted with cause %s, the model expects %s", t, cause_name(cause),
+                     image_words[index][383:376] == 8'hA0 ? cause_name(image_words[index][354:352]) : "a commit"));
+    model_aborts++;
+  endfunction
+
+  function automatic void workload_commit(int t);
+    int index;
+    if (!workload_mode) return;
+    if (thread_drained[t]) begin
+      thread_drained[t] = 1'b0;
+      return;
+    end
+    index = next_outcome(t);
+    if (image_words[index][383:376] != 8'hC0 || image_words[index][367:352] != 0)
+      fail($sformatf("workload: thread %0d committed no line, the model disagrees", t));
+    model_commits++;
+  endfunction
+
+  // sustained traffic from the program
+  task automatic run_workload();
+    logic [255:0] word;
+    logic [7:0] op;
+    int t;
+    int waited;
+    int cycles;
+    answer_t last;
+    $readmemh("tests/cases/workload_ops.hex", program_words);
+    $readmemh("tests/cases/workload_image.hex", image_words);
+    if (program_words[0][255:248] != 8'h0D) fail("workload program missing or not made by make_cases.py");
+    workload_mode = 1'b1;
+    for (int pc = 1; pc < PROGRAM_WORDS; pc++) begin
+      word = program_words[pc];
+      op = word[255:248];
+      t = word[240];
+      if (op == 8'h00) break;
+      case (op)
+        8'h01: push_event(EV_BEGIN, t, word[239:224], word[216]);
+        8'h02: push_event(EV_END, t);
+        8'h03: push_event(EV_ABORT, t, '0, 1'b0, word[231:224]);
+        8'h04: begin
+          waited = 0;
+          while (!store_open(t)) begin
+            step();
+            if (++waited > 3000) fail($sformatf("workload: thread %0d never opened for its store", t));
+          end
+          st(t, word[179:128], int'(word[227:224]), word[127:0]);
+        end
+        8'h05: ld(t, int'(word[216]), word[179:128], int'(word[227:224]));
+        8'h06: snoop(word[179:128], word[225:224]);
+        8'h07: begin
+          settle(0);
+          for (int i = 0; i < 2; i++) wait_restful(i);
+        end
+        8'h08: step(int'(word[239:224]));
+        8'h09: drain_measure = word[224];
+        8'h0A: wait_state(t, T_IDLE);
+        8'h0B: begin
+          answers.delete();
+          ld(t, int'(word[216]), word[179:128], int'(word[227:224]));
+          wait_loads();
+          last = answers[answers.size() - 1];
+          if (last.retry || last.hit != word[239:224] || last.data != word[127:0])
+            fail($sformatf("workload: lookup of %h: hit %h data %h, the model has hit %h data %h", word[179:128], last.hit,
+                           last.data, word[239:224], word[127:0]));
+          model_lookups++;
+        end
+        8'h0C: begin
+          waited = 0;
+          while (end_waits_for_stores(t)) begin
+            step();
+            if (++waited > 3000) fail("workload: stores were not taken");
+          end
+        end
+        default: fail($sformatf("workload: unknown operation %h at word %0d", op, pc));
+      endcase
+    end
+    settle();
+    if (drain_first < 0) fail("workload: no full drain was measured");
+    cycles = int'(drain_last - drain_first + 1);
+    say($sformatf("full drain: %0d bytes in %0d cycles; model checks: %0d commits, %0d aborts, %0d lookups", drain_bytes, cycles,
+                  model_commits, model_aborts, model_lookups));
+    if (drain_bytes % cycles == 0) $display("FIGURE drain_bytes_per_cycle %0d", drain_bytes / cycles);
+    else $display("FIGURE drain_bytes_per_cycle %0.2f", real'(drain_bytes) / real'(cycles));
+    $display("FIGURE load_latency_cycles %0d", max_latency);
+  endtask
+
+  // O1 and L4: a store and a lookup of the same bytes
+  task automatic run_store_lookup();
+    logic [51:0] addr;
+    logic [127:0] data;
+    longint report;
+    longint done_at;
+    int p;
+    tx_begin(0);
+    for (int variant = 0; variant < 2; variant++) begin
+      say(variant == 0 ? "store and lookup of a new line" : "store and lookup of a visible line");
+      for (int rel = -2; rel <= 4; rel++) begin
+        addr = line_addr(8 * variant + rel + 2) + 52'h24;
+        data = random_data();
+        p = (rel + 2) % 2;
+        if (variant == 1) begin
+          st(0, addr - 52'h4, 15, random_data());
+          wait_stores();
+          step(2);
+        end
+        if (rel < 0) begin
+          ld(p, 0, addr, 7);
+          step(-rel);
+          st(0, addr, 7, data);
+        end else begin
+          st(0, addr, 7, data);
+          ld(1 - p, 0, addr, 3);
+          if (rel > 0) step(rel);
+          ld(p, 0, addr, 7);
+        end
+        while (stores_left(0) || st_q.size() > 0) step();
+        report = cycle;
+        ld(p, 0, addr, 7);
+        step();
+        ld(p, 0, addr, 7);
+        answers.delete();
+        wait_loads();
+        foreach (answers[i]) begin
+          if (answers[i].take != report + 1) continue;
+          if (answers[i].retry || answers[i].hit != 16'h00FF || answers[i].data[63:0] != data[(int'(addr[3:0])) * 8 +: 64])
+            fail($sformatf("lookup in the cycle after lsu_st_done: hit %h data %h, expected the store's bytes %h", answers[i].hit,
+                           answers[i].data[63:0], data[(int'(addr[3:0])) * 8 +: 64]));
+        end
+      end
+    end
+    commit(0);
+
+    say("lookup in the cycles around l2_commit_done, line reallocated by the other thread");
+    tx_begin(0);
+    tx_begin(1);
+    addr = line_addr(40);
+    data = random_data();
+    st(0, addr, 15, data);
+    wait_stores();
+    done_auto = 1'b0;
+    tx_end(0);
+    wait_state(0, T_WAIT_DONE);
+    step(2);
+    done_at = cycle + 3;
+    done_due.push_back(done_at);
+    answers.delete();
+    for (int i = 0; i < 10; i++) begin
+      ld(0, 0, addr, 15);
+      ld(1, 1, addr, 15);
+      if (cycle == done_at + 1) st(1, addr, 15, ~data);
+      step();
+    end
+    wait_loads();
+    done_auto = 1'b1;
+    foreach (answers[i]) begin
+      if (answers[i].thread != 0) continue;
+      if (answers[i].take < done_at && (answers[i].retry || answers[i].data != data))
+        fail("lookup before l2_commit_done lost the committed bytes");
+      if (answers[i].take >= done_at + 2 && answers[i].hit != 0) fail("lookup after l2_commit_done still hits");
+    end
+    commit(1);
+    settle();
+  endtask
+
+  // O2 and B3: byte stores at small spacings and during the other thread's commit
+  task automatic run_merge();
+    logic [51:0] addr;
+    tx_begin(0);
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      say($sformatf("byte stores to one doubleword %0d cycles apart", spacing));
+      addr = line_addr(20 + spacing);
+      st(0, addr, 7, random_data());
+      wait_stores();
+      step(3);
+      for (int b = 0; b < 8; b++) begin
+        st(0, addr + 52'(b), 0, random_data());
+        step(spacing);
+      end
+      for (int b = 0; b < 7; b++) begin
+        st(0, addr + 52'(8 + b), 1, random_data());
+        step(spacing);
+      end
+      for (int b = 0; b < 6; b++) begin
+        st(0, addr + 52'(16 + b), 2, random_data());
+        if (b == 3) st(0, addr + 52'h10, 15, random_data());
+        step(spacing);
+      end
+      wait_stores();
+      step(2);
+      ld(0, 0, addr, 15);
+      ld(1, 0, addr + 52'h10, 15);
+      wait_loads();
+    end
+    commit(0);
+
+    say("partial stores of thread 0 during the full commit of thread 1");
+    tx_begin(1);
+    for (int n = 0; n < 8; n++) fill_line(1, line_addr(60 + n));
+    tx_begin(0);
+    for (int n = 0; n < 4; n++) fill_line(0, line_addr(80 + n));
+    wait_stores();
+    tx_end(1);
+    wait_events();
+    while (state[1] != T_IDLE) begin
+      if (st_q.size() < 2) st(0, line_addr(80 + $urandom_range(0, 3)) + 52'($urandom_range(0, 15) * 8 + $urandom_range(0, 3)),
+                               $urandom_range(0, 4), random_data());
+      step();
+    end
+    wait_stores();
+    for (int n = 0; n < 4; n++)
+      for (int q = 0; q < 8; q++) begin
+        ld(q % 2, 0, line_addr(80 + n) + 52'(q * 16), 15);
+        step();
+      end
+    wait_loads();
+    commit(0);
+    settle();
+  endtask
+
+  // bank conflicts, retries during a drain, and the four-refusal rule
+  task automatic run_conflicts();
+    logic [51:0] a;
+    logic [51:0] b;
+    int run;
+    int longest;
+    int served;
+    tx_begin(0);
+    a = line_addr(100);
+    b = line_addr(101);
+    fill_line(0, a);
+    fill_line(0, b);
+    wait_stores();
+    step(4);
+
+    say("two lookups needing one bank, four times in a row");
+    answers.delete();
+    for (int k = 0; k < 4; k++) begin
+      ld(0, 0, a, 7);
+      ld(1, 0, a, 7);
+      step();
+    end
+    wait_loads();
+    if (pair_conflicts < 4) fail("conflicting lookups were not judged as pairs");
+    for (int k = 0; k < 8; k += 2)
+      if (answers[k].retry == answers[k + 1].retry) fail("a conflicting pair did not give exactly one rsp_retry");
+    for (int k = 2; k < 8; k += 2)
+      if (answers[k].retry == answers[k - 2].retry) fail("the same load port won two conflicts in a row");
+
+    say("one bank, different mask macros; one mask macro, different banks");
+    ld(0, 0, a, 7);
+    ld(1, 0, a + 52'h40, 7);
+    step(2);
+    ld(0, 0, a, 7);
+    ld(1, 0, a + 52'h8, 7);
+    step(2);
+    ld(0, 0, a + 52'h78, 7);
+    ld(1, 0, b + 52'h58, 7);
+    wait_loads();
+
+    say("lookups needing different banks are both served");
+    answers.delete();
+    ld(0, 0, a, 7);
+    ld(1, 0, a + 52'h30, 7);
+    step(2);
+    ld(0, 0, a + 52'h10, 7);
+    ld(1, 0, a + 52'h68, 7);
+    step(2);
+    ld(0, 0, a, 15);
+    ld(1, 0, line_addr(102), 15);
+    wait_loads();
+    foreach (answers[i]) if (answers[i].retry) fail("lookups without a common read port got rsp_retry");
+
+    say("lookups during a drain");
+    tx_begin(1);
+    for (int n = 0; n < 8; n++) fill_line(1, line_addr(110 + n));
+    wait_stores();
+    tx_end(1);
+    wait_events();
+    wait_beat();
+    answers.delete();
+    beat_cycles.delete();
+    for (int k = 0; k < 20; k++) begin
+      ld(0, 0, a + 52'(16 * (k % 8)), 15);
+      ld(1, 0, line_addr(103), 7);
+      step();
+    end
+    wait_loads();
+    wait_state(1, T_IDLE);
+    foreach (answers[i]) begin
+      if (answers[i].port == 1 && (answers[i].retry || answers[i].hit != 0)) fail("a miss during the drain was not answered as a miss");
+      if (answers[i].port == 0 && !answers[i].retry) begin
+        served = 0;
+        foreach (beat_cycles[k]) if (beat_cycles[k] >= answers[i].take - 4 && beat_cycles[k] <= answers[i].take + 8) served++;
+        if (served == 13) fail("a hit in the middle of a drain was served without rsp_retry");
+      end
+    end
+
+    say("four refusals in a row, then priority over the store read");
+    for (int n = 0; n < 4; n++) st(0, line_addr(120 + n), 7, random_data());
+    wait_stores();
+    step(4);
+    answers.delete();
+    for (int k = 0; k < 60; k++) begin
+      st(0, line_addr(120 + k % 4) + 52'((k / 4) % 8), 0, random_data());
+      ld(0, 0, a, 7);
+      step();
+    end
+    wait_loads();
+    wait_stores();
+    run = 0;
+    longest = 0;
+    foreach (answers[i]) begin
+      if (answers[i].port != 0) continue;
+      run = answers[i].retry ? run + 1 : 0;
+      if (run > longest) longest = run;
+    end
+    say($sformatf("longest run of refusals on load port 0: %0d", longest));
+    if (longest > 4) fail($sformatf("load port 0 was refused %0d times in a row", longest));
+    if (longest < 4) fail("merge reads never refused load port 0 four times in a row");
+    for (int n = 0; n < 4; n++) ld(1, 0, line_addr(120 + n), 7);
+    wait_loads();
+    commit(0);
+    settle();
+  endtask
+
+  // snoops against tags, the skid buffer, the other thread and a committed thread
+  task automatic run_snoop();
+    logic [51:0] a;
+    logic [51:0] b;
+    logic [51:0] c;
+    longint when;
+    a = line_addr(200);
+    b = line_addr(201);
+    c = line_addr(202);
+
+    say("snoop hit on an allocated line");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    step(2);
+    when = cycle;
+    snoop(a, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop hit");
+    ld(0, 0, a, 15);
+    wait_restful(0);
+    wait_loads();
+
+    say("snoop naming the other thread only");
+    tx_begin(0);
+    tx_begin(1);
+    st(0, a, 15, random_data());
+    wait_stores();
+    snoop(a, 2'b10);
+    snoop(b, 2'b11);
+    step(6);
+    if (state[0] != T_ACTIVE) fail("a snoop naming only thread 1 aborted thread 0");
+    st(1, a, 3, random_data());
+    wait_stores();
+    when = cycle;
+    snoop(a, 2'b10);
+    step(3);
+    expect_abort_seen(1, when + 2, CAUSE_SNOOP, "snoop naming thread 1");
+    if (state[0] != T_ACTIVE) fail("a snoop naming only thread 1 aborted thread 0");
+    wait_restful(1);
+
+    say("snoop of a store taken in the same cycle, and of one taken a cycle later");
+    st(0, b, 0, random_data());
+    snoop(b, 2'b01);
+    when = cycle;
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop with a store in the same cycle");
+    wait_restful(0);
+    tx_begin(0);
+    snoop(c, 2'b01);
+    step();
+    st(0, c, 0, random_data());
+    step(4);
+    if (state[0] != T_ACTIVE) fail("a snoop before the store aborted the thread");
+    wait_stores();
+    commit(0);
+
+    say("snoop of a line whose only store waits in the skid buffer");
+    tx_begin(0);
+    st(0, c, 7, random_data());
+    wait_stores();
+    tx_begin(1);
+    for (int n = 0; n < 8; n++) fill_line(1, line_addr(210 + n));
+    wait_stores();
+    tx_end(1);
+    wait_events();
+    wait_beat();
+    step(2);
+    st(0, c + 52'h1, 0, random_data());
+    step();
+    st(0, b, 15, random_data());
+    while (st_q.size() > 0) step();
+    if (!stores_left(0)) fail("the partial store was not held by the drain");
+    when = cycle;
+    snoop(b, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop of a store in the skid buffer");
+    wait_state(1, T_IDLE);
+    wait_restful(0);
+
+    say("snoop after the commit point");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    done_auto = 1'b0;
+    tx_end(0);
+    wait_events();
+    wait_beat();
+    snoop(a, 2'b11);
+    wait_state(0, T_WAIT_DONE);
+    snoop(a, 2'b01);
+    step(6);
+    if (state[0] != T_WAIT_DONE) fail("a snoop after the commit point changed the commit");
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_state(0, T_IDLE);
+    snoop(a, 2'b11);
+    settle();
+  endtask
+
+  // aborts of every cause in every state that allows one
+  task automatic run_aborts();
+    logic [51:0] a;
+    logic [51:0] b;
+    longint when;
+    logic [15:0] count;
+    a = line_addr(300);
+    b = line_addr(301);
+
+    say("aborts in capture");
+    rf_delay = 70;
+    tx_begin(0, 16'h00F0);
+    while (rd_first[0] >= 0) step();
+    st(0, a, 15, random_data());
+    wait_stores();
+    when = cycle;
+    snoop(a, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop in capture");
+    if (capture_left[0] == 0) fail("capture ended before the abort, so the case is not covered");
+    ld(0, 0, a, 15);
+    wait_restful(0);
+
+    tx_begin(0, 16'h00F0);
+    while (rd_first[0] >= 0) step();
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h5A);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    if (last_cause[0] != CAUSE_EXPLICIT) fail("abort event in capture gave the wrong cause");
+    wait_restful(0);
+
+    tx_begin(0, 16'h00F0);
+    while (rd_first[0] >= 0) step();
+    for (int k = 0; k < 15; k++) push_event(EV_BEGIN, 0);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    if (last_cause[0] != CAUSE_NEST) fail("begin at depth 15 in capture gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+
+    say("overflow in capture and in active");
+    tx_begin(1);
+    for (int n = 0; n < 31; n++) st(1, line_addr(400 + n), 0, random_data());
+    wait_stores();
+    tx_begin(0, 16'h00F0);
+    while (rd_first[0] >= 0) step();
+    st(0, a, 0, random_data());
+    st(0, b, 0, random_data());
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_OVERFLOW) fail("overflow in capture gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+    rf_delay = 1;
+    tx_begin(0);
+    st(0, a, 0, random_data());
+    st(0, b, 0, random_data());
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_OVERFLOW) fail("overflow in active gave the wrong cause");
+    wait_restful(0);
+
+    say("snoop and overflow in one cycle, and a cycle apart");
+    for (int offset = -1; offset <= 1; offset++) begin
+      tx_begin(0);
+      st(0, a, 0, random_data());
+      wait_stores();
+      step(4);
+      if (offset < 0) begin
+        snoop(a, 2'b01);
+        step();
+        st(0, b, 0, random_data());
+      end else begin
+        st(0, b, 0, random_data());
+        step(offset);
+        snoop(a, 2'b01);
+      end
+      when = cycle;
+      step(4);
+      if (offset == 0) expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop and overflow in one cycle");
+      if (offset < 0) expect_abort_seen(0, when + 1, CAUSE_SNOOP, "snoop a cycle before the overflow");
+      if (offset > 0) expect_abort_seen(0, when + 1, CAUSE_OVERFLOW, "overflow a cycle before the snoop");
+      wait_restful(0);
+    end
+    push_event(EV_ABORT, 1, '0, 1'b0, 8'h01);
+    wait_events();
+    wait_restful(1);
+
+    say("parity errors in capture, active and flush");
+    rf_delay = 70;
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0, 16'h0300);
+    while (rd_first[0] >= 0) step();
+    st(0, a, 7, random_data());
+    wait_stores();
+    step(2);
+    ld(0, 0, a, 7);
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_PARITY) fail("lookup parity error in capture gave the wrong cause");
+    wait_restful(0);
+    rf_delay = 1;
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0);
+    st(0, a + 52'h8, 7, random_data());
+    wait_stores();
+    step(6);
+    st(0, a + 52'hA, 1, random_data());
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_PARITY) fail("merge read parity error in active gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+
+    // hold thread 0 in flush behind the open commit of thread 1
+    ack_auto = 1'b0;
+    tx_begin(1);
+    st(1, line_addr(500), 15, random_data());
+    wait_stores();
+    tx_end(1);
+    wait_state(1, T_VERIFY);
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_events();
+    step(4);
+    if (state[0] != T_FLUSH) fail("thread 0 is not held in flush");
+    when = cycle;
+    snoop(a, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop in flush");
+    wait_restful(0);
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0);
+    st(0, a, 7, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_events();
+    step(2);
+    ld(1, 0, a, 7);
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_PARITY) fail("lookup parity error in flush gave the wrong cause");
+    wait_restful(0);
+
+    say("abort event in flush waits and is discarded after the commit");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_events();
+    count = aborts[0];
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h11);
+    step(20);
+    if (ev_q.size() == 0) fail("abort event taken in flush");
+    ack_due.push_back(cycle + 1);
+    ack_auto = 1'b1;
+    wait_state(1, T_IDLE);
+    wait_state(0, T_IDLE);
+    wait_events();
+    step(10);
+    if (aborts[0] != count) fail("abort event after the commit was not discarded");
+
+    say("aborts in verify");
+    ack_auto = 1'b0;
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(10);
+    when = cycle;
+    snoop(a, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop in verify");
+    ack_due.push_back(cycle + 2);
+    step(12);
+    wait_restful(0);
+
+    say("snoop a cycle before and in the acknowledge cycle");
+    for (int offset = 1; offset >= 0; offset--) begin
+      tx_begin(0);
+      st(0, a, 15, random_data());
+      wait_stores();
+      tx_end(0);
+      wait_state(0, T_VERIFY);
+      step(30);
+      when = cycle;
+      ack_due.push_back(when + offset);
+      snoop(a, 2'b01);
+      step(3);
+      expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop up to the acknowledge cycle");
+      wait_restful(0);
+    end
+
+    say("snoop just after the commit point");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(30);
+    count = aborts[0];
+    ack_due.push_back(cycle);
+    step();
+    snoop(a, 2'b01);
+    wait_state(0, T_IDLE);
+    if (aborts[0] != count) fail("snoop after the commit point aborted the thread");
+
+    say("parity error in the verify pass");
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0);
+    st(0, a + 52'h18, 3, random_data());
+    st(0, b, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_state(0, T_RESTORE, 200);
+    if (last_cause[0] != CAUSE_PARITY) fail("verify parity error gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+
+    say("abort event in verify waits");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    count = aborts[0];
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h12);
+    step(10);
+    if (ev_q.size() == 0) fail("abort event taken in verify");
+    ack_auto = 1'b1;
+    ack_due.push_back(cycle + 1);
+    wait_state(0, T_IDLE);
+    wait_events();
+    step(5);
+    if (aborts[0] != count) fail("abort event after the commit was not discarded");
+
+    say("no abort in drain or wait_done");
+    tx_begin(0);
+    for (int n = 0; n < 4; n++) fill_line(0, line_addr(310 + n));
+    wait_stores();
+    done_auto = 1'b0;
+    tx_end(0);
+    wait_events();
+    wait_beat();
+    count = aborts[0];
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h13);
+    snoop(line_addr(311), 2'b11);
+    wait_state(0, T_WAIT_DONE);
+    snoop(line_addr(310), 2'b01);
+    step(6);
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_state(0, T_IDLE);
+    wait_events();
+    step(5);
+    if (aborts[0] != count) fail("a thread past its commit point aborted");
+
+    say("explicit abort and snoop a few cycles apart");
+    for (int offset = 0; offset <= 4; offset++) begin
+      tx_begin(0);
+      st(0, a, 15, random_data());
+      wait_stores();
+      push_event(EV_ABORT, 0, '0, 1'b0, 8'(offset));
+      step(offset);
+      snoop(a, 2'b01);
+      wait_state(0, T_RESTORE, 20);
+      wait_restful(0);
+    end
+
+    say("events in restore and backoff are discarded or wait");
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h21);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    count = aborts[0];
+    push_event(EV_END, 0);
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h22);
+    push_event(EV_BEGIN, 0, 16'h0003, 1'b1);
+    wait_events();
+    if (aborts[0] != count) fail("event in restore was not discarded");
+    wait_capture(0);
+    st(0, a, 15, random_data());
+    commit(0);
+    check_counters();
+    settle();
+  endtask
+
+  // commit handshakes, credits and the order of two commits
+  task automatic run_commit();
+    logic [51:0] a;
+    int start;
+    int delays [3] = '{1, 50, 4};
+    a = line_addr(600);
+    foreach (delays[i]) begin
+      ack_delay = delays[i];
+      say($sformatf("commit of two lines, acknowledge after %0d cycles", ack_delay));
+      tx_begin(0);
+      for (int k = 0; k < 12; k++)
+        st(0, line_addr(600 + k % 2) + 52'($urandom_range(0, 7) * 16 + $urandom_range(0, 4)), $urandom_range(0, 10), random_data());
+      commit(0);
+    end
+    ack_delay = 4;
+
+    say("credits run out and return");
+    credit_auto = 1'b0;
+    tx_begin(0);
+    for (int n = 0; n < 6; n++) fill_line(0, line_addr(610 + n));
+    wait_stores();
+    start = beats_total;
+    tx_end(0);
+    wait_events();
+    wait_beat();
+    step(40);
+    if (beats_total - start != L2_CREDITS) fail($sformatf("%0d beats sent on %0d credits", beats_total - start, L2_CREDITS));
+    credit_auto = 1'b1;
+    for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + 3 * k);
+    wait_state(0, T_IDLE);
+
+    say("empty commit, and one that waits for the other thread's commit");
+    tx_begin(0);
+    commit(0);
+    ack_auto = 1'b0;
+    tx_begin(1);
+    st(1, a, 15, random_data());
+    wait_stores();
+    tx_end(1);
+    wait_state(1, T_VERIFY);
+    tx_begin(0);
+    tx_end(0);
+    wait_events();
+    step(20);
+    if (state[0] != T_FLUSH) fail("empty commit went ahead of the other thread's commit");
+    ack_due.push_back(cycle + 1);
+    ack_auto = 1'b1;
+    wait_state(1, T_IDLE);
+    wait_state(0, T_IDLE);
+
+    say("the other thread's commit waits");
+    tx_begin(0);
+    tx_begin(1);
+    for (int n = 0; n < 4; n++) begin
+      fill_line(0, line_addr(620 + n));
+      fill_line(1, line_addr(630 + n));
+    end
+    wait_stores();
+    ack_delay = 30;
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    tx_end(1);
+    wait_events();
+    wait_state(0, T_IDLE);
+    wait_state(1, T_IDLE);
+    ack_delay = 4;
+
+    say("transaction end while its last store waits behind the other thread's drain");
+    tx_begin(0);
+    st(0, a, 7, random_data());
+    wait_stores();
+    tx_begin(1);
+    for (int n = 0; n < 8; n++) fill_line(1, line_addr(640 + n));
+    wait_stores();
+    tx_end(1);
+    wait_events();
+    wait_beat();
+    step(2);
+    st(0, a + 52'h2, 1, random_data());
+    tx_end(0);
+    wait_events();
+    if (!stores_left(0)) fail("the last store was not held behind the drain when the end was taken");
+    wait_state(1, T_IDLE);
+    wait_state(0, T_IDLE);
+
+    say("late acknowledge after a cancel");
+    ack_auto = 1'b0;
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(5);
+    snoop(a, 2'b01);
+    wait_state(0, T_RESTORE, 10);
+    ack_due.push_back(cycle + 3);
+    step(12);
+    ack_auto = 1'b1;
+    wait_restful(0);
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    commit(0);
+
+    say("acknowledge and done with no request");
+    ack_due.push_back(cycle + 1);
+    done_due.push_back(cycle + 3);
+    step(10);
+
+    say("nested transaction");
+    tx_begin(0);
+    st(0, a, 3, random_data());
+    push_event(EV_BEGIN, 0);
+    st(0, a + 52'h40, 3, random_data());
+    push_event(EV_END, 0);
+    st(0, a + 52'h80, 3, random_data());
+    wait_events();
+    if (state[0] != T_ACTIVE) fail("inner end ended the transaction");
+    commit(0);
+
+    say("both threads commit back to back");
+    tx_begin(0);
+    tx_begin(1);
+    for (int n = 0; n < 3; n++) begin
+      st(0, line_addr(650 + n), 15, random_data());
+      st(1, line_addr(650 + n), 15, random_data());
+    end
+    tx_end(0);
+    tx_end(1);
+    wait_events();
+    wait_state(0, T_IDLE);
+    wait_state(1, T_IDLE);
+    check_counters();
+    settle();
+  endtask
+
+  // abort a constrained transaction of thread t and wait for its retry
+  task automatic constrained_abort(int t, logic [7:0] code);
+    tx_begin(t, 16'h0003, 1'b1);
+    wait_capture(t);
+    st(t, line_addr(700 + t), 15, random_data());
+    wait_stores();
+    push_event(EV_ABORT, t, '0, 1'b0, code);
+    wait_events();
+    wait_state(t, T_RESTORE, 20);
+    wait_state(t, T_IDLE, 600);
+  endtask
+
+  // backoff, retry, single-thread mode and yield
+  task automatic run_retry();
+    logic [51:0] a;
+    a = line_addr(720);
+    apb_write(REG_CTRL, 32'h32);
+    apb_expect(REG_CTRL, 32'h32, "CTRL");
+
+    say("constrained transaction aborted until it asks for single-thread mode");
+    tx_begin(1);
+    st(1, a, 15, random_data());
+    wait_stores();
+    for (int k = 1; k <= 3; k++) constrained_abort(0, 8'(k));
+    if (!single_req[0]) fail("no single-thread request after three retries over a threshold of two");
+    wait_restful(1);
+    if (last_cause[1] != CAUSE_YIELD) fail("thread 1 was not aborted with cause yield");
+    check_counters();
+
+    say("request held until the transaction commits");
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    st(0, a, 15, random_data());
+    commit(0);
+    if (single_req[0]) fail("request still raised after the commit");
+    apb_expect(REG_RETRIES, 32'h0, "RETRIES after the commit");
+
+    say("yield of a thread in capture");
+    constrained_abort(0, 8'h31);
+    constrained_abort(0, 8'h32);
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    rf_delay = 300;
+    tx_begin(1, 16'h0001);
+    while (rd_first[1] >= 0) step();
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h33);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    wait_state(0, T_IDLE, 600);
+    if (!single_req[0]) fail("no single-thread request for the yield in capture");
+    wait_state(1, T_RESTORE, 10);
+    if (last_cause[1] != CAUSE_YIELD) fail("thread 1 in capture was not aborted with cause yield");
+    rf_delay = 1;
+    wait_restful(1, 1000);
+
+    say("yield of a thread in verify");
+    ack_auto = 1'b0;
+    tx_begin(1);
+    st(1, a, 15, random_data());
+    wait_stores();
+    tx_end(1);
+    wait_state(1, T_VERIFY);
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h34);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    if (single_req[0]) fail("request did not fall at the abort");
+    wait_state(0, T_IDLE, 600);
+    wait_state(1, T_RESTORE, 10);
+    if (last_cause[1] != CAUSE_YIELD) fail("thread 1 in verify was not aborted with cause yield");
+    ack_auto = 1'b1;
+    wait_restful(1);
+
+    say("only one request at a time");
+    constrained_abort(1, 8'h41);
+    constrained_abort(1, 8'h42);
+    tx_begin(1, 16'h0003, 1'b1);
+    wait_capture(1);
+    push_event(EV_ABORT, 1, '0, 1'b0, 8'h43);
+    wait_events();
+    wait_state(1, T_BACKOFF, 100);
+    step(100);
+    if (state[1] != T_BACKOFF) fail("thread 1 left backoff while thread 0 holds the single-thread request");
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    st(0, a, 15, random_data());
+    commit(0);
+    wait_state(1, T_IDLE, 600);
+    if (!single_req[1]) fail("thread 1 did not raise its request after thread 0 committed");
+    tx_begin(1, 16'h0003, 1'b1);
+    wait_capture(1);
+    commit(1);
+
+    say("thread 1 holds most lines and thread 0 overflows on each retry");
+    tx_begin(1);
+    for (int n = 0; n < 30; n++) st(1, line_addr(740 + n), 0, random_data());
+    wait_stores();
+    for (int k = 0; k < 8 && !single_req[0]; k++) begin
+      tx_begin(0, 16'h0001, 1'b1);
+      wait_capture(0);
+      for (int n = 0; n < 3; n++) st(0, line_addr(780 + n), 0, random_data());
+      wait_state(0, T_RESTORE, 40);
+      if (last_cause[0] != CAUSE_OVERFLOW) fail("thread 0 did not overflow");
+      wait_state(0, T_IDLE, 600);
+    end
+    if (!single_req[0]) fail("no single-thread request after repeated overflows");
+    wait_restful(1);
+    tx_begin(0, 16'h0001, 1'b1);
+    wait_capture(0);
+    for (int n = 0; n < 3; n++) st(0, line_addr(780 + n), 0, random_data());
+    commit(0);
+    if (single_req[0]) fail("request still raised after the commit");
+    check_counters();
+    settle();
+  endtask
+
+  // capture, record and restore
+  task automatic run_snapshot();
+    say("capture with save masks FFFF, 0 and 8001");
+    rf_order = 2;
+    rf_gap = 3;
+    tx_begin(0, 16'hFFFF);
+    wait_capture(0);
+    commit(0);
+    check_snapshot(0, 16'hFFFF);
+    tx_begin(1, 16'h0000);
+    step(10);
+    commit(1);
+    rf_order = 1;
+    rf_gap = 0;
+    tx_begin(1, 16'h8001);
+    wait_capture(1);
+    commit(1);
+    check_snapshot(1, 16'h8001);
+
+    say("abort during the capture restores after it");
+    rf_order = 2;
+    rf_gap = 2;
+    rf_delay = 30;
+    tx_begin(0, 16'h0F0F);
+    while (rd_first[0] >= 0) step();
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h77);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    wait_restful(0);
+    rf_delay = 1;
+
+    say("record and snapshot after an abort with save mask FFFF");
+    tx_begin(0, 16'hFFFF);
+    wait_capture(0);
+    for (int n = 0; n < 3; n++) st(0, line_addr(800 + n), 15, random_data());
+    wait_stores();
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'hC3);
+    wait_events();
+    wait_restful(0);
+    check_record(0, 32);
+    check_snapshot(0, 16'hFFFF);
+
+    say("APB read of the snapshot window during a restore");
+    tx_begin(1, 16'hFFFF);
+    wait_capture(1);
+    background_read(window_addr(1, 0, 15, 3));
+    push_event(EV_ABORT, 1, '0, 1'b0, 8'hC4);
+    wait_events();
+    while (!side_done) step();
+    if (side_err || side_data != snapshot[1][15][127:96]) fail($sformatf("snapshot read during the restore gave %h", side_data));
+    wait_restful(1);
+
+    say("record of a snoop abort with lines held");
+    tx_begin(1, 16'h0001);
+    wait_capture(1);
+    for (int n = 0; n < 5; n++) st(1, line_addr(810 + n), 7, random_data());
+    wait_stores();
+    snoop(line_addr(813), 2'b10);
+    wait_state(1, T_RESTORE, 10);
+    wait_restful(1);
+    check_record(1, 8);
+    rf_order = 0;
+    settle();
+  endtask
+
+  function automatic bit lfsr_reach(logic [15:0] from, logic [15:0] value, int steps);
+    logic [15:0] current = from;
+    for (int i = 0; i <= steps; i++) begin
+      if (current == value) return 1'b1;
+      current = lfsr_next(current);
+    end
+    return 1'b0;
+  endfunction
+
+  // parity paths and the registers
+  task automatic run_parity();
+    logic [51:0] a;
+    logic [51:0] b;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    longint first;
+    bit err;
+    bit abandoned;
+    logic [11:0] unmapped [9] = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h040, 12'h100, 12'h7FC, 12'hC00, 12'hFFC};
+    a = line_addr(900);
+    b = line_addr(901);
+
+    say("INJECT arms and clears when used");
+    apb_expect(REG_INJECT, 32'h0, "INJECT");
+    apb_write(REG_INJECT, 32'h1);
+    apb_expect(REG_INJECT, 32'h1, "INJECT armed");
+    tx_begin(0);
+    st(0, a, 7, random_data());
+    wait_stores();
+    apb_expect(REG_INJECT, 32'h0, "INJECT after use");
+
+    say("parity error in a lookup");
+    ld(0, 0, a, 7);
+    wait_state(0, T_RESTORE, 20);
+    if (last_cause[0] != CAUSE_PARITY) fail("lookup parity error gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+    ld(0, 0, a, 7);
+    wait_loads();
+
+    say("parity error in a merge read");
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0);
+    st(0, a + 52'h8, 7, random_data());
+    wait_stores();
+    step(5);
+    st(0, a + 52'h9, 0, random_data());
+    wait_state(0, T_RESTORE, 20);
+    if (last_cause[0] != CAUSE_PARITY) fail("merge read parity error gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
+
+    say("parity error in the verify pass");
+    apb_write(REG_INJECT, 32'h1);
+    tx_begin(0);
+    st(0, a + 52'h10, 3, random_data());
+    st(0, b, 15, random_data());
+    wait_stores();
+    ack_auto = 1'b0;
+    tx_end(0);
+    wait_state(0, T_RESTORE, 200);
+    if (last_cause[0] != CAUSE_PARITY) fail("verify parity error gave the wrong cause");
+    ack_auto = 1'b1;
+    wait_restful(0);
+    check_record(0, 5);
+
+    say("clean commit: no poison, ERROR stays clear");
+    tx_begin(0);
+    fill_line(0, a);
+    commit(0);
+    apb_expect(REG_ERROR, {31'h0, error_bit}, "ERROR");
+    apb_write(REG_ERROR, 32'h1);
+    apb_expect(REG_ERROR, 32'h0, "ERROR after a write of 1");
+
+    say("CTRL");
+    apb_expect(REG_CTRL, 32'h84, "CTRL reset value");
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'hFF, "CTRL");
+    apb_write(REG_CTRL, 32'h0000_0003);
+    apb_expect(REG_CTRL, 32'h13, "CTRL with limit 0");
+    apb_write(REG_CTRL, 32'h84);
+
+    say("STATUS");
+    tx_begin(0);
+    tx_begin(1);
+    st(0, a, 15, random_data());
+    st(0, b, 15, random_data());
+    st(1, a, 15, random_data());
+    wait_stores();
+    apb_expect(REG_STATUS, status_now(), "STATUS");
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, status_now(), "STATUS after a write");
+    commit(0);
+    commit(1);
+    apb_expect(REG_STATUS, status_now(), "STATUS after the commits");
+
+    say("LFSR");
+    first = cycle;
+    apb_read(REG_LFSR, data);
+    if (data[31:16] != 0 || !lfsr_near(data[15:0], first, cycle)) fail($sformatf("LFSR reads %h, not the expected sequence", data));
+    apb_write(REG_LFSR, 32'h1234);
+    first = cycle;
+    apb_read(REG_LFSR, data);
+    if (!lfsr_reach(16'h1234, data[15:0], int'(cycle - first) + 80)) fail($sformatf("LFSR reads %h after a write of 1234", data));
+    apb_write(REG_LFSR, 32'h0);
+    apb_read(REG_LFSR, rdata);
+    if (rdata[15:0] == 0 || !lfsr_reach(data[15:0], rdata[15:0], int'(cycle - first) + 80))
+      fail($sformatf("LFSR reads %h after a write of zero", rdata));
+
+    say("counters and read-only writes");
+    check_counters();
+    apb_write(REG_COMMITS0, 32'hFFFF);
+    apb_write(REG_ABORTS1, 32'hFFFF);
+    apb_write(REG_RETRIES, 32'hFF);
+    check_counters();
+
+    say("unmapped addresses");
+    foreach (unmapped[i]) begin
+      apb_transfer(1'b0, unmapped[i], '0, 1'b0, rdata, err, abandoned);
+      if (!err || rdata != 0) fail($sformatf("read of unmapped %h: pslverr %b data %h", unmapped[i], err, rdata));
+    end
+    settle();
+  endtask
+
+  // an APB transfer that runs beside the clk traffic
+  logic [31:0] side_data = '0;
+  bit side_err = 1'b0;
+  bit side_abandoned = 1'b0;
+  bit side_done = 1'b1;
+  bit side_write = 1'b0;
+  logic [11:0] side_addr = '0;
+  logic [31:0] side_wdata = '0;
+
+  task automatic background_transfer(bit write, logic [11:0] addr, logic [31:0] wdata);
+    side_write = write;
+    side_addr = addr;
+    side_wdata = wdata;
+    side_done = 1'b0;
+    fork
+      begin
+        apb_transfer(side_write, side_addr, side_wdata, 1'b0, side_data, side_err, side_abandoned);
+        side_done = 1'b1;
+      end
+    join_none
+    while (!apb_psel) step();
+  endtask
+
+  task automatic background_read(logic [11:0] addr);
+    background_transfer(1'b0, addr, '0);
+  endtask
+
+  // reset of the clk domain alone in mid-traffic
+  task automatic run_reset_clk();
+    int start;
+    apb_write(REG_CTRL, 32'h55);
+    for (int round = 0; round < 2; round++) begin
+      say(round == 0 ? "rst_n during an APB write, stores, lookups and a drain" : "rst_n during an APB read, stores, lookups and a drain");
+      tx_begin(0);
+      tx_begin(1);
+      for (int n = 0; n < 6; n++) fill_line(1, line_addr(960 + n));
+      st(0, line_addr(970), 15, random_data());
+      wait_stores();
+      tx_end(1);
+      wait_events();
+      wait_beat();
+      for (int k = 0; k < 6; k++) begin
+        st(0, line_addr(970 + k % 3) + 52'(16 * k), 15, random_data());
+        ld(0, 0, line_addr(970), 15);
+        ld(1, 1, line_addr(960), 15);
+      end
+      background_transfer(round == 0, REG_CTRL, 32'h37);
+      @(posedge pclk);
+      step();
+      rst_n = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        step();
+        st(0, line_addr(980), 15, random_data());
+        ld(0, 0, line_addr(970), 15);
+        ld(1, 1, line_addr(960), 15);
+        push_event(EV_BEGIN, k % 2);
+        snoop(line_addr(970), 2'b11);
+      end
+      if (side_done) fail("APB transfer ended while the clk domain was in reset");
+
+      // first transfers in the cycle rst_n rises
+      st_q.delete();
+      ld_q[0].delete();
+      ld_q[1].delete();
+      ev_q.delete();
+      sn_q.delete();
+      rst_n = 1'b1;
+      push_event(EV_BEGIN, 0, 16'h0003);
+      push_event(EV_BEGIN, 1);
+      ld(0, 0, line_addr(970), 15);
+      ld(1, 1, line_addr(960), 15);
+      snoop(line_addr(970), 2'b11);
+      st(0, line_addr(990), 15, random_data());
+      wait_events();
+      while (!side_done) step();
+      if (side_abandoned || side_err) fail("APB transfer held through the clk reset failed");
+      if (round == 0) begin
+        ctrl = 8'h37;
+        apb_expect(REG_CTRL, 32'h37, "CTRL written during the clk reset");
+      end else if (side_data != 32'h84) begin
+        fail($sformatf("CTRL read during the clk reset returned %h, expected the reset value 84", side_data));
+      end
+      wait_loads();
+      wait_capture(0);
+      wait_stores();
+      apb_expect(REG_STATUS, status_now(), "STATUS after the clk reset");
+
+      // eight credits after the reset
+      credit_auto = 1'b0;
+      for (int n = 0; n < 3; n++) fill_line(0, line_addr(1000 + n));
+      wait_stores();
+      start = beats_total;
+      tx_end(0);
+      wait_events();
+      wait_beat();
+      step(40);
+      if (beats_total - start != L2_CREDITS) fail($sformatf("%0d beats after the reset on %0d credits", beats_total - start, L2_CREDITS));
+      credit_auto = 1'b1;
+      for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + k);
+      wait_state(0, T_IDLE);
+      commit(1);
+      check_counters();
+    end
+    settle();
+  endtask
+
+  // reset of the pclk domain alone in the middle of a transfer
+  task automatic run_reset_pclk();
+    logic [31:0] data;
+    logic [31:0] again;
+    bit err;
+    bit abandoned;
+    apb_write(REG_CTRL, 32'h21);
+    tx_begin(0);
+    fill_line(0, line_addr(1100));
+    st(0, line_addr(1101), 3, random_data());
+    wait_stores();
+
+    for (int round = 0; round < 2; round++) begin
+      say(round == 0 ? "presetn during an APB write" : "presetn during an APB read");
+      background_transfer(round == 0, round == 0 ? REG_CTRL : REG_STATUS, 32'h46);
+      while (!(apb_psel && apb_penable)) step();
+      @(posedge pclk);
+      #2.0;
+      presetn = 1'b0;
+      for (int k = 0; k < 30; k++) begin
+        ld(k % 2, 0, line_addr(1100) + 52'(16 * (k % 8)), 15);
+        step();
+      end
+      while (!side_done) step();
+      if (!side_abandoned) fail("APB transfer was not abandoned at presetn");
+      repeat (3) @(negedge pclk);
+
+      // next transfer in the first pclk cycle after presetn rises
+      @(negedge pclk);
+      presetn = 1'b1;
+      if (round == 0) begin
+        apb_transfer(1'b0, REG_CTRL, '0, 1'b1, data, err, abandoned);
+        if (err || abandoned || !(data == 32'h21 || data == 32'h46))
+          fail($sformatf("CTRL after an abandoned write reads %h, expected 21 or 46", data));
+        say($sformatf("abandoned write %s", data == 32'h46 ? "took effect" : "was dropped"));
+        apb_read(REG_CTRL, again);
+        if (again != data) fail("CTRL changed after the abandoned write had settled");
+        ctrl = data[7:0];
+      end else begin
+        apb_transfer(1'b1, REG_CTRL, 32'h5A, 1'b1, data, err, abandoned);
+        if (err || abandoned) fail("first write after presetn failed");
+        ctrl = 8'h5A;
+        apb_expect(REG_CTRL, 32'h5A, "CTRL after presetn");
+      end
+      wait_loads();
+    end
+    apb_expect(REG_STATUS, status_now(), "STATUS after presetn");
+    commit(0);
+    check_counters();
+    settle();
+  endtask
+
+  // start-up and the end of a run
+  task automatic startup();
+    step(6);
+    @(negedge pclk);
+    presetn = 1'b1;
+    step();
+    rst_n = 1'b1;
+    while (!unit_up) step();
+    step(4);
+  endtask
+
+  task automatic finish_run();
+    int waited = 0;
+    bit busy;
+    forever begin
+      busy = st_q.size() > 0 || ld_q[0].size() > 0 || ld_q[1].size() > 0 || lookups[0].size() > 0 || lookups[1].size() > 0
+             || ev_q.size() > 0 || cap_q.size() > 0 || stores_left(0) || stores_left(1) || commit_open;
+      for (int t = 0; t < 2; t++) begin
+        if (!(state[t] == T_IDLE || state[t] == T_ACTIVE)) busy = 1'b1;
+        foreach (expects[t][i]) if (expects[t][i].definite) busy = 1'b1;
+      end
+      if (!busy) break;
+      step();
+      if (++waited > 5000) fail("the run did not come to rest");
+    end
+    step(20);
+    say($sformatf("lookups %0d (hits %0d, retries %0d), beats %0d, commits %0d, aborts %0d, APB transfers %0d",
+                  lookups_answered, lookups_hit, lookups_retried, beats_total, commit_total, abort_total, apb_transfers));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // each run in its own process, started once the unit is out of reset
+  bit started = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    trace = $test$plusargs("trace");
+    $display("run %s", run_name);
+    if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity", "reset_clk", "reset_pclk"}))
+      fail($sformatf("unknown run %s", run_name));
+    startup();
+    started = 1'b1;
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "store_lookup") begin
+      run_store_lookup();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "merge") begin
+      run_merge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "conflicts") begin
+      run_conflicts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "snoop") begin
+      run_snoop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "aborts") begin
+      run_aborts();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "commit") begin
+      run_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "retry") begin
+      run_retry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "snapshot") begin
+      run_snapshot();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "parity") begin
+      run_parity();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "reset_clk") begin
+      run_reset_clk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "reset_pclk") begin
+      run_reset_pclk();
+      finish_run();
+    end
+  end
+
+endmodule

@@ -90,6 +90,7 @@ module tcu_store_pipe
   logic                        s3_allocate;
   logic [1:0]                  s3_read;
   logic [1:0]                  s3_parity;
+  logic [1:0]                  s3_new_parity;
   logic [1:0]                  s3_doublewords;
 
   // Write history
@@ -209,6 +210,19 @@ module tcu_store_pipe
     end
   end
 
+  // Take the parity of the store's own bytes early
+  logic [1:0] s2_new_parity;
+
+  for (genvar half = 0; half < 2; half++) begin : g_new_parity
+    logic [63:0] own_bits;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign own_bits[8*lane +: 8] = s2_data[64*half + 8*lane +: 8] & {8{s2_lanes[8*half + lane]}};
+    end
+
+    assign s2_new_parity[half] = ^own_bits;
+  end
+
   // Stage 3: merge, add parity and write
 
   logic s3_clk;
@@ -239,6 +253,7 @@ module tcu_store_pipe
     s3_allocate <= s2_allocate;
     s3_read <= s2_need;
     s3_parity <= s2_line_parity[2*s2_quadword +: 2];
+    s3_new_parity <= s2_new_parity;
   end
 
   logic [1:0]       history_hit;
@@ -269,7 +284,22 @@ module tcu_store_pipe
                                                                       : old_word[half][8*lane +: 8];
     end
 
-    assign merged_parity[half] = ^merged_word[half] ^ flip[half];
+    // Add the parity of the kept old bytes, so the macro output does not wait for the merge
+    logic [63:0] keep_bits;
+    logic [63:0] kept_read;
+    logic [63:0] kept_history;
+    logic        old_parity;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_keep
+      assign keep_bits[8*lane +: 8] = {8{!s3_lanes[8*half + lane]}};
+    end
+
+    assign kept_read = read_word[half] & keep_bits;
+    assign kept_history = history_data[half] & keep_bits;
+    assign old_parity = history_hit[half] ? ^kept_history
+                      : s3_read[half] ? ^kept_read
+                      : 1'b0;
+    assign merged_parity[half] = s3_new_parity[half] ^ old_parity ^ flip[half];
     assign read_error[half] = s3_read[half] & !history_hit[half] & ((^read_word[half]) != s3_parity[half]);
   end
 

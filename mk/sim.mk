@@ -12,11 +12,12 @@ SIM_PERIOD ?= 1.25
 
 $(SIM)/tcu_tb: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM)
-	verilator --binary --timing -Wno-fatal --top-module tcu_tb -j 4 --Mdir $(SIM)/obj -o tcu_tb \
+	verilator --binary --timing -Wno-fatal --top-module tcu_tb -j 4 --output-split 4000 --output-split-cfuncs 4000 \
+	    --Mdir $(SIM)/obj -o tcu_tb \
 	    $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM)/build.log 2>&1 || { tail -20 $(SIM)/build.log; exit 1; }
 	cp $(SIM)/obj/tcu_tb $@
 
-# Run every run from the project root and stop on the first failure
+# Run every run from the project root and stop on the first failure. Verilator's own report lines start with a dash.
 sim: $(SIM)/tcu_tb $(SIM_CASES)
 	@for run in $(SIM_RUNS); do \
 	    start=$$(date +%s.%N); \
@@ -24,7 +25,8 @@ sim: $(SIM)/tcu_tb $(SIM_CASES)
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    grep '^FIGURE' $(SIM)/$$run.log || true; \
-	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(SIM)/$$run.log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(SIM)/$$run.log; then \
+	    last=$$(grep -v '^- ' $(SIM)/$$run.log | tail -n 1); \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(SIM)/$$run.log; then \
 	        echo "sim: $$run FAIL after $${seconds}s"; \
 	        grep -m 1 'BENCH FAIL' $(SIM)/$$run.log || tail -n 5 $(SIM)/$$run.log; \
 	        exit 1; \

@@ -233,6 +233,7 @@ module tcu_tb;
   int retry_count [2] = '{0, 0};
   bit single_req [2] = '{0, 0};
   longint single_fall [2] = '{-10, -10};
+  longint single_high [2] = '{-10, -10};
   logic [127:0] snapshot [2][16];
   logic [15:0] capture_left [2] = '{default: '0};
   longint capture_end [2] = '{-1, -1};
@@ -297,6 +298,7 @@ module tcu_tb;
   longint commit_ack_cycle = -1;
   bit commit_draining = 1'b0;
   bit commit_reading = 1'b0;
+  longint last_store_take = -1;
   longint flush_ready [2] = '{-1, -1};
   beat_t beats [$];
   bit beats_in_order = 1'b1;
@@ -327,6 +329,7 @@ module tcu_tb;
   load_req_t ld_q [2][$];
   snoop_req_t sn_q [$];
   event_req_t ev_q [$];
+  event_req_t ev_inside [$];
   longint ev_blocked_since = -1;
   capture_req_t cap_q [$];
 
@@ -506,6 +509,7 @@ module tcu_tb;
     st_q.delete();
     sn_q.delete();
     ev_q.delete();
+    ev_inside.delete();
     cap_q.delete();
     ack_due.delete();
     done_due.delete();
@@ -1288,8 +1292,10 @@ module tcu_tb;
       for (int i = 0; i < 9; i++) if (credit_history[(cycle - i) % 16] < low) low = credit_history[(cycle - i) % 16];
       if (low > 4) fail($sformatf("drain paused with %0d credits available", credits));
     end
+    // the verify pass gives way to merge reads, so only a quiet store port starts the clock
     if (commit_open && commit_reading && !commit_draining && commit_ack_cycle >= 0
-        && cycle > ((commit_ack_cycle > commit_req_cycle + 8 * commit_lines) ? commit_ack_cycle : commit_req_cycle + 8 * commit_lines) + 80)
+        && cycle > ((commit_ack_cycle > commit_req_cycle + 8 * commit_lines) ? commit_ack_cycle : commit_req_cycle + 8 * commit_lines) + 80
+        && cycle > last_store_take + 80)
       fail("drain did not start after the acknowledge");
 
     // retries before aborts, so that a yield finds its cause
@@ -1332,6 +1338,7 @@ module tcu_tb;
 
     // single-thread requests
     if (cmp_single_thread_req == 2'b11) fail("both single-thread requests raised");
+    for (int i = 0; i < 2; i++) if (single_req[i]) single_high[i] = cycle;
     for (int i = 0; i < 2; i++)
       if (cmp_single_thread_req[i] != single_req[i])
         if (!(cmp_single_thread_req[i] && !single_req[i] && cycle <= single_fall[i] + 1))
@@ -1349,7 +1356,8 @@ module tcu_tb;
       fail($sformatf("cmp_retry of thread %0d in state %s", t, state_name(state[t])));
     bits = (retry_count[t] + 1 < backoff_limit()) ? retry_count[t] + 1 : backoff_limit();
     mask = 16'((32'h1 << bits) - 1);
-    if (state[t] == T_BACKOFF && backoff_start[t] >= 0) begin
+    // a thread above the threshold waits out the other thread's request, so its backoff has no bound then
+    if (state[t] == T_BACKOFF && backoff_start[t] >= 0 && single_high[other] < backoff_start[t]) begin
       delay = cycle - backoff_start[t];
       say($sformatf("thread %0d retries %0d cycles after its restore, mask %h", t, delay, mask));
       if (delay < 1 || delay > 1 + longint'(mask) + 4)
@@ -1512,15 +1520,15 @@ module tcu_tb;
   endfunction
 
   // open a transaction at depth 0
-  function automatic void open_transaction(int t);
+  function automatic void open_transaction(int t, event_req_t item);
     depth[t] = 1;
-    save_mask[t] = cmp_ev_mask;
-    constrained[t] = cmp_ev_constrained;
-    begin_iaddr[t] = cmp_ev_iaddr;
+    save_mask[t] = item.mask;
+    constrained[t] = item.constrained;
+    begin_iaddr[t] = item.iaddr;
     capture_end[t] = -1;
-    if (cmp_ev_mask != 0) begin
+    if (item.mask != 0) begin
       state[t] = T_CAPTURE;
-      capture_left[t] = cmp_ev_mask;
+      capture_left[t] = item.mask;
       rd_first[t] = cycle + 1;
       rd_last[t] = cycle + 6;
     end else begin
@@ -1534,29 +1542,28 @@ module tcu_tb;
     case (state[t])
       T_IDLE, T_ACTIVE: return 1'b1;
       T_CAPTURE: return kind != EV_END;
-      T_RESTORE, T_BACKOFF: return kind != EV_BEGIN;
+      T_RESTORE: return kind != EV_BEGIN || (!restore_known[t] && !constrained[t]);
+      T_BACKOFF: return kind != EV_BEGIN;
       default: return 1'b0;
     endcase
   endfunction
 
-  // a transaction event taken from the port
-  function automatic void take_event();
-    int t = cmp_ev_thread;
-    case (cmp_ev_type)
+  // an event that its thread can take now
+  function automatic void handle_event(event_req_t item);
+    int t = item.thread;
+    case (item.kind)
       EV_BEGIN: begin
         case (state[t])
-          T_IDLE: open_transaction(t);
+          T_IDLE: open_transaction(t, item);
           T_RESTORE: begin
-            if (restore_known[t] || constrained[t])
-              fail($sformatf("begin of thread %0d taken during its restore", t));
             end_restore(t);
-            open_transaction(t);
+            open_transaction(t, item);
           end
           T_CAPTURE, T_ACTIVE: begin
-            if (depth[t] == 15) expect_abort(t, CAUSE_NEST, cycle + 1, cycle + 8, 1'b1, 64'h0, 8'h0, cmp_ev_iaddr);
+            if (depth[t] == 15) expect_abort(t, CAUSE_NEST, cycle + 1, cycle + 8, 1'b1, 64'h0, 8'h0, item.iaddr);
             else depth[t]++;
           end
-          default: fail($sformatf("begin of thread %0d taken in state %s", t, state_name(state[t])));
+          default: fail($sformatf("bench handled a begin of thread %0d in state %s", t, state_name(state[t])));
         endcase
       end
       EV_END: begin
@@ -1569,18 +1576,26 @@ module tcu_tb;
               flush_cycle[t] = cycle;
             end
           end
-          default: fail($sformatf("end of thread %0d taken in state %s", t, state_name(state[t])));
+          default: fail($sformatf("bench handled an end of thread %0d in state %s", t, state_name(state[t])));
         endcase
       end
       EV_ABORT: begin
         case (state[t])
           T_IDLE, T_RESTORE, T_BACKOFF: ;
-          T_CAPTURE, T_ACTIVE: expect_abort(t, CAUSE_EXPLICIT, cycle + 1, cycle + 8, 1'b1, 64'h0, cmp_ev_code, cmp_ev_iaddr);
-          default: fail($sformatf("abort event of thread %0d taken in state %s", t, state_name(state[t])));
+          T_CAPTURE, T_ACTIVE: expect_abort(t, CAUSE_EXPLICIT, cycle + 1, cycle + 8, 1'b1, 64'h0, item.code, item.iaddr);
+          default: fail($sformatf("bench handled an abort event of thread %0d in state %s", t, state_name(state[t])));
         endcase
       end
       default: fail("bench sent a reserved event type");
     endcase
+  endfunction
+
+  // hand the waiting events to their threads in order
+  function automatic void handle_waiting_events();
+    while (ev_inside.size() > 0 && event_can_go(ev_inside[0].kind, ev_inside[0].thread)) begin
+      handle_event(ev_inside[0]);
+      void'(ev_inside.pop_front());
+    end
   endfunction
 
   // transfers of this cycle
@@ -1650,6 +1665,7 @@ module tcu_tb;
 
     // store
     if (lsu_st_valid && lsu_st_ready) begin
+      last_store_take = cycle;
       take_store();
       void'(st_q.pop_front());
     end
@@ -1670,11 +1686,16 @@ module tcu_tb;
     end
 
     // transaction events, before this cycle's capture
+    // A ready flop lets the port take an event or two behind one that waits, so those wait inside the unit.
+    handle_waiting_events();
     if (cmp_ev_valid && cmp_ev_ready) begin
-      take_event();
-      void'(ev_q.pop_front());
+      ev_inside.push_back(ev_q.pop_front());
+      handle_waiting_events();
+      if (ev_inside.size() > 2)
+        fail($sformatf("completion port took a third event while the event of thread %0d waits in state %s",
+                       ev_inside[0].thread, state_name(state[ev_inside[0].thread])));
       ev_blocked_since = -1;
-    end else if (cmp_ev_valid && event_can_go(cmp_ev_type, cmp_ev_thread)) begin
+    end else if (cmp_ev_valid && ev_inside.size() == 0 && event_can_go(cmp_ev_type, cmp_ev_thread)) begin
       if (ev_blocked_since < 0) ev_blocked_since = cycle;
       else if (cycle > ev_blocked_since + 12)
         fail($sformatf("event %0d of thread %0d not taken in state %s", cmp_ev_type, cmp_ev_thread, state_name(state[cmp_ev_thread])));
@@ -1824,7 +1845,7 @@ module tcu_tb;
 
   task automatic wait_events(int limit = 3000);
     int waited = 0;
-    while (ev_q.size() > 0) begin
+    while (ev_q.size() > 0 || ev_inside.size() > 0) begin
       step();
       if (++waited > limit) fail("events were not taken");
     end
@@ -1917,7 +1938,7 @@ module tcu_tb;
 
   task automatic wait_beat();
     int waited = 0;
-    while (!commit_draining) begin
+    while (!(commit_open && commit_draining)) begin
       step();
       if (++waited > 3000) fail("drain did not start");
     end
@@ -2271,11 +2292,13 @@ module tcu_tb;
     wait_stores();
     tx_end(1);
     wait_events();
-    while (state[1] != T_IDLE) begin
+    wait_beat();
+    for (int k = 0; k < 80; k++) begin
       if (st_q.size() < 2) st(0, line_addr(80 + $urandom_range(0, 3)) + 52'($urandom_range(0, 15) * 8 + $urandom_range(0, 3)),
                                $urandom_range(0, 4), random_data());
-      step();
+      step((k < 40) ? 1 : 2);
     end
+    wait_state(1, T_IDLE);
     wait_stores();
     for (int n = 0; n < 4; n++)
       for (int q = 0; q < 8; q++) begin
@@ -2643,7 +2666,7 @@ module tcu_tb;
     count = aborts[0];
     push_event(EV_ABORT, 0, '0, 1'b0, 8'h11);
     step(20);
-    if (ev_q.size() == 0) fail("abort event taken in flush");
+    if (aborts[0] != count || state[0] != T_FLUSH) fail("abort event in flush was handled");
     ack_due.push_back(cycle + 1);
     ack_auto = 1'b1;
     wait_state(1, T_IDLE);
@@ -2719,7 +2742,7 @@ module tcu_tb;
     count = aborts[0];
     push_event(EV_ABORT, 0, '0, 1'b0, 8'h12);
     step(10);
-    if (ev_q.size() == 0) fail("abort event taken in verify");
+    if (aborts[0] != count || state[0] != T_VERIFY) fail("abort event in verify was handled");
     ack_auto = 1'b1;
     ack_due.push_back(cycle + 1);
     wait_state(0, T_IDLE);
@@ -3394,7 +3417,7 @@ module tcu_tb;
     bit busy;
     forever begin
       busy = st_q.size() > 0 || ld_q[0].size() > 0 || ld_q[1].size() > 0 || lookups[0].size() > 0 || lookups[1].size() > 0
-             || ev_q.size() > 0 || cap_q.size() > 0 || stores_left(0) || stores_left(1) || commit_open;
+             || ev_q.size() > 0 || ev_inside.size() > 0 || cap_q.size() > 0 || stores_left(0) || stores_left(1) || commit_open;
       for (int t = 0; t < 2; t++) begin
         if (!(state[t] == T_IDLE || state[t] == T_ACTIVE)) busy = 1'b1;
         foreach (expects[t][i]) if (expects[t][i].definite) busy = 1'b1;

@@ -253,6 +253,7 @@ module tcu_tb;
   logic [15:0] aborts [2] = '{default: '0};
   logic [2:0] last_cause [2] = '{default: '0};
   int commit_total = 0;
+  int opens [2] = '{0, 0};
   int abort_total = 0;
 
   // diagnostic record expected for each thread's last abort
@@ -268,6 +269,8 @@ module tcu_tb;
   int slot_owner [LINES];
   logic [44:0] slot_line [LINES];
   longint last_free = -100;
+  bit slot_doubt = 1'b0;
+  alloc_t alloc_pending [$];
   store_t stores [$];
   store_t reported [$];
   int store_seq = 0;
@@ -282,6 +285,7 @@ module tcu_tb;
   int lookups_hit = 0;
   int lookups_retried = 0;
   longint retry_seen [$];
+  int refusals [2] = '{0, 0};
   int conflict_winner = -1;
   int last_grant = -1;
   int pair_conflicts = 0;
@@ -330,6 +334,7 @@ module tcu_tb;
   snoop_req_t sn_q [$];
   event_req_t ev_q [$];
   event_req_t ev_inside [$];
+  bit event_abort_due [2] = '{0, 0};
   longint ev_blocked_since = -1;
   capture_req_t cap_q [$];
 
@@ -454,9 +459,9 @@ module tcu_tb;
     return 1'b0;
   endfunction
 
-  // a store may be held in cycle 2 around this cycle
+  // a store may be held in cycle 2 around this cycle, by a drain or by a load pipe refused four times
   function automatic bit hold_near(longint first, longint last);
-    return window_near(first, last) || retry_near(first - 6, last + 6) || !unit_up;
+    return window_near(first, last) || retry_near(first - 8, last + 8) || !unit_up;
   endfunction
 
   // clear the model for a reset of the clk domain
@@ -481,6 +486,7 @@ module tcu_tb;
       backoff_start[t] = -1;
       rd_first[t] = -1;
       rd_last[t] = -1;
+      event_abort_due[t] = 1'b0;
       commits[t] = '0;
       aborts[t] = '0;
       diag_valid[t] = 1'b0;
@@ -491,6 +497,8 @@ module tcu_tb;
       ld_q[t].delete();
     end
     for (int i = 0; i < LINES; i++) slot_owner[i] = -1;
+    slot_doubt = 1'b0;
+    alloc_pending.delete();
     stores.delete();
     reported.delete();
     inject_armed = 1'b0;
@@ -535,10 +543,48 @@ module tcu_tb;
     return state[t] == T_CAPTURE || state[t] == T_ACTIVE || state[t] == T_FLUSH || state[t] == T_VERIFY;
   endfunction
 
+  // A held store allocates later than the model assumes, so a free near it leaves the line order open
+  // until the store cache is empty again.
   function automatic void free_slots(int t);
+    bit doubt = 1'b0;
     for (int i = 0; i < LINES; i++) if (slot_owner[i] == t) slot_owner[i] = -1;
     last_free = cycle;
-    foreach (image[1 - t][line]) if (image[1 - t][line].first_take >= cycle - 8) image[1 - t][line].slot_exact = 1'b0;
+    foreach (image[1 - t][line]) if (!image[1 - t][line].slot_exact && image[1 - t][line].first_take >= cycle - 60) doubt = 1'b1;
+    if (doubt) begin
+      slot_doubt = 1'b1;
+      foreach (image[1 - t][line]) if (image[1 - t][line].first_take >= cycle - 60) image[1 - t][line].slot_exact = 1'b0;
+    end
+    if (slots_used() == 0) slot_doubt = 1'b0;
+  endfunction
+
+  // allocate the lowest free line in store cycle 1, after this cycle's frees
+  function automatic void allocate_lines();
+    alloc_t item;
+    int slot;
+    int t;
+    while (alloc_pending.size() > 0 && alloc_pending[0].take < cycle) begin
+      item = alloc_pending.pop_front();
+      t = item.thread;
+      if (!image[t].exists(item.line) || image[t][item.line].slot >= 0) continue;
+      slot = -1;
+      for (int i = 0; i < LINES; i++) begin
+        if (slot_owner[i] < 0) begin
+          slot = i;
+          break;
+        end
+      end
+      if (slot < 0) begin
+        foreach (stores[i]) if (stores[i].id == item.id) stores[i].dropped = 1'b1;
+        image[t].delete(item.line);
+        expect_abort(t, CAUSE_OVERFLOW, cycle + 1, hold_near(item.take - 2, item.take + 2) ? cycle + 60 : cycle + 1,
+                     !slot_doubt, {12'h0, item.line, 7'h0});
+        continue;
+      end
+      slot_owner[slot] = t;
+      slot_line[slot] = item.line;
+      image[t][item.line].slot = slot;
+      if (slot_doubt) image[t][item.line].slot_exact = 1'b0;
+    end
   endfunction
 
   // take a store into the model
@@ -549,7 +595,6 @@ module tcu_tb;
     logic [15:0] dws;
     logic [15:0] partial;
     int first_dw;
-    int slot;
     int t;
     t = lsu_st_thread;
     line = lsu_st_addr[51:7];
@@ -574,32 +619,17 @@ module tcu_tb;
       return;
     end
 
-    // allocate the lowest free line or overflow
+    // a new line is allocated in the next cycle
     if (!image[t].exists(line)) begin
-      slot = -1;
-      for (int i = 0; i < LINES; i++) begin
-        if (slot_owner[i] < 0) begin
-          slot = i;
-          break;
-        end
-      end
-      if (slot < 0) begin
-        item.dropped = 1'b1;
-        stores.push_back(item);
-        expect_abort(t, CAUSE_OVERFLOW, cycle + 2, hold_near(cycle - 2, cycle + 2) ? cycle + 60 : cycle + 2,
-                     last_free < cycle - 8, {12'h0, line, 7'h0});
-        return;
-      end
-      slot_owner[slot] = t;
-      slot_line[slot] = line;
       entry.data = '0;
       entry.held = '0;
       entry.written = '0;
       entry.bad_parity = '0;
       for (int d = 0; d < 16; d++) entry.dw_take[d] = -100;
-      entry.slot = slot;
-      entry.slot_exact = (last_free < cycle - 8) && !hold_near(cycle - 4, cycle + 4);
+      entry.slot = -1;
+      entry.slot_exact = !hold_near(cycle - 2, cycle + 2) && !slot_doubt;
       entry.first_take = cycle;
+      alloc_pending.push_back('{t[0], line, cycle, item.id});
     end else begin
       entry = image[t][line];
     end
@@ -762,7 +792,8 @@ module tcu_tb;
     // refused a read port
     if (rsp_retry[p]) begin
       lookups_retried++;
-      retry_seen.push_back(cycle);
+      refusals[p]++;
+      if (refusals[p] >= 4) retry_seen.push_back(cycle);
       if (!all_miss) fail($sformatf("port %0d: rsp_retry with rsp_hit %h", p, rsp_hit[p]));
       if (must_miss) fail($sformatf("port %0d: rsp_retry for a lookup taken after its thread aborted", p));
       if (!could_hit) fail($sformatf("port %0d: rsp_retry for a lookup of line %h that misses", p, look.addr[51:7]));
@@ -773,6 +804,7 @@ module tcu_tb;
       return;
     end
     if (cycle - look.take > max_latency) max_latency = int'(cycle - look.take);
+    if (rsp_hit[p] != 0 || look.visible) refusals[p] = 0;
 
     // a parity error answers as a miss and aborts
     if (look.parity_error && !pending && !must_miss) begin
@@ -824,18 +856,27 @@ module tcu_tb;
         if (conflict_winner >= 0 && last_grant == conflict_winner && winner == conflict_winner)
           fail($sformatf("load port %0d won the read port twice in a row", winner));
         conflict_winner = winner;
-        last_grant = winner;
       end else begin
         if (rsp_retry != 2'b00) fail($sformatf("lookups taken in cycle %0d need different read ports: both must be served", a.take));
-        last_grant = -1;
       end
-    end else if (a.visible && !rsp_retry[0] && !(b.visible && !rsp_retry[1])) begin
-      last_grant = 0;
-    end else if (b.visible && !rsp_retry[1] && !(a.visible && !rsp_retry[0])) begin
-      last_grant = 1;
-    end else if (a.visible && b.visible) begin
-      last_grant = -1;
     end
+  endfunction
+
+  // the port granted last, or -1 when the answers leave it open
+  function automatic void note_grants(lookup_t look [2], bit has [2]);
+    int granted = 0;
+    int port = -1;
+    for (int p = 0; p < 2; p++) begin
+      if (!has[p] || rsp_retry[p]) continue;
+      if (rsp_hit[p] != 0 || look[p].visible) begin
+        granted++;
+        port = p;
+      end else if (line_pending(look[p])) begin
+        granted = 2;
+      end
+    end
+    if (granted == 1) last_grant = port;
+    else if (granted == 2) last_grant = -1;
   endfunction
 
   function automatic void check_answers();
@@ -861,8 +902,7 @@ module tcu_tb;
       answers.push_back('{p, look[p].thread, look[p].addr, look[p].take, rsp_retry[p], rsp_hit[p], rsp_data[p]});
     end
     if (has[0] && has[1]) check_pair(look[0], look[1]);
-    else if (has[0] && look[0].visible && !rsp_retry[0]) last_grant = 0;
-    else if (has[1] && look[1].visible && !rsp_retry[1]) last_grant = 1;
+    note_grants(look, has);
     while (retry_seen.size() > 0 && retry_seen[0] < cycle - 40) void'(retry_seen.pop_front());
   endfunction
 
@@ -1011,11 +1051,12 @@ module tcu_tb;
     last_cause[t] = cause;
     workload_abort(t, cause);
     abort_cycle[t] = cycle;
+    event_abort_due[t] = 1'b0;
     state[t] = T_RESTORE;
     restore_left[t] = save_mask[t];
     restore_known[t] = (save_mask[t] != 0);
     restore_end[t] = -1;
-    restore_limit[t] = cycle + 80;
+    restore_limit[t] = cycle + 60;
     foreach (stores[i]) if (stores[i].thread == t) stores[i].maybe = 1'b1;
     for (int i = st_q.size() - 1; i >= 0; i--) if (st_q[i].thread == t) st_q.delete(i);
     image[t].delete();
@@ -1046,6 +1087,7 @@ module tcu_tb;
   // a drain beat against the thread's lines
   function automatic void check_beat();
     beat_t want;
+    beat_t group [4];
     int t = commit_thread;
     int found;
     int bytes = 0;
@@ -1067,11 +1109,9 @@ module tcu_tb;
       found = -1;
       foreach (beats[i]) if (beats[i].addr == l2_addr && found < 0) found = i;
       if (found < 0) fail($sformatf("drain beat address %h is not a line of thread %0d", l2_addr, t));
-      for (int b = 3; b >= 0; b--) begin
-        want = beats[found + b];
-        beats.delete(found + b);
-        beats.push_front(want);
-      end
+      for (int b = 0; b < 4; b++) group[b] = beats[found + b];
+      for (int b = 3; b >= 0; b--) beats.delete(found + b);
+      for (int b = 3; b >= 0; b--) beats.push_front(group[b]);
       for (int i = 0; i < beats.size(); i++) beats[i].last = (i == beats.size() - 1);
     end
     want = beats.pop_front();
@@ -1218,6 +1258,15 @@ module tcu_tb;
     // register capture request
     if (rf_rd_req) begin
       t = rf_rd_thread;
+
+      // A restore without pairs ends unseen, so a capture request shows that the waiting begin was handled.
+      if (rd_first[t] < 0 && state[t] == T_RESTORE && !restore_known[t] && ev_inside.size() > 0
+          && ev_inside[0].kind == EV_BEGIN && ev_inside[0].thread == t) begin
+        restore_end[t] = -1;
+        end_restore(t);
+        handle_event(ev_inside.pop_front());
+        rd_first[t] = cycle;
+      end
       if (rd_first[t] < 0 || cycle < rd_first[t]) fail($sformatf("rf_rd_req for thread %0d that no begin asked for", t));
       if (rf_rd_mask != save_mask[t])
         fail($sformatf("rf_rd_mask %h for thread %0d, expected %h", rf_rd_mask, t, save_mask[t]));
@@ -1301,6 +1350,7 @@ module tcu_tb;
     // retries before aborts, so that a yield finds its cause
     for (int i = 0; i < 2; i++) if (cmp_retry[i]) handle_retry(i);
     for (int i = 0; i < 2; i++) if (cmp_abort[i]) observe_abort(i, cmp_abort_cause[3*i +: 3]);
+    allocate_lines();
     for (int i = 0; i < 2; i++) begin
       for (int k = expects[i].size() - 1; k >= 0; k--) begin
         if (expects[i][k].last >= cycle) continue;
@@ -1521,6 +1571,7 @@ module tcu_tb;
 
   // open a transaction at depth 0
   function automatic void open_transaction(int t, event_req_t item);
+    opens[t]++;
     depth[t] = 1;
     save_mask[t] = item.mask;
     constrained[t] = item.constrained;
@@ -1539,11 +1590,12 @@ module tcu_tb;
   endfunction
 
   function automatic bit event_can_go(logic [1:0] kind, int t);
+    if (event_abort_due[t]) return 1'b0;
+    foreach (expects[t][i]) if (expects[t][i].definite && expects[t][i].first <= cycle + 1) return 1'b0;
     case (state[t])
       T_IDLE, T_ACTIVE: return 1'b1;
       T_CAPTURE: return kind != EV_END;
-      T_RESTORE: return kind != EV_BEGIN || (!restore_known[t] && !constrained[t]);
-      T_BACKOFF: return kind != EV_BEGIN;
+      T_RESTORE, T_BACKOFF: return kind != EV_BEGIN;
       default: return 1'b0;
     endcase
   endfunction
@@ -1560,8 +1612,12 @@ module tcu_tb;
             open_transaction(t, item);
           end
           T_CAPTURE, T_ACTIVE: begin
-            if (depth[t] == 15) expect_abort(t, CAUSE_NEST, cycle + 1, cycle + 8, 1'b1, 64'h0, 8'h0, item.iaddr);
-            else depth[t]++;
+            if (depth[t] == 15) begin
+              expect_abort(t, CAUSE_NEST, cycle + 1, cycle + 8, 1'b1, 64'h0, 8'h0, item.iaddr);
+              event_abort_due[t] = 1'b1;
+            end else begin
+              depth[t]++;
+            end
           end
           default: fail($sformatf("bench handled a begin of thread %0d in state %s", t, state_name(state[t])));
         endcase
@@ -1582,7 +1638,10 @@ module tcu_tb;
       EV_ABORT: begin
         case (state[t])
           T_IDLE, T_RESTORE, T_BACKOFF: ;
-          T_CAPTURE, T_ACTIVE: expect_abort(t, CAUSE_EXPLICIT, cycle + 1, cycle + 8, 1'b1, 64'h0, item.code, item.iaddr);
+          T_CAPTURE, T_ACTIVE: begin
+            expect_abort(t, CAUSE_EXPLICIT, cycle + 1, cycle + 8, 1'b1, 64'h0, item.code, item.iaddr);
+            event_abort_due[t] = 1'b1;
+          end
           default: fail($sformatf("bench handled an abort event of thread %0d in state %s", t, state_name(state[t])));
         endcase
       end
@@ -2028,6 +2087,7 @@ module tcu_tb;
   logic [255:0] program_words [PROGRAM_WORDS];
   logic [383:0] image_words [IMAGE_WORDS];
   bit workload_mode = 1'b0;
+  int program_opens [2] = '{0, 0};
   int outcome_index [2] = '{0, 0};
   bit image_open = 1'b0;
   bit thread_drained [2] = '{0, 0};
@@ -2125,12 +2185,15 @@ module tcu_tb;
       t = word[240];
       if (op == 8'h00) break;
       case (op)
-        8'h01: push_event(EV_BEGIN, t, word[239:224], word[216]);
+        8'h01: begin
+          push_event(EV_BEGIN, t, word[239:224], word[216]);
+          if (!word[217]) program_opens[t]++;
+        end
         8'h02: push_event(EV_END, t);
         8'h03: push_event(EV_ABORT, t, '0, 1'b0, word[231:224]);
         8'h04: begin
           waited = 0;
-          while (!store_open(t)) begin
+          while (!store_open(t) || opens[t] != program_opens[t]) begin
             step();
             if (++waited > 3000) fail($sformatf("workload: thread %0d never opened for its store", t));
           end
@@ -2147,13 +2210,20 @@ module tcu_tb;
         8'h0A: wait_state(t, T_IDLE);
         8'h0B: begin
           answers.delete();
-          ld(t, int'(word[216]), word[179:128], int'(word[227:224]));
+          ld(t, int'(word[216]), word[179:128], 15);
           wait_loads();
           last = answers[answers.size() - 1];
           if (last.retry || last.hit != word[239:224] || last.data != word[127:0])
             fail($sformatf("workload: lookup of %h: hit %h data %h, the model has hit %h data %h", word[179:128], last.hit,
                            last.data, word[239:224], word[127:0]));
           model_lookups++;
+        end
+        8'h0E: begin
+          waited = 0;
+          while (state[t] inside {T_CAPTURE, T_ACTIVE}) begin
+            step();
+            if (++waited > 3000) fail($sformatf("workload: thread %0d was not aborted", t));
+          end
         end
         8'h0C: begin
           waited = 0;

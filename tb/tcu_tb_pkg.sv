@@ -68,6 +68,14 @@ package tcu_tb_pkg;
     bit inject;
   } store_t;
 
+  // a new line waiting for store cycle 1
+  typedef struct {
+    bit thread;
+    logic [44:0] line;
+    longint take;
+    int id;
+  } alloc_t;
+
   // a lookup in flight
   typedef struct {
     bit thread;

@@ -130,32 +130,58 @@ module tcu
   // Tie off scan outputs until the chains are stitched
   assign scan_out = '0;
 
+  // Count the begins taken at the event port
+  logic [1:0]                     begin_taken;
+  logic [1:0][SEQUENCE_BITS-1:0]  port_sequence;
+  logic [1:0][SEQUENCE_BITS-1:0]  handled_sequence;
+  logic [1:0][SEQUENCE_BITS-1:0]  open_sequence;
+  logic [1:0]                     nest_open;
+
+  assign begin_taken[0] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & !cmp_ev_thread;
+  assign begin_taken[1] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & cmp_ev_thread;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      port_sequence <= '0;
+    end else begin
+      port_sequence[0] <= port_sequence[0] + SEQUENCE_BITS'(begin_taken[0]);
+      port_sequence[1] <= port_sequence[1] + SEQUENCE_BITS'(begin_taken[1]);
+    end
+  end
+
+  // Stamp each store with the begins taken up to its own cycle
+  logic [SEQUENCE_BITS-1:0] store_stamp;
+
+  assign store_stamp = port_sequence[lsu_st_thread] + SEQUENCE_BITS'(begin_taken[lsu_st_thread]);
+
   // Buffer the store port
-  logic                store_head_valid;
-  logic                store_head_thread;
-  logic [PA_BITS-1:0]  store_head_addr;
-  logic [3:0]          store_head_size;
-  logic [127:0]        store_head_data;
-  logic                store_tail_valid;
-  logic                store_tail_thread;
-  logic [PA_BITS-1:0]  store_tail_addr;
-  logic [3:0]          store_tail_size;
-  logic [127:0]        store_tail_data;
-  logic                store_pop;
+  logic                      store_head_valid;
+  logic                      store_head_thread;
+  logic [PA_BITS-1:0]        store_head_addr;
+  logic [3:0]                store_head_size;
+  logic [127:0]              store_head_data;
+  logic [SEQUENCE_BITS-1:0]  store_head_sequence;
+  logic                      store_tail_valid;
+  logic                      store_tail_thread;
+  logic [PA_BITS-1:0]        store_tail_addr;
+  logic [3:0]                store_tail_size;
+  logic [127:0]              store_tail_data;
+  logic [SEQUENCE_BITS-1:0]  store_tail_sequence;
+  logic                      store_pop;
 
   tcu_skid #(
-    .WIDTH (1 + PA_BITS + 4 + 128)
+    .WIDTH (SEQUENCE_BITS + 1 + PA_BITS + 4 + 128)
   ) u_store_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .in_valid   (lsu_st_valid),
     .in_ready   (lsu_st_ready),
-    .in_data    ({lsu_st_thread, lsu_st_addr, lsu_st_size, lsu_st_data}),
+    .in_data    ({store_stamp, lsu_st_thread, lsu_st_addr, lsu_st_size, lsu_st_data}),
     .head_valid (store_head_valid),
-    .head_data  ({store_head_thread, store_head_addr, store_head_size, store_head_data}),
+    .head_data  ({store_head_sequence, store_head_thread, store_head_addr, store_head_size, store_head_data}),
     .tail_valid (store_tail_valid),
-    .tail_data  ({store_tail_thread, store_tail_addr, store_tail_size, store_tail_data}),
+    .tail_data  ({store_tail_sequence, store_tail_thread, store_tail_addr, store_tail_size, store_tail_data}),
     .pop        (store_pop)
   );
 
@@ -334,8 +360,12 @@ module tcu
     .head_addr          (store_head_addr),
     .head_size          (store_head_size),
     .head_data          (store_head_data),
+    .head_sequence      (store_head_sequence),
     .head_pop           (store_pop),
     .store_enable       (store_enable),
+    .handled_sequence   (handled_sequence),
+    .open_sequence      (open_sequence),
+    .nest_open          (nest_open),
     .abort_now          (abort_now),
     .overflow           (overflow),
     .pipe_busy          (store_pipe_busy),
@@ -613,14 +643,29 @@ module tcu
     .write_mask    (mask_write_mask[92 +: 46])
   );
 
+  // Find buffered stores of each thread's current transaction
+  logic head_current;
+  logic tail_current;
+
+  assign head_current = store_head_valid
+                        & (store_current(store_head_sequence, open_sequence[store_head_thread],
+                                         handled_sequence[store_head_thread])
+                           | (store_later(store_head_sequence, handled_sequence[store_head_thread])
+                              & nest_open[store_head_thread]));
+  assign tail_current = store_tail_valid
+                        & (store_current(store_tail_sequence, open_sequence[store_tail_thread],
+                                         handled_sequence[store_tail_thread])
+                           | (store_later(store_tail_sequence, handled_sequence[store_tail_thread])
+                              & nest_open[store_tail_thread]));
+
   // Match snoops against stores not yet in the tags
   logic [1:0] snoop_store_hit;
   logic [1:0] snoop_hit;
   logic       snoop_head_match;
   logic       snoop_tail_match;
 
-  assign snoop_head_match = store_head_valid & (store_head_addr[PA_BITS-1:7] == snoop_line_addr);
-  assign snoop_tail_match = store_tail_valid & (store_tail_addr[PA_BITS-1:7] == snoop_line_addr);
+  assign snoop_head_match = head_current & (store_head_addr[PA_BITS-1:7] == snoop_line_addr);
+  assign snoop_tail_match = tail_current & (store_tail_addr[PA_BITS-1:7] == snoop_line_addr);
   assign snoop_store_hit[0] = (snoop_head_match & !store_head_thread) | (snoop_tail_match & !store_tail_thread);
   assign snoop_store_hit[1] = (snoop_head_match & store_head_thread) | (snoop_tail_match & store_tail_thread);
   assign snoop_hit = {2{snoop_valid}} & snoop_threads & (snoop_tag_hit | snoop_store_hit);
@@ -629,10 +674,8 @@ module tcu
   logic [1:0] store_busy;
   logic [1:0] holds_lines;
 
-  assign store_busy[0] = store_pipe_busy[0] | (store_head_valid & !store_head_thread)
-                         | (store_tail_valid & !store_tail_thread);
-  assign store_busy[1] = store_pipe_busy[1] | (store_head_valid & store_head_thread)
-                         | (store_tail_valid & store_tail_thread);
+  assign store_busy[0] = store_pipe_busy[0] | (head_current & !store_head_thread) | (tail_current & !store_tail_thread);
+  assign store_busy[1] = store_pipe_busy[1] | (head_current & store_head_thread) | (tail_current & store_tail_thread);
   assign holds_lines[0] = |(allocated & ~line_thread);
   assign holds_lines[1] = |(allocated & line_thread);
 
@@ -758,6 +801,9 @@ module tcu
     .abort_now             (abort_now),
     .store_enable          (store_enable),
     .clear_threads         (clear_threads),
+    .handled_sequence      (handled_sequence),
+    .open_sequence         (open_sequence),
+    .nest_open             (nest_open),
     .open                  (thread_open),
     .retry_count           (retry_count),
     .cmp_abort             (cmp_abort),

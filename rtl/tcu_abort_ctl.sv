@@ -58,6 +58,11 @@ module tcu_abort_ctl
   output logic [1:0]                 store_enable,
   output logic [1:0]                 clear_threads,
 
+  // Begins handled, to place stores
+  output logic [1:0][SEQUENCE_BITS-1:0] handled_sequence,
+  output logic [1:0][SEQUENCE_BITS-1:0] open_sequence,
+  output logic [1:0]                 nest_open,
+
   // Status
   output logic [1:0]                 open,
   output logic [1:0][3:0]            retry_count,
@@ -144,8 +149,8 @@ module tcu_abort_ctl
 
     assign abortable[thread] = (current == STATE_CAPTURE) | (current == STATE_ACTIVE)
                                | (current == STATE_FLUSH) | (current == STATE_VERIFY);
-    assign store_enable[thread] = (current == STATE_CAPTURE) | (current == STATE_ACTIVE)
-                                  | (current == STATE_FLUSH);
+    assign nest_open[thread] = (current == STATE_CAPTURE) | (current == STATE_ACTIVE);
+    assign store_enable[thread] = nest_open[thread] | (current == STATE_FLUSH);
     assign open[thread] = abortable[thread] | (current == STATE_DRAIN) | (current == STATE_WAIT_DONE);
 
     // Collect abort sources
@@ -305,6 +310,19 @@ module tcu_abort_ctl
     always_ff @(posedge clk) begin
       if (opens) begin
         begin_iaddr[thread] <= ev_iaddr;
+      end
+    end
+
+    // Count begins handled, and note the one that opened the transaction
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        handled_sequence[thread] <= '0;
+        open_sequence[thread] <= '0;
+      end else if (event_here[thread] & is_begin & take[thread]) begin
+        handled_sequence[thread] <= handled_sequence[thread] + SEQUENCE_BITS'(1);
+        if (opens) begin
+          open_sequence[thread] <= handled_sequence[thread] + SEQUENCE_BITS'(1);
+        end
       end
     end
 

@@ -7,6 +7,7 @@ package tcu_pkg;
   localparam int LINE_INDEX_BITS = 5;
   localparam int MAX_LINES = 32;
   localparam int L2_CREDITS = 8;
+  localparam int SEQUENCE_BITS = 4;
 
   // Abort causes
   localparam logic [2:0] CAUSE_SNOOP = 3'd1;
@@ -114,6 +115,25 @@ package tcu_pkg;
   // Split a line byte mask into mask macro words
   function automatic logic [3*46-1:0] mask_words(input logic [127:0] bytes);
     return {10'b0, bytes[92 +: 36], bytes[46 +: 46], bytes[0 +: 46]};
+  endfunction
+
+  // Place a store between the first and last begins handled for its transaction
+  function automatic logic store_current(input logic [SEQUENCE_BITS-1:0] stamp,
+                                         input logic [SEQUENCE_BITS-1:0] opened,
+                                         input logic [SEQUENCE_BITS-1:0] handled);
+    logic [SEQUENCE_BITS-1:0] from_open;
+    logic [SEQUENCE_BITS-1:0] span;
+    from_open = stamp - opened;
+    span = handled - opened;
+    return from_open <= span;
+  endfunction
+
+  // Find a store sent after a begin that still waits in the event buffer
+  function automatic logic store_later(input logic [SEQUENCE_BITS-1:0] stamp,
+                                       input logic [SEQUENCE_BITS-1:0] handled);
+    logic [SEQUENCE_BITS-1:0] ahead;
+    ahead = stamp - handled;
+    return (ahead == SEQUENCE_BITS'(1)) || (ahead == SEQUENCE_BITS'(2));
   endfunction
 
 endpackage

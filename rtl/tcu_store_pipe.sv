@@ -15,10 +15,14 @@ module tcu_store_pipe
   input  logic [PA_BITS-1:0]            head_addr,
   input  logic [3:0]                    head_size,
   input  logic [127:0]                  head_data,
+  input  logic [SEQUENCE_BITS-1:0]      head_sequence,
   output logic                          head_pop,
 
   // Thread control
   input  logic [1:0]                    store_enable,
+  input  logic [1:0][SEQUENCE_BITS-1:0] handled_sequence,
+  input  logic [1:0][SEQUENCE_BITS-1:0] open_sequence,
+  input  logic [1:0]                    nest_open,
   input  logic [1:0]                    abort_now,
   output logic [1:0]                    overflow,
   output logic [1:0]                    pipe_busy,
@@ -113,13 +117,22 @@ module tcu_store_pipe
   logic [1:0]       s1_written;
   logic             s2_go;
 
-  assign s1_enabled = head_valid & store_enable[head_thread];
+  logic             s1_current;
+  logic             s1_later;
+  logic             s1_hold;
+
+  // Hold a store whose transaction's begin still waits, and drop one of an ended or aborted transaction.
+  // A store after a nested begin of an open transaction needs no wait.
+  assign s1_current = store_current(head_sequence, open_sequence[head_thread], handled_sequence[head_thread]);
+  assign s1_later = store_later(head_sequence, handled_sequence[head_thread]);
+  assign s1_hold = s1_later & !nest_open[head_thread];
+  assign s1_enabled = head_valid & (s1_current | s1_later) & !s1_hold & store_enable[head_thread];
   assign s1_hit = |hit_lines;
   assign s1_overflow = s1_enabled & !s1_hit & !any_free;
   assign s1_advance = s1_enabled & !s1_overflow & (!s2_valid | s2_go);
   assign s1_lines = s1_hit ? hit_lines : free_line;
 
-  assign head_pop = head_valid & (!store_enable[head_thread] | s1_overflow | s1_advance);
+  assign head_pop = head_valid & !s1_hold & (!s1_enabled | s1_overflow | s1_advance);
   assign alloc_valid = s1_advance & !s1_hit;
   assign alloc_lines = free_line;
 

@@ -226,7 +226,9 @@ held, and is otherwise high. The port has a two-entry buffer, so a store
 offered while ready is high is never lost.
 
 A store of thread ``t`` is written only while ``t`` has an open transaction
-that has not reached its end event. The load-store unit must not send stores
+that has not reached its end event. A store sent after the begin event of its
+transaction was taken at the completion port is held until that begin has been
+handled, and is then written. The load-store unit must not send stores
 of a thread outside a transaction or after the end event of its transaction.
 Stores that are on their way when the thread aborts are dropped.
 
@@ -262,8 +264,9 @@ each may read as held or not held, old or new, and the load-store unit replaces
 them from its own queue.
 
 A line becomes visible to lookups in the cycle in which its first store is
-reported, and stays visible until its thread aborts, or until the cycle after
-``l2_commit_done`` of its commit.
+reported. It stays visible until its thread aborts, or until the end of its
+commit: a lookup taken in the cycle in which ``l2_commit_done`` is on the port
+still sees the line, and one taken in any later cycle does not.
 
 Banks
 ~~~~~
@@ -308,8 +311,11 @@ the thread of the line with cause parity, unless the thread has passed its
 commit point. A lookup with a parity error answers as a miss. A parity error in the drain pass sets ``l2_poison`` on that beat
 and the error status bit (register ``ERROR``).
 
-A write of 1 to register ``INJECT`` flips the parity of the next doubleword
-written by a store. That store's later reads then find a parity error.
+A write of 1 to bit 0 of register ``INJECT`` flips the parity of the next
+doubleword written by a store. That store's later reads then find a parity
+error. A write of 1 to bit 1 makes the next drain beat that holds a written
+doubleword fail its parity check, so that the poison path can be tested. The
+stored parity is not changed by bit 1.
 
 Snoop
 ~~~~~
@@ -383,7 +389,8 @@ backoff     waits      discarded     discarded     none
 =========== ========== ============= ============= ============================
 
 An end or abort event of a thread that has no open transaction is discarded,
-because completion may send one in the cycle in which the unit aborts. A
+because completion may send one in the cycle in which the unit aborts. An event
+of type 3 is discarded in every state. A
 discarded event is taken from the port like any other.
 
 Abort
@@ -473,14 +480,14 @@ the unit ignores a late ``l2_commit_ack`` of that request.
 After the commit point the drain pass sends four beats for each line of the
 thread, in line order. Beat ``b`` of a line has address ``{line, b}``, the data
 of doublewords ``4b`` to ``4b+3``, and byte enables from the line's byte mask.
-Each beat takes a credit. The unit starts with eight credits and gets one back
+Bytes whose enable is clear are sent as zero. Each beat takes a credit. The unit starts with eight credits and gets one back
 for each ``l2_credit`` pulse. With credits available the drain sends one beat a
 cycle. ``l2_last`` marks the last beat of the commit.
 
-When ``l2_commit_done`` arrives for a thread in wait_done, the thread's lines
-are freed, its retry count and single-thread request clear,
-``cmp_commit_done[t]`` pulses in the next cycle, and the thread returns to
-idle. An ``l2_commit_done`` or ``l2_commit_ack`` that no request is waiting for
+When ``l2_commit_done`` is on the port in cycle 0 for a thread in wait_done,
+the thread's lines are freed at the end of cycle 1, its retry count and
+single-thread request clear, ``cmp_commit_done[t]`` pulses in cycle 2, and the
+thread returns to idle. An ``l2_commit_done`` or ``l2_commit_ack`` that no request is waiting for
 is ignored.
 
 Snapshot
@@ -514,8 +521,8 @@ the old or the new pair.
 Registers
 ---------
 
-Registers are 32 bits wide. A read of an address that no register or window
-holds returns zero with ``apb_pslverr`` high. A write to a read-only register
+Registers are 32 bits wide. A read or write of an address that no register or
+window holds ends with ``apb_pslverr`` high, and a read returns zero. A write to a read-only register
 is ignored without an error.
 
 ====== =========== ==== ======= ===============================================
@@ -526,8 +533,10 @@ Offset Name        Type Reset   Fields
 0x004  STATUS      RO   0       1:0 open transaction of each thread, 3:2
                                 single-thread request, 9:4 lines allocated
 0x008  ERROR       W1C  0       0 a beat was sent with ``l2_poison``
-0x00C  INJECT      RW   0       0 armed: flip the parity of the next written
-                                doubleword. Clears when used
+0x00C  INJECT      RW   0       0 store armed: flip the parity of the next
+                                written doubleword. 1 drain armed: fail the
+                                check of the next drain beat that holds a
+                                written doubleword. Each bit clears when used
 0x010  LFSR        RW   0xACE1  15:0 backoff LFSR. A write of zero is ignored
 0x020  COMMITS0    RO   0       15:0 commits of thread 0, wrapping
 0x024  COMMITS1    RO   0       15:0 commits of thread 1

@@ -348,6 +348,8 @@ module tcu
   logic [3:0][PA_BITS-1:0]  parity_address;
   logic                inject_armed;
   logic                inject_used;
+  logic                drain_inject_armed;
+  logic                drain_inject_used;
 
   tcu_store_pipe #(
     .LINES (LINES)
@@ -518,6 +520,8 @@ module tcu
     .parity_error     (parity_error[3]),
     .parity_address   (parity_address[3]),
     .poisoned         (poisoned),
+    .drain_inject_armed (drain_inject_armed),
+    .drain_inject_used  (drain_inject_used),
     .l2_commit_ack    (l2_commit_ack),
     .l2_commit_done   (l2_commit_done),
     .l2_credit        (l2_credit),
@@ -867,9 +871,11 @@ module tcu
     .abort_pulse       (cmp_abort),
     .poisoned          (poisoned),
     .inject_used       (inject_used),
+    .drain_inject_used (drain_inject_used),
     .retry_threshold   (retry_threshold),
     .backoff_limit     (backoff_limit),
     .inject_armed      (inject_armed),
+    .drain_inject_armed (drain_inject_armed),
     .lfsr              (lfsr)
   );
 

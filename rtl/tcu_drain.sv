@@ -42,6 +42,10 @@ module tcu_drain
   output logic [PA_BITS-1:0]                   parity_address,
   output logic                                 poisoned,
 
+  // Error injection
+  input  logic                                 drain_inject_armed,
+  output logic                                 drain_inject_used,
+
   // L2 port
   input  logic                                 l2_commit_ack,
   input  logic                                 l2_commit_done,
@@ -365,6 +369,9 @@ module tcu_drain
   logic         beat_clk;
 
   assign beat_valid = check_valid & check_drain;
+
+  // Fail one beat on request
+  assign drain_inject_used = drain_inject_armed & beat_valid & |check_written;
   assign beat_line_mask = line_mask(mask_read_data);
   assign beat_enables = beat_line_mask[32*check_beat +: 32];
 
@@ -386,7 +393,7 @@ module tcu_drain
       l2_data <= beat_data;
       l2_be <= beat_enables;
       l2_last <= check_last;
-      l2_poison <= |check_error;
+      l2_poison <= |check_error | drain_inject_used;
     end else begin
       l2_valid <= 1'b0;
       l2_addr <= '0;

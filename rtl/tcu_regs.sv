@@ -28,11 +28,13 @@ module tcu_regs (
   input  logic [1:0]      abort_pulse,
   input  logic            poisoned,
   input  logic            inject_used,
+  input  logic            drain_inject_used,
 
   // Control
   output logic [3:0]      retry_threshold,
   output logic [3:0]      backoff_limit,
   output logic            inject_armed,
+  output logic            drain_inject_armed,
   output logic [15:0]     lfsr
 );
 
@@ -96,7 +98,7 @@ module tcu_regs (
       WORD_CTRL:     read_value = {24'd0, backoff_limit, retry_threshold};
       WORD_STATUS:   read_value = {22'd0, lines_total, single_request, open};
       WORD_ERROR:    read_value = {31'd0, error_bit};
-      WORD_INJECT:   read_value = {31'd0, inject_armed};
+      WORD_INJECT:   read_value = {30'd0, drain_inject_armed, inject_armed};
       WORD_LFSR:     read_value = {16'd0, lfsr};
       WORD_COMMITS0: read_value = {16'd0, commits[0]};
       WORD_COMMITS1: read_value = {16'd0, commits[1]};
@@ -157,6 +159,7 @@ module tcu_regs (
       backoff_limit <= 4'd8;
       error_bit <= 1'b0;
       inject_armed <= 1'b0;
+      drain_inject_armed <= 1'b0;
     end else begin
       if (write & (request_addr == WORD_CTRL)) begin
         retry_threshold <= request_wdata[3:0];
@@ -171,6 +174,11 @@ module tcu_regs (
         inject_armed <= request_wdata[0];
       end else if (inject_used) begin
         inject_armed <= 1'b0;
+      end
+      if (write & (request_addr == WORD_INJECT)) begin
+        drain_inject_armed <= request_wdata[1];
+      end else if (drain_inject_used) begin
+        drain_inject_armed <= 1'b0;
       end
     end
   end

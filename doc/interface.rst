@@ -299,7 +299,10 @@ since its line was allocated, does not read. A store waiting for a merge read
 holds the store pipe, and ``lsu_st_ready`` falls.
 
 Two stores to one doubleword can follow each other in consecutive cycles. The
-later one always sees the earlier one's bytes, whatever their spacing.
+later one always sees the earlier one's bytes, whatever their spacing. A
+doubleword that the store ahead writes at the edge where the later store decides
+whether to read counts as written, and the later store merges from the word
+that the store ahead wrote.
 
 Parity
 ~~~~~~
@@ -474,8 +477,20 @@ and no other commit is in progress:
 The commit point is the first cycle in which the verify pass is complete and
 clean, ``l2_commit_ack`` has been received (in that cycle or before), and no
 abort of the thread is raised. An abort of the thread before the commit point,
-in the cycle of the acknowledge too, sends ``l2_commit_cancel``. After a cancel
-the unit ignores a late ``l2_commit_ack`` of that request.
+in the cycle of the acknowledge too, sends ``l2_commit_cancel``.
+
+The L2 must answer every cancel with ``l2_commit_done`` once it has released the
+request's lines, and must send any acknowledge of that request before that
+done. The unit ignores ``l2_commit_ack`` after a cancel and starts no new
+request until that done has arrived, because an acknowledge carries no thread
+and a late one would otherwise pass for the next request's. ``l2_commit_ack``
+and ``l2_commit_done`` always belong to the one open request.
+
+The port carries no line list. The L2 finds the lines of a request in its own
+directory, where the L1 marks the lines that the core's transactions have
+written. Before the acknowledge the L2 may still give such a line to another
+core, and the snoop that follows aborts the thread. From the acknowledge until
+``l2_commit_done`` the L2 defers every access to those lines.
 
 After the commit point the drain pass sends four beats for each line of the
 thread, in line order. Beat ``b`` of a line has address ``{line, b}``, the data

@@ -66,7 +66,7 @@ module tcu_drain
     ENGINE_VERIFY,
     ENGINE_DRAIN,
     ENGINE_WAIT_DONE,
-    ENGINE_QUIET
+    ENGINE_CANCELLED
   } engine_state_t;
 
   engine_state_t state;
@@ -279,7 +279,6 @@ module tcu_drain
   end
 
   // Step the engine
-  logic [2:0] quiet_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,7 +286,6 @@ module tcu_drain
       thread <= 1'b0;
       ack_seen <= 1'b0;
       verify_failed <= 1'b0;
-      quiet_count <= '0;
     end else begin
       unique case (state)
         ENGINE_IDLE: begin
@@ -300,8 +298,7 @@ module tcu_drain
         end
         ENGINE_VERIFY: begin
           if (abort_thread) begin
-            state <= ENGINE_QUIET;
-            quiet_count <= 3'd4;
+            state <= ENGINE_CANCELLED;
           end else if (commit_point) begin
             state <= ENGINE_DRAIN;
           end
@@ -322,10 +319,10 @@ module tcu_drain
             state <= ENGINE_IDLE;
           end
         end
-        ENGINE_QUIET: begin
-          // Hold off a new request while a late acknowledge of the cancelled one can arrive
-          quiet_count <= quiet_count - 3'd1;
-          if (quiet_count == 3'd1) begin
+        ENGINE_CANCELLED: begin
+          // Start no request until the L2 has released the cancelled one, since a
+          // late acknowledge of it carries no thread and would pass for the next.
+          if (done_q) begin
             state <= ENGINE_IDLE;
           end
         end

@@ -17,9 +17,10 @@ $(SIM)/tcu_tb: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	    $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM)/build.log 2>&1 || { tail -20 $(SIM)/build.log; exit 1; }
 	cp $(SIM)/obj/tcu_tb $@
 
-# Run every run from the project root and stop on the first failure. Verilator's own report lines start with a dash.
+# Run every run from the project root and fail if any failed. Verilator's own report lines start with a dash.
 sim: $(SIM)/tcu_tb $(SIM_CASES)
-	@for run in $(SIM_RUNS); do \
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
 	    start=$$(date +%s.%N); \
 	    $(SIM)/tcu_tb +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM)/$$run.log 2>&1; \
 	    status=$$?; \
@@ -29,10 +30,13 @@ sim: $(SIM)/tcu_tb $(SIM_CASES)
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(SIM)/$$run.log; then \
 	        echo "sim: $$run FAIL after $${seconds}s"; \
 	        grep -m 1 'BENCH FAIL' $(SIM)/$$run.log || tail -n 5 $(SIM)/$$run.log; \
-	        exit 1; \
+	        failed=$$((failed + 1)); \
+	    else \
+	        echo "sim: $$run PASS in $${seconds}s"; \
 	    fi; \
-	    echo "sim: $$run PASS in $${seconds}s"; \
-	done
+	done; \
+	echo "sim: $$failed failed"; \
+	test $$failed -eq 0
 
 # Regenerate the workload program and the model's images
 cases:

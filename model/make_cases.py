@@ -107,11 +107,8 @@ class Cases:
     def full_drain(self):
         program = self.program
         self.begin(0, 0x00FF)
-        done = []
         for q in range(8):
             for n, line in enumerate(FULL_LINES):
-                if q == 0:
-                    done.append(line)
                 self.store(0, line, quadword=q, offset=0, size=15)
                 if len(self.stored[0]) > 4:
                     for port in range(2):

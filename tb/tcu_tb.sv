@@ -1,5 +1,6 @@
-`timescale 1ns/1ps
 // TCU top-level testbench
+`timescale 1ns/1ps
+
 module tcu_tb;
   import tcu_tb_pkg::*;
 
@@ -252,8 +253,8 @@ module tcu_tb;
   logic [15:0] commits [2] = '{default: '0};
   logic [15:0] aborts [2] = '{default: '0};
   logic [2:0] last_cause [2] = '{default: '0};
+  thread_state_t last_abort_state [2] = '{T_IDLE, T_IDLE};
   int commit_total = 0;
-  int opens [2] = '{0, 0};
   int abort_total = 0;
 
   // diagnostic record expected for each thread's last abort
@@ -275,6 +276,7 @@ module tcu_tb;
   store_t reported [$];
   int store_seq = 0;
   bit inject_armed = 1'b0;
+  bit inject_drain = 1'b0;
   logic [15:0] last_dw_write [2][logic [44:0]];
 
   // lookups in flight and their answers
@@ -286,6 +288,7 @@ module tcu_tb;
   int lookups_retried = 0;
   longint retry_seen [$];
   int refusals [2] = '{0, 0};
+  longint held_seen = -100;
   int conflict_winner = -1;
   int last_grant = -1;
   int pair_conflicts = 0;
@@ -302,6 +305,7 @@ module tcu_tb;
   longint commit_ack_cycle = -1;
   bit commit_draining = 1'b0;
   bit commit_reading = 1'b0;
+  bit commit_cancelled = 1'b0;
   longint last_store_take = -1;
   longint flush_ready [2] = '{-1, -1};
   beat_t beats [$];
@@ -461,7 +465,7 @@ module tcu_tb;
 
   // a store may be held in cycle 2 around this cycle, by a drain or by a load pipe refused four times
   function automatic bit hold_near(longint first, longint last);
-    return window_near(first, last) || retry_near(first - 8, last + 8) || !unit_up;
+    return window_near(first, last) || retry_near(first - 8, last + 8) || held_seen >= first - 4 || !unit_up;
   endfunction
 
   // clear the model for a reset of the clk domain
@@ -502,8 +506,11 @@ module tcu_tb;
     stores.delete();
     reported.delete();
     inject_armed = 1'b0;
+    inject_drain = 1'b0;
     commit_open = 1'b0;
     commit_draining = 1'b0;
+    commit_cancelled = 1'b0;
+    commit_reading = 1'b0;
     commit_ack_cycle = -1;
     beats.delete();
     credits = L2_CREDITS;
@@ -587,37 +594,64 @@ module tcu_tb;
     end
   endfunction
 
+  function automatic bit store_open(int t);
+    return state[t] == T_CAPTURE || state[t] == T_ACTIVE;
+  endfunction
+
+  // a begin of the thread taken at the port and not handled yet
+  function automatic bit begin_waiting(int t);
+    foreach (ev_inside[i]) if (ev_inside[i].kind == EV_BEGIN && ev_inside[i].thread == t) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // take a store into the model
   function automatic void take_store();
     store_t item;
-    line_t entry;
-    logic [44:0] line;
-    logic [15:0] dws;
-    logic [15:0] partial;
-    int first_dw;
     int t;
     t = lsu_st_thread;
-    line = lsu_st_addr[51:7];
     item.id = store_seq++;
     item.thread = lsu_st_thread;
     item.addr = lsu_st_addr;
     item.size = lsu_st_size;
     item.data = lsu_st_data;
     item.take = cycle;
+    item.start = cycle;
     item.report = -1;
     item.maybe = 1'b0;
     item.dropped = 1'b0;
+    item.held = 1'b0;
     item.inject = inject_armed;
     inject_armed = 1'b0;
 
     // check the quadword rule of the bench itself
     if (int'(lsu_st_addr[3:0]) + int'(lsu_st_size) > 15) fail("bench sent a store across a quadword");
 
-    if (!(state[t] == T_CAPTURE || state[t] == T_ACTIVE)) begin
+    // a store behind a begin that waits is held until the begin is handled
+    if (begin_waiting(t)) begin
+      item.held = 1'b1;
+      item.start = -1;
+      stores.push_back(item);
+      return;
+    end
+    if (!store_open(t)) begin
       item.maybe = 1'b1;
       stores.push_back(item);
       return;
     end
+    apply_store(item);
+    stores.push_back(item);
+  endfunction
+
+  // write a store into the thread's lines
+  function automatic void apply_store(store_t item);
+    line_t entry;
+    logic [44:0] line;
+    logic [15:0] dws;
+    logic [15:0] partial;
+    int first_dw;
+    int t;
+    t = item.thread;
+    line = item.addr[51:7];
 
     // a new line is allocated in the next cycle
     if (!image[t].exists(line)) begin
@@ -635,8 +669,8 @@ module tcu_tb;
     end
 
     // merge reads of flipped words abort unless the write history supplies the word
-    dws = span_dws(lsu_st_addr, lsu_st_size);
-    partial = partial_dws(lsu_st_addr, lsu_st_size);
+    dws = span_dws(item.addr, item.size);
+    partial = partial_dws(item.addr, item.size);
     first_dw = lowest_bit(dws);
     for (int d = 0; d < 16; d++) begin
       if (!dws[d]) continue;
@@ -650,13 +684,32 @@ module tcu_tb;
       entry.bad_parity[d] = item.inject && (d == first_dw);
       entry.dw_take[d] = cycle;
     end
-    for (int j = 0; j <= int'(lsu_st_size); j++) begin
-      entry.data[(int'(lsu_st_addr[6:0]) + j) * 8 +: 8] = lsu_st_data[(int'(lsu_st_addr[3:0]) + j) * 8 +: 8];
-      entry.held[int'(lsu_st_addr[6:0]) + j] = 1'b1;
+    for (int j = 0; j <= int'(item.size); j++) begin
+      entry.data[(int'(item.addr[6:0]) + j) * 8 +: 8] = item.data[(int'(item.addr[3:0]) + j) * 8 +: 8];
+      entry.held[int'(item.addr[6:0]) + j] = 1'b1;
     end
     entry.written |= dws;
     image[t][line] = entry;
-    stores.push_back(item);
+  endfunction
+
+  // An unseen restore has ended once the unit acts on the begin behind it, so handle that begin now.
+  function automatic void begin_evidence(int t);
+    if (state[t] == T_RESTORE && !restore_known[t] && ev_inside.size() > 0 && ev_inside[0].kind == EV_BEGIN
+        && ev_inside[0].thread == t) begin
+      restore_end[t] = -1;
+      end_restore(t);
+      handle_event(ev_inside.pop_front());
+    end
+  endfunction
+
+  // write the stores that waited for the begin of this transaction
+  function automatic void release_held(int t);
+    foreach (stores[i]) begin
+      if (stores[i].thread != t || !stores[i].held) continue;
+      stores[i].held = 1'b0;
+      stores[i].start = cycle;
+      apply_store(stores[i]);
+    end
   endfunction
 
   // a reported store becomes visible to lookups taken from the next cycle
@@ -785,8 +838,7 @@ module tcu_tb;
     bit other_could;
     bit ok = 1'b1;
     logic [15:0] want_hit;
-    may_miss = must_miss || (abort_cycle[t] >= look.take + 2 && abort_cycle[t] <= look.take + 5)
-               || done_cycle[t] == look.take || done_cycle[t] == look.take - 1;
+    may_miss = must_miss || (abort_cycle[t] >= look.take + 2 && abort_cycle[t] <= look.take + 5);
     lookups_answered++;
 
     // refused a read port
@@ -810,7 +862,7 @@ module tcu_tb;
     if (look.parity_error && !pending && !must_miss) begin
       if (!all_miss) fail($sformatf("port %0d: lookup of a word with a parity error did not answer as a miss", p));
       foreach (expects[t][i])
-        if (expects[t][i].cause == CAUSE_PARITY && expects[t][i].first == look.take + 2) begin
+        if (expects[t][i].cause == CAUSE_PARITY && expects[t][i].first == look.take + 2 && abortable(t)) begin
           expects[t][i].definite = 1'b1;
           expects[t][i].last = look.take + 9;
         end
@@ -911,11 +963,11 @@ module tcu_tb;
     store_t item;
     if (!lsu_st_done) begin
       foreach (stores[i]) begin
-        if (stores[i].maybe || stores[i].dropped) continue;
-        if (cycle > stores[i].take + 12 && !hold_near(stores[i].take, cycle))
+        if (stores[i].maybe || stores[i].dropped || stores[i].held) continue;
+        if (cycle > stores[i].start + 12 && !hold_near(stores[i].start, cycle))
           fail($sformatf("store of thread %0d to %h taken in cycle %0d was not reported", stores[i].thread, stores[i].addr,
                          stores[i].take));
-        if (cycle > stores[i].take + 400)
+        if (cycle > stores[i].start + 400)
           fail($sformatf("store taken in cycle %0d was not reported in 400 cycles", stores[i].take));
         break;
       end
@@ -923,7 +975,13 @@ module tcu_tb;
       forever begin
         if (stores.size() == 0) fail("lsu_st_done with no store outstanding");
         item = stores[0];
-        if ((item.maybe || item.dropped) && (item.thread != lsu_st_done_thread || item.dropped)) begin
+        if (item.held && item.thread == lsu_st_done_thread) begin
+          begin_evidence(item.thread);
+          item = stores[0];
+        end
+        // A store written before an abort is reported within a few cycles of it, so a maybe store that is
+        // still unreported eight cycles after the abort was dropped.
+        if ((item.maybe || item.dropped) && (item.thread != lsu_st_done_thread || item.dropped || cycle > item.start + 8)) begin
           void'(stores.pop_front());
           continue;
         end
@@ -931,6 +989,7 @@ module tcu_tb;
       end
       if (item.thread != lsu_st_done_thread)
         fail($sformatf("lsu_st_done for thread %0d, but the oldest store is of thread %0d", lsu_st_done_thread, item.thread));
+      if (item.held) fail($sformatf("store of thread %0d reported before the begin it waits for was handled", item.thread));
       if (cycle < item.take + 3)
         fail($sformatf("store taken in cycle %0d reported after %0d cycles", item.take, cycle - item.take));
       void'(stores.pop_front());
@@ -993,6 +1052,7 @@ module tcu_tb;
   // an abort seen on cmp_abort
   function automatic void observe_abort(int t, logic [2:0] cause);
     abort_expect_t chosen;
+    longint due;
     bit found = 1'b0;
     int best = 9;
     int lines_low = 0;
@@ -1015,14 +1075,17 @@ module tcu_tb;
       fail($sformatf("thread %0d aborted with cause %s while a cause of higher priority met it", t, cause_name(cause)));
     say($sformatf("thread %0d aborted, cause %s, in %s", t, cause_name(cause), state_name(state[t])));
 
-    // cancel of an open request
-    if (commit_open && commit_thread == t && !commit_draining) begin
+    // cancel of an open request, which the L2 answers with done after any late acknowledge
+    if (commit_open && commit_thread == t && !commit_draining && !commit_cancelled) begin
       if (!(l2_commit_cancel && l2_commit_thread == t))
         fail($sformatf("thread %0d aborted in verify without l2_commit_cancel", t));
-      commit_open = 1'b0;
-      commit_free_cycle = cycle + 1;
+      commit_cancelled = 1'b1;
+      commit_reading = 1'b0;
       window_close(cycle + 2);
       beats.delete();
+      due = cycle + 6;
+      foreach (ack_due[i]) if (ack_due[i] >= due) due = ack_due[i] + 1;
+      done_due.push_back(due);
     end
 
     // diagnostic record
@@ -1049,6 +1112,7 @@ module tcu_tb;
     aborts[t] = aborts[t] + 1;
     abort_total++;
     last_cause[t] = cause;
+    last_abort_state[t] = state[t];
     workload_abort(t, cause);
     abort_cycle[t] = cycle;
     event_abort_due[t] = 1'b0;
@@ -1057,7 +1121,12 @@ module tcu_tb;
     restore_known[t] = (save_mask[t] != 0);
     restore_end[t] = -1;
     restore_limit[t] = cycle + 60;
-    foreach (stores[i]) if (stores[i].thread == t) stores[i].maybe = 1'b1;
+    foreach (stores[i]) begin
+      if (stores[i].thread != t) continue;
+      stores[i].maybe = 1'b1;
+      stores[i].held = 1'b0;
+      stores[i].start = cycle;
+    end
     for (int i = st_q.size() - 1; i >= 0; i--) if (st_q[i].thread == t) st_q.delete(i);
     image[t].delete();
     visible[t].delete();
@@ -1118,8 +1187,9 @@ module tcu_tb;
     if (l2_addr != want.addr) fail($sformatf("drain beat address %h, expected %h", l2_addr, want.addr));
     if (l2_be != want.be) fail($sformatf("drain beat %h byte enables %h, expected %h", l2_addr, l2_be, want.be));
     for (int i = 0; i < 32; i++)
-      if (want.be[i] && l2_data[i*8 +: 8] != want.data[i*8 +: 8])
-        fail($sformatf("drain beat %h byte %0d is %h, expected %h", l2_addr, i, l2_data[i*8 +: 8], want.data[i*8 +: 8]));
+      if (l2_data[i*8 +: 8] != (want.be[i] ? want.data[i*8 +: 8] : 8'h00))
+        fail($sformatf("drain beat %h byte %0d is %h, expected %h", l2_addr, i, l2_data[i*8 +: 8],
+                       want.be[i] ? want.data[i*8 +: 8] : 8'h00));
     if (l2_last != want.last) fail($sformatf("drain beat %h: l2_last %b, expected %b", l2_addr, l2_last, want.last));
 
     // poison only for a flipped word, which the verify pass would have caught
@@ -1127,6 +1197,11 @@ module tcu_tb;
     if (image[t].exists(l2_addr[46:2])) begin
       bad_words = image[t][l2_addr[46:2]].written & image[t][l2_addr[46:2]].bad_parity;
       want_poison = bad_words[l2_addr[1:0]*4 +: 4] != 4'h0;
+      bad_words = image[t][l2_addr[46:2]].written;
+      if (inject_drain && bad_words[l2_addr[1:0]*4 +: 4] != 4'h0) begin
+        want_poison = 1'b1;
+        inject_drain = 1'b0;
+      end
     end
     if (l2_poison != want_poison) fail($sformatf("drain beat %h: l2_poison %b, expected %b", l2_addr, l2_poison, want_poison));
     if (l2_poison) error_bit = 1'b1;
@@ -1252,6 +1327,7 @@ module tcu_tb;
       void'(hold_cycles.pop_front());
     end
 
+    foreach (stores[i]) if (stores[i].held) held_seen = cycle;
     check_store_done();
     check_answers();
 
@@ -1259,13 +1335,9 @@ module tcu_tb;
     if (rf_rd_req) begin
       t = rf_rd_thread;
 
-      // A restore without pairs ends unseen, so a capture request shows that the waiting begin was handled.
-      if (rd_first[t] < 0 && state[t] == T_RESTORE && !restore_known[t] && ev_inside.size() > 0
-          && ev_inside[0].kind == EV_BEGIN && ev_inside[0].thread == t) begin
-        restore_end[t] = -1;
-        end_restore(t);
-        handle_event(ev_inside.pop_front());
-        rd_first[t] = cycle;
+      if (rd_first[t] < 0) begin
+        begin_evidence(t);
+        if (rd_first[t] >= 0) rd_first[t] = cycle;
       end
       if (rd_first[t] < 0 || cycle < rd_first[t]) fail($sformatf("rf_rd_req for thread %0d that no begin asked for", t));
       if (rf_rd_mask != save_mask[t])
@@ -1307,7 +1379,7 @@ module tcu_tb;
     if (l2_commit_cancel) begin
       if (l2_commit_req) fail("l2_commit_req and l2_commit_cancel in one cycle");
       if (!cmp_abort[l2_commit_thread]) fail("l2_commit_cancel without an abort of its thread");
-      if (!(commit_open && commit_thread == l2_commit_thread && !commit_draining))
+      if (!(commit_open && commit_thread == l2_commit_thread && !commit_draining && !commit_cancelled))
         fail("l2_commit_cancel with no request in verify");
     end
     if (l2_commit_req) begin
@@ -1317,6 +1389,7 @@ module tcu_tb;
       if (image[t].num() == 0) fail($sformatf("l2_commit_req for thread %0d, which holds no line", t));
       commit_open = 1'b1;
       commit_reading = 1'b1;
+      commit_cancelled = 1'b0;
       commit_thread = t[0];
       commit_req_cycle = cycle;
       commit_ack_cycle = -1;
@@ -1464,9 +1537,6 @@ module tcu_tb;
     end
   endfunction
 
-  function automatic bit store_open(int t);
-    return state[t] == T_CAPTURE || state[t] == T_ACTIVE;
-  endfunction
 
   function automatic bit end_waits_for_stores(int t);
     foreach (st_q[i]) if (st_q[i].thread == t) return 1'b1;
@@ -1483,7 +1553,7 @@ module tcu_tb;
     lsu_st_addr = '0;
     lsu_st_size = '0;
     lsu_st_data = '0;
-    if (st_q.size() > 0 && !hold_stores && (store_open(st_q[0].thread) || !rst_n)) begin
+    if (st_q.size() > 0 && !hold_stores && (store_open(st_q[0].thread) || begin_waiting(st_q[0].thread) || !rst_n)) begin
       lsu_st_valid = 1'b1;
       lsu_st_thread = st_q[0].thread;
       lsu_st_addr = st_q[0].addr;
@@ -1571,7 +1641,6 @@ module tcu_tb;
 
   // open a transaction at depth 0
   function automatic void open_transaction(int t, event_req_t item);
-    opens[t]++;
     depth[t] = 1;
     save_mask[t] = item.mask;
     constrained[t] = item.constrained;
@@ -1587,9 +1656,11 @@ module tcu_tb;
     end
     if (state[1 - t] == T_BACKOFF && retry_count[1 - t] > int'(ctrl[3:0]))
       expect_abort(t, CAUSE_YIELD, cycle, cycle + 100000, 1'b0);
+    release_held(t);
   endfunction
 
   function automatic bit event_can_go(logic [1:0] kind, int t);
+    if (kind == 2'd3) return 1'b1;
     if (event_abort_due[t]) return 1'b0;
     foreach (expects[t][i]) if (expects[t][i].definite && expects[t][i].first <= cycle + 1) return 1'b0;
     case (state[t])
@@ -1617,6 +1688,7 @@ module tcu_tb;
               event_abort_due[t] = 1'b1;
             end else begin
               depth[t]++;
+              release_held(t);
             end
           end
           default: fail($sformatf("bench handled a begin of thread %0d in state %s", t, state_name(state[t])));
@@ -1645,7 +1717,7 @@ module tcu_tb;
           default: fail($sformatf("bench handled an abort event of thread %0d in state %s", t, state_name(state[t])));
         endcase
       end
-      default: fail("bench sent a reserved event type");
+      default: ;
     endcase
   endfunction
 
@@ -1682,11 +1754,19 @@ module tcu_tb;
       return;
     end
 
+    // lines of a finished commit are gone for lookups taken after l2_commit_done
+    for (int i = 0; i < 2; i++)
+      if (done_cycle[i] == cycle - 1) begin
+        image[i].delete();
+        visible[i].delete();
+        free_slots(i);
+      end
+
     // lookups see the stores reported before this cycle
     for (int p = 0; p < 2; p++) begin
       if (ld_valid[p] && ld_ready[p]) begin
         look = snap_lookup(ld_thread[p], ld_id[p], ld_addr[p], ld_size[p]);
-        if (look.parity_error) begin
+        if (look.parity_error && abortable(look.thread)) begin
           for (int j = 0; j <= int'(look.size); j++) begin
             if (look.parity_error && visible[look.thread][look.addr[51:7]].bad_parity[(int'(look.addr[6:0]) + j) / 8]
                 && visible[look.thread][look.addr[51:7]].written[(int'(look.addr[6:0]) + j) / 8]) begin
@@ -1702,20 +1782,18 @@ module tcu_tb;
       end
     end
     foreach (reported[i]) if (reported[i].report == cycle) make_visible(reported[i]);
-    for (int i = 0; i < 2; i++)
-      if (done_cycle[i] == cycle - 1) begin
-        image[i].delete();
-        visible[i].delete();
-        free_slots(i);
-      end
 
     // L2 answers
     if (l2_credit) begin
       credits++;
       if (credits > L2_CREDITS) fail("bench returned more credits than beats");
     end
-    if (l2_commit_ack && commit_open && commit_ack_cycle < 0 && !commit_draining) commit_ack_cycle = cycle;
-    if (l2_commit_done && commit_open && state[commit_thread] == T_WAIT_DONE) begin
+    if (l2_commit_ack && commit_open && commit_ack_cycle < 0 && !commit_draining && !commit_cancelled) commit_ack_cycle = cycle;
+    if (l2_commit_done && commit_open && commit_cancelled) begin
+      commit_open = 1'b0;
+      commit_cancelled = 1'b0;
+      commit_free_cycle = cycle + 2;
+    end else if (l2_commit_done && commit_open && state[commit_thread] == T_WAIT_DONE) begin
       done_cycle[commit_thread] = cycle;
       commit_done_due[commit_thread] = cycle + 2;
       commit_open = 1'b0;
@@ -1837,7 +1915,10 @@ module tcu_tb;
     case (addr)
       REG_CTRL: ctrl = data[7:0];
       REG_ERROR: if (data[0]) error_bit = 1'b0;
-      REG_INJECT: inject_armed = data[0];
+      REG_INJECT: begin
+        inject_armed = data[0];
+        inject_drain = data[1];
+      end
       REG_LFSR: if (data[15:0] != 0) lfsr_known = 1'b0;
       default: ;
     endcase
@@ -2087,7 +2168,12 @@ module tcu_tb;
   logic [255:0] program_words [PROGRAM_WORDS];
   logic [383:0] image_words [IMAGE_WORDS];
   bit workload_mode = 1'b0;
-  int program_opens [2] = '{0, 0};
+  logic [63:0] program_begin [2] = '{default: '0};
+
+  function automatic bit begin_queued(logic [63:0] iaddr);
+    foreach (ev_q[i]) if (ev_q[i].iaddr == iaddr) return 1'b1;
+    return 1'b0;
+  endfunction
   int outcome_index [2] = '{0, 0};
   bit image_open = 1'b0;
   bit thread_drained [2] = '{0, 0};
@@ -2187,13 +2273,13 @@ module tcu_tb;
       case (op)
         8'h01: begin
           push_event(EV_BEGIN, t, word[239:224], word[216]);
-          if (!word[217]) program_opens[t]++;
+          if (!word[217]) program_begin[t] = ev_q[ev_q.size() - 1].iaddr;
         end
         8'h02: push_event(EV_END, t);
         8'h03: push_event(EV_ABORT, t, '0, 1'b0, word[231:224]);
         8'h04: begin
           waited = 0;
-          while (!store_open(t) || opens[t] != program_opens[t]) begin
+          while (begin_queued(program_begin[t]) || !(store_open(t) || begin_waiting(t))) begin
             step();
             if (++waited > 3000) fail($sformatf("workload: thread %0d never opened for its store", t));
           end
@@ -2646,6 +2732,14 @@ module tcu_tb;
     if (last_cause[0] != CAUSE_OVERFLOW) fail("overflow in active gave the wrong cause");
     wait_restful(0);
 
+    say("begin at depth 15 in active");
+    tx_begin(0);
+    for (int k = 0; k < 15; k++) push_event(EV_BEGIN, 0);
+    wait_events();
+    wait_state(0, T_RESTORE, 20);
+    if (last_cause[0] != CAUSE_NEST) fail("begin at depth 15 in active gave the wrong cause");
+    wait_restful(0);
+
     say("snoop and overflow in one cycle, and a cycle apart");
     for (int offset = -1; offset <= 1; offset++) begin
       tx_begin(0);
@@ -2668,9 +2762,11 @@ module tcu_tb;
       if (offset > 0) expect_abort_seen(0, when + 1, CAUSE_OVERFLOW, "overflow a cycle before the snoop");
       wait_restful(0);
     end
-    push_event(EV_ABORT, 1, '0, 1'b0, 8'h01);
+    push_event(EV_ABORT, 1, '0, 1'b0, 8'hA5);
     wait_events();
+    wait_state(1, T_RESTORE, 20);
     wait_restful(1);
+    check_record(1, 5);
 
     say("parity errors in capture, active and flush");
     rf_delay = 70;
@@ -2734,6 +2830,7 @@ module tcu_tb;
     tx_end(0);
     wait_events();
     count = aborts[0];
+    push_event(2'd3, 0);
     push_event(EV_ABORT, 0, '0, 1'b0, 8'h11);
     step(20);
     if (aborts[0] != count || state[0] != T_FLUSH) fail("abort event in flush was handled");
@@ -2854,20 +2951,39 @@ module tcu_tb;
     end
 
     say("events in restore and backoff are discarded or wait");
-    tx_begin(0, 16'h0003, 1'b1);
-    wait_capture(0);
-    push_event(EV_ABORT, 0, '0, 1'b0, 8'h21);
-    wait_events();
-    wait_state(0, T_RESTORE, 20);
-    count = aborts[0];
-    push_event(EV_END, 0);
-    push_event(EV_ABORT, 0, '0, 1'b0, 8'h22);
-    push_event(EV_BEGIN, 0, 16'h0003, 1'b1);
-    wait_events();
-    if (aborts[0] != count) fail("event in restore was not discarded");
-    wait_capture(0);
-    st(0, a, 15, random_data());
-    commit(0);
+    for (int t = 0; t < 2; t++) begin
+      tx_begin(t, 16'h0003, 1'b1);
+      wait_capture(t);
+      push_event(2'd3, t);
+      push_event(EV_ABORT, t, '0, 1'b0, 8'h21);
+      wait_events();
+      wait_state(t, T_RESTORE, 20);
+      count = aborts[t];
+      push_event(2'd3, t);
+      push_event(EV_END, t);
+      push_event(EV_ABORT, t, '0, 1'b0, 8'h22);
+      push_event(EV_BEGIN, t, 16'h0003, 1'b1);
+      while (ev_q.size() > 0) step();
+      st(t, a + 52'(16 * t), 15, random_data());
+      wait_events();
+      if (aborts[t] != count) fail($sformatf("event of thread %0d in restore or backoff was not discarded", t));
+      wait_capture(t);
+      commit(t);
+    end
+
+    say("begin and stores right behind an abort");
+    for (int t = 0; t < 2; t++) begin
+      tx_begin(t);
+      st(t, a, 15, random_data());
+      wait_stores();
+      push_event(EV_ABORT, t, '0, 1'b0, 8'h30);
+      push_event(EV_BEGIN, t);
+      while (ev_q.size() > 0) step();
+      st(t, b, 15, random_data());
+      st(t, b + 52'h10, 7, random_data());
+      wait_events();
+      commit(t);
+    end
     check_counters();
     settle();
   endtask
@@ -2980,6 +3096,18 @@ module tcu_tb;
     done_due.push_back(cycle + 3);
     step(10);
 
+    say("store behind a second begin while the first transaction still captures");
+    rf_delay = 20;
+    tx_begin(0, 16'h000F);
+    tx_end(0);
+    push_event(EV_BEGIN, 0);
+    while (ev_q.size() > 0) step();
+    st(0, a + 52'h20, 7, random_data());
+    rf_delay = 1;
+    wait_events();
+    if (commits[0] == 0) fail("first transaction did not commit");
+    commit(0);
+
     say("nested transaction");
     tx_begin(0);
     st(0, a, 3, random_data());
@@ -3022,6 +3150,7 @@ module tcu_tb;
   // backoff, retry, single-thread mode and yield
   task automatic run_retry();
     logic [51:0] a;
+    int landed;
     a = line_addr(720);
     apb_write(REG_CTRL, 32'h32);
     apb_expect(REG_CTRL, 32'h32, "CTRL");
@@ -3120,6 +3249,35 @@ module tcu_tb;
     for (int n = 0; n < 3; n++) st(0, line_addr(780 + n), 0, random_data());
     commit(0);
     if (single_req[0]) fail("request still raised after the commit");
+    check_counters();
+
+    // The yield lands in flush only if the retry meets the few cycles between the end and the request, so sweep.
+    say("yield of a thread around its flush");
+    apb_write(REG_CTRL, 32'h10);
+    landed = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      tx_begin(1);
+      st(1, line_addr(730), 15, random_data());
+      wait_stores();
+      tx_begin(0, 16'h0001, 1'b1);
+      wait_capture(0);
+      push_event(EV_ABORT, 0, '0, 1'b0, 8'h50);
+      wait_events();
+      wait_state(0, T_RESTORE, 20);
+      step(14 + offset);
+      if (store_open(1)) begin
+        st(1, line_addr(731), 15, random_data());
+        tx_end(1);
+      end
+      wait_state(0, T_IDLE, 100);
+      wait_events();
+      wait_restful(1);
+      if (last_cause[1] == CAUSE_YIELD && last_abort_state[1] == T_FLUSH && abort_cycle[1] > retry_cycle[0] - 4) landed++;
+    end
+    say($sformatf("%0d of 8 yields met thread 1 in flush", landed));
+    tx_begin(0, 16'h0001, 1'b1);
+    wait_capture(0);
+    commit(0);
     check_counters();
     settle();
   endtask
@@ -3259,9 +3417,59 @@ module tcu_tb;
     tx_begin(0);
     fill_line(0, a);
     commit(0);
-    apb_expect(REG_ERROR, {31'h0, error_bit}, "ERROR");
+    apb_expect(REG_ERROR, 32'h0, "ERROR after a clean commit");
+
+    say("drain injection poisons the first beat that holds a written doubleword");
+    apb_write(REG_INJECT, 32'h2);
+    apb_expect(REG_INJECT, 32'h2, "INJECT with the drain armed");
+    tx_begin(0);
+    st(0, a + 52'h20, 7, random_data());
+    st(0, b + 52'h70, 3, random_data());
+    commit(0);
+    apb_expect(REG_INJECT, 32'h0, "INJECT after the poisoned beat");
+    apb_expect(REG_ERROR, 32'h1, "ERROR after a poisoned beat");
+    apb_write(REG_ERROR, 32'h0);
+    apb_expect(REG_ERROR, 32'h1, "ERROR after a write of 0");
     apb_write(REG_ERROR, 32'h1);
     apb_expect(REG_ERROR, 32'h0, "ERROR after a write of 1");
+
+    say("parity error in the last line of the verify pass, acknowledged early");
+    tx_begin(0);
+    for (int n = 0; n < 3; n++) fill_line(0, line_addr(910 + n));
+    wait_stores();
+    apb_write(REG_INJECT, 32'h1);
+    st(0, line_addr(913) + 52'h48, 2, random_data());
+    ack_delay = 1;
+    tx_end(0);
+    wait_state(0, T_RESTORE, 200);
+    if (last_cause[0] != CAUSE_PARITY) fail("verify parity error in the last line gave the wrong cause");
+    ack_delay = 4;
+    wait_restful(0);
+
+    say("flipped last store right before the end");
+    tx_begin(0);
+    st(0, a, 15, random_data());
+    wait_stores();
+    apb_write(REG_INJECT, 32'h1);
+    st(0, a + 52'h31, 2, random_data());
+    tx_end(0);
+    wait_state(0, T_RESTORE, 200);
+    if (last_cause[0] != CAUSE_PARITY) fail("verify missed the parity error of the last store");
+    wait_restful(0);
+
+    say("merge read parity error in line 15");
+    tx_begin(0);
+    for (int n = 0; n < 15; n++) st(0, line_addr(920 + n), 0, random_data());
+    wait_stores();
+    apb_write(REG_INJECT, 32'h1);
+    st(0, line_addr(940) + 52'h10, 7, random_data());
+    wait_stores();
+    step(5);
+    st(0, line_addr(940) + 52'h12, 1, random_data());
+    wait_state(0, T_RESTORE, 40);
+    if (last_cause[0] != CAUSE_PARITY) fail("merge read parity error in line 15 gave the wrong cause");
+    wait_restful(0);
+    check_record(0, 5);
 
     say("CTRL");
     apb_expect(REG_CTRL, 32'h84, "CTRL reset value");
@@ -3309,7 +3517,11 @@ module tcu_tb;
     foreach (unmapped[i]) begin
       apb_transfer(1'b0, unmapped[i], '0, 1'b0, rdata, err, abandoned);
       if (!err || rdata != 0) fail($sformatf("read of unmapped %h: pslverr %b data %h", unmapped[i], err, rdata));
+      apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, 1'b0, rdata, err, abandoned);
+      if (!err) fail($sformatf("write of unmapped %h ended without pslverr", unmapped[i]));
     end
+    check_counters();
+    apb_expect(REG_CTRL, 32'h84, "CTRL after writes of unmapped addresses");
     settle();
   endtask
 

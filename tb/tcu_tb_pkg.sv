@@ -62,9 +62,11 @@ package tcu_tb_pkg;
     logic [3:0] size;
     logic [127:0] data;
     longint take;
+    longint start;
     longint report;
     bit maybe;
     bit dropped;
+    bit held;
     bit inject;
   } store_t;
 

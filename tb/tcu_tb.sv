@@ -1924,17 +1924,17 @@ module tcu_tb;
     endcase
   endtask
 
-  task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, input bit now = 1'b0);
     bit err;
     bit abandoned;
-    apb_transfer(1'b0, addr, '0, 1'b0, data, err, abandoned);
+    apb_transfer(1'b0, addr, '0, now, data, err, abandoned);
     if (abandoned) fail($sformatf("APB read of %h abandoned", addr));
     if (err) fail($sformatf("apb_pslverr on a read of %h", addr));
   endtask
 
-  task automatic apb_expect(logic [11:0] addr, logic [31:0] want, string what);
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] want, string what, bit now = 1'b0);
     logic [31:0] data;
-    apb_read(addr, data);
+    apb_read(addr, data, now);
     if (data != want) fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, want));
   endtask
 
@@ -2154,12 +2154,13 @@ module tcu_tb;
     end
   endtask
 
+  // read the counters back to back, each setup phase in the cycle after the last transfer ended
   task automatic check_counters();
     apb_expect(REG_COMMITS0, {16'h0, commits[0]}, "COMMITS0");
-    apb_expect(REG_COMMITS1, {16'h0, commits[1]}, "COMMITS1");
-    apb_expect(REG_ABORTS0, {16'h0, aborts[0]}, "ABORTS0");
-    apb_expect(REG_ABORTS1, {16'h0, aborts[1]}, "ABORTS1");
-    apb_expect(REG_RETRIES, {24'h0, 4'(retry_count[1]), 4'(retry_count[0])}, "RETRIES");
+    apb_expect(REG_COMMITS1, {16'h0, commits[1]}, "COMMITS1", 1'b1);
+    apb_expect(REG_ABORTS0, {16'h0, aborts[0]}, "ABORTS0", 1'b1);
+    apb_expect(REG_ABORTS1, {16'h0, aborts[1]}, "ABORTS1", 1'b1);
+    apb_expect(REG_RETRIES, {24'h0, 4'(retry_count[1]), 4'(retry_count[0])}, "RETRIES", 1'b1);
   endtask
 
   // workload program and the model's commit images, from make_cases.py
@@ -3095,6 +3096,13 @@ module tcu_tb;
     ack_due.push_back(cycle + 1);
     done_due.push_back(cycle + 3);
     step(10);
+
+    say("end right behind the only store of a transaction");
+    for (int t = 0; t < 2; t++) begin
+      tx_begin(t);
+      st(t, line_addr(660 + t), 3, random_data());
+      commit(t);
+    end
 
     say("store behind a second begin while the first transaction still captures");
     rf_delay = 20;

@@ -1945,7 +1945,7 @@ module tcu_tb;
       #1.0;
       if (!presetn) begin
         apb_count = 0;
-        if (pclk_reset_edges >= 1 && (apb_pready || apb_pslverr || apb_prdata != 0))
+        if (pclk_reset_edges >= 2 && (apb_pready || apb_pslverr || apb_prdata != 0))
           fail("an APB output is not low while presetn is low");
         continue;
       end
@@ -3692,8 +3692,9 @@ module tcu_tb;
   endtask
 
   // start-up and the end of a run
+  // hold both resets over four pclk edges, so that flops without a reset of their own have settled
   task automatic startup();
-    step(6);
+    step(36);
     @(negedge pclk);
     presetn = 1'b1;
     step();

@@ -92,6 +92,7 @@ class Tcu:
         self.ctrl = CTRL_RESET
         self.lfsr = LFSR_RESET
         self.inject = False
+        self.inject_drain = False
         self.error = False
         self.credits = L2_CREDITS
         self.commit_thread = None
@@ -107,14 +108,21 @@ class Tcu:
         return (self.ctrl >> 4) & 0xF or 1
 
     def write_register(self, offset, value):
+        """Return pslverr of an APB write."""
         if offset == 0x000:
             self.ctrl = value & 0xFF
-        elif offset == 0x008 and value & 1:
-            self.error = False
+        elif offset == 0x008:
+            if value & 1:
+                self.error = False
         elif offset == 0x00C:
             self.inject = bool(value & 1)
-        elif offset == 0x010 and value & 0xFFFF:
-            self.lfsr = value & 0xFFFF
+            self.inject_drain = bool(value & 2)
+        elif offset == 0x010:
+            if value & 0xFFFF:
+                self.lfsr = value & 0xFFFF
+        elif offset not in (0x004, 0x020, 0x024, 0x028, 0x02C, 0x030) and not 0x800 <= offset <= 0xBFF:
+            return True
+        return False
 
     def read_register(self, offset):
         """Return (data, pslverr) of an APB read."""
@@ -131,7 +139,7 @@ class Tcu:
         if offset == 0x008:
             return (int(self.error), False)
         if offset == 0x00C:
-            return (int(self.inject), False)
+            return (int(self.inject) | (int(self.inject_drain) << 1), False)
         if offset == 0x010:
             return (self.lfsr, False)
         if offset == 0x020:
@@ -360,6 +368,9 @@ class Tcu:
             for b in range(4):
                 data = int.from_bytes(bytes(line.data[32 * b:32 * b + 32]), "little")
                 poison = any(line.written[4 * b + k] and line.bad_parity[4 * b + k] for k in range(4))
+                if self.inject_drain and any(line.written[4 * b:4 * b + 4]):
+                    poison = True
+                    self.inject_drain = False
                 beats.append({"addr": (line.addr << 2) | b, "data": data, "be": line.mask_bits(32 * b, 32),
                               "last": False, "poison": poison, "slot": line.slot})
                 self.error |= poison

@@ -1441,7 +1441,8 @@ module tcu_tb;
         commit_done_due[i] = -1;
         commit_complete(i);
       end else if (cmp_commit_done[i]) begin
-        if (state[i] == T_FLUSH && image[i].num() == 0 && !stores_left(i) && !commit_open && cycle > flush_cycle[i])
+        if (state[i] == T_FLUSH && image[i].num() == 0 && !stores_left(i) && (!commit_open || commit_cancelled)
+            && cycle > flush_cycle[i])
           commit_complete(i);
         else
           fail($sformatf("cmp_commit_done for thread %0d in state %s without a finished commit", i, state_name(state[i])));

@@ -362,9 +362,9 @@ State      Meaning
 idle       No transaction
 capture    Open, and the register pairs of the save mask are arriving
 active     Open, captured
-flush      End received at depth 1. Waiting until none of the thread's
-           stores remains in the port buffer or the store pipe, and the
-           commit engine is free
+flush      End received at depth 1. Waiting until none of the ending
+           transaction's stores remains in the port buffer or the store
+           pipe, and the commit engine is free
 verify     ``l2_commit_req`` sent. Reading back every written doubleword and
            waiting for ``l2_commit_ack``
 drain      Past the commit point. Sending the lines to the L2
@@ -466,8 +466,11 @@ Commit
 ~~~~~~
 
 One commit is handled at a time. At the end event at depth 1 the thread enters
-flush. When none of its stores remains in the port buffer or the store pipe
-and no other commit is in progress:
+flush. When none of the ending transaction's stores remains in the port buffer
+or the store pipe, and no other commit is in progress, the commit starts. A
+store of the thread that was sent after a later begin waits in the port buffer
+until that begin is handled, and does not delay the commit (it would otherwise
+wait for itself). Then:
 
 - A thread that holds no line commits at once. ``cmp_commit_done[t]`` pulses
   and the thread returns to idle without an L2 handshake.

@@ -367,7 +367,6 @@ module tcu
     .store_enable       (store_enable),
     .handled_sequence   (handled_sequence),
     .open_sequence      (open_sequence),
-    .nest_open          (nest_open),
     .abort_now          (abort_now),
     .overflow           (overflow),
     .pipe_busy          (store_pipe_busy),
@@ -650,17 +649,23 @@ module tcu
   // Find buffered stores of each thread's current transaction
   logic head_current;
   logic tail_current;
+  logic head_snooped;
+  logic tail_snooped;
 
   assign head_current = store_head_valid
-                        & (store_current(store_head_sequence, open_sequence[store_head_thread],
-                                         handled_sequence[store_head_thread])
-                           | (store_later(store_head_sequence, handled_sequence[store_head_thread])
-                              & nest_open[store_head_thread]));
+                        & store_current(store_head_sequence, open_sequence[store_head_thread],
+                                        handled_sequence[store_head_thread]);
   assign tail_current = store_tail_valid
-                        & (store_current(store_tail_sequence, open_sequence[store_tail_thread],
-                                         handled_sequence[store_tail_thread])
-                           | (store_later(store_tail_sequence, handled_sequence[store_tail_thread])
-                              & nest_open[store_tail_thread]));
+                        & store_current(store_tail_sequence, open_sequence[store_tail_thread],
+                                        handled_sequence[store_tail_thread]);
+
+  // Snoop stores behind a waiting begin too, while the thread is open
+  assign head_snooped = head_current
+                        | (store_head_valid & nest_open[store_head_thread]
+                           & store_later(store_head_sequence, handled_sequence[store_head_thread]));
+  assign tail_snooped = tail_current
+                        | (store_tail_valid & nest_open[store_tail_thread]
+                           & store_later(store_tail_sequence, handled_sequence[store_tail_thread]));
 
   // Match snoops against stores not yet in the tags
   logic [1:0] snoop_store_hit;
@@ -668,8 +673,8 @@ module tcu
   logic       snoop_head_match;
   logic       snoop_tail_match;
 
-  assign snoop_head_match = head_current & (store_head_addr[PA_BITS-1:7] == snoop_line_addr);
-  assign snoop_tail_match = tail_current & (store_tail_addr[PA_BITS-1:7] == snoop_line_addr);
+  assign snoop_head_match = head_snooped & (store_head_addr[PA_BITS-1:7] == snoop_line_addr);
+  assign snoop_tail_match = tail_snooped & (store_tail_addr[PA_BITS-1:7] == snoop_line_addr);
   assign snoop_store_hit[0] = (snoop_head_match & !store_head_thread) | (snoop_tail_match & !store_tail_thread);
   assign snoop_store_hit[1] = (snoop_head_match & store_head_thread) | (snoop_tail_match & store_tail_thread);
   assign snoop_hit = {2{snoop_valid}} & snoop_threads & (snoop_tag_hit | snoop_store_hit);

@@ -22,7 +22,6 @@ module tcu_store_pipe
   input  logic [1:0]                    store_enable,
   input  logic [1:0][SEQUENCE_BITS-1:0] handled_sequence,
   input  logic [1:0][SEQUENCE_BITS-1:0] open_sequence,
-  input  logic [1:0]                    nest_open,
   input  logic [1:0]                    abort_now,
   output logic [1:0]                    overflow,
   output logic [1:0]                    pipe_busy,
@@ -121,12 +120,13 @@ module tcu_store_pipe
   logic             s1_later;
   logic             s1_hold;
 
-  // Hold a store whose transaction's begin still waits, and drop one of an ended or aborted transaction.
-  // A store after a nested begin of an open transaction needs no wait.
+  // Hold a store whose begin still waits, and drop one of an ended or aborted transaction.
+  // A waiting begin can follow an end that is also waiting, so even a thread
+  // with an open transaction cannot take the store before its begin is handled.
   assign s1_current = store_current(head_sequence, open_sequence[head_thread], handled_sequence[head_thread]);
   assign s1_later = store_later(head_sequence, handled_sequence[head_thread]);
-  assign s1_hold = s1_later & !nest_open[head_thread];
-  assign s1_enabled = head_valid & (s1_current | s1_later) & !s1_hold & store_enable[head_thread];
+  assign s1_hold = s1_later;
+  assign s1_enabled = head_valid & s1_current & store_enable[head_thread];
   assign s1_hit = |hit_lines;
   assign s1_overflow = s1_enabled & !s1_hit & !any_free;
   assign s1_advance = s1_enabled & !s1_overflow & (!s2_valid | s2_go);

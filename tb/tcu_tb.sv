@@ -294,6 +294,7 @@ module tcu_tb;
   int pair_conflicts = 0;
   answer_t answers [$];
   longint beat_cycles [$];
+  beat_t beat_log [$];
 
   // abort expectations
   abort_expect_t expects [2][$];
@@ -353,6 +354,8 @@ module tcu_tb;
   longint credit_due [$];
   int ack_delay = 4;
   int done_delay = 3;
+  int cancel_done_delay = 6;
+  longint cancel_done_cycle = -1;
   int credit_delay = 2;
   bit ack_auto = 1'b1;
   bit done_auto = 1'b1;
@@ -1083,7 +1086,7 @@ module tcu_tb;
       commit_reading = 1'b0;
       window_close(cycle + 2);
       beats.delete();
-      due = cycle + 6;
+      due = cycle + cancel_done_delay;
       foreach (ack_due[i]) if (ack_due[i] >= due) due = ack_due[i] + 1;
       done_due.push_back(due);
     end
@@ -1215,6 +1218,7 @@ module tcu_tb;
     end
     beats_total++;
     beat_cycles.push_back(cycle);
+    beat_log.push_back('{l2_addr, l2_data, l2_be, l2_last});
     if (credit_auto) credit_due.push_back(cycle + credit_delay);
     if (l2_last) begin
       state[t] = T_WAIT_DONE;
@@ -1226,6 +1230,13 @@ module tcu_tb;
 
   function automatic bit stores_left(int t);
     foreach (stores[i]) if (stores[i].thread == t && !stores[i].maybe && !stores[i].dropped) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A store held behind a later begin belongs to the next transaction, so the flush does not wait for it.
+  function automatic bit ending_stores_left(int t);
+    foreach (stores[i])
+      if (stores[i].thread == t && !stores[i].maybe && !stores[i].dropped && !stores[i].held) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1441,7 +1452,7 @@ module tcu_tb;
         commit_done_due[i] = -1;
         commit_complete(i);
       end else if (cmp_commit_done[i]) begin
-        if (state[i] == T_FLUSH && image[i].num() == 0 && !stores_left(i) && (!commit_open || commit_cancelled)
+        if (state[i] == T_FLUSH && image[i].num() == 0 && !ending_stores_left(i) && (!commit_open || commit_cancelled)
             && cycle > flush_cycle[i])
           commit_complete(i);
         else
@@ -1451,7 +1462,7 @@ module tcu_tb;
 
     // a thread in flush must move on once its stores are written and the engine is free
     for (int i = 0; i < 2; i++) begin
-      if (state[i] == T_FLUSH && !commit_open && !stores_left(i) && cycle >= commit_free_cycle) begin
+      if (state[i] == T_FLUSH && !commit_open && !ending_stores_left(i) && cycle >= commit_free_cycle) begin
         if (flush_ready[i] < 0) flush_ready[i] = cycle;
         else if (cycle > flush_ready[i] + 24 && !hold_near(cycle - 24, cycle))
           fail($sformatf("thread %0d stays in flush with its stores written and the engine free", i));
@@ -1791,6 +1802,7 @@ module tcu_tb;
     end
     if (l2_commit_ack && commit_open && commit_ack_cycle < 0 && !commit_draining && !commit_cancelled) commit_ack_cycle = cycle;
     if (l2_commit_done && commit_open && commit_cancelled) begin
+      cancel_done_cycle = cycle;
       commit_open = 1'b0;
       commit_cancelled = 1'b0;
       commit_free_cycle = cycle + 2;
@@ -2405,10 +2417,72 @@ module tcu_tb;
       if (answers[i].thread != 0) continue;
       if (answers[i].take < done_at && (answers[i].retry || answers[i].data != data))
         fail("lookup before l2_commit_done lost the committed bytes");
-      if (answers[i].take >= done_at + 2 && answers[i].hit != 0) fail("lookup after l2_commit_done still hits");
+      if (answers[i].take >= done_at + 1 && answers[i].hit != 0) fail("lookup after l2_commit_done still hits");
     end
     commit(1);
     settle();
+  endtask
+
+  // Two stores to one unwritten doubleword, the first of byte 9 or of the whole word, the second of byte 8.
+  task automatic merge_case(int spacing, bit whole, bit line_held);
+    logic [51:0] line;
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [15:0] want_hit;
+    logic [127:0] want_data;
+    longint first_take;
+    beat_t beat;
+    bit found;
+    line = line_addr(40 + 4 * spacing + 2 * int'(whole) + int'(line_held));
+    if (whole) say($sformatf("merge without a read: whole doubleword then byte 8, %0d cycles apart, line held %0d", spacing, line_held));
+    else say($sformatf("merge without a read: byte 9 then byte 8, %0d cycles apart, line held %0d", spacing, line_held));
+    first = random_data();
+    first[79:72] = 8'hA1;
+    second = random_data();
+    second[71:64] = 8'hB2;
+    tx_begin(0);
+    if (line_held) begin
+      st(0, line, 7, random_data());
+      wait_stores();
+      step(2);
+    end
+
+    // the two stores, taken exactly spacing cycles apart
+    st(0, whole ? line + 52'h8 : line + 52'h9, whole ? 7 : 0, first);
+    step(spacing);
+    first_take = last_store_take;
+    st(0, line + 52'h8, 0, second);
+    step();
+    if (st_q.size() != 0 || last_store_take != first_take + spacing)
+      fail($sformatf("stores to one doubleword were not taken %0d cycles apart", spacing));
+    wait_stores();
+    step(2);
+
+    // lookup of the doubleword
+    answers.delete();
+    ld(0, 0, line + 52'h8, whole ? 7 : 1);
+    wait_loads();
+    want_hit = whole ? 16'h00FF : 16'h0003;
+    want_data = '0;
+    want_data[7:0] = 8'hB2;
+    if (whole) want_data[63:8] = first[127:72];
+    else want_data[15:8] = 8'hA1;
+    if (answers.size() != 1 || answers[0].retry || answers[0].hit != want_hit || answers[0].data != want_data)
+      fail($sformatf("merge without a read: lookup gave hit %h data %h, expected hit %h data %h", answers[0].hit,
+                     answers[0].data, want_hit, want_data));
+
+    // beat 0 of the line carries both stores
+    beat_log.delete();
+    commit(0);
+    found = 1'b0;
+    foreach (beat_log[i]) if (beat_log[i].addr == {line[51:7], 2'b00}) begin
+      beat = beat_log[i];
+      found = 1'b1;
+    end
+    if (!found) fail("merge without a read: beat 0 of the line was not drained");
+    if (!beat.be[8] || !beat.be[9] || beat.data[71:64] != 8'hB2 || beat.data[79:72] != 8'hA1
+        || (whole && (beat.be[15:8] != 8'hFF || beat.data[127:80] != first[127:80])))
+      fail($sformatf("merge without a read: beat 0 has byte enables %h and bytes 15:8 %h", beat.be, beat.data[127:64]));
   endtask
 
   // O2 and B3: byte stores at small spacings and during the other thread's commit
@@ -2441,6 +2515,10 @@ module tcu_tb;
       wait_loads();
     end
     commit(0);
+
+    for (int spacing = 1; spacing <= 3; spacing++)
+      for (int whole = 0; whole < 2; whole++)
+        for (int line_held = 0; line_held < 2; line_held++) merge_case(spacing, whole, line_held);
 
     say("partial stores of thread 0 during the full commit of thread 1");
     tx_begin(1);
@@ -2990,6 +3068,64 @@ module tcu_tb;
     settle();
   endtask
 
+  // A cancelled request of thread 0 gets its acknowledge late, while thread 1 waits with its own end.
+  task automatic late_ack_case(int late, bit by_parity);
+    logic [51:0] a;
+    logic [51:0] b;
+    longint request;
+    logic [15:0] done_before;
+    a = line_addr(670);
+    b = line_addr(671);
+    ack_auto = 1'b0;
+    if (by_parity) begin
+      say($sformatf("verify parity error, late acknowledge %0d cycles after the cancel", late - 1));
+      cancel_done_delay = 8;
+    end else begin
+      say($sformatf("snoop in verify, late acknowledge in cycle r+%0d", late));
+      cancel_done_delay = 3;
+    end
+    tx_begin(0);
+    tx_begin(1);
+    if (by_parity) apb_write(REG_INJECT, 32'h1);
+    st(0, a + 52'h5, 0, random_data());
+    st(1, b + 52'h9, 0, random_data());
+    wait_stores();
+    done_before = commits[1];
+
+    // end thread 0, then thread 1
+    tx_end(0);
+    tx_end(1);
+    wait_state(0, T_VERIFY);
+    request = commit_req_cycle;
+    if (by_parity) begin
+      wait_state(0, T_RESTORE, 80);
+      if (last_cause[0] != CAUSE_PARITY) fail("verify parity error gave the wrong cause");
+      ack_due.push_back(cycle + late - 1);
+    end else begin
+      ack_due.push_back(request + late);
+      step();
+      snoop(a, 2'b01);
+      wait_state(0, T_RESTORE, 80);
+      expect_abort_seen(0, request + 3, CAUSE_SNOOP, "snoop in verify before a late acknowledge");
+    end
+
+    // thread 1 asks only after the done of the cancel, then drains line B
+    ack_delay = 2;
+    ack_auto = 1'b1;
+    wait_state(1, T_VERIFY, 80);
+    if (cancel_done_cycle < request || commit_req_cycle <= cancel_done_cycle)
+      fail($sformatf("l2_commit_req of thread 1 in cycle %0d, before the done of the cancel (cycle %0d)", commit_req_cycle,
+                     cancel_done_cycle));
+    beat_log.delete();
+    wait_state(1, T_IDLE);
+    if (commits[1] != done_before + 1) fail("thread 1 did not commit after the late acknowledge");
+    if (beat_log.size() != 4 || beat_log[0].addr != {b[51:7], 2'b00} || !beat_log[3].last)
+      fail($sformatf("thread 1 drained %0d beats, expected the four beats of line %h", beat_log.size(), b[51:7]));
+    ack_delay = 4;
+    cancel_done_delay = 6;
+    wait_restful(0);
+  endtask
+
   // commit handshakes, credits and the order of two commits
   task automatic run_commit();
     logic [51:0] a;
@@ -3075,23 +3211,9 @@ module tcu_tb;
     wait_state(1, T_IDLE);
     wait_state(0, T_IDLE);
 
-    say("late acknowledge after a cancel");
-    ack_auto = 1'b0;
-    tx_begin(0);
-    st(0, a, 15, random_data());
-    wait_stores();
-    tx_end(0);
-    wait_state(0, T_VERIFY);
-    step(5);
-    snoop(a, 2'b01);
-    wait_state(0, T_RESTORE, 10);
-    ack_due.push_back(cycle + 3);
-    step(12);
-    ack_auto = 1'b1;
-    wait_restful(0);
-    tx_begin(0);
-    st(0, a, 15, random_data());
-    commit(0);
+    say("late acknowledge of a cancelled request, snoop and verify parity");
+    for (int by_parity = 0; by_parity < 2; by_parity++)
+      for (int late = 1; late <= 5; late++) late_ack_case(late, by_parity);
 
     say("acknowledge and done with no request");
     ack_due.push_back(cycle + 1);

@@ -39,9 +39,10 @@ def clock_domain(net):
 
 
 # Swap DFFHQN for its SDFH twin of the same size and Vt
-# Both flops drive QN only, so the data polarity is unchanged. SI is tied to
-# the flop's own QN until the chains are stitched by location, which keeps the
-# tie local and adds no fanout to scan_en.
+# Both flops drive QN only, so the data polarity is unchanged. Until the
+# chains are stitched by location, SI is tied to scan_en, which is constant in
+# both modes. A loop from the flop's own QN would leave SI unconstrained on
+# flops whose clock gate never opens (the load ports' unused skid entries).
 flop = re.compile(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)")
 swapped = Counter()
 skipped = Counter()
@@ -68,8 +69,7 @@ for inst in list(block.getInsts()):
         if net is not None:
             scan_flop.findITerm(pin).connect(net)
     scan_flop.findITerm("SE").connect(scan_enable)
-    if nets["QN"] is not None:
-        scan_flop.findITerm("SI").connect(nets["QN"])
+    scan_flop.findITerm("SI").connect(scan_enable)
     swapped[domain] += 1
 
 # Report the swap

@@ -1,0 +1,182 @@
+# Floorplan and scan check of tcu
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--floorplan", required=True, help="database after the tap cells")
+parser.add_argument("--placed", required=True, help="placed database")
+parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+args = parser.parse_args()
+failures = []
+
+
+def fail(message):
+    print(f"check_floorplan: FAIL {message}")
+    failures.append(message)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        sys.exit(f"check_floorplan: cannot read {path}")
+    database = odb.dbDatabase.create()
+    try:
+        odb.read_db(database, path)
+    except Exception as error:
+        sys.exit(f"check_floorplan: cannot read {path}: {error}")
+    if database.getChip() is None or database.getChip().getBlock() is None:
+        sys.exit(f"check_floorplan: {path} holds no design")
+    return database
+
+
+def polygon_area(points):
+    corners = [(point.getX(), point.getY()) for point in points]
+    return abs(sum(x0 * y1 - x1 * y0
+                   for (x0, y0), (x1, y1) in zip(corners, corners[1:] + corners[:1]))) / 2
+
+
+# Utilization of the L at floorplan
+print("check_floorplan: utilization")
+floorplan = read(args.floorplan)
+block = floorplan.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core_area = polygon_area(block.getCoreAreaPolygon().getPoints()) / dbu ** 2
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+           for inst in block.getInsts()) / dbu ** 2
+utilization = 100 * used / core_area
+print(f"check_floorplan: {used:.1f} um2 of cells, taps and macros in a core L of {core_area:.1f} um2, "
+      f"{utilization:.1f}%")
+if abs(utilization - 52) > 1.5:
+    fail(f"utilization of the L is {utilization:.1f}%, not 52%")
+
+placed = read(args.placed)
+block = placed.getChip().getBlock()
+tech = placed.getTech()
+side = block.getDieArea().xMax()
+half = side // 2
+corners = {(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()}
+if corners != {(0, 0), (side, 0), (side, half), (half, half), (half, side), (0, side)}:
+    fail("the die is not a square with its northeast quarter removed")
+
+# Ports by edge and layer
+print("check_floorplan: pins")
+edges = [
+    (r"(lsu_st|snp)_.*", "notch west", {"M4", "M6"}),
+    (r"lsu_ld[01]_.*", "notch south", {"M5", "M7"}),
+    (r"l2_.*", "south", {"M5", "M7"}),
+    (r"rf_.*", "west", {"M4", "M6"}),
+    (r"(cmp|apb|scan)_.*|clk|rst_n|pclk|presetn|test_mode", "north", {"M5", "M7"}),
+]
+
+
+def edge_of(box):
+    if box.xMin() == 0:
+        return "west"
+    if box.yMin() == 0:
+        return "south"
+    if box.yMax() == side and box.xMax() <= half:
+        return "north"
+    if box.xMax() == half and box.yMin() >= half:
+        return "notch west"
+    if box.yMax() == half and box.xMin() >= half:
+        return "notch south"
+    return "inside"
+
+
+counts = {}
+for term in block.getBTerms():
+    name = re.sub(r"\[\d+\]$", "", term.getName())
+    if term.getSigType() in ("POWER", "GROUND"):
+        layers = {box.getTechLayer().getName() for pin in term.getBPins() for box in pin.getBoxes()}
+        if layers != {"M9"}:
+            fail(f"supply pin {term.getName()} is on {sorted(layers)}, not M9")
+        continue
+    rule = next((rule for rule in edges if re.fullmatch(rule[0], name)), None)
+    if rule is None:
+        fail(f"{term.getName()} has no edge")
+        continue
+    boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
+    if len(boxes) != 1:
+        fail(f"{term.getName()} has {len(boxes)} pin shapes")
+        continue
+    box = boxes[0]
+    layer = box.getTechLayer()
+    edge = edge_of(box)
+    counts[edge] = counts.get(edge, 0) + 1
+    if edge != rule[1]:
+        fail(f"{term.getName()} is on the {edge} edge, not the {rule[1]}")
+    if layer.getName() not in rule[2]:
+        fail(f"{term.getName()} is on {layer.getName()}, not {'/'.join(sorted(rule[2]))}")
+    grid = block.findTrackGrid(layer)
+    vertical_edge = edge in ("west", "notch west")
+    center = (box.yMin() + box.yMax()) // 2 if vertical_edge else (box.xMin() + box.xMax()) // 2
+    if grid is None or center not in (grid.getGridY() if vertical_edge else grid.getGridX()):
+        fail(f"{term.getName()} is off the {layer.getName()} tracks")
+for edge, count in sorted(counts.items()):
+    print(f"check_floorplan: {count} pins on the {edge} edge")
+
+# Macros, keep-outs and rows
+print("check_floorplan: macros")
+site = block.getRows()[0].getSite()
+core = block.getCoreArea()
+grid = tech.getManufacturingGrid()
+halo = 5 * dbu
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+if len(macros) != 9:
+    fail(f"{len(macros)} macros, not 9")
+for inst in macros:
+    box = inst.getBBox()
+    name = inst.getName()
+    if inst.getOrient() not in ("R0", "MY", "MX", "R180"):
+        fail(f"{name} is turned {inst.getOrient()}")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+        fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
+    if (box.xMin() - core.xMin()) % site.getWidth() or (box.yMin() - core.yMin()) % site.getHeight():
+        fail(f"{name} is off the row grid")
+    if box.xMin() % grid or box.yMin() % grid:
+        fail(f"{name} is off the manufacturing grid")
+    keepout = inst.getHalo()
+    if keepout is None or min(keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax()) < halo:
+        fail(f"{name} has no 5 um halo")
+    for row in block.getRows():
+        area = row.getBBox()
+        if (area.xMin() < box.xMax() + halo and box.xMin() - halo < area.xMax()
+                and area.yMin() < box.yMax() + halo and box.yMin() - halo < area.yMax()):
+            fail(f"row {row.getName()} runs into the keep-out of {name}")
+            break
+print(f"check_floorplan: {len(macros)} macros")
+
+# Routing layers of the flow's settings
+print("check_floorplan: routing layers")
+settings = 0
+for path in sorted(glob.glob(f"{args.flow}/*.tcl")):
+    with open(path) as handle:
+        for line in handle:
+            for kind, low, high in re.findall(r"-(signal|clock) M(\d)-M(\d)", line):
+                settings += 1
+                if int(low) < 1 or int(high) > 7:
+                    fail(f"{path}: {kind} routing on M{low} to M{high}, beyond M1 to M7")
+if settings == 0:
+    fail(f"no routing layer setting found in {args.flow}")
+
+# Scan swap
+print("check_floorplan: scan")
+masters = {}
+for inst in block.getInsts():
+    masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1
+plain = sum(count for name, count in masters.items() if name.startswith("DFFHQ"))
+scan = sum(count for name, count in masters.items() if name.startswith("SDFH"))
+asynchronous = sum(count for name, count in masters.items() if name.startswith("DFFASR"))
+print(f"check_floorplan: {scan} scan flops, {asynchronous} reset synchronizer flops, {plain} plain flops")
+if plain:
+    fail(f"{plain} DFFHQ flops were not swapped")
+if scan == 0:
+    fail("no scan flops")
+
+print(f"check_floorplan: {len(failures)} failures")
+sys.exit(1 if failures else 0)

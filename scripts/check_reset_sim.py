@@ -326,7 +326,7 @@ def harness(top, ports, control):
               f"  always #{CLOCK_HALF_PS['pclk']} pclk = ~pclk;"]
 
     # Sample at each falling clk edge
-    checks = "\n".join(f'      if ((^{name}) === 1\'bx) $display("UNKNOWN %0s {name} %0t", phase, $time);'
+    checks = "\n".join(f'      if ((^{name}) === 1\'bx) $display("UNKNOWN %0s {name} %0t %b", phase, $time, {name});'
                        for name in control)
     notes = "\n".join(f'      if ((^{name}) === 1\'bx) $display("DATA %0s {name} %0t", phase, $time);'
                       for name, direction, _ in ports if direction == "output" and name not in control)
@@ -438,8 +438,10 @@ def main():
         words = line.split()
         if line.startswith("PHASE"):
             print(f"check_reset_sim: {line[6:]}")
-        elif words[:1] == ["UNKNOWN"] and len(words) == 4:
-            unknown.setdefault((words[1], words[2]), int(words[3]))
+        elif words[:1] == ["UNKNOWN"] and len(words) == 5:
+            bits = [str(len(words[4]) - 1 - index) for index, bit in enumerate(words[4]) if bit not in "01"]
+            name = words[2] if len(words[4]) == 1 else f"{words[2]}[{','.join(reversed(bits))}]"
+            unknown.setdefault((words[1], name), int(words[3]))
         elif words[:1] == ["DATA"] and len(words) == 4:
             data.setdefault((words[1], words[2]), int(words[3]))
         elif words[:1] == ["WINDOW"] and len(words) == 3:
@@ -471,7 +473,7 @@ def main():
     for (phase, name), time in sorted(unknown.items(), key=lambda item: item[1]):
         print(f"check_reset_sim: FAIL {name} unknown {when(phase)}, first at {time / 1000:.1f} ns")
     if unknown:
-        fail(f"{len({name for _, name in unknown})} control outputs unknown after reset")
+        fail(f"{len({name.split('[')[0] for _, name in unknown})} control outputs unknown in or after reset")
     print(f"check_reset_sim: PASS, {len(control)} control outputs known in reset and after each reset")
 
 

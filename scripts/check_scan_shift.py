@@ -188,16 +188,30 @@ def main():
         fail(f"{len(scan_flops - chained)} scan flops are on no chain, for example {sorted(scan_flops - chained)[0]}")
 
     # Compare with the stitch's chain list
+    # The list is tab separated, with a header naming at least the chain,
+    # position, instance and inverting columns, and an optional clock column.
     listed = {}
+    header = None
     with open(args.chains) as file:
         for number, line in enumerate(file, 1):
-            line = line.split("#")[0].strip()
-            if not line:
+            if not line.strip() or line.startswith("#"):
                 continue
-            fields = line.split()
-            if len(fields) != 4 or not (fields[0].isdigit() and fields[1].isdigit() and fields[3] in ("0", "1")):
-                fail(f"{args.chains}:{number} is not 'chain position instance inverted'")
-            listed.setdefault(int(fields[0]), {})[int(fields[1])] = [fields[2], int(fields[3])]
+            fields = line.rstrip("\n").split("\t")
+            if header is None:
+                header = fields
+                if not {"chain", "position", "instance", "inverting"} <= set(header):
+                    fail(f"{args.chains}:{number} is not a header of chain, position, instance and inverting")
+                continue
+            row = dict(zip(header, fields))
+            if (len(fields) != len(header) or not row["chain"].isdigit() or not row["position"].isdigit()
+                    or row["inverting"] not in ("yes", "no")):
+                fail(f"{args.chains}:{number} cannot be read")
+            chain = int(row["chain"])
+            if "clock" in row and chain < len(domains) and row["clock"] != domains[chain]:
+                fail(f"{args.chains}:{number} puts {row['instance']} on {row['clock']}, not {domains[chain]}")
+            # Compare names without the escapes that OpenDB keeps before brackets
+            instance = row["instance"].replace("\\", "")
+            listed.setdefault(chain, {})[int(row["position"])] = [instance, int(row["inverting"] == "yes")]
     for index, elements in enumerate(chains):
         entries = listed.pop(index, {})
         if sorted(entries) != list(range(len(entries))):

@@ -8,7 +8,7 @@ SIM_CASES := tests/cases/workload_ops.hex tests/cases/workload_image.hex
 SIM_RUNS ?= workload store_lookup merge conflicts snoop aborts commit retry snapshot parity reset_clk reset_pclk
 SIM_PERIOD ?= 1.25
 
-.PHONY: sim cases
+.PHONY: sim sim-random cases
 
 $(SIM)/tcu_tb: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM)
@@ -36,6 +36,38 @@ sim: $(SIM)/tcu_tb $(SIM_CASES)
 	    fi; \
 	done; \
 	echo "sim: $$failed failed"; \
+	test $$failed -eq 0
+
+# Same bench with flops, memories and bench variables started at random or all ones, as the gate-level runs start them
+SIM_SEEDS ?= 1 2 3
+
+$(SIM)/tcu_tb_random: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	@mkdir -p $(SIM)
+	verilator --binary --timing -Wno-fatal --top-module tcu_tb -j 4 --output-split 4000 --output-split-cfuncs 4000 \
+	    --x-initial unique --x-assign unique --Mdir $(SIM)/obj_random -o tcu_tb_random \
+	    $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM)/build_random.log 2>&1 || { tail -20 $(SIM)/build_random.log; exit 1; }
+	cp $(SIM)/obj_random/tcu_tb_random $@
+
+sim-random: $(SIM)/tcu_tb_random $(SIM_CASES)
+	@failed=0; \
+	for seed in $(SIM_SEEDS) ones; do \
+	    start="+verilator+rand+reset+2 +verilator+seed+$$seed"; \
+	    [ $$seed = ones ] && start="+verilator+rand+reset+1"; \
+	    for run in $(SIM_RUNS); do \
+	        log=$(SIM)/$$run.random_$$seed.log; \
+	        $(SIM)/tcu_tb_random $$start +test=$$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	        status=$$?; \
+	        last=$$(grep -v '^- ' $$log | tail -n 1); \
+	        if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	            echo "sim-random: $$run start $$seed FAIL"; \
+	            grep -m 1 'BENCH FAIL' $$log || tail -n 5 $$log; \
+	            failed=$$((failed + 1)); \
+	        else \
+	            echo "sim-random: $$run start $$seed PASS"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "sim-random: $$failed failed"; \
 	test $$failed -eq 0
 
 # Regenerate the workload program and the model's images

@@ -7,8 +7,8 @@ module tcu_tb;
   // clocks, resets and test
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [8:0] scan_in = '0;
@@ -199,6 +199,14 @@ module tcu_tb;
   function automatic void say(string text);
     $display("[%0d] %s", cycle, text);
   endfunction
+
+  // Drop both resets before the first clock edge, so that flops with an asynchronous reset
+  // take it at once even when they start at a random value.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   // clk from the period that the run is given
   initial begin
@@ -1304,7 +1312,7 @@ module tcu_tb;
         up_cycle = cycle;
         say($sformatf("unit ready %0d cycles after rst_n rose", cycle - reset_rise));
       end else begin
-        if (cycle > reset_rise + 6) fail("readies did not rise after the reset ended");
+        if (cycle > reset_rise + (test_mode ? 1 : 6)) fail("readies did not rise after the reset ended");
         check_zero_outputs("before the reset synchronizer released");
         return;
       end
@@ -1519,6 +1527,12 @@ module tcu_tb;
 
   function automatic logic [127:0] random_data();
     return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Give each doubleword odd parity, so that a merge read checked against a wrong parity bit fails.
+  function automatic logic [127:0] odd_words(logic [127:0] data);
+    for (int d = 0; d < 2; d++) if (!(^data[64*d +: 64])) data[64*d] = ~data[64*d];
+    return data;
   endfunction
 
   // the register file answers a capture request
@@ -1762,7 +1776,8 @@ module tcu_tb;
       say("rst_n released");
     end
     if (!unit_up) begin
-      if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) fail("a ready rose between clock edges");
+      // In test mode rst_n reaches the flops directly, so the readies follow it between edges.
+      if ((lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) && !test_mode) fail("a ready rose between clock edges");
       return;
     end
 
@@ -2646,6 +2661,22 @@ module tcu_tb;
     say($sformatf("longest run of refusals on load port 0: %0d", longest));
     if (longest > 4) fail($sformatf("load port 0 was refused %0d times in a row", longest));
     if (longest < 4) fail("merge reads never refused load port 0 four times in a row");
+
+    // Sweep the place of thread 1's store, so that its end meets the cycles in which urgent lookups hold the merge read.
+    say("end of a thread whose only store waits behind merge reads held by urgent lookups");
+    for (int position = 0; position < 12; position++) begin
+      tx_begin(1);
+      for (int k = 0; k < 24; k++) begin
+        if (k == 8 + position) st(1, line_addr(124 + position), 15, random_data());
+        st(0, line_addr(120 + k % 4) + 52'((k / 4) % 8), 0, random_data());
+        ld(0, 0, a, 7);
+        ld(1, 0, a + 52'h1, 7);
+      end
+      tx_end(1);
+      wait_state(1, T_IDLE, 400);
+      wait_loads();
+      wait_stores();
+    end
     for (int n = 0; n < 4; n++) ld(1, 0, line_addr(120 + n), 7);
     wait_loads();
     commit(0);
@@ -2731,6 +2762,37 @@ module tcu_tb;
     expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop of a store in the skid buffer");
     wait_state(1, T_IDLE);
     wait_restful(0);
+
+    say("store of an aborted transaction waits behind a held store and is dropped");
+    tx_begin(0);
+    tx_begin(1);
+    st(1, line_addr(220), 15, random_data());
+    wait_stores();
+    done_auto = 1'b0;
+    tx_end(1);
+    wait_state(1, T_WAIT_DONE);
+    push_event(EV_BEGIN, 1);
+    while (ev_q.size() > 0) step();
+    st(1, line_addr(221), 15, random_data());
+    st(0, line_addr(222), 15, random_data());
+    while (st_q.size() > 0) step();
+    when = cycle;
+    snoop(line_addr(222), 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop of a store behind a held store");
+    wait_restful(0);
+    push_event(EV_BEGIN, 0);
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_events();
+    st(0, line_addr(223), 15, random_data());
+    wait_stores();
+    step(2);
+    ld(0, 0, line_addr(222), 15);
+    ld(1, 0, line_addr(223), 15);
+    wait_loads();
+    commit(0);
+    commit(1);
 
     say("snoop after the commit point");
     tx_begin(0);
@@ -3250,6 +3312,45 @@ module tcu_tb;
     if (state[0] != T_ACTIVE) fail("inner end ended the transaction");
     commit(0);
 
+    say("a flush does not wait for the other thread's stores");
+    for (int t = 0; t < 2; t++) begin
+      tx_begin(1 - t);
+      st(1 - t, line_addr(684), 15, random_data());
+      tx_begin(t);
+      st(t, line_addr(685 + t), 15, random_data());
+      wait_stores();
+      for (int k = 0; k < 120; k++) st(1 - t, line_addr(684) + 52'(16 * (k % 8)), 15, random_data());
+      step(8);
+      tx_end(t);
+      wait_state(t, T_IDLE, 100);
+      if (st_q.size() < 40) fail($sformatf("the commit of thread %0d waited for the stores of thread %0d", t, 1 - t));
+      wait_stores();
+      commit(1 - t);
+    end
+
+    say("end of a thread without lines while its only store waits behind a held store");
+    tx_begin(0);
+    tx_begin(1);
+    st(1, line_addr(686), 15, random_data());
+    wait_stores();
+    done_auto = 1'b0;
+    tx_end(1);
+    wait_state(1, T_WAIT_DONE);
+    push_event(EV_BEGIN, 1);
+    while (ev_q.size() > 0) step();
+    st(1, line_addr(687), 15, random_data());
+    st(0, line_addr(688), 15, random_data());
+    while (st_q.size() > 0) step();
+    tx_end(0);
+    step(6);
+    if (state[0] != T_ACTIVE) fail("the end of thread 0 overtook the begin of thread 1");
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_state(0, T_IDLE);
+    if (commits[0] == 0 || beat_log.size() == 0 || beat_log[beat_log.size() - 1].addr[46:2] != line_addr(688) >> 7)
+      fail("thread 0 did not drain the line of its only store");
+    commit(1);
+
     say("both threads commit back to back");
     tx_begin(0);
     tx_begin(1);
@@ -3465,6 +3566,21 @@ module tcu_tb;
     if (side_err || side_data != snapshot[1][15][127:96]) fail($sformatf("snapshot read during the restore gave %h", side_data));
     wait_restful(1);
 
+    say("nested begins with a save mask ask for no capture");
+    for (int t = 0; t < 2; t++) begin
+      rf_delay = 12;
+      tx_begin(t, 16'h0003);
+      push_event(EV_BEGIN, t, 16'hF00F);
+      wait_events();
+      wait_capture(t);
+      push_event(EV_BEGIN, t, 16'h0FF0);
+      push_event(EV_END, t);
+      push_event(EV_END, t);
+      wait_events();
+      commit(t);
+      rf_delay = 1;
+    end
+
     say("record of a snoop abort with lines held");
     tx_begin(1, 16'h0001);
     wait_capture(1);
@@ -3601,6 +3717,20 @@ module tcu_tb;
     if (last_cause[0] != CAUSE_PARITY) fail("merge read parity error in line 15 gave the wrong cause");
     wait_restful(0);
     check_record(0, 5);
+
+    say("one-line commits in every line, and merge reads of odd words in every line");
+    for (int holder = 0; holder < 2; holder++) begin
+      tx_begin(holder);
+      for (int slot = 0; slot < LINES; slot++) begin
+        tx_begin(1 - holder);
+        st(1 - holder, line_addr(1200 + slot), 7, random_data());
+        commit(1 - holder);
+        for (int q = 0; q < 8; q++) st(holder, line_addr(1240 + slot) + 52'(16 * q), 15, odd_words(random_data()));
+        for (int d = 0; d < 16; d++) st(holder, line_addr(1240 + slot) + 52'(8 * d + d % 8), 0, random_data());
+      end
+      wait_stores();
+      commit(holder);
+    end
 
     say("CTRL");
     apb_expect(REG_CTRL, 32'h84, "CTRL reset value");
@@ -3759,6 +3889,24 @@ module tcu_tb;
       commit(1);
       check_counters();
     end
+
+    say("rst_n in test mode, with the reset synchronizer bypassed");
+    settle();
+    test_mode = 1'b1;
+    step(2);
+    rst_n = 1'b0;
+    step(4);
+    rst_n = 1'b1;
+    while (!unit_up) step();
+    if (up_cycle > reset_rise + 1) fail($sformatf("readies rose %0d cycles after rst_n in test mode", up_cycle - reset_rise));
+    step(4);
+    test_mode = 1'b0;
+    step(4);
+    tx_begin(0, 16'h0001);
+    st(0, line_addr(1010), 15, random_data());
+    wait_capture(0);
+    commit(0);
+    check_counters();
     settle();
   endtask
 

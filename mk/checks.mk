@@ -1,0 +1,125 @@
+# Project's own checks
+
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+CHECK_TCU := $(BUILD)/tcu
+CHECK_ENV := BUILD=$(BUILD) SDC=constraints/tcu_func.sdc
+CHECK_OPENROAD_PYTHON := $(CHECK_ENV) openroad -python -exit -threads 4
+
+# Inputs, which can be set on the command line
+RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/6_final.v)
+SCAN_NETLIST ?= $(CHECK_TCU)/6_final.v
+SCAN_CHAINS ?= $(CHECK_TCU)/reports/scan_chains.txt
+VT_DATABASE ?= $(lastword $(wildcard $(CHECK_TCU)/4_place.odb $(CHECK_TCU)/5_cts.odb \
+	$(CHECK_TCU)/6_2_route.odb $(CHECK_TCU)/6_final.odb))
+CTS_DATABASE ?= $(CHECK_TCU)/5_cts.odb
+ROUTED_DATABASE ?= $(CHECK_TCU)/6_2_route.odb
+TIMING_SETUP ?= flow/timing.tcl
+LAYER_RC ?= $(BUILD)/tech/rc.tcl
+
+.PHONY: checks checks-bad check-reset-sim check-scan-shift check-vt check-rc check-margins check-clock
+
+check-reset-sim:
+	@for design in $(RESET_DESIGNS); do \
+	    name=$$(basename $$design | tr . _); \
+	    echo "check-reset-sim: $$design"; \
+	    $(PYTHON) scripts/check_reset_sim.py $$design --out $(CHECKS)/reset_$$name || exit 1; \
+	done
+
+check-scan-shift:
+	$(PYTHON) scripts/check_scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS)/scan_shift
+
+check-vt:
+	$(CHECK_OPENROAD_PYTHON) scripts/check_vt_mix.py $(VT_DATABASE)
+
+check-rc:
+	$(CHECK_OPENROAD_PYTHON) scripts/check_rc_correlation.py $(ROUTED_DATABASE) --setup $(TIMING_SETUP) \
+	    --rc $(LAYER_RC) --spef $(CHECKS)/rc/extracted.spef
+
+check-margins:
+	$(CHECK_ENV) $(PYTHON) scripts/check_stage_margins.py --compute --build $(CHECK_TCU) --reports $(CHECK_TCU)/reports \
+	    --setup $(TIMING_SETUP) --out $(CHECKS)/margins
+
+check-clock:
+	$(CHECK_OPENROAD_PYTHON) scripts/check_clock.py $(CTS_DATABASE) --setup $(TIMING_SETUP)
+
+# Run each check whose inputs are built, keep going past a failure
+CHECK_INPUTS := check-reset-sim:rtl/files.f \
+	check-scan-shift:$(SCAN_NETLIST),$(SCAN_CHAINS) \
+	check-vt:$(VT_DATABASE) \
+	check-rc:$(ROUTED_DATABASE) \
+	check-margins:$(CTS_DATABASE),$(ROUTED_DATABASE) \
+	check-clock:$(CTS_DATABASE)
+
+checks:
+	@passed=0; failed=0; \
+	for entry in $(CHECK_INPUTS); do \
+	    check=$${entry%%:*}; inputs=$${entry#*:}; missing=""; \
+	    [ -n "$$inputs" ] || missing=" a database"; \
+	    for input in $$(echo $$inputs | tr , ' '); do [ -f $$input ] || missing="$$missing $$input"; done; \
+	    if [ -n "$$missing" ]; then echo "checks: $$check not run, no$$missing"; continue; fi; \
+	    echo "checks: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); echo "checks: $$check passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "checks: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Show that each check fails on its bad input, and for the expected reason
+# $(call check_fails,CASE,COMMAND,MESSAGE)
+define check_fails
+	@echo "checks-bad: $(1)"
+	@mkdir -p $(CHECKS)/bad
+	@if $(2) > $(CHECKS)/bad/$(1).log 2>&1; then \
+	    echo "checks-bad: $(1) passed the check" >&2; exit 1; \
+	elif grep -q "$(3)" $(CHECKS)/bad/$(1).log; then \
+	    echo "checks-bad: $(1) failed as it should: $$(grep -m1 "$(3)" $(CHECKS)/bad/$(1).log)"; \
+	else \
+	    echo "checks-bad: $(1) failed for another reason, see $(CHECKS)/bad/$(1).log" >&2; exit 1; \
+	fi
+endef
+
+.PHONY: checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins checks-bad-rc checks-bad-clock
+
+checks-bad-reset:
+	$(call check_fails,reset_unreset_flop,$(PYTHON) scripts/check_reset_sim.py $(CHECK_CASES)/reset_unreset_flop.v \
+	    --out $(CHECKS)/bad/reset,FAIL cmp_abort.0. unknown)
+
+# The same netlist without the fault must pass, so that the failure is the fault's
+checks-bad-scan:
+	$(PYTHON) scripts/check_scan_shift.py $(CHECK_CASES)/scan_small.v --chains $(CHECK_CASES)/scan_small_chains.txt \
+	    --out $(CHECKS)/bad/scan_good > $(CHECKS)/bad/scan_good.log
+	@echo "checks-bad: scan_small passes: $$(tail -n 1 $(CHECKS)/bad/scan_good.log)"
+	$(call check_fails,scan_small_se_low,$(PYTHON) scripts/check_scan_shift.py $(CHECK_CASES)/scan_small_se_low.v \
+	    --chains $(CHECK_CASES)/scan_small_chains.txt --out $(CHECKS)/bad/scan,FAIL chain 5)
+
+checks-bad-vt:
+	$(call check_fails,vt_slvt_heavy,$(PYTHON) scripts/check_vt_mix.py $(CHECK_CASES)/vt_slvt_heavy.v,SLVT is 40.0%)
+
+checks-bad-margins:
+	$(call check_fails,margins_route_loss,$(PYTHON) scripts/check_stage_margins.py \
+	    --reports $(CHECK_CASES)/margins_route_loss --out $(CHECKS)/bad/margins,falls 65.0 ps below post-CTS)
+
+checks-bad-rc: $(ROUTED_DATABASE)
+	$(call check_fails,rc_m3_high,$(CHECK_OPENROAD_PYTHON) scripts/check_rc_correlation.py $(ROUTED_DATABASE) \
+	    --setup $(TIMING_SETUP) --rc $(LAYER_RC) $(CHECK_CASES)/rc_m3_high.tcl \
+	    --spef $(CHECKS)/bad/rc/extracted.spef,FAIL M3 estimate)
+
+checks-bad-clock: $(CTS_DATABASE)
+	@mkdir -p $(CHECKS)/bad
+	DB=$(CTS_DATABASE) OUT=$(CHECKS)/bad/clock_macro_late.odb \
+	    openroad -python -exit $(CHECK_CASES)/clock_macro_late.py > $(CHECKS)/bad/clock_macro_late_make.log 2>&1
+	$(call check_fails,clock_macro_late,$(CHECK_OPENROAD_PYTHON) scripts/check_clock.py \
+	    $(CHECKS)/bad/clock_macro_late.odb --setup $(TIMING_SETUP),FAIL u_data_bank0.u_macro/rclk is +)
+
+# The RC and clock cases need the routed and CTS databases
+CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins \
+	$(if $(wildcard $(ROUTED_DATABASE)),checks-bad-rc) $(if $(wildcard $(CTS_DATABASE)),checks-bad-clock)
+
+checks-bad: $(CHECKS_BAD)
+	@$(if $(wildcard $(ROUTED_DATABASE)),,echo "checks-bad: rc_m3_high not run, no $(ROUTED_DATABASE)";)
+	@$(if $(wildcard $(CTS_DATABASE)),,echo "checks-bad: clock_macro_late not run, no $(CTS_DATABASE)";)
+	@echo "checks-bad: $(words $(CHECKS_BAD)) checks failed on their bad inputs as they should"

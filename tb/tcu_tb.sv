@@ -1529,7 +1529,7 @@ module tcu_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // Give each doubleword odd parity, so that a merge read checked against a wrong parity bit fails.
+  // Give each doubleword odd parity. A merge read checked against a wrong parity bit then fails.
   function automatic logic [127:0] odd_words(logic [127:0] data);
     for (int d = 0; d < 2; d++) if (!(^data[64*d +: 64])) data[64*d] = ~data[64*d];
     return data;
@@ -2662,7 +2662,7 @@ module tcu_tb;
     if (longest > 4) fail($sformatf("load port 0 was refused %0d times in a row", longest));
     if (longest < 4) fail("merge reads never refused load port 0 four times in a row");
 
-    // Sweep the place of thread 1's store, so that its end meets the cycles in which urgent lookups hold the merge read.
+    // Sweep the place of thread 1's store until its end meets the cycles in which urgent lookups hold the merge read.
     say("end of a thread whose only store waits behind merge reads held by urgent lookups");
     for (int position = 0; position < 12; position++) begin
       tx_begin(1);
@@ -3171,7 +3171,7 @@ module tcu_tb;
       expect_abort_seen(0, request + 3, CAUSE_SNOOP, "snoop in verify before a late acknowledge");
     end
 
-    // thread 1 asks only after the done of the cancel, then drains line B
+    // thread 1 requests after the done
     ack_delay = 2;
     ack_auto = 1'b1;
     wait_state(1, T_VERIFY, 80);
@@ -3523,6 +3523,11 @@ module tcu_tb;
     wait_capture(0);
     commit(0);
     check_snapshot(0, 16'hFFFF);
+
+    say("writes to the snapshot window are ignored without an error");
+    apb_write(window_addr(0, 0, 5, 1), 32'hDEAD_BEEF);
+    apb_write(window_addr(0, 1, 0, 0), 32'hDEAD_BEEF);
+    check_snapshot(0, 16'h0020);
     tx_begin(1, 16'h0000);
     step(10);
     commit(1);

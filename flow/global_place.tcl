@@ -48,7 +48,9 @@ global_placement -density $density
 estimate_parasitics -placement
 repair_scan_enable
 
-# Place for timing
+# Place for timing and routability
+# Without the routability mode the same netlist left 849 overflows on M2 to
+# M4 at global route, against none with it.
 global_placement -timing_driven -routability_driven -density $density
 
 # Connect supplies of the added buffers and tie cells

@@ -4,7 +4,8 @@ CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 CHECK_TCU := $(BUILD)/tcu
 CHECK_ENV := BUILD=$(BUILD) SDC=constraints/tcu_func.sdc
-CHECK_OPENROAD_PYTHON := $(CHECK_ENV) openroad -python -exit -threads 4
+CHECK_TIMEOUT ?= 3600
+CHECK_OPENROAD_PYTHON := $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -python -exit -threads 4
 
 # Inputs, which can be set on the command line
 RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/6_final.v)

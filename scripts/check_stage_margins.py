@@ -128,8 +128,8 @@ def main():
         misses.append("the route margin needs both the CTS and the routed, extracted WNS")
     else:
         loss = slack["cts"] - slack["detailed_route"]
-        print(f"check_stage_margins: routed, extracted WNS is {loss:.1f} ps below post-CTS, "
-              f"route margin {route_margin:.0f} ps")
+        print(f"check_stage_margins: routed, extracted WNS is {abs(loss):.1f} ps {'below' if loss > 0 else 'above'} "
+              f"post-CTS, route margin {route_margin:.0f} ps")
         if loss > route_margin:
             misses.append(f"routed, extracted WNS falls {loss:.1f} ps below post-CTS, route margin {route_margin:.0f} ps")
     for miss in misses:

@@ -1,4 +1,4 @@
-// Reset case with an abort output from a flop that has no reset
+// Reset case with an unreset abort flop
 
 module tcu (clk, rst_n, pclk, presetn, scan_en, test_mode, lsu_st_ready, cmp_abort, apb_pready, apb_prdata);
   input clk;

@@ -1,4 +1,4 @@
-// Small stitched netlist with the scan enable of one flop tied low
+// Stitched netlist with one scan enable tied low
 
 module tcu (clk, rst_n, pclk, presetn, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
   input clk;

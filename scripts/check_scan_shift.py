@@ -155,6 +155,8 @@ def main():
             cell, pins = instances[name]
             if kinds[cell][0] != "scan":
                 fail(f"chain {index} reaches the clock gate {name}")
+            if any(name == element for element, _ in elements):
+                fail(f"chain {index} loops back to {name}")
             elements.append([name, kinds[cell][3] ^ inversion])
             name, net, inversion = trace(pins["SI"], lambda net: net == scan_in)
         if net != scan_in:

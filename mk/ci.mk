@@ -1,9 +1,9 @@
 # Continuous integration and sign-off runs
 
 SIGNOFF_CORES ?= 8
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early signoff-function
+.PHONY: ci ci-early ci-vt signoff-function
 
 # Check the sources and the bench against the locked limits
 signoff-function:
@@ -13,10 +13,15 @@ signoff-function:
 ci-early: place-ci
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) --early $(CI_PLACED_ODB) --out $(BUILD)/signoff/early
 
+# Hold the placed cells to the Vt mix
+ci-vt: place-ci
+	$(MAKE) --no-print-directory check-vt VT_DATABASE=$(CI_PLACED_ODB)
+
 # Run every CI step, keep going past a failure and count the results
 ci:
 	@passed=0; failed=0; \
-	for step in signoff-function place-ci ci-early check-floorplan check-floorplan-bad; do \
+	for step in signoff-function place-ci ci-early check-floorplan check-floorplan-bad place-ci-bad \
+	    ci-vt check-reset-sim checks-bad; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \

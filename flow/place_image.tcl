@@ -10,3 +10,11 @@ save_image -width 1200 \
     -display_option {Layers/M9 false} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $build/reports/place.png
+
+# Write a small copy for the README
+save_image -width 640 \
+    -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+    -display_option {Layers/M7 false} -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $build/reports/place_small.png

@@ -1310,6 +1310,8 @@ module tcu_tb;
       if (lsu_st_ready || ld_ready != 2'b00 || cmp_ev_ready) begin
         unit_up = 1'b1;
         up_cycle = cycle;
+        if (!test_mode && cycle != reset_rise + 2)
+          fail($sformatf("readies rose %0d cycles after rst_n, not after the two edges of the synchronizer", cycle - reset_rise));
         say($sformatf("unit ready %0d cycles after rst_n rose", cycle - reset_rise));
       end else begin
         if (cycle > reset_rise + (test_mode ? 1 : 6)) fail("readies did not rise after the reset ended");
@@ -2006,6 +2008,13 @@ module tcu_tb;
     item.mask = mask;
     item.constrained = constr;
     item.code = code;
+
+    // fill the fields that the event type does not use
+    if (kind != EV_BEGIN) begin
+      item.mask = 16'($urandom);
+      item.constrained = 1'($urandom);
+    end
+    if (kind == EV_END || kind == 2'd3) item.code = 8'($urandom);
     iaddr_seq += 64'h44;
     item.iaddr = iaddr_seq;
     ev_q.push_back(item);
@@ -2558,6 +2567,35 @@ module tcu_tb;
       end
     wait_loads();
     commit(0);
+
+    // A line freed by an abort leaves a flipped word in the bank. A merge read of that unwritten word would fail.
+    say("held merge read beside an unwritten doubleword that holds a flipped word");
+    for (int half = 0; half < 2; half++) begin
+      apb_write(REG_INJECT, 32'h1);
+      tx_begin(0);
+      st(0, line_addr(90) + 52'(8 * half), 7, random_data());
+      wait_stores();
+      push_event(EV_ABORT, 0, '0, 1'b0, 8'h61);
+      wait_events();
+      wait_restful(0);
+
+      // reuse the line for a new address, written in the other doubleword only
+      tx_begin(0);
+      st(0, line_addr(91) + 52'(8 * (1 - half)), 7, random_data());
+      tx_begin(1);
+      for (int n = 0; n < 8; n++) fill_line(1, line_addr(60 + n));
+      wait_stores();
+      tx_end(1);
+      wait_events();
+      wait_beat();
+      st(0, line_addr(92), 15, random_data());
+      st(0, line_addr(91) + 52'h6, 3, random_data());
+      wait_state(1, T_IDLE);
+      wait_stores();
+      step(2);
+      ld(0, 0, line_addr(91), 15);
+      commit(0);
+    end
     settle();
   endtask
 
@@ -2983,6 +3021,37 @@ module tcu_tb;
     wait_events();
     step(10);
     if (aborts[0] != count) fail("abort event after the commit was not discarded");
+
+    say("abort events of either thread wait in flush and verify");
+    for (int t = 0; t < 2; t++) begin
+      ack_auto = 1'b0;
+      tx_begin(1 - t);
+      st(1 - t, line_addr(520), 15, random_data());
+      wait_stores();
+      tx_end(1 - t);
+      wait_state(1 - t, T_VERIFY);
+      tx_begin(t);
+      st(t, line_addr(521), 15, random_data());
+      wait_stores();
+      tx_end(t);
+      wait_events();
+      count = aborts[t];
+      push_event(EV_ABORT, t, '0, 1'b0, 8'h14);
+      step(12);
+      if (aborts[t] != count || state[t] != T_FLUSH) fail($sformatf("abort event of thread %0d in flush was handled", t));
+
+      // release the other request, then hold the thread's own in verify
+      ack_due.push_back(cycle + 1);
+      wait_state(t, T_VERIFY);
+      step(12);
+      if (aborts[t] != count) fail($sformatf("abort event of thread %0d in verify was handled", t));
+      ack_due.push_back(cycle + 1);
+      ack_auto = 1'b1;
+      wait_state(t, T_IDLE);
+      wait_events();
+      step(5);
+      if (aborts[t] != count) fail($sformatf("abort event of thread %0d after its commit was not discarded", t));
+    end
 
     say("aborts in verify");
     ack_auto = 1'b0;
@@ -3458,9 +3527,23 @@ module tcu_tb;
     commit(0);
     wait_state(1, T_IDLE, 600);
     if (!single_req[1]) fail("thread 1 did not raise its request after thread 0 committed");
+    constrained_abort(0, 8'h44);
+    constrained_abort(0, 8'h45);
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    push_event(EV_ABORT, 0, '0, 1'b0, 8'h46);
+    wait_events();
+    wait_state(0, T_BACKOFF, 100);
+    step(100);
+    if (state[0] != T_BACKOFF) fail("thread 0 left backoff while thread 1 holds the single-thread request");
     tx_begin(1, 16'h0003, 1'b1);
     wait_capture(1);
     commit(1);
+    wait_state(0, T_IDLE, 600);
+    if (!single_req[0]) fail("thread 0 did not raise its request after thread 1 committed");
+    tx_begin(0, 16'h0003, 1'b1);
+    wait_capture(0);
+    commit(0);
 
     say("thread 1 holds most lines and thread 0 overflows on each retry");
     tx_begin(1);
@@ -3507,6 +3590,30 @@ module tcu_tb;
       if (last_cause[1] == CAUSE_YIELD && last_abort_state[1] == T_FLUSH && abort_cycle[1] > retry_cycle[0] - 4) landed++;
     end
     say($sformatf("%0d of 8 yields met thread 1 in flush", landed));
+
+    // A thread without lines stays in flush for one cycle only, so sweep the end across the retry.
+    say("yield of a thread around its empty commit");
+    for (int raiser = 0; raiser < 2; raiser++) begin
+      landed = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        tx_begin(1 - raiser);
+        tx_begin(raiser, 16'h0001, 1'b1);
+        wait_capture(raiser);
+        push_event(EV_ABORT, raiser, '0, 1'b0, 8'h51);
+        wait_events();
+        wait_state(raiser, T_RESTORE, 20);
+        step(8 + offset);
+        if (store_open(1 - raiser)) tx_end(1 - raiser);
+        wait_state(raiser, T_IDLE, 100);
+        wait_events();
+        wait_restful(1 - raiser);
+        if (last_cause[1 - raiser] == CAUSE_YIELD && last_abort_state[1 - raiser] == T_FLUSH) landed++;
+      end
+      say($sformatf("%0d of 12 yields met thread %0d in flush", landed, 1 - raiser));
+      tx_begin(raiser, 16'h0001, 1'b1);
+      wait_capture(raiser);
+      commit(raiser);
+    end
     tx_begin(0, 16'h0001, 1'b1);
     wait_capture(0);
     commit(0);
@@ -3709,6 +3816,50 @@ module tcu_tb;
     if (last_cause[0] != CAUSE_PARITY) fail("verify missed the parity error of the last store");
     wait_restful(0);
 
+    say("parity error in a one-line verify pass, acknowledged early");
+    for (int delay = 1; delay <= 3; delay++) begin
+      apb_write(REG_INJECT, 32'h1);
+      tx_begin(0);
+      st(0, a + 52'h28, 7, random_data());
+      wait_stores();
+      ack_delay = delay;
+      tx_end(0);
+      wait_state(0, T_RESTORE, 200);
+      if (last_cause[0] != CAUSE_PARITY) fail($sformatf("verify parity error with the acknowledge after %0d cycles gave the wrong cause", delay));
+      ack_delay = 4;
+      wait_restful(0);
+    end
+
+    say("parity errors in every doubleword, by each load port and by the verify pass");
+    for (int d = 0; d < 16; d++) begin
+      for (int p = 0; p < 3; p++) begin
+        apb_write(REG_INJECT, 32'h1);
+        tx_begin(0);
+        st(0, line_addr(902 + p) + 52'(8 * d), 7, random_data());
+        wait_stores();
+        step(2);
+        if (p < 2) ld(p, 0, line_addr(902 + p) + 52'(8 * d), 7);
+        else tx_end(0);
+        wait_state(0, T_RESTORE, 200);
+        if (last_cause[0] != CAUSE_PARITY) fail($sformatf("parity error in doubleword %0d gave the wrong cause", d));
+        wait_restful(0);
+      end
+    end
+
+    say("whole doubleword stores over flipped words make no merge read");
+    for (int half = 0; half < 2; half++) begin
+      apb_write(REG_INJECT, 32'h1);
+      tx_begin(0);
+      st(0, a + 52'(8 * half), 7, random_data());
+      wait_stores();
+      st(0, a + 52'(8 * (1 - half) + 2), 3, random_data());
+      st(0, a + 52'(8 * half), 7, random_data());
+      wait_stores();
+      step(2);
+      ld(0, 0, a, 15);
+      commit(0);
+    end
+
     say("merge read parity error in line 15");
     tx_begin(0);
     for (int n = 0; n < 15; n++) st(0, line_addr(920 + n), 0, random_data());
@@ -3729,6 +3880,8 @@ module tcu_tb;
       for (int slot = 0; slot < LINES; slot++) begin
         tx_begin(1 - holder);
         st(1 - holder, line_addr(1200 + slot), 7, random_data());
+        commit(1 - holder);
+        tx_begin(1 - holder);
         commit(1 - holder);
         for (int q = 0; q < 8; q++) st(holder, line_addr(1240 + slot) + 52'(16 * q), 15, odd_words(random_data()));
         for (int d = 0; d < 16; d++) st(holder, line_addr(1240 + slot) + 52'(8 * d + d % 8), 0, random_data());

@@ -427,7 +427,10 @@ At 52% the core L needs (6,300 + 1,898) / 0.52 = 15,766 um2. The floorplan step
 solves the area formula for ``S`` on a grid of 1.08 um, which is four rows and
 twenty sites, and gets ``S`` = 147.96 um, a notch of 73.98 um square and 51.9%
 utilization. It repeats the calculation from the synthesized area on each run,
-and the outline joins the limits at RTL freeze.
+and the outline joins the limits at RTL freeze. The synthesized netlist of
+run synth-2 has 5,430 um2 of standard cells with the scan flops counted, which
+gives (5,430 + 1,898) / 0.52 = 14,092 um2, ``S`` = 140.40 um and a notch of
+70.20 um square (run place-3).
 
 Regions
 ~~~~~~~
@@ -714,24 +717,24 @@ been made and its record is in ``runs/``.
      - Filled by
    * - Standard-cell area after synthesis
      - 6,300 um2
-     - not yet run
-     - First synthesis
+     - 5,332 um2 (7,230 um2 with the macros)
+     - synth-2
    * - Side ``S`` of the outline
      - 147.96 um
-     - not yet run
-     - First floorplan
+     - 140.40 um
+     - place-3
    * - Placed cells
      - 50,000
-     - not yet run
-     - First placement
+     - 41,896 standard cells, before the clock tree
+     - place-3
    * - ``LINES``
      - 32
-     - not yet set
-     - First synthesis and placement
+     - 32
+     - synth-2 and place-3
    * - Utilization of the core L after placement
      - 52%
-     - not yet run
-     - First placement
+     - 51.7% at floorplan, 57.3% after placement
+     - place-3
    * - Flops in the longest ``clk`` chain
      - 1,000
      - not yet run
@@ -742,11 +745,11 @@ been made and its record is in ``runs/``.
      - First clock tree
    * - Drain bytes a cycle
      - 32
-     - not yet run
+     - 32
      - Testbench, workload run
    * - Load latency (cycles)
      - 5
-     - not yet run
+     - 5
      - Testbench, workload run
    * - Static IR drop, worst rail
      - 21 mV or less

@@ -2599,6 +2599,26 @@ module tcu_tb;
     settle();
   endtask
 
+  // Sweep the place of the ender's only store until its end meets the cycles in which urgent lookups
+  // hold the other thread's merge reads.
+  task automatic urgent_sweep(int ender, logic [51:0] target);
+    int merger = 1 - ender;
+    say($sformatf("end of thread %0d, whose only store waits behind merge reads held by urgent lookups", ender));
+    for (int position = 0; position < 12; position++) begin
+      tx_begin(ender);
+      for (int k = 0; k < 24; k++) begin
+        if (k == 8 + position) st(ender, line_addr(140 + position), 15, random_data());
+        st(merger, line_addr(120 + 10 * merger + k % 4) + 52'((k / 4) % 8), 0, random_data());
+        ld(0, merger, target, 7);
+        ld(1, merger, target + 52'h1, 7);
+      end
+      tx_end(ender);
+      wait_state(ender, T_IDLE, 400);
+      wait_loads();
+      wait_stores();
+    end
+  endtask
+
   // bank conflicts, retries during a drain, and the four-refusal rule
   task automatic run_conflicts();
     logic [51:0] a;
@@ -2700,24 +2720,16 @@ module tcu_tb;
     if (longest > 4) fail($sformatf("load port 0 was refused %0d times in a row", longest));
     if (longest < 4) fail("merge reads never refused load port 0 four times in a row");
 
-    // Sweep the place of thread 1's store until its end meets the cycles in which urgent lookups hold the merge read.
-    say("end of a thread whose only store waits behind merge reads held by urgent lookups");
-    for (int position = 0; position < 12; position++) begin
-      tx_begin(1);
-      for (int k = 0; k < 24; k++) begin
-        if (k == 8 + position) st(1, line_addr(124 + position), 15, random_data());
-        st(0, line_addr(120 + k % 4) + 52'((k / 4) % 8), 0, random_data());
-        ld(0, 0, a, 7);
-        ld(1, 0, a + 52'h1, 7);
-      end
-      tx_end(1);
-      wait_state(1, T_IDLE, 400);
-      wait_loads();
-      wait_stores();
-    end
+    urgent_sweep(1, a);
     for (int n = 0; n < 4; n++) ld(1, 0, line_addr(120 + n), 7);
     wait_loads();
     commit(0);
+
+    tx_begin(1);
+    for (int n = 0; n < 4; n++) st(1, line_addr(130 + n), 7, random_data());
+    wait_stores();
+    urgent_sweep(0, line_addr(130));
+    commit(1);
     settle();
   endtask
 

@@ -211,8 +211,8 @@ q                                             ``l2_commit_req``, thread 1, with 
 q+2     ``l2_commit_ack``                     no ``l2_valid`` before this
 after   one ``l2_credit`` for each beat       four beats of line B, ``l2_last``
                                               on the fourth
-later   ``l2_commit_done``                    ``cmp_commit_done[1]`` in the next
-                                              cycle
+later   ``l2_commit_done``                    ``cmp_commit_done[1]`` two cycles
+                                              later
 ======= ===================================== ===================================
 
 Repeat the run with the late acknowledge in each cycle from r+1 to r+5. In the

@@ -228,8 +228,11 @@ offered while ready is high is never lost.
 A store of thread ``t`` is written only while ``t`` has an open transaction
 that has not reached its end event. A store sent after the begin event of its
 transaction was taken at the completion port is held until that begin has been
-handled, and is then written. The load-store unit must not send stores
-of a thread outside a transaction or after the end event of its transaction.
+handled, and is then written. A store on the store port in the same cycle in
+which its begin is taken counts as sent after that begin. The load-store unit
+must not send stores of a thread outside a transaction or after the end event
+of its transaction, and completion sends the end event at the earliest in the
+cycle after the transaction's last store was taken.
 Stores that are on their way when the thread aborts are dropped.
 
 A store hits the line of its own thread with the same line address. Otherwise
@@ -480,7 +483,8 @@ wait for itself). Then:
 The commit point is the first cycle in which the verify pass is complete and
 clean, ``l2_commit_ack`` has been received (in that cycle or before), and no
 abort of the thread is raised. An abort of the thread before the commit point,
-in the cycle of the acknowledge too, sends ``l2_commit_cancel``.
+in the cycle of the acknowledge too, sends ``l2_commit_cancel``. The L2 sends
+``l2_commit_ack`` at the earliest in the cycle after ``l2_commit_req``.
 
 The L2 must answer every cancel with ``l2_commit_done`` once it has released the
 request's lines, and must send any acknowledge of that request before that

@@ -127,8 +127,9 @@ the commit protocol and of the store pipeline, are run by ``make model``.
      - High
      - The mask macros move to the southwest quadrant. The macros are clocked
        from a branch 60 to 80 ps early.
-     - The first placement run and its picture in ``runs/``. The hold-buffer
-       count after the clock tree in the table of runs.
+     - Placement run place-3 and its picture (runs/placement.rst), with
+       17.84 um bank channels. Clock tree run cts-1 (runs/cts.rst), with the
+       macro clock pins 52 to 82 ps early and 1,602 hold buffers.
    * - B3
      - The verify and drain passes take every bank, and a merge read during
        the other thread's commit merges whatever the bank outputs hold.

@@ -31,3 +31,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Rebuild every level to GDS, then run the whole sign-off and the own checks
+.PHONY: signoff
+signoff: layout
+	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory checks

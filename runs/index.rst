@@ -69,3 +69,23 @@ that decided something.
      - 
      - 8,126 (cells and macros)
      - placement.rst
+   * - cts-1
+     - 5c867fe and a first tree stage
+     - global route, stopped with overflow
+     - +54.4
+     - 0
+     - -1.4
+     - not converged
+     - 
+     - 
+     - cts.rst
+   * - cts-2
+     - 3a77486
+     - clock tree and repair
+     - -1.5
+     - -1.5
+     - -1.4
+     - 
+     - 
+     - 
+     - cts.rst

@@ -1,0 +1,88 @@
+Scan stitch and clock tree
+==========================
+
+Run cts-1 starts from the place-3 database. The scan stitch (scripts/scan_stitch.py)
+threads the 6,776 swapped flops into nine chains by location, and the clock
+tree stage (flow/cts.tcl) builds the trees of ``clk`` and ``pclk``, hangs the
+macros' clock pins on an early branch, sources the constraints again with the
+tree built, and repairs setup and hold at SS and FF together.
+
+Scan stitch, from ``build/tcu/reports/scan_stitch_summary.txt``::
+
+    chains 9
+    chain_min 837
+    chain_max 838
+    chain_pclk 73
+    chain_wire_um 10305
+
+Every ``clk`` chain holds 837 or 838 flops and the ``pclk`` chain 73. Each
+synchronizer's first stage is followed in its chain by its own second stage,
+so no chain ends on a first stage.
+
+The tree stage balances the clock gates in three rounds::
+
+    cts: round 1, mean 333.2 ps, latest 372.2 ps, skew 88.1 ps, 44 clock gates advanced, 14 delayed
+    cts: round 2, mean 337.1 ps, latest 364.5 ps, skew 64.6 ps, 32 clock gates advanced, 5 delayed
+    cts: round 3, mean 335.8 ps, latest 360.6 ps, skew 60.7 ps, 0 clock gates advanced, 0 delayed
+    cts: before repair, setup WNS -117.7 ps, TNS -7505.6 ps, hold WNS -50.4 ps
+
+After repair, from ``build/tcu/reports/cts_summary.txt``. Run cts-1 was the
+first tree. Run cts-2 (commit 3a77486) builds the trees in SLVT without
+spacing rules, balances the clock gates to within 12 ps of the register mean
+and puts the SRAM clocks on early branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-1 before repair
+     - cts-1 after repair
+     - cts-2 after repair
+   * - Setup WNS at SS (ps)
+     - -117.7
+     - +54.4
+     - -1.5
+   * - Setup TNS at SS (ps)
+     - -7,505.6
+     - 0
+     - -1.5
+   * - Hold WNS (ps)
+     - -50.4
+     - -1.4
+     - -1.4
+   * - Hold buffers
+     - 
+     - 1,602
+     - 1,595
+   * - ``clk`` insertion delay (ps)
+     - 
+     - 364.4
+     - 365.0
+   * - ``clk`` skew over registers (ps)
+     - 
+     - 110.4
+     - 50.7
+   * - Macro clock pins against the register mean (ps)
+     - 
+     - -82.3 to -52.4
+     - -79.7 to -60.4
+   * - Port registers beyond 30 ps of the mean
+     - 
+     - 1
+     - 0
+   * - Cells
+     - 
+     - 43,354
+     - 43,350
+
+In cts-2 the macros' clock pins arrive 60 to 80 ps ahead of the register mean,
+as planned, and the hold repair needed 1,595 buffers against the 5,900 that
+the plan estimated for macros clocked with the registers. The register skew of
+cts-1 (110.4 ps) came from clock gates left unbalanced, which cts-2 fixes.
+
+Still open after cts-2: setup and hold are each 1.5 ps short, and the
+insertion delay of 365 ps is above the 300 ps of the project's clock check
+(flow/check_limits.toml). Global routing of the cts-1 database did not
+converge: its overflow was still not removed after 50 extra iterations, and
+the run was stopped. The routing stage (flow/route.tcl) has not completed on
+this block, so there is no routed database, GDS or sign-off run yet.

@@ -1,0 +1,106 @@
+# Timing ECO of tcu
+
+set build $::env(BUILD)/tcu
+set reports $build/reports
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/final_report.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Time on the routed parasitics
+# The SPEF written by the routing stage is read, since extracting here would
+# drop the router's patches from the database that this stage writes.
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+lassign [slack_figures] setup_wns setup_tns hold_wns
+puts "eco: routed, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
+
+# Note each cell's master and place, and each cell's nets
+set cells_before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    dict set nets_before [$inst getName] $nets
+}
+
+# Repair what is left with small margins
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+detailed_placement
+check_placement -verbose
+
+# Find the nets whose pins were added, removed, resized or moved
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+    if {[dict exists $nets_before $name]} {
+        foreach net [dict get $nets_before $name] {
+            dict set touched $net 1
+        }
+    }
+}
+dict for {name nets} $nets_before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr changed_cells
+        foreach net $nets {
+            dict set touched $net 1
+        }
+    }
+}
+
+# Destroy the wires of those nets and route them again
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $changed_cells cells changed, wires of $rerouted nets destroyed"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# Fill and save
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+
+# Time the result on extracted parasitics
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef -corner ss $build/7_eco.spef
+read_spef -corner ff $build/7_eco.spef
+report_stage_paths $reports/eco
+lassign [slack_figures] setup_wns setup_tns hold_wns
+write_summary $reports/eco_summary.txt [list cells [cell_count] changed_cells $changed_cells \
+    rerouted_nets $rerouted setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns \
+    drc $violations runtime_s [expr {[clock seconds] - $start}]]

@@ -1,0 +1,53 @@
+# Scan stitching, clock tree, routing, GDS and ECO
+
+REPORTS := $(PNR)/reports
+ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
+
+# Stage databases in $(PNR), each made from the one before
+#   4_scan_stitch.odb  nine scan chains stitched by location
+#   5_cts.odb          clock trees, SRAM clock branch, setup and hold repair
+#   6_1_grt.odb        global route and repair on its parasitics
+#   6_2_route.odb      detailed route
+#   6_final.odb        fill; also 6_final.def and 6_final.v
+#   6_final.gds        streamed with the kit's cell layouts
+#   7_eco.odb          timing ECO on the routed database, with 7_eco.gds
+$(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
+$(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
+$(eval $(call stamp,route,flow/route.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
+$(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
+$(eval $(call stamp,eco,flow/eco.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
+
+# Each stamp needs its inputs built first
+$(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
+$(BUILD)/stamps/cts.sha: $(PNR)/4_scan_stitch.odb
+$(BUILD)/stamps/route.sha: $(PNR)/5_cts.odb
+$(BUILD)/stamps/gds.sha: $(PNR)/6_final.def $(BUILD)/tech/tech.json
+$(BUILD)/stamps/eco.sha: $(PNR)/6_final.odb
+
+$(PNR)/4_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD_PYTHON) scripts/scan_stitch.py $(PNR)/4_place.odb $@ $(REPORTS)/scan_chains.txt
+
+$(PNR)/5_cts.odb: $(BUILD)/stamps/cts.sha
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+# Routing writes the final database, DEF and netlists in one run
+$(PNR)/6_final.odb $(PNR)/6_final.def: $(BUILD)/stamps/route.sha
+	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
+
+$(PNR)/6_final.gds: $(BUILD)/stamps/gds.sha
+	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/6_final.def --out $@ \
+	    --log $(LOGS)/6_gds.log
+
+$(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
+	$(OPENROAD) -log $(LOGS)/7_eco.log flow/eco.tcl
+	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/7_eco.def --out $(PNR)/7_eco.gds \
+	    --log $(LOGS)/7_gds.log
+
+.PHONY: scan-stitch cts route gds eco layout
+scan-stitch: $(PNR)/4_scan_stitch.odb
+cts: $(PNR)/5_cts.odb
+route: $(PNR)/6_final.odb
+gds: $(PNR)/6_final.gds
+eco: $(PNR)/7_eco.odb
+layout: $(PNR)/6_final.gds

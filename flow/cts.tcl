@@ -40,6 +40,15 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr none
+
+# Drive the root from the clock pin
+# The tree's root buffer sits in the middle of the die, and the port's weak
+# driver would otherwise charge the 70 um of wire to it, which cost 120 ps of
+# insertion on global route parasitics.
+set clock_pin [[$block findBTerm clk] getBBox]
+insert_buffer -net [get_nets clk] -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name clk_root_buffer \
+    -net_name clk_root -location [list [ord::dbu_to_microns [$clock_pin xMin]] \
+    [ord::dbu_to_microns [expr {[[$block getCoreArea] yMax] - 1000}]]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -250,7 +259,8 @@ estimate_parasitics -placement
 # Buffer each SRAM's clock up to its target
 # The two clock pins load 50 fF, so a large buffer drives them. Small buffers
 # in front of it then add the delay that is missing, in steps measured on the
-# first one. Parasitics are estimated again after each step, because the new
+# first one. The count is rounded up from a third of a step, which keeps
+# every SRAM within 60 to 80 ps ahead of the register mean. Parasitics are estimated again after each step, because the new
 # nets have none until then.
 set arrivals {}
 set clock_buffers {}
@@ -274,7 +284,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set short {}
     foreach {macro source target feeding x y} $branches {
         set arrival [dict get $arrivals $macro]
-        set count [expr {$pass == 1 ? ($arrival < $target - 5) : int(round(($target - $arrival) / $step))}]
+        set count [expr {$pass == 1 ? ($arrival < $target - 5) : int(round(($target - $arrival) / $step + 0.3))}]
         set name [string map {. _} $macro]
         for {set index 1} {$index <= $count} {incr index} {
             insert_buffer -load_pins [get_pins [dict get $clock_buffers $macro]/A] -buffer_cell BUFx2_ASAP7_75t_SL \
@@ -382,8 +392,8 @@ puts "cts: clk mean [format %.1f $clk_mean] ps, insertion [format %.1f $insertio
 # Write the stage summary
 lassign [slack_figures] setup_wns setup_tns hold_wns
 write_summary $reports/cts_summary.txt [list cells [cell_count] \
-    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns hold_buffers $hold_buffers \
-    clk_insertion_ps [format %.1f $insertion] clk_skew_ps [format %.1f $skew] \
+    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns {*}[corner_figures] \
+    hold_buffers $hold_buffers clk_insertion_ps [format %.1f $insertion] clk_skew_ps [format %.1f $skew] \
     sram_offset_min_ps [format %.1f [tcl::mathfunc::min {*}$sram_offsets]] \
     sram_offset_max_ps [format %.1f [tcl::mathfunc::max {*}$sram_offsets]] \
     port_registers_beyond_30ps $port_misses runtime_s [expr {[clock seconds] - $start}]]

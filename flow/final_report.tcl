@@ -11,20 +11,27 @@ proc cell_count {} {
     return $cells
 }
 
-# Find setup WNS at SS, setup TNS and hold WNS at FF, in ps
+# Worst slack of one corner and check, in ps
 # find_timing_paths gives the worst path of each group, so the least slack
 # among them is the WNS.
+proc corner_wns {corner delay} {
+    set wns 1e9
+    foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+        set wns [expr {min($wns, [get_property $path slack])}]
+    }
+    return [format %.1f $wns]
+}
+
+# Setup WNS at SS, setup TNS and hold WNS at FF, in ps
 proc slack_figures {} {
-    set setup_wns 1e9
-    foreach path [find_timing_paths -path_delay max -corner ss] {
-        set setup_wns [expr {min($setup_wns, [get_property $path slack])}]
-    }
-    set hold_wns 1e9
-    foreach path [find_timing_paths -path_delay min -corner ff] {
-        set hold_wns [expr {min($hold_wns, [get_property $path slack])}]
-    }
     set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-    return [list [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns]]
+    return [list [corner_wns ss max] [format %.1f $setup_tns] [corner_wns ff min]]
+}
+
+# Setup and hold at both corners, as summary figures
+proc corner_figures {} {
+    return [list setup_wns_ff_ps [corner_wns ff max] hold_wns_ss_ps [corner_wns ss min] \
+        hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]]
 }
 
 # Report the worst paths and electrical misses of a stage

@@ -103,4 +103,4 @@ report_stage_paths $reports/eco
 lassign [slack_figures] setup_wns setup_tns hold_wns
 write_summary $reports/eco_summary.txt [list cells [cell_count] changed_cells $changed_cells \
     rerouted_nets $rerouted setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns \
-    drc $violations runtime_s [expr {[clock seconds] - $start}]]
+    {*}[corner_figures] drc $violations runtime_s [expr {[clock seconds] - $start}]]

@@ -32,33 +32,39 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 
 # Repair on global route parasitics
 # Only what the routed wires cost over their estimates is repaired here, to
-# the global route margin, and the changed nets are routed again.
+# the global route margin, and the changed nets are routed again. A second
+# round on the incremental routes left congestion, so there is one. The
+# repair sees each net it changes as a Steiner tree, which is shorter than
+# its route, so it may not remove buffers: unbuffering the tag broadcast
+# nets took the WNS from -154 to -404 ps once they were routed again.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+estimate_parasitics -global_routing
+lassign [slack_figures] setup_wns setup_tns hold_wns
+puts "route: repaired, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
 # Check antennas
 # The kit's LEF has no antenna rules, so this only confirms that none apply.
 check_antennas -report_file $reports/grt_antennas.rpt
 
 # Save the global route
-estimate_parasitics -global_routing
 write_db $build/6_1_grt.odb
 report_stage_paths $reports/grt
-lassign [slack_figures] setup_wns setup_tns hold_wns
 write_summary $reports/global_route_summary.txt [list cells [cell_count] \
-    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns overflow 0 \
-    runtime_s [expr {[clock seconds] - $start}]]
+    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns {*}[corner_figures] \
+    overflow 0 runtime_s [expr {[clock seconds] - $start}]]
 
-# Route in detail only when timing is nearly met
-# A path that misses by more than the global route margin, or a hold miss,
-# needs a fix upstream first, since detailed routing takes most of the run.
+# Route in detail
+# Global route parasitics read 100 ps or more below the placement estimate
+# here, and only extraction shows which is nearer, so a miss is reported and
+# the routing goes on.
 if {$setup_wns < -25 || $hold_wns < -10} {
-    utl::error FLW 5 "global route timing is not nearly met: setup WNS $setup_wns ps, hold WNS $hold_wns ps"
+    utl::warn FLW 5 "global route timing is not nearly met: setup WNS $setup_wns ps, hold WNS $hold_wns ps"
 }
 set start [clock seconds]
 detailed_route -output_drc $reports/drt_violations.rpt -drc_report_iter_step 10 -verbose 1
@@ -104,5 +110,5 @@ read_spef -corner ff $build/6_final.spef
 report_stage_paths $reports/route
 lassign [slack_figures] setup_wns setup_tns hold_wns
 write_summary $reports/detailed_route_summary.txt [list cells [cell_count] \
-    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns drc $violations \
-    runtime_s [expr {[clock seconds] - $start}]]
+    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns {*}[corner_figures] \
+    drc $violations runtime_s [expr {[clock seconds] - $start}]]

@@ -166,12 +166,14 @@ Port                   Dir Width Description
 cmp_ev_valid           in  1     A transaction event is offered
 cmp_ev_ready           out 1     The unit takes the event at this edge if
                                  valid
-cmp_ev_type            in  2     0 begin, 1 end, 2 abort, 3 reserved
+cmp_ev_type            in  2     0 begin, 1 end, 2 abort, 3 abort taken
 cmp_ev_thread          in  1     Thread of the event
 cmp_ev_mask            in  16    Save mask of a begin
 cmp_ev_constrained     in  1     The begun transaction is constrained
 cmp_ev_code            in  8     Software abort code of an abort event
 cmp_ev_iaddr           in  64    Instruction address of the event
+cmp_core_id            in  4     Number of the core in the processor. Static
+                                 while ``rst_n`` is low and after it
 cmp_abort              out 2     One-cycle pulse for each aborted thread
 cmp_abort_cause        out 6     Cause of thread ``t`` in bits ``3t+2:3t``,
                                  valid with ``cmp_abort[t]``
@@ -233,7 +235,9 @@ which its begin is taken counts as sent after that begin. The load-store unit
 must not send stores of a thread outside a transaction or after the end event
 of its transaction, and completion sends the end event at the earliest in the
 cycle after the transaction's last store was taken.
-Stores that are on their way when the thread aborts are dropped.
+Stores that are on their way when the thread aborts are dropped, and so are
+stores that the load-store unit sends before it learns of the abort (see
+Abort).
 
 A store hits the line of its own thread with the same line address. Otherwise
 the lowest free line is allocated to it. If no line is free the thread aborts
@@ -252,7 +256,15 @@ A load port takes a lookup when ``valid`` and ``ready`` are both high.
 in cycle 5 with ``rsp_valid`` and its ``rsp_id``. The answer of port 0 and of
 port 1 are independent.
 
-The lookup compares its line address with the visible lines of its own thread.
+The lookup compares its line address with the visible lines of its own thread,
+and with the visible lines of a thread that has passed its commit point. From
+the commit point until the lines are freed, both threads therefore see the
+committed bytes, and a lookup of the other thread never finds an L1 copy that
+is older than one it found before.
+
+- A lookup that matches both a line of its own thread and a committing line of
+  the other thread answers with ``rsp_retry``, every ``rsp_hit`` bit clear and
+  ``rsp_data`` zero, until the committing line is freed. It takes no bank.
 
 - On a miss the answer has ``rsp_retry`` low and every ``rsp_hit`` bit clear.
 - On a hit that is granted its banks, the answer has ``rsp_retry`` low and
@@ -352,6 +364,7 @@ begin         At depth 0 it opens a transaction: the unit records the save
               A begin at depth 15 aborts with cause nest
 end           Decrements the depth. At depth 0 the transaction commits
 abort         Aborts the transaction with cause explicit and the event's code
+abort taken   Ends the discard window of the thread's last abort (see Abort)
 ============= ============================================================
 
 Thread states
@@ -396,8 +409,8 @@ backoff     waits      discarded     discarded     none
 
 An end or abort event of a thread that has no open transaction is discarded,
 because completion may send one in the cycle in which the unit aborts. An event
-of type 3 is discarded in every state. A
-discarded event is taken from the port like any other.
+of type abort taken is discarded in every state when no discard window of its
+thread is open. A discarded event is taken from the port like any other.
 
 Abort
 ~~~~~
@@ -411,6 +424,23 @@ An abort of thread ``t`` in cycle ``n``:
 - sends ``l2_commit_cancel`` in cycle ``n + 1`` if ``t`` was in state verify,
 - writes the diagnostic record of ``t``, then sends each pair of the save mask
   to ``rf_wr`` in ascending order, one pair a cycle at most.
+- opens the discard window of ``t``.
+
+The load-store unit and completion learn of the abort only from
+``cmp_abort[t]``, so stores and events of the aborted transaction can still
+arrive after it. While the discard window of ``t`` is open, the unit drops every
+store of ``t`` that it takes, without a report on ``lsu_st_done``, and discards
+every event of ``t`` except abort taken, whatever the thread's state. A stale
+nested begin therefore never opens a transaction, and a stale store never
+reaches a line of the retried transaction. The window closes at the edge at
+which the unit takes the abort-taken event of ``t``. A store of ``t`` taken at
+that edge is still dropped, and one taken at any later edge is handled as usual.
+
+Completion sends exactly one abort-taken event for each ``cmp_abort[t]`` pulse.
+It sends it after the load-store unit has handed over or discarded every store
+of ``t`` that it sent before it saw the pulse, and before any event of the
+thread's next transaction. The abort-taken event is taken in every state, so
+it never waits at the head of the port.
 
 When several causes meet in one cycle, the reported one is the first of this
 list.
@@ -483,8 +513,7 @@ wait for itself). Then:
 The commit point is the first cycle in which the verify pass is complete and
 clean, ``l2_commit_ack`` has been received (in that cycle or before), and no
 abort of the thread is raised. An abort of the thread before the commit point,
-in the cycle of the acknowledge too, sends ``l2_commit_cancel``. The L2 sends
-``l2_commit_ack`` at the earliest in the cycle after ``l2_commit_req``.
+in the cycle of the acknowledge too, sends ``l2_commit_cancel``.
 
 The L2 must answer every cancel with ``l2_commit_done`` once it has released the
 request's lines, and must send any acknowledge of that request before that
@@ -493,11 +522,21 @@ request until that done has arrived, because an acknowledge carries no thread
 and a late one would otherwise pass for the next request's. ``l2_commit_ack``
 and ``l2_commit_done`` always belong to the one open request.
 
-The port carries no line list. The L2 finds the lines of a request in its own
-directory, where the L1 marks the lines that the core's transactions have
-written. Before the acknowledge the L2 may still give such a line to another
-core, and the snoop that follows aborts the thread. From the acknowledge until
-``l2_commit_done`` the L2 defers every access to those lines.
+The L2 learns the lines of the request from the line list, which the unit sends
+on the drain signals from the cycle after ``l2_commit_req``. The list has one
+beat for each line of the thread, in line order, with ``l2_addr`` set to
+``{line address, 2'b00}``, ``l2_data``, ``l2_be`` and ``l2_poison`` zero, and
+``l2_last`` on the last line. Each list beat takes a credit like a drain beat,
+and with credits available the list sends one beat a cycle. A beat on the drain
+signals between ``l2_commit_req`` and the commit point is therefore always a
+list beat, and one after the commit point a drain beat. A cancel stops the
+list, and the L2 then releases the lines listed so far.
+
+The L2 sends ``l2_commit_ack`` at the earliest in the cycle after the list's
+last beat, once it holds every listed line exclusive. Before the acknowledge
+the L2 may still give such a line to another core, and the snoop that follows
+aborts the thread. From the acknowledge until ``l2_commit_done`` the L2 defers
+every access to those lines.
 
 After the commit point the drain pass sends four beats for each line of the
 thread, in line order. Beat ``b`` of a line has address ``{line, b}``, the data
@@ -509,8 +548,16 @@ cycle. ``l2_last`` marks the last beat of the commit.
 When ``l2_commit_done`` is on the port in cycle 0 for a thread in wait_done,
 the thread's lines are freed at the end of cycle 1, its retry count and
 single-thread request clear, ``cmp_commit_done[t]`` pulses in cycle 2, and the
-thread returns to idle. An ``l2_commit_done`` or ``l2_commit_ack`` that no request is waiting for
-is ignored.
+thread returns to idle. An ``l2_commit_done`` or ``l2_commit_ack`` that no
+request is waiting for is ignored.
+
+Until ``cmp_commit_done[t]``, the thread's lines still hold the committed bytes
+and answer its lookups ahead of the L1. Completion therefore releases no store
+of the thread to the L1 before that pulse, because a lookup would return the
+line's older bytes in place of the store's. A begin of the thread's next
+transaction may be sent earlier. It waits at the head of the port until the
+thread is idle, and the stores sent after it wait behind it, so they allocate
+new lines once the old ones are freed.
 
 Snapshot
 --------
@@ -559,7 +606,7 @@ Offset Name        Type Reset   Fields
                                 written doubleword. 1 drain armed: fail the
                                 check of the next drain beat that holds a
                                 written doubleword. Each bit clears when used
-0x010  LFSR        RW   0xACE1  15:0 backoff LFSR. A write of zero is ignored
+0x010  LFSR        RW   \-      15:0 backoff LFSR. A write of zero is ignored
 0x020  COMMITS0    RO   0       15:0 commits of thread 0, wrapping
 0x024  COMMITS1    RO   0       15:0 commits of thread 1
 0x028  ABORTS0     RO   0       15:0 aborts of thread 0, wrapping
@@ -569,7 +616,12 @@ Offset Name        Type Reset   Fields
 ====== =========== ==== ======= ===============================================
 
 The LFSR is a 16-bit Galois LFSR with taps x^16 + x^14 + x^13 + x^11 + 1 that
-advances every ``clk`` cycle.
+advances every ``clk`` cycle. It is seeded from the core number, so that the ten
+units of the processor, which leave a common reset in the same cycle, draw
+different backoff delays and two cores that abort each other do not retry in
+step. In the first ``clk`` cycle after the reset ends the LFSR holds 0xACE1 XOR
+``{cmp_core_id, 12'h000}``, which is nonzero and different for each core
+number.
 
 The snapshot window spans 0x800 to 0xBFF. Address bit 9 is the thread, bit 8
 the region (0 snapshot, 1 diagnostic record), bits 7:4 the entry and bits 3:2

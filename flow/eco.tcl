@@ -93,6 +93,20 @@ global_connect
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
 
+# Write the netlists and the picture
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/7_eco.v
+write_verilog -include_pwr_gnd $build/7_eco_physical.v
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} $reports/eco.png
+
 # Time the result on extracted parasitics
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -32,8 +32,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Rebuild every level to GDS, then run the whole sign-off and the own checks
+# Rebuild every level to GDS and through the ECO, then run the whole sign-off and the own checks
 .PHONY: signoff
-signoff: layout
+signoff: eco
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks

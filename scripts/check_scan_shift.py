@@ -63,6 +63,8 @@ def classify(cells):
             kinds[name] = ("buffer", inputs[0], outputs[0], 0)
         elif len(inputs) == 1 and re.fullmatch(rf"\(?\s*!\s*{inputs[0]}\s*\)?", function.strip()):
             kinds[name] = ("inverter", inputs[0], outputs[0], 1)
+        elif len(inputs) == 2 and re.fullmatch(r"\(?\s*(\w+)\s*[*&]\s*(\w+)\s*\)?", function.strip()):
+            kinds[name] = ("and", None, outputs[0], 0)
         elif "CLK" in inputs and "GCLK" in outputs:
             kinds[name] = ("gate", "CLK", outputs[0], 0)
         elif flops and {"SI", "SE"} <= set(inputs):
@@ -141,6 +143,14 @@ def main():
             kind, source, _, inverts = kinds[instances[name][0]]
             if kind in ("scan", "gate"):
                 return name, net, inversion
+
+            # Pass an output gate through its input other than scan_en
+            if kind == "and":
+                pins = instances[name][1]
+                others = [pin for pin in pins if pin != kinds[instances[name][0]][2] and root(pins[pin]) != root("scan_en")]
+                if len(others) != 1:
+                    fail(f"{name} gates {net} with something other than scan_en")
+                source = others[0]
             inversion ^= inverts
             net = instances[name][1].get(source, "")
         fail(f"a loop of buffers drives {net}")

@@ -20,6 +20,7 @@ dbu = block.getDbUnitsPerMicron()
 clk_chains = 8
 band_height = int(1.35 * dbu)
 port_buffer = db.findMaster("BUFx2_ASAP7_75t_L")
+output_gate = db.findMaster("AND2x2_ASAP7_75t_L")
 
 
 def fail(message):
@@ -247,8 +248,16 @@ for index, (domain, chain) in enumerate(chains):
             inst.findITerm("QN").connect(previous)
     place = centre(block.findBTerm(f"scan_out[{index}]"))
     wire_length += abs(place[0] - previous_place[0]) + abs(place[1] - previous_place[1])
-    add_buffer(f"scan_out{index}_buffer", previous, scan_out,
-               port_location(block.findBTerm(f"scan_out[{index}]")))
+
+    # Gate the scan output with scan_en
+    # The chain's last flops have no reset, so an ungated scan_out would be
+    # unknown after reset. Gated, it reads 0 in functional mode, like the tie.
+    gate = odb.dbInst.create(block, output_gate, f"scan_out{index}_gate")
+    gate.findITerm("A").connect(previous)
+    gate.findITerm("B").connect(port_net("scan_en"))
+    gate.findITerm("Y").connect(scan_out)
+    gate.setLocation(*port_location(block.findBTerm(f"scan_out[{index}]")))
+    gate.setPlacementStatus("PLACED")
     head_place = [value / dbu for value in centre(chain[0])]
     tail_place = [value / dbu for value in centre(chain[-1])]
     print(f"scan_stitch: chain {index} on {domain}, {len(chain)} flops, "

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/tcu/1_synth.v"
-odb = "build/tcu/6_final.odb"
-gds = "build/tcu/6_final.gds"
+odb = "build/tcu/7_eco.odb"
+gds = "build/tcu/7_eco.gds"
 
 [[mode]]
 name = "func"

@@ -55,7 +55,7 @@ module tcu (clk, rst_n, pclk, presetn, scan_en, test_mode, scan_in, scan_out, da
 
   // Chains 4 to 7
   SDFHx1_ASAP7_75t_L u_e0 (.CLK(clk), .D(q31), .SE(scan_en), .SI(scan_in[4]), .QN(q40));
-  assign scan_out[4] = q40;
+  AND2x2_ASAP7_75t_L scan_out4_gate (.A(q40), .B(scan_en), .Y(scan_out[4]));
   SDFHx1_ASAP7_75t_SL u_f0 (.CLK(clk), .D(q40), .SE(scan_en), .SI(scan_in[5]), .QN(q50));
   SDFHx1_ASAP7_75t_SL u_f1 (.CLK(clk), .D(q50), .SE(scan_en), .SI(q50), .QN(q51));
   assign scan_out[5] = q51;

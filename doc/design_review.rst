@@ -154,3 +154,69 @@ the commit protocol and of the store pipeline, are run by ``make model``.
      - Medium
      - As O5
      - ``snapshot``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked six more cases
+through it. Each held for the plan as written. The table gives the change and
+the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A snoop aborts thread 0 in cycle 1. In cycle 2 the load-store unit,
+       which cannot know yet, hands over an old store to line X, and
+       completion sends a nested begin. After the clear the store allocates X
+       for the retry, and the begin at depth 0 opens a transaction over the
+       snapshot being restored.
+     - High
+     - Every abort opens a discard window, in which the thread's stores are
+       dropped and its events discarded. Completion closes it with the new
+       abort-taken event once the load-store unit holds no old store.
+     - ``stale_after_abort``. Commit model with the discard window.
+   * - R2
+     - Thread 0's request is cancelled while thread 1's end waits. The L2's
+       acknowledge for thread 0 crosses the cancel and arrives when thread 1's
+       request is out, and it carries no thread.
+     - High
+     - Already in the specification. The L2 answers every cancel with
+       ``l2_commit_done``, and no new request is sent before it.
+     - ``late_ack``. Commit model.
+   * - R3
+     - The L2 must hold every line of the transaction before it acknowledges,
+       but only the drain, after the acknowledge, carries line addresses.
+     - High
+     - The unit sends the line list on the drain signals between the request
+       and the acknowledge, under the same credits. The L2 acknowledges after
+       the list's last beat.
+     - ``line_list``. Commit model with the line list.
+   * - R4
+     - The ten units leave one reset with equal LFSRs. Two cores that abort
+       each other in one cycle draw equal delays and collide again.
+     - Medium
+     - The LFSR is seeded from the new static input ``cmp_core_id``.
+     - ``lfsr_seed``
+   * - R5
+     - After X drains, the sibling thread loads X from the L1 and gets the new
+       value, then hits the old L1 copy of Y, which drains later.
+     - High
+     - From the commit point until the lines are freed, lookups of both
+       threads hit the committing lines. A lookup that also hits its own line
+       of the same address answers with ``rsp_retry``.
+     - ``sibling_commit``
+   * - R6
+     - A store of the thread to the L1 during its drain is hidden by the held
+       line, and a store of its next transaction would hit the old line.
+     - Medium
+     - ``cmp_commit_done`` follows the freeing of the lines. Completion sends
+       no store of the thread to the L1 before it, and a next begin waits with
+       its stores behind it.
+     - ``store_after_end``

@@ -440,7 +440,11 @@ Completion sends exactly one abort-taken event for each ``cmp_abort[t]`` pulse.
 It sends it after the load-store unit has handed over or discarded every store
 of ``t`` that it sent before it saw the pulse, and before any event of the
 thread's next transaction. The abort-taken event is taken in every state, so
-it never waits at the head of the port.
+it never waits at the head of the port. Every event that completion sent
+before it saw the pulse is part of the aborted work and is discarded, even a
+begin of a later transaction that followed the aborted transaction's end.
+Completion sends such a begin again after the abort-taken event if the thread
+still executes it.
 
 When several causes meet in one cycle, the reported one is the first of this
 list.

@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := commit store_pipe
+MODEL_NAMES := commit abort_window store_pipe
 MODEL_LIMIT := 300
 
 .PHONY: model model-as-written
@@ -43,6 +43,11 @@ $(MODEL_BUILD)/commit_as_written.m: model/murphi/commit.m
 	@mkdir -p $(@D)
 	sed 's/^  CANCEL_ENDS_WITH_DONE: true;/  CANCEL_ENDS_WITH_DONE: false;/' $< > $@
 	grep -q 'CANCEL_ENDS_WITH_DONE: false' $@
+
+$(MODEL_BUILD)/abort_window_as_written.m: model/murphi/abort_window.m
+	@mkdir -p $(@D)
+	sed 's/^  DISCARD_WINDOW: true;/  DISCARD_WINDOW: false;/' $< > $@
+	grep -q 'DISCARD_WINDOW: false' $@
 
 $(MODEL_BUILD)/store_pipe_as_written.m: model/murphi/store_pipe.m
 	@mkdir -p $(@D)

@@ -6,7 +6,11 @@ const
   CACHE_LINES: 2;
   BEATS: 4;
   L2_CREDITS: 2;
-  CHANNEL_DEPTH: 4;
+
+  -- Four messages each way are enough with the fix. Without it the unit can
+  -- outrun the L2, and eight keep the wires from overflowing before the late
+  -- acknowledge is found.
+  CHANNEL_DEPTH: 8;
 
   -- Set to false to check the specification as written. The L2 then never
   -- answers a cancel, and a late acknowledge can be taken for the next request.
@@ -26,16 +30,18 @@ type
                        engine_drain, engine_wait_done };
   l2_state: enum { l2_idle, l2_gather, l2_held, l2_complete };
 
-  down_kind: enum { commit_req, commit_cancel, drain_beat };
+  down_kind: enum { commit_req, commit_cancel, beat };
   up_kind: enum { commit_ack, commit_done, credit };
 
+  -- A list beat and a drain beat look alike on the port. The L2 reads a beat
+  -- by its own state, and listing is only checked against that reading.
   down_message: record
     kind: down_kind;
     thread: thread_t;
-    lines: line_set;
     line: line_t;
     beat: beat_t;
     last: boolean;
+    listing: boolean;
   end;
 
 var
@@ -47,6 +53,7 @@ var
   engine: record
     state: engine_state;
     owner: thread_t;
+    listing: boolean;
     acked: boolean;
     verified: boolean;
     line: line_t;
@@ -73,6 +80,7 @@ var
     state: l2_state;
     owner: thread_t;
     lines: line_set;
+    listed: boolean;
     exclusive: line_set;
     received: array[line_t] of array[beat_t] of boolean;
     buffered: credit_t;
@@ -143,6 +151,17 @@ begin
   return exists l: line_t do l > after & unit[t].held[l] endexists;
 end;
 
+function first_line(t: thread_t): line_t;
+var found: line_t;
+begin
+  for l: line_t do
+    if unit[t].held[l] & isundefined(found) then
+      found := l;
+    end;
+  end;
+  return found;
+end;
+
 function next_line(t: thread_t; after: line_t): line_t;
 var found: line_t;
 begin
@@ -154,10 +173,19 @@ begin
   return found;
 end;
 
+function l2_holds_exactly(t: thread_t): boolean;
+begin
+  return l2.state = l2_held & l2.owner = t & l2.listed
+    & forall l: line_t do
+        l2.lines[l] = unit[t].held[l] & (l2.lines[l] -> l2.exclusive[l])
+      endforall;
+end;
+
 procedure free_engine();
 begin
   engine.state := engine_free;
   undefine engine.owner;
+  undefine engine.listing;
   undefine engine.acked;
   undefine engine.verified;
   undefine engine.line;
@@ -168,11 +196,14 @@ procedure abort_thread(t: thread_t);
 begin
   if unit[t].state = verify then
     cover "abort after the acknowledge" engine.acked;
+    cover "abort stops the list" engine.listing & engine.line != first_line(t);
     send_down(commit_cancel, t);
     if CANCEL_ENDS_WITH_DONE then
       engine.state := engine_cancelled;
+      undefine engine.listing;
       undefine engine.acked;
       undefine engine.verified;
+      undefine engine.line;
     else
       free_engine();
     end;
@@ -229,15 +260,40 @@ ruleset t: thread_t do
       unit[t].state := idle;
     else
       send_down(commit_req, t);
-      down.slot[down.count - 1].lines := unit[t].held;
       unit[t].state := verify;
       engine.state := engine_verify;
       engine.owner := t;
+      engine.listing := true;
       engine.acked := false;
       engine.verified := false;
+      engine.line := first_line(t);
     end;
   end;
 
+end;
+
+rule "send list beat"
+  engine.state = engine_verify & engine.listing & credits > 0
+==>
+var t: thread_t;
+    last: boolean;
+begin
+  t := engine.owner;
+  last := !next_held(t, engine.line);
+  send_down(beat, t);
+  down.slot[down.count - 1].line := engine.line;
+  down.slot[down.count - 1].beat := 0;
+  down.slot[down.count - 1].last := last;
+  down.slot[down.count - 1].listing := true;
+  credits := credits - 1;
+
+  -- advance to the next line
+  if last then
+    engine.listing := false;
+    undefine engine.line;
+  else
+    engine.line := next_line(t, engine.line);
+  end;
 end;
 
 rule "verify pass clean"
@@ -260,16 +316,15 @@ rule "commit point"
 var t: thread_t;
 begin
   t := engine.owner;
+  assert !engine.listing & l2_holds_exactly(t)
+    "L2 does not hold exactly the lines at the commit point";
   unit[t].state := drain;
   engine.state := engine_drain;
+  undefine engine.listing;
   undefine engine.acked;
   undefine engine.verified;
   engine.beat := 0;
-  for l: line_t do
-    if unit[t].held[l] & isundefined(engine.line) then
-      engine.line := l;
-    end;
-  end;
+  engine.line := first_line(t);
 end;
 
 rule "send beat"
@@ -280,10 +335,11 @@ var t: thread_t;
 begin
   t := engine.owner;
   last := engine.beat = BEATS - 1 & !next_held(t, engine.line);
-  send_down(drain_beat, t);
+  send_down(beat, t);
   down.slot[down.count - 1].line := engine.line;
   down.slot[down.count - 1].beat := engine.beat;
   down.slot[down.count - 1].last := last;
+  down.slot[down.count - 1].listing := false;
   credits := credits - 1;
 
   -- advance to the next beat
@@ -327,6 +383,8 @@ begin
   switch kind
   case commit_ack:
     if engine.state = engine_verify & !engine.acked then
+      assert !engine.listing & l2_holds_exactly(engine.owner)
+        "acknowledge before the L2 holds the listed lines";
       engine.acked := true;
     elsif engine.state = engine_cancelled then
       cover "late acknowledge ignored" true;
@@ -378,6 +436,7 @@ begin
   l2.state := l2_idle;
   undefine l2.owner;
   undefine l2.lines;
+  undefine l2.listed;
   undefine l2.received;
   for l: line_t do
     l2.exclusive[l] := false;
@@ -397,8 +456,9 @@ begin
     assert l2.state = l2_idle "commit_req while a request is open";
     l2.state := l2_gather;
     l2.owner := message.thread;
-    l2.lines := message.lines;
+    l2.listed := false;
     for l: line_t do
+      l2.lines[l] := false;
       for b: beat_t do
         l2.received[l][b] := false;
       end;
@@ -407,29 +467,45 @@ begin
   case commit_cancel:
     assert (l2.state = l2_gather | l2.state = l2_held) & l2.owner = message.thread
       "commit_cancel without an open request";
-    cover "cancel before the acknowledge" l2.state = l2_gather;
+    cover "cancel during the list" l2.state = l2_gather & !l2.listed;
+    cover "cancel after the list" l2.state = l2_gather & l2.listed;
     cover "cancel after the acknowledge" l2.state = l2_held;
     release_l2();
     if CANCEL_ENDS_WITH_DONE then
       send_up(commit_done);
     end;
 
-  case drain_beat:
-    assert l2.state = l2_held "beat for a line the L2 does not hold";
-    assert l2.lines[message.line] & l2.exclusive[message.line]
-      "beat for a line outside the commit";
-    assert !l2.received[message.line][message.beat] "beat sent twice";
-    expected := next_expected_line();
-    assert !isundefined(expected) & message.line = expected "beat out of line order";
-    if message.beat > 0 then
-      assert l2.received[message.line][message.beat - 1] "beat out of beat order";
-    end;
+  case beat:
+    assert l2.state = l2_gather | l2.state = l2_held "beat without an open request";
+    assert message.thread = l2.owner "beat of another thread";
     assert l2.buffered < L2_CREDITS "beat sent without a credit";
-    l2.received[message.line][message.beat] := true;
     l2.buffered := l2.buffered + 1;
-    assert message.last = all_received() "l2_last on the wrong beat";
-    if message.last then
-      l2.state := l2_complete;
+
+    -- take a list beat before the acknowledge and a drain beat after it
+    if l2.state = l2_gather then
+      assert message.listing "drain beat taken as a list beat";
+      assert !l2.listed "list beat after the last";
+      assert message.beat = 0 "list beat with a beat number";
+      assert forall l: line_t do l2.lines[l] -> l < message.line endforall
+        "list out of line order";
+      l2.lines[message.line] := true;
+      l2.listed := message.last;
+      cover "list of two lines" message.last & l2.lines[0] & l2.lines[1];
+    else
+      assert !message.listing "list beat taken as a drain beat";
+      assert l2.lines[message.line] & l2.exclusive[message.line]
+        "beat for a line outside the commit";
+      assert !l2.received[message.line][message.beat] "beat sent twice";
+      expected := next_expected_line();
+      assert !isundefined(expected) & message.line = expected "beat out of line order";
+      if message.beat > 0 then
+        assert l2.received[message.line][message.beat - 1] "beat out of beat order";
+      end;
+      l2.received[message.line][message.beat] := true;
+      assert message.last = all_received() "l2_last on the wrong beat";
+      if message.last then
+        l2.state := l2_complete;
+      end;
     end;
   end;
 end;
@@ -444,7 +520,8 @@ ruleset l: line_t do
 end;
 
 rule "L2 acknowledges"
-  l2.state = l2_gather & forall l: line_t do l2.lines[l] -> l2.exclusive[l] endforall
+  l2.state = l2_gather & l2.listed
+  & forall l: line_t do l2.lines[l] -> l2.exclusive[l] endforall
 ==>
 begin
   l2.state := l2_held;
@@ -515,7 +592,7 @@ var n: count_t;
 begin
   n := 0;
   for i: slot_t do
-    if i < down.count & down.slot[i].kind = drain_beat then
+    if i < down.count & down.slot[i].kind = beat then
       n := n + 1;
     end;
   end;
@@ -570,6 +647,9 @@ invariant "drained lines are held by the L2"
   -> (l2.state != l2_idle & l2.owner = engine.owner)
      | (l2.state = l2_idle & exists i: slot_t do
           i < up.count & up.slot[i] = commit_done endexists);
+
+cover "list waits for a credit"
+  engine.state = engine_verify & engine.listing & credits = 0;
 
 cover "drain waits for a credit"
   engine.state = engine_drain & credits = 0;

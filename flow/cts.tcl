@@ -92,6 +92,9 @@ proc port_register_pins {} {
     set found [dict create]
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
             [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
         set name [get_full_name [get_cells -of_objects $pin]]
         if {[dict exists $registers $name]} {
             dict set found $name [dict get $registers $name]

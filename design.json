@@ -68,7 +68,13 @@
       "+test=snapshot",
       "+test=parity",
       "+test=reset_clk",
-      "+test=reset_pclk"
+      "+test=reset_pclk",
+      "+test=stale_after_abort",
+      "+test=late_ack",
+      "+test=line_list",
+      "+test=lfsr_seed",
+      "+test=sibling_commit",
+      "+test=store_after_end"
     ]
   },
   "spec": "doc/interface.rst",

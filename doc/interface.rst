@@ -172,8 +172,9 @@ cmp_ev_mask            in  16    Save mask of a begin
 cmp_ev_constrained     in  1     The begun transaction is constrained
 cmp_ev_code            in  8     Software abort code of an abort event
 cmp_ev_iaddr           in  64    Instruction address of the event
-cmp_core_id            in  4     Number of the core in the processor. Static
-                                 while ``rst_n`` is low and after it
+cmp_core_id            in  4     Number of the core in the processor. Read only
+                                 in reset, and stable from the cycle before
+                                 ``rst_n`` rises until the reset ends
 cmp_abort              out 2     One-cycle pulse for each aborted thread
 cmp_abort_cause        out 6     Cause of thread ``t`` in bits ``3t+2:3t``,
                                  valid with ``cmp_abort[t]``
@@ -264,7 +265,8 @@ is older than one it found before.
 
 - A lookup that matches both a line of its own thread and a committing line of
   the other thread answers with ``rsp_retry``, every ``rsp_hit`` bit clear and
-  ``rsp_data`` zero, until the committing line is freed. It takes no bank.
+  ``rsp_data`` zero, until the committing line is freed. It takes no bank, and
+  it does not count as a refusal for the arbitration below.
 
 - On a miss the answer has ``rsp_retry`` low and every ``rsp_hit`` bit clear.
 - On a hit that is granted its banks, the answer has ``rsp_retry`` low and
@@ -430,7 +432,9 @@ The load-store unit and completion learn of the abort only from
 ``cmp_abort[t]``, so stores and events of the aborted transaction can still
 arrive after it. While the discard window of ``t`` is open, the unit drops every
 store of ``t`` that it takes, without a report on ``lsu_st_done``, and discards
-every event of ``t`` except abort taken, whatever the thread's state. A stale
+every event of ``t`` except abort taken, whatever the thread's state. An event
+that was taken before the abort and is still waiting in the port buffer is
+discarded too. A stale
 nested begin therefore never opens a transaction, and a stale store never
 reaches a line of the retried transaction. The window closes at the edge at
 which the unit takes the abort-taken event of ``t``. A store of ``t`` taken at
@@ -534,7 +538,8 @@ beat for each line of the thread, in line order, with ``l2_addr`` set to
 and with credits available the list sends one beat a cycle. A beat on the drain
 signals between ``l2_commit_req`` and the commit point is therefore always a
 list beat, and one after the commit point a drain beat. A cancel stops the
-list, and the L2 then releases the lines listed so far.
+list: no list beat is sent in the cycle of ``l2_commit_cancel`` or later. The L2
+then releases the lines listed so far.
 
 The L2 sends ``l2_commit_ack`` at the earliest in the cycle after the list's
 last beat, once it holds every listed line exclusive. Before the acknowledge

@@ -70,6 +70,8 @@ class Cases:
     def abort(self, thread, cause):
         self.outcomes.append((TAG_ABORT, thread, cause))
         self.model.restore(thread)
+        if not self.model.abort_taken(thread):
+            raise RuntimeError(f"abort of thread {thread} opened no discard window")
 
     # operations on the program and the model together
 
@@ -130,7 +132,9 @@ class Cases:
     # an expected lookup always reads a whole quadword, and a16 carries the expected hit bits
     def expect_quadword(self, port, thread, line, quadword):
         addr = line_address(line) + quadword * 16
-        hit, data = self.model.lookup(thread, addr, 15)
+        retry, hit, data = self.model.lookup(thread, addr, 15)
+        if retry:
+            raise RuntimeError("an expected lookup meets a committing line")
         self.program.op(OP_LOOKUP_EXPECT, port, hit, thread, addr, data)
 
     # one transaction of each thread at a time, their operations interleaved cycle by cycle

@@ -28,11 +28,16 @@ OPEN_STATES = (CAPTURE, ACTIVE, FLUSH, VERIFY, DRAIN, WAIT_DONE)
 ABORTABLE_STATES = (CAPTURE, ACTIVE, FLUSH, VERIFY)
 
 CTRL_RESET = 0x84
-LFSR_RESET = 0xACE1
+LFSR_BASE = 0xACE1
 
 
 def lfsr_next(value):
     return (value >> 1) ^ 0xB400 if value & 1 else value >> 1
+
+
+def lfsr_seed(core_id):
+    """LFSR value in the first clk cycle after the reset ends."""
+    return LFSR_BASE ^ ((core_id & 0xF) << 12)
 
 
 def parity64(word):
@@ -72,6 +77,7 @@ class Thread:
         self.record = [0] * 32
         self.commits = 0
         self.aborts = 0
+        self.discard = False
 
 
 class Abort(Exception):
@@ -85,17 +91,18 @@ class Abort(Exception):
 class Tcu:
     """Transaction-level model of the unit as the interface specification describes it."""
 
-    def __init__(self, lines=LINES):
+    def __init__(self, lines=LINES, core_id=0):
         self.lines = lines
         self.slots = [None] * lines
         self.threads = [Thread(0), Thread(1)]
         self.ctrl = CTRL_RESET
-        self.lfsr = LFSR_RESET
+        self.lfsr = lfsr_seed(core_id)
         self.inject = False
         self.inject_drain = False
         self.error = False
         self.credits = L2_CREDITS
         self.commit_thread = None
+        self.line_list = []
 
     # registers
 
@@ -191,9 +198,12 @@ class Tcu:
                 self.slots[i] = None
 
     def store(self, thread, addr, size, data):
-        """Write a store of thread; raise Abort on overflow or a merge read parity error."""
+        """Write a store of thread; raise Abort on overflow or a merge read parity error.
+
+        A store taken while the thread's discard window is open is dropped and None is returned.
+        """
         t = self.threads[thread]
-        if t.state not in (CAPTURE, ACTIVE):
+        if t.discard or t.state not in (CAPTURE, ACTIVE):
             return None
         offset = addr & 0x7F
         lane = addr & 0xF
@@ -223,16 +233,37 @@ class Tcu:
         self.inject = False
         return line.slot
 
+    def committing(self, thread):
+        return self.threads[thread].state in (DRAIN, WAIT_DONE)
+
     def lookup(self, thread, addr, size):
-        """Return (hit mask, data) of a lookup; a parity error aborts and answers as a miss."""
+        """Return (retry, hit mask, data) of a lookup.
+
+        A lookup also sees the lines of the other thread once that thread has passed its commit point. A match
+        of both its own line and such a line answers with retry. A parity error aborts and answers as a miss.
+        """
         line = self.find(thread, addr >> 7)
+        other = 1 - thread
+        committed = self.find(other, addr >> 7) if self.committing(other) else None
+        if line is not None and committed is not None:
+            return (True, 0, 0)
+        if line is None and committed is not None:
+            hit, data = self.read_bytes(committed, addr, size)
+            return (False, hit, data)
         if line is None:
-            return (0, 0)
+            return (False, 0, 0)
         offset = addr & 0x7F
         for d in sorted({(offset + j) // 8 for j in range(size + 1)}):
             if line.written[d] and line.bad_parity[d]:
-                self.abort(thread, CAUSE_PARITY, (line.addr << 7) | (d << 3))
-                return (0, 0)
+                if not self.committing(thread):
+                    self.abort(thread, CAUSE_PARITY, (line.addr << 7) | (d << 3))
+                return (False, 0, 0)
+        hit, data = self.read_bytes(line, addr, size)
+        return (False, hit, data)
+
+    @staticmethod
+    def read_bytes(line, addr, size):
+        offset = addr & 0x7F
         hit = 0
         data = 0
         for j in range(size + 1):
@@ -255,8 +286,10 @@ class Tcu:
     # transactions
 
     def begin(self, thread, mask, constrained=False, iaddr=0):
-        """Return the register pairs that the unit asks for, or None when the begin only nests."""
+        """Return the register pairs that the unit asks for, or None when the begin only nests or is discarded."""
         t = self.threads[thread]
+        if t.discard:
+            return None
         if t.state == IDLE:
             t.depth = 1
             t.save_mask = mask
@@ -283,7 +316,7 @@ class Tcu:
     def end(self, thread):
         """Return True when the end reaches depth 0 and the thread enters flush."""
         t = self.threads[thread]
-        if t.state in (IDLE, RESTORE, BACKOFF):
+        if t.discard or t.state in (IDLE, RESTORE, BACKOFF):
             return False
         if t.state != ACTIVE:
             raise RuntimeError(f"end of thread {thread} in state {t.state} must wait")
@@ -295,13 +328,22 @@ class Tcu:
 
     def abort_event(self, thread, code, iaddr=0):
         t = self.threads[thread]
-        if t.state in (CAPTURE, ACTIVE):
+        if not t.discard and t.state in (CAPTURE, ACTIVE):
             self.abort(thread, CAUSE_EXPLICIT, code=code, event_iaddr=iaddr)
             return True
         return False
 
+    def abort_taken(self, thread):
+        """Close the thread's discard window; return False when none was open and the event is discarded."""
+        t = self.threads[thread]
+        was_open = t.discard
+        t.discard = False
+        return was_open
+
     def abort(self, thread, cause, conflict=0, code=0, event_iaddr=0):
         t = self.threads[thread]
+        if t.discard:
+            raise RuntimeError(f"thread {thread} aborts with its discard window open")
         held = len(self.lines_of(thread))
         depth = 0 if t.state in (FLUSH, VERIFY) else t.depth
         if t.constrained:
@@ -316,6 +358,7 @@ class Tcu:
         t.record = record
         t.aborts += 1
         t.state = RESTORE
+        t.discard = True
         t.single_req = False
         self.free(thread)
         if self.commit_thread == thread:
@@ -345,8 +388,19 @@ class Tcu:
                 return other.index
         return None
 
+    @staticmethod
+    def list_beats(lines):
+        """Beats of the line list that follows l2_commit_req, in line order."""
+        beats = [{"addr": line.addr << 2, "data": 0, "be": 0, "last": False, "poison": False, "slot": line.slot}
+                 for line in lines]
+        beats[-1]["last"] = True
+        return beats
+
     def commit(self, thread):
-        """Verify and drain a thread in flush; return the beats, or raise Abort on a verify parity error."""
+        """Verify and drain a thread in flush; return the drain beats, or raise Abort on a verify parity error.
+
+        The line list sent ahead of the acknowledge is left in line_list.
+        """
         t = self.threads[thread]
         if t.state != FLUSH:
             raise RuntimeError(f"commit of thread {thread} in state {t.state}")
@@ -356,6 +410,7 @@ class Tcu:
             return []
         t.state = VERIFY
         self.commit_thread = thread
+        self.line_list = self.list_beats(lines)
         for line in lines:
             for d in range(16):
                 if line.written[d] and line.bad_parity[d]:

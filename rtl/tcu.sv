@@ -92,6 +92,7 @@ module tcu
   input  logic         cmp_ev_constrained,
   input  logic [7:0]   cmp_ev_code,
   input  logic [63:0]  cmp_ev_iaddr,
+  input  logic [3:0]   cmp_core_id,
   output logic [1:0]   cmp_abort,
   output logic [5:0]   cmp_abort_cause,
   output logic [1:0]   cmp_commit_done,
@@ -130,8 +131,9 @@ module tcu
   // Tie off scan outputs until the chains are stitched
   assign scan_out = '0;
 
-  // Count the begins taken at the event port
+  // Count the begins taken at the event port, and find the abort-taken events there
   logic [1:0]                     begin_taken;
+  logic [1:0]                     abort_taken;
   logic [1:0][SEQUENCE_BITS-1:0]  port_sequence;
   logic [1:0][SEQUENCE_BITS-1:0]  handled_sequence;
   logic [1:0][SEQUENCE_BITS-1:0]  open_sequence;
@@ -139,6 +141,8 @@ module tcu
 
   assign begin_taken[0] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & !cmp_ev_thread;
   assign begin_taken[1] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & cmp_ev_thread;
+  assign abort_taken[0] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_ABORT_TAKEN) & !cmp_ev_thread;
+  assign abort_taken[1] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_ABORT_TAKEN) & cmp_ev_thread;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -149,10 +153,14 @@ module tcu
     end
   end
 
-  // Stamp each store with the begins taken up to its own cycle
+  // Stamp each store with the begins taken up to its own cycle, and mark it for
+  // dropping while its thread's discard window is open
   logic [SEQUENCE_BITS-1:0] store_stamp;
+  logic                     store_discard;
+  logic [1:0]               store_window;
 
   assign store_stamp = port_sequence[lsu_st_thread] + SEQUENCE_BITS'(begin_taken[lsu_st_thread]);
+  assign store_discard = store_window[lsu_st_thread];
 
   // Buffer the store port
   logic                      store_head_valid;
@@ -161,27 +169,31 @@ module tcu
   logic [3:0]                store_head_size;
   logic [127:0]              store_head_data;
   logic [SEQUENCE_BITS-1:0]  store_head_sequence;
+  logic                      store_head_discard;
   logic                      store_tail_valid;
   logic                      store_tail_thread;
   logic [PA_BITS-1:0]        store_tail_addr;
   logic [3:0]                store_tail_size;
   logic [127:0]              store_tail_data;
   logic [SEQUENCE_BITS-1:0]  store_tail_sequence;
+  logic                      store_tail_discard;
   logic                      store_pop;
 
   tcu_skid #(
-    .WIDTH (SEQUENCE_BITS + 1 + PA_BITS + 4 + 128)
+    .WIDTH (1 + SEQUENCE_BITS + 1 + PA_BITS + 4 + 128)
   ) u_store_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .in_valid   (lsu_st_valid),
     .in_ready   (lsu_st_ready),
-    .in_data    ({store_stamp, lsu_st_thread, lsu_st_addr, lsu_st_size, lsu_st_data}),
+    .in_data    ({store_discard, store_stamp, lsu_st_thread, lsu_st_addr, lsu_st_size, lsu_st_data}),
     .head_valid (store_head_valid),
-    .head_data  ({store_head_sequence, store_head_thread, store_head_addr, store_head_size, store_head_data}),
+    .head_data  ({store_head_discard, store_head_sequence, store_head_thread, store_head_addr, store_head_size,
+                  store_head_data}),
     .tail_valid (store_tail_valid),
-    .tail_data  ({store_tail_sequence, store_tail_thread, store_tail_addr, store_tail_size, store_tail_data}),
+    .tail_data  ({store_tail_discard, store_tail_sequence, store_tail_thread, store_tail_addr, store_tail_size,
+                  store_tail_data}),
     .pop        (store_pop)
   );
 
@@ -270,6 +282,13 @@ module tcu
     snoop_threads <= snp_threads;
   end
 
+  // Land the core number
+  logic [3:0] core_id;
+
+  always_ff @(posedge clk) begin
+    core_id <= cmp_core_id;
+  end
+
   // Tags
   logic [LINES-1:0]                      store_hit_lines;
   logic [LINES-1:0]                      free_line;
@@ -281,6 +300,8 @@ module tcu
   logic [15:0]                           tag_write_doublewords;
   logic [15:0]                           tag_write_parity;
   logic [1:0][LINES-1:0]                 load_hit_lines;
+  logic [1:0][LINES-1:0]                 load_committed_lines;
+  logic [1:0]                            committed;
   logic [1:0]                            snoop_tag_hit;
   logic [1:0]                            clear_threads;
   logic [LINES-1:0]                      allocated;
@@ -293,35 +314,38 @@ module tcu
   tcu_tags #(
     .LINES (LINES)
   ) u_tags (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .store_line_addr   (store_head_addr[PA_BITS-1:7]),
-    .store_thread      (store_head_thread),
-    .store_hit_lines   (store_hit_lines),
-    .free_line         (free_line),
-    .any_free          (any_free),
-    .alloc_valid       (alloc_valid),
-    .alloc_lines       (alloc_lines),
-    .write_valid       (tag_write_valid),
-    .write_lines       (tag_write_lines),
-    .write_doublewords (tag_write_doublewords),
-    .write_parity      (tag_write_parity),
-    .load0_line_addr   (load_head_addr[0][PA_BITS-1:7]),
-    .load0_thread      (load_head_thread[0]),
-    .load0_hit_lines   (load_hit_lines[0]),
-    .load1_line_addr   (load_head_addr[1][PA_BITS-1:7]),
-    .load1_thread      (load_head_thread[1]),
-    .load1_hit_lines   (load_hit_lines[1]),
-    .snoop_line_addr   (snoop_line_addr),
-    .snoop_hit         (snoop_tag_hit),
-    .clear_threads     (clear_threads),
-    .allocated         (allocated),
-    .line_thread       (line_thread),
-    .tags              (tags),
-    .written           (tag_written),
-    .parity            (tag_parity),
-    .held_lines        (held_lines)
+    .clk                   (clk),
+    .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
+    .store_line_addr       (store_head_addr[PA_BITS-1:7]),
+    .store_thread          (store_head_thread),
+    .store_hit_lines       (store_hit_lines),
+    .free_line             (free_line),
+    .any_free              (any_free),
+    .alloc_valid           (alloc_valid),
+    .alloc_lines           (alloc_lines),
+    .write_valid           (tag_write_valid),
+    .write_lines           (tag_write_lines),
+    .write_doublewords     (tag_write_doublewords),
+    .write_parity          (tag_write_parity),
+    .load0_line_addr       (load_head_addr[0][PA_BITS-1:7]),
+    .load0_thread          (load_head_thread[0]),
+    .load0_hit_lines       (load_hit_lines[0]),
+    .load0_committed_lines (load_committed_lines[0]),
+    .load1_line_addr       (load_head_addr[1][PA_BITS-1:7]),
+    .load1_thread          (load_head_thread[1]),
+    .load1_hit_lines       (load_hit_lines[1]),
+    .load1_committed_lines (load_committed_lines[1]),
+    .snoop_line_addr       (snoop_line_addr),
+    .snoop_hit             (snoop_tag_hit),
+    .clear_threads         (clear_threads),
+    .committed             (committed),
+    .allocated             (allocated),
+    .line_thread           (line_thread),
+    .tags                  (tags),
+    .written               (tag_written),
+    .parity                (tag_parity),
+    .held_lines            (held_lines)
   );
 
   // Macro read data
@@ -363,6 +387,7 @@ module tcu
     .head_size          (store_head_size),
     .head_data          (store_head_data),
     .head_sequence      (store_head_sequence),
+    .head_discard       (store_head_discard),
     .head_pop           (store_pop),
     .store_enable       (store_enable),
     .handled_sequence   (handled_sequence),
@@ -412,63 +437,65 @@ module tcu
   tcu_load_pipe #(
     .LINES (LINES)
   ) u_load_pipe0 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .head_valid     (load_head_valid[0]),
-    .head_thread    (load_head_thread[0]),
-    .head_id        (load_head_id[0]),
-    .head_addr      (load_head_addr[0]),
-    .head_size      (load_head_size[0]),
-    .hit_lines      (load_hit_lines[0]),
-    .tag_written    (tag_written),
-    .tag_parity     (tag_parity),
-    .read_request   (load_read_request[0]),
-    .read_need      (load_read_need[0]),
-    .read_entry     (load_read_entry[0]),
-    .mask_entry     (load_mask_entry[0]),
-    .urgent         (load_urgent[0]),
-    .read_grant     (load_read_grant[0]),
-    .bank_read_data (bank_read_data),
-    .mask_read_data (mask_read_data),
-    .parity_error   (parity_error[0]),
-    .parity_address (parity_address[0]),
-    .rsp_valid      (lsu_ld0_rsp_valid),
-    .rsp_id         (lsu_ld0_rsp_id),
-    .rsp_retry      (lsu_ld0_rsp_retry),
-    .rsp_data       (lsu_ld0_rsp_data),
-    .rsp_hit        (lsu_ld0_rsp_hit)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .head_valid      (load_head_valid[0]),
+    .head_thread     (load_head_thread[0]),
+    .head_id         (load_head_id[0]),
+    .head_addr       (load_head_addr[0]),
+    .head_size       (load_head_size[0]),
+    .hit_lines       (load_hit_lines[0]),
+    .committed_lines (load_committed_lines[0]),
+    .tag_written     (tag_written),
+    .tag_parity      (tag_parity),
+    .read_request    (load_read_request[0]),
+    .read_need       (load_read_need[0]),
+    .read_entry      (load_read_entry[0]),
+    .mask_entry      (load_mask_entry[0]),
+    .urgent          (load_urgent[0]),
+    .read_grant      (load_read_grant[0]),
+    .bank_read_data  (bank_read_data),
+    .mask_read_data  (mask_read_data),
+    .parity_error    (parity_error[0]),
+    .parity_address  (parity_address[0]),
+    .rsp_valid       (lsu_ld0_rsp_valid),
+    .rsp_id          (lsu_ld0_rsp_id),
+    .rsp_retry       (lsu_ld0_rsp_retry),
+    .rsp_data        (lsu_ld0_rsp_data),
+    .rsp_hit         (lsu_ld0_rsp_hit)
   );
 
   tcu_load_pipe #(
     .LINES (LINES)
   ) u_load_pipe1 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .head_valid     (load_head_valid[1]),
-    .head_thread    (load_head_thread[1]),
-    .head_id        (load_head_id[1]),
-    .head_addr      (load_head_addr[1]),
-    .head_size      (load_head_size[1]),
-    .hit_lines      (load_hit_lines[1]),
-    .tag_written    (tag_written),
-    .tag_parity     (tag_parity),
-    .read_request   (load_read_request[1]),
-    .read_need      (load_read_need[1]),
-    .read_entry     (load_read_entry[1]),
-    .mask_entry     (load_mask_entry[1]),
-    .urgent         (load_urgent[1]),
-    .read_grant     (load_read_grant[1]),
-    .bank_read_data (bank_read_data),
-    .mask_read_data (mask_read_data),
-    .parity_error   (parity_error[1]),
-    .parity_address (parity_address[1]),
-    .rsp_valid      (lsu_ld1_rsp_valid),
-    .rsp_id         (lsu_ld1_rsp_id),
-    .rsp_retry      (lsu_ld1_rsp_retry),
-    .rsp_data       (lsu_ld1_rsp_data),
-    .rsp_hit        (lsu_ld1_rsp_hit)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .head_valid      (load_head_valid[1]),
+    .head_thread     (load_head_thread[1]),
+    .head_id         (load_head_id[1]),
+    .head_addr       (load_head_addr[1]),
+    .head_size       (load_head_size[1]),
+    .hit_lines       (load_hit_lines[1]),
+    .committed_lines (load_committed_lines[1]),
+    .tag_written     (tag_written),
+    .tag_parity      (tag_parity),
+    .read_request    (load_read_request[1]),
+    .read_need       (load_read_need[1]),
+    .read_entry      (load_read_entry[1]),
+    .mask_entry      (load_mask_entry[1]),
+    .urgent          (load_urgent[1]),
+    .read_grant      (load_read_grant[1]),
+    .bank_read_data  (bank_read_data),
+    .mask_read_data  (mask_read_data),
+    .parity_error    (parity_error[1]),
+    .parity_address  (parity_address[1]),
+    .rsp_valid       (lsu_ld1_rsp_valid),
+    .rsp_id          (lsu_ld1_rsp_id),
+    .rsp_retry       (lsu_ld1_rsp_retry),
+    .rsp_data        (lsu_ld1_rsp_data),
+    .rsp_hit         (lsu_ld1_rsp_hit)
   );
 
   // Commit engine
@@ -646,25 +673,29 @@ module tcu
     .write_mask    (mask_write_mask[92 +: 46])
   );
 
-  // Find buffered stores of each thread's current transaction
+  // Find buffered stores of each thread's current transaction, leaving out those marked for dropping
+  logic head_kept;
+  logic tail_kept;
   logic head_current;
   logic tail_current;
   logic head_snooped;
   logic tail_snooped;
 
-  assign head_current = store_head_valid
+  assign head_kept = store_head_valid & !store_head_discard;
+  assign tail_kept = store_tail_valid & !store_tail_discard;
+  assign head_current = head_kept
                         & store_current(store_head_sequence, open_sequence[store_head_thread],
                                         handled_sequence[store_head_thread]);
-  assign tail_current = store_tail_valid
+  assign tail_current = tail_kept
                         & store_current(store_tail_sequence, open_sequence[store_tail_thread],
                                         handled_sequence[store_tail_thread]);
 
   // Snoop stores behind a waiting begin too, while the thread is open
   assign head_snooped = head_current
-                        | (store_head_valid & nest_open[store_head_thread]
+                        | (head_kept & nest_open[store_head_thread]
                            & store_later(store_head_sequence, handled_sequence[store_head_thread]));
   assign tail_snooped = tail_current
-                        | (store_tail_valid & nest_open[store_tail_thread]
+                        | (tail_kept & nest_open[store_tail_thread]
                            & store_later(store_tail_sequence, handled_sequence[store_tail_thread]));
 
   // Match snoops against stores not yet in the tags
@@ -780,6 +811,7 @@ module tcu
     .ev_code               (event_code),
     .ev_iaddr              (event_iaddr),
     .ev_pop                (event_pop),
+    .port_abort_taken      (abort_taken),
     .snoop_hit             (snoop_hit),
     .snoop_line_addr       (snoop_line_addr),
     .overflow              (overflow),
@@ -810,10 +842,12 @@ module tcu
     .abort_now             (abort_now),
     .store_enable          (store_enable),
     .clear_threads         (clear_threads),
+    .store_window          (store_window),
     .handled_sequence      (handled_sequence),
     .open_sequence         (open_sequence),
     .nest_open             (nest_open),
     .open                  (thread_open),
+    .committed             (committed),
     .retry_count           (retry_count),
     .cmp_abort             (cmp_abort),
     .cmp_abort_cause       (cmp_abort_cause),
@@ -881,6 +915,7 @@ module tcu
     .backoff_limit     (backoff_limit),
     .inject_armed      (inject_armed),
     .drain_inject_armed (drain_inject_armed),
+    .core_id           (core_id),
     .lfsr              (lfsr)
   );
 

@@ -15,6 +15,7 @@ module tcu_abort_ctl
   input  logic [7:0]                 ev_code,
   input  logic [63:0]                ev_iaddr,
   output logic                       ev_pop,
+  input  logic [1:0]                 port_abort_taken,
 
   // Abort sources
   input  logic [1:0]                 snoop_hit,
@@ -57,6 +58,7 @@ module tcu_abort_ctl
   output logic [1:0]                 abort_now,
   output logic [1:0]                 store_enable,
   output logic [1:0]                 clear_threads,
+  output logic [1:0]                 store_window,
 
   // Begins handled, to place stores
   output logic [1:0][SEQUENCE_BITS-1:0] handled_sequence,
@@ -65,6 +67,7 @@ module tcu_abort_ctl
 
   // Status
   output logic [1:0]                 open,
+  output logic [1:0]                 committed,
   output logic [1:0][3:0]            retry_count,
 
   // Completion port
@@ -84,12 +87,12 @@ module tcu_abort_ctl
   logic is_begin;
   logic is_end;
   logic is_abort;
-  logic is_reserved;
+  logic is_abort_taken;
 
   assign is_begin = ev_type == EVENT_BEGIN;
   assign is_end = ev_type == EVENT_END;
   assign is_abort = ev_type == EVENT_ABORT;
-  assign is_reserved = ev_type == 2'd3;
+  assign is_abort_taken = ev_type == EVENT_ABORT_TAKEN;
 
   // Per-thread registers
   logic [1:0][3:0]           depth;
@@ -103,9 +106,11 @@ module tcu_abort_ctl
   logic [1:0][PA_BITS-1:0]   record_conflict;
   logic [1:0][5:0]           record_lines;
   logic [1:0]                aborted;
+  logic [1:0]                event_window;
 
   // Per-thread decisions
   logic [1:0] event_here;
+  logic [1:0] event_live;
   logic [1:0] take;
   logic [1:0] abortable;
   logic [1:0] explicit_abort;
@@ -133,30 +138,36 @@ module tcu_abort_ctl
 
     assign idle[thread] = current == STATE_IDLE;
 
-    // Take or hold the event
+    // Take or hold the event. Abort-taken events, and every event in the discard window, never wait
     assign event_here[thread] = ev_valid & (ev_thread == THREAD);
+    assign event_live[thread] = event_here[thread] & !event_window[thread] & !is_abort_taken;
 
     always_comb begin
-      case (current)
-        STATE_IDLE:    take[thread] = 1'b1;
-        STATE_CAPTURE: take[thread] = !is_end;
-        STATE_ACTIVE:  take[thread] = 1'b1;
-        STATE_RESTORE: take[thread] = !is_begin;
-        STATE_BACKOFF: take[thread] = !is_begin;
-        default:       take[thread] = is_reserved;
-      endcase
+      if (event_window[thread] | is_abort_taken) begin
+        take[thread] = 1'b1;
+      end else begin
+        case (current)
+          STATE_IDLE:    take[thread] = 1'b1;
+          STATE_CAPTURE: take[thread] = !is_end;
+          STATE_ACTIVE:  take[thread] = 1'b1;
+          STATE_RESTORE: take[thread] = !is_begin;
+          STATE_BACKOFF: take[thread] = !is_begin;
+          default:       take[thread] = 1'b0;
+        endcase
+      end
     end
 
     assign abortable[thread] = (current == STATE_CAPTURE) | (current == STATE_ACTIVE)
                                | (current == STATE_FLUSH) | (current == STATE_VERIFY);
     assign nest_open[thread] = (current == STATE_CAPTURE) | (current == STATE_ACTIVE);
     assign store_enable[thread] = nest_open[thread] | (current == STATE_FLUSH);
-    assign open[thread] = abortable[thread] | (current == STATE_DRAIN) | (current == STATE_WAIT_DONE);
+    assign committed[thread] = (current == STATE_DRAIN) | (current == STATE_WAIT_DONE);
+    assign open[thread] = abortable[thread] | committed[thread];
 
     // Collect abort sources
-    assign explicit_abort[thread] = event_here[thread] & is_abort
+    assign explicit_abort[thread] = event_live[thread] & is_abort
                                     & ((current == STATE_CAPTURE) | (current == STATE_ACTIVE));
-    assign nest_abort[thread] = event_here[thread] & is_begin & (depth[thread] == 4'd15)
+    assign nest_abort[thread] = event_live[thread] & is_begin & (depth[thread] == 4'd15)
                                 & ((current == STATE_CAPTURE) | (current == STATE_ACTIVE));
     assign yield_abort[thread] = raise_single[1 - thread];
     assign parity_any[thread] = parity_error[0][thread] | parity_error[1][thread]
@@ -206,7 +217,7 @@ module tcu_abort_ctl
     // State machine
     logic opens;
 
-    assign opens = event_here[thread] & is_begin & (current == STATE_IDLE);
+    assign opens = event_live[thread] & is_begin & (current == STATE_IDLE);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -238,16 +249,16 @@ module tcu_abort_ctl
                 retry_count[thread] <= retry_count[thread] + 4'd1;
               end
             end else if (current == STATE_CAPTURE) begin
-              if (event_here[thread] & is_begin) begin
+              if (event_live[thread] & is_begin) begin
                 depth[thread] <= depth[thread] + 4'd1;
               end
               if (!capture_pending[thread]) begin
                 current <= STATE_ACTIVE;
               end
             end else if (current == STATE_ACTIVE) begin
-              if (event_here[thread] & is_begin) begin
+              if (event_live[thread] & is_begin) begin
                 depth[thread] <= depth[thread] + 4'd1;
-              end else if (event_here[thread] & is_end) begin
+              end else if (event_live[thread] & is_end) begin
                 depth[thread] <= depth[thread] - 4'd1;
                 if (depth[thread] == 4'd1) begin
                   current <= STATE_FLUSH;
@@ -313,7 +324,8 @@ module tcu_abort_ctl
       end
     end
 
-    // Count begins handled, and note the one that opened the transaction
+    // Count begins handled, and note the one that opened the transaction.
+    // A discarded begin counts too, so that the stores stamped behind it are released.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         handled_sequence[thread] <= '0;
@@ -322,6 +334,27 @@ module tcu_abort_ctl
         handled_sequence[thread] <= handled_sequence[thread] + SEQUENCE_BITS'(1);
         if (opens) begin
           open_sequence[thread] <= handled_sequence[thread] + SEQUENCE_BITS'(1);
+        end
+      end
+    end
+
+    // Open both discard windows at the abort. The store window closes when the
+    // abort-taken event is taken at the port, the event window when it leaves the
+    // buffer, so that events taken ahead of it are still discarded.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_window[thread] <= 1'b0;
+        event_window[thread] <= 1'b0;
+      end else begin
+        if (abort_now[thread]) begin
+          store_window[thread] <= 1'b1;
+        end else if (port_abort_taken[thread]) begin
+          store_window[thread] <= 1'b0;
+        end
+        if (abort_now[thread]) begin
+          event_window[thread] <= 1'b1;
+        end else if (event_here[thread] & is_abort_taken) begin
+          event_window[thread] <= 1'b0;
         end
       end
     end
@@ -366,7 +399,7 @@ module tcu_abort_ctl
   assign ev_pop = ev_valid & take[ev_thread];
 
   // Request the capture
-  assign capture_start = ev_pop & is_begin & idle[ev_thread] & (ev_mask != 16'd0);
+  assign capture_start = ev_pop & is_begin & idle[ev_thread] & !event_window[ev_thread] & (ev_mask != 16'd0);
   assign capture_thread = ev_thread;
   assign capture_mask = ev_mask;
 

@@ -1,4 +1,4 @@
-// Commit engine: verify pass, L2 handshake and drain
+// Commit engine: line list, verify pass, L2 handshake and drain
 
 module tcu_drain
   import tcu_pkg::*;
@@ -157,6 +157,41 @@ module tcu_drain
   assign refill = walking & (!next_valid | advance);
   assign last_beat = (beat == 2'd3) & !next_valid & !(|remaining);
   assign drain_end = drain_request & last_beat;
+
+  // List the thread's lines to the L2, one a cycle from the cycle after the request.
+  // The first pick is made from the thread's allocated lines, later ones from the lines not yet listed.
+  logic [LINES-1:0]          list_remaining;
+  logic [LINES-1:0]          list_lines;
+  logic [LINES-1:0]          list_first;
+  logic [LINE_ADDR_BITS-1:0] list_tag;
+  logic                      list_last;
+  logic                      list_send;
+  logic                      list_beat;
+
+  assign list_lines = walk_init ? thread_lines : list_remaining;
+  assign list_first = LINES'(first_set(MAX_LINES'(list_lines)));
+  assign list_last = !(|(list_lines & ~list_first));
+  assign list_send = (state == ENGINE_VERIFY) & |list_lines & (credits != 4'd0);
+
+  // Drop the beat in the cycle of the abort, so that no list beat goes out with the cancel or after it
+  assign list_beat = list_send & !abort_thread;
+
+  // Select the tag of the line to list
+  always_comb begin
+    list_tag = '0;
+    for (int line = 0; line < LINES; line++) begin
+      list_tag = list_tag | (tags[line] & {LINE_ADDR_BITS{list_first[line]}});
+    end
+  end
+
+  // Strike each listed line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_remaining <= '0;
+    end else if (state == ENGINE_VERIFY) begin
+      list_remaining <= list_lines & ~(list_first & {LINES{list_send}});
+    end
+  end
 
   // Start the walk in the first cycle of each pass, off the abort path
   always_ff @(posedge clk) begin
@@ -337,7 +372,7 @@ module tcu_drain
     if (!rst_n) begin
       credits <= 4'(L2_CREDITS);
     end else begin
-      credits <= credits - {3'b000, drain_request} + {3'b000, credit_q};
+      credits <= credits - {3'b000, drain_request | list_beat} + {3'b000, credit_q};
     end
   end
 
@@ -378,7 +413,7 @@ module tcu_drain
 
   tcu_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (beat_valid | l2_valid | !rst_n),
+    .enable    (beat_valid | list_send | l2_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -391,6 +426,13 @@ module tcu_drain
       l2_be <= beat_enables;
       l2_last <= check_last;
       l2_poison <= |check_error | drain_inject_used;
+    end else if (rst_n & list_beat) begin
+      l2_valid <= 1'b1;
+      l2_addr <= {list_tag, 2'b00};
+      l2_data <= '0;
+      l2_be <= '0;
+      l2_last <= list_last;
+      l2_poison <= 1'b0;
     end else begin
       l2_valid <= 1'b0;
       l2_addr <= '0;

@@ -18,6 +18,7 @@ module tcu_load_pipe
 
   // Tags
   input  logic [LINES-1:0]         hit_lines,
+  input  logic [LINES-1:0]         committed_lines,
   input  logic [LINES-1:0][15:0]   tag_written,
   input  logic [LINES-1:0][15:0]   tag_parity,
 
@@ -54,11 +55,21 @@ module tcu_load_pipe
   assign s1_masks = quadword_masks(head_addr[6:4], s1_lanes);
   assign s1_banks = head_addr[4] ? {s1_doublewords, 2'b00} : {2'b00, s1_doublewords};
 
+  // Refuse a lookup that matches its own line and a committed line of the other thread
+  logic             s1_own;
+  logic             s1_other;
+  logic [LINES-1:0] s1_lines;
+
+  assign s1_own = |hit_lines;
+  assign s1_other = |committed_lines;
+  assign s1_lines = hit_lines | committed_lines;
+
   logic                        s2_valid;
   logic                        s2_hit;
+  logic                        s2_blocked;
   logic [LINES-1:0]            s2_lines;
   logic [LINE_INDEX_BITS-1:0]  s2_index;
-  logic                        s2_thread;
+  logic                        s2_line_thread;
   logic [5:0]                  s2_id;
   logic [PA_BITS-1:4]          s2_addr;
   logic [3:0]                  s2_offset;
@@ -83,10 +94,11 @@ module tcu_load_pipe
   );
 
   always_ff @(posedge s2_clk) begin
-    s2_hit <= |hit_lines;
-    s2_lines <= hit_lines;
-    s2_index <= encode(MAX_LINES'(hit_lines));
-    s2_thread <= head_thread;
+    s2_hit <= s1_own ^ s1_other;
+    s2_blocked <= s1_own & s1_other;
+    s2_lines <= s1_lines;
+    s2_index <= encode(MAX_LINES'(s1_lines));
+    s2_line_thread <= head_thread ^ s1_other;
     s2_id <= head_id;
     s2_addr <= head_addr[PA_BITS-1:4];
     s2_offset <= head_addr[3:0];
@@ -129,8 +141,9 @@ module tcu_load_pipe
 
   logic                        s3_valid;
   logic                        s3_hit;
+  logic                        s3_blocked;
   logic                        s3_granted;
-  logic                        s3_thread;
+  logic                        s3_line_thread;
   logic [5:0]                  s3_id;
   logic [PA_BITS-1:4]          s3_addr;
   logic [3:0]                  s3_offset;
@@ -156,8 +169,9 @@ module tcu_load_pipe
 
   always_ff @(posedge s3_clk) begin
     s3_hit <= s2_hit;
+    s3_blocked <= s2_blocked;
     s3_granted <= read_grant;
-    s3_thread <= s2_thread;
+    s3_line_thread <= s2_line_thread;
     s3_id <= s2_id;
     s3_addr <= s2_addr;
     s3_offset <= s2_offset;
@@ -197,8 +211,8 @@ module tcu_load_pipe
       parity_error <= '0;
     end else begin
       s4_valid <= s3_valid;
-      parity_error[0] <= s3_valid & |s3_error & !s3_thread;
-      parity_error[1] <= s3_valid & |s3_error & s3_thread;
+      parity_error[0] <= s3_valid & |s3_error & !s3_line_thread;
+      parity_error[1] <= s3_valid & |s3_error & s3_line_thread;
     end
   end
 
@@ -217,7 +231,7 @@ module tcu_load_pipe
 
   always_ff @(posedge s4_clk) begin
     s4_good <= s3_good & !(|s3_error);
-    s4_retry <= s3_hit & !s3_granted;
+    s4_retry <= (s3_hit & !s3_granted) | s3_blocked;
     s4_id <= s3_id;
     s4_offset <= s3_offset;
     s4_size <= s3_size;

@@ -21,6 +21,7 @@ package tcu_pkg;
   localparam logic [1:0] EVENT_BEGIN = 2'd0;
   localparam logic [1:0] EVENT_END = 2'd1;
   localparam logic [1:0] EVENT_ABORT = 2'd2;
+  localparam logic [1:0] EVENT_ABORT_TAKEN = 2'd3;
 
   // Thread states
   typedef enum logic [3:0] {

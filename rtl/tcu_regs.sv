@@ -29,6 +29,7 @@ module tcu_regs (
   input  logic            poisoned,
   input  logic            inject_used,
   input  logic            drain_inject_used,
+  input  logic [3:0]      core_id,
 
   // Control
   output logic [3:0]      retry_threshold,
@@ -183,10 +184,11 @@ module tcu_regs (
     end
   end
 
-  // Advance the backoff LFSR, x^16 + x^14 + x^13 + x^11 + 1
+  // Seed the backoff LFSR from the core number, so that units leaving a common reset draw different delays.
+  // Advance it by x^16 + x^14 + x^13 + x^11 + 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lfsr <= 16'hACE1;
+      lfsr <= 16'hACE1 ^ {core_id, 12'h000};
     end else if (write & (request_addr == WORD_LFSR) & (request_wdata[15:0] != 16'd0)) begin
       lfsr <= request_wdata[15:0];
     end else begin

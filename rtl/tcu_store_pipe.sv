@@ -16,6 +16,7 @@ module tcu_store_pipe
   input  logic [3:0]                    head_size,
   input  logic [127:0]                  head_data,
   input  logic [SEQUENCE_BITS-1:0]      head_sequence,
+  input  logic                          head_discard,
   output logic                          head_pop,
 
   // Thread control
@@ -123,10 +124,11 @@ module tcu_store_pipe
   // Hold a store whose begin still waits, and drop one of an ended or aborted transaction.
   // A waiting begin can follow an end that is also waiting, so even a thread
   // with an open transaction cannot take the store before its begin is handled.
+  // A store taken in a discard window is dropped at once, without waiting for any begin.
   assign s1_current = store_current(head_sequence, open_sequence[head_thread], handled_sequence[head_thread]);
   assign s1_later = store_later(head_sequence, handled_sequence[head_thread]);
-  assign s1_hold = s1_later;
-  assign s1_enabled = head_valid & s1_current & store_enable[head_thread];
+  assign s1_hold = s1_later & !head_discard;
+  assign s1_enabled = head_valid & !head_discard & s1_current & store_enable[head_thread];
   assign s1_hit = |hit_lines;
   assign s1_overflow = s1_enabled & !s1_hit & !any_free;
   assign s1_advance = s1_enabled & !s1_overflow & (!s2_valid | s2_go);

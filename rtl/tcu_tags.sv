@@ -24,20 +24,23 @@ module tcu_tags
   input  logic [15:0]                            write_doublewords,
   input  logic [15:0]                            write_parity,
 
-  // Load compares
+  // Load compares, own lines and committed lines of the other thread
   input  logic [LINE_ADDR_BITS-1:0]              load0_line_addr,
   input  logic                                   load0_thread,
   output logic [LINES-1:0]                       load0_hit_lines,
+  output logic [LINES-1:0]                       load0_committed_lines,
   input  logic [LINE_ADDR_BITS-1:0]              load1_line_addr,
   input  logic                                   load1_thread,
   output logic [LINES-1:0]                       load1_hit_lines,
+  output logic [LINES-1:0]                       load1_committed_lines,
 
   // Snoop compare
   input  logic [LINE_ADDR_BITS-1:0]              snoop_line_addr,
   output logic [1:0]                             snoop_hit,
 
-  // Thread clear
+  // Thread state
   input  logic [1:0]                             clear_threads,
+  input  logic [1:0]                             committed,
 
   // Line state
   output logic [LINES-1:0]                       allocated,
@@ -50,6 +53,13 @@ module tcu_tags
 
   logic [LINES-1:0] visible;
   logic [LINES-1:0] snoop_match;
+
+  // Find whether the other thread of each load port has passed its commit point
+  logic load0_other_committed;
+  logic load1_other_committed;
+
+  assign load0_other_committed = committed[!load0_thread];
+  assign load1_other_committed = committed[!load1_thread];
 
   for (genvar line = 0; line < LINES; line++) begin : g_line
     logic allocate;
@@ -120,13 +130,29 @@ module tcu_tags
       end
     end
 
+    // Qualify the line for each load port, off the compare path
+    logic load0_own;
+    logic load1_own;
+    logic load0_other;
+    logic load1_other;
+
+    assign load0_own = visible[line] & (line_thread[line] == load0_thread);
+    assign load1_own = visible[line] & (line_thread[line] == load1_thread);
+    assign load0_other = visible[line] & (line_thread[line] != load0_thread) & load0_other_committed;
+    assign load1_other = visible[line] & (line_thread[line] != load1_thread) & load1_other_committed;
+
     // Compare the four ports
+    logic load0_match;
+    logic load1_match;
+
+    assign load0_match = tags[line] == load0_line_addr;
+    assign load1_match = tags[line] == load1_line_addr;
     assign store_hit_lines[line] = allocated[line] & (line_thread[line] == store_thread)
                                    & (tags[line] == store_line_addr);
-    assign load0_hit_lines[line] = visible[line] & (line_thread[line] == load0_thread)
-                                   & (tags[line] == load0_line_addr);
-    assign load1_hit_lines[line] = visible[line] & (line_thread[line] == load1_thread)
-                                   & (tags[line] == load1_line_addr);
+    assign load0_hit_lines[line] = load0_own & load0_match;
+    assign load0_committed_lines[line] = load0_other & load0_match;
+    assign load1_hit_lines[line] = load1_own & load1_match;
+    assign load1_committed_lines[line] = load1_other & load1_match;
     assign snoop_match[line] = allocated[line] & (tags[line] == snoop_line_addr);
   end
 

@@ -78,6 +78,7 @@ module tcu_tb;
   logic cmp_ev_constrained = 1'b0;
   logic [7:0] cmp_ev_code = '0;
   logic [63:0] cmp_ev_iaddr = '0;
+  logic [3:0] cmp_core_id = 4'h6;
   wire [1:0] cmp_abort;
   wire [5:0] cmp_abort_cause;
   wire [1:0] cmp_commit_done;
@@ -167,6 +168,7 @@ module tcu_tb;
     .cmp_ev_constrained(cmp_ev_constrained),
     .cmp_ev_code(cmp_ev_code),
     .cmp_ev_iaddr(cmp_ev_iaddr),
+    .cmp_core_id(cmp_core_id),
     .cmp_abort(cmp_abort),
     .cmp_abort_cause(cmp_abort_cause),
     .cmp_commit_done(cmp_commit_done),
@@ -294,6 +296,8 @@ module tcu_tb;
   int lookups_answered = 0;
   int lookups_hit = 0;
   int lookups_retried = 0;
+  int lookups_held_off = 0;
+  int lookups_committed = 0;
   longint retry_seen [$];
   int refusals [2] = '{0, 0};
   longint held_seen = -100;
@@ -306,6 +310,19 @@ module tcu_tb;
 
   // abort expectations
   abort_expect_t expects [2][$];
+
+  // discard windows and the abort-taken events that close them
+  bit discard [2] = '{0, 0};
+  longint discard_close [2] = '{-1, -1};
+  int taken_delay = 1;
+  int stale_dropped [2] = '{0, 0};
+  int st_done_count [2] = '{0, 0};
+  int rd_req_count [2] = '{0, 0};
+  longint begin_take [2] = '{-1, -1};
+  longint ready_cycles [$];
+  longint commit_done_seen [2] = '{-1, -1};
+  int stale_events [2] = '{0, 0};
+  logic [8:0] stale_states [2] = '{default: '0};
 
   // commit engine model
   bit commit_open = 1'b0;
@@ -325,6 +342,17 @@ module tcu_tb;
   longint window_end [$];
   int credits = L2_CREDITS;
   int credit_history [16];
+
+  // line list of the open request
+  logic [44:0] list_lines [$];
+  logic [44:0] list_seen [$];
+  bit list_done = 1'b0;
+  longint list_last_cycle = -1;
+  int list_beats_total = 0;
+  logic [44:0] list_log [$];
+  longint list_log_cycle [$];
+  bit list_log_last [$];
+
   int beats_total = 0;
   longint drain_first = -1;
   longint drain_last = -1;
@@ -339,6 +367,7 @@ module tcu_tb;
   logic [7:0] ctrl = 8'h84;
   bit lfsr_known = 1'b1;
   logic [15:0] lfsr_seq [$];
+  logic [3:0] lfsr_core = 4'h0;
   bit error_bit = 1'b0;
 
   // port queues
@@ -348,6 +377,7 @@ module tcu_tb;
   event_req_t ev_q [$];
   event_req_t ev_inside [$];
   bit event_abort_due [2] = '{0, 0};
+  bit ev_on_port = 1'b0;
   longint ev_blocked_since = -1;
   capture_req_t cap_q [$];
 
@@ -381,7 +411,6 @@ module tcu_tb;
       for (int k = 0; k < 16; k++) snapshot[t][k] = '0;
       for (int k = 0; k < 32; k++) diag[t][k] = '0;
     end
-    lfsr_seq.push_back(16'hACE1);
     forever begin
       @(negedge clk);
       cycle++;
@@ -435,9 +464,14 @@ module tcu_tb;
     return used;
   endfunction
 
-  // LFSR value a number of cycles after it starts to advance
+  // LFSR value a number of cycles after the first cycle out of reset, which holds the seed
   function automatic logic [15:0] lfsr_after(longint steps);
-    if (steps < 0) return 16'hACE1;
+    if (lfsr_seq.size() == 0 || lfsr_core != cmp_core_id) begin
+      lfsr_seq.delete();
+      lfsr_seq.push_back(lfsr_seed(cmp_core_id));
+      lfsr_core = cmp_core_id;
+    end
+    if (steps < 0) return lfsr_seq[0];
     while (lfsr_seq.size() <= steps) lfsr_seq.push_back(lfsr_next(lfsr_seq[lfsr_seq.size() - 1]));
     return lfsr_seq[steps];
   endfunction
@@ -502,6 +536,7 @@ module tcu_tb;
       rd_first[t] = -1;
       rd_last[t] = -1;
       event_abort_due[t] = 1'b0;
+      discard[t] = 1'b0;
       commits[t] = '0;
       aborts[t] = '0;
       diag_valid[t] = 1'b0;
@@ -524,6 +559,10 @@ module tcu_tb;
     commit_reading = 1'b0;
     commit_ack_cycle = -1;
     beats.delete();
+    list_lines.delete();
+    list_seen.delete();
+    list_done = 1'b0;
+    list_last_cycle = -1;
     credits = L2_CREDITS;
     for (int i = 0; i < 16; i++) credit_history[i] = L2_CREDITS;
     commit_free_cycle = 0;
@@ -583,7 +622,9 @@ module tcu_tb;
     while (alloc_pending.size() > 0 && alloc_pending[0].take < cycle) begin
       item = alloc_pending.pop_front();
       t = item.thread;
-      if (!image[t].exists(item.line) || image[t][item.line].slot >= 0) continue;
+      // A read of a missing key adds it in this simulator, so test for the line before reading its slot
+      if (!image[t].exists(item.line)) continue;
+      if (image[t][item.line].slot >= 0) continue;
       slot = -1;
       for (int i = 0; i < LINES; i++) begin
         if (slot_owner[i] < 0) begin
@@ -611,7 +652,7 @@ module tcu_tb;
 
   // a begin of the thread taken at the port and not handled yet
   function automatic bit begin_waiting(int t);
-    foreach (ev_inside[i]) if (ev_inside[i].kind == EV_BEGIN && ev_inside[i].thread == t) return 1'b1;
+    foreach (ev_inside[i]) if (ev_inside[i].kind == EV_BEGIN && ev_inside[i].thread == t && !ev_inside[i].stale) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -636,6 +677,14 @@ module tcu_tb;
 
     // check the quadword rule of the bench itself
     if (int'(lsu_st_addr[3:0]) + int'(lsu_st_size) > 15) fail("bench sent a store across a quadword");
+
+    // a store taken while the thread's discard window is open is dropped without a report
+    if (discard[t]) begin
+      stale_dropped[t]++;
+      inject_armed = item.inject;
+      item.dropped = 1'b1;
+      return;
+    end
 
     // a store behind a begin that waits is held until the begin is handled
     if (begin_waiting(t)) begin
@@ -663,6 +712,7 @@ module tcu_tb;
     int t;
     t = item.thread;
     line = item.addr[51:7];
+    if (trace) say($sformatf("model writes the store of thread %0d to %h, taken in cycle %0d", t, item.addr, item.take));
 
     // a new line is allocated in the next cycle
     if (!image[t].exists(line)) begin
@@ -706,7 +756,7 @@ module tcu_tb;
   // An unseen restore has ended once the unit acts on the begin behind it, so handle that begin now.
   function automatic void begin_evidence(int t);
     if (state[t] == T_RESTORE && !restore_known[t] && ev_inside.size() > 0 && ev_inside[0].kind == EV_BEGIN
-        && ev_inside[0].thread == t) begin
+        && ev_inside[0].thread == t && !ev_inside[0].stale) begin
       restore_end[t] = -1;
       end_restore(t);
       handle_event(ev_inside.pop_front());
@@ -781,7 +831,34 @@ module tcu_tb;
       end
       item.parity_error = (span_dws(addr, size) & entry.written & entry.bad_parity) != 0;
     end
+
+    // the other thread's line, once that thread may have passed its commit point
+    item.other = committing(1 - t);
+    item.other_held = '0;
+    item.other_data = '0;
+    if (item.other != 0 && visible[1 - t].exists(line)) begin
+      entry = visible[1 - t][line];
+      for (int j = 0; j <= int'(size); j++) begin
+        offset = int'(addr[6:0]) + j;
+        if (entry.held[offset]) begin
+          item.other_held[j] = 1'b1;
+          item.other_data[j*8 +: 8] = entry.data[offset*8 +: 8];
+        end
+      end
+    end else begin
+      item.other = 0;
+    end
     return item;
+  endfunction
+
+  // 0 before the commit point of thread u, 1 after it, 2 while the bench cannot tell. The commit point is no
+  // earlier than the acknowledge and no later than the first drain beat.
+  function automatic int committing(int u);
+    if (state[u] == T_DRAIN || state[u] == T_WAIT_DONE) return 1;
+    if (!(commit_open && commit_thread == u && !commit_cancelled && state[u] == T_VERIFY)) return 0;
+    if (commit_ack_cycle >= 0 || l2_commit_ack) return 2;
+    if (ack_due.size() > 0 && ack_due[0] <= cycle + 2 && list_done) return 2;
+    return 0;
   endfunction
 
   // read ports a lookup needs: four banks, then three mask macros
@@ -842,25 +919,31 @@ module tcu_tb;
   function automatic void check_answer(int p, lookup_t look, bit other_same, lookup_t other);
     int t = look.thread;
     bit pending = line_pending(look);
-    bit could_hit = look.visible || pending;
+    bit both = look.other != 0 && (look.visible || pending);
+    bit could_hit = look.visible || pending || look.other != 0;
     bit must_miss = (abort_cycle[t] == look.take + 1);
     bit may_miss;
     bit all_miss = (rsp_hit[p] == '0) && (rsp_data[p] == '0);
     bit other_could;
     bit ok = 1'b1;
+    bit ok_other;
     logic [15:0] want_hit;
     may_miss = must_miss || (abort_cycle[t] >= look.take + 2 && abort_cycle[t] <= look.take + 5);
     lookups_answered++;
 
-    // refused a read port
+    // refused a read port, or held off by the other thread's committing copy of its own line
     if (rsp_retry[p]) begin
       lookups_retried++;
+      if (!all_miss) fail($sformatf("port %0d: rsp_retry with rsp_hit %h", p, rsp_hit[p]));
+      if (both) begin
+        lookups_held_off++;
+        return;
+      end
       refusals[p]++;
       if (refusals[p] >= 4) retry_seen.push_back(cycle);
-      if (!all_miss) fail($sformatf("port %0d: rsp_retry with rsp_hit %h", p, rsp_hit[p]));
-      if (must_miss) fail($sformatf("port %0d: rsp_retry for a lookup taken after its thread aborted", p));
+      if (must_miss && look.other == 0) fail($sformatf("port %0d: rsp_retry for a lookup taken after its thread aborted", p));
       if (!could_hit) fail($sformatf("port %0d: rsp_retry for a lookup of line %h that misses", p, look.addr[51:7]));
-      other_could = other_same && (other.visible || line_pending(other));
+      other_could = other_same && (other.visible || line_pending(other) || other.other != 0);
       if (!(window_near(look.take - 3, look.take + 5) || merge_possible(look.take + 2)
             || (other_could && (lookup_ports(look) & lookup_ports(other)) != 0)))
         fail($sformatf("port %0d: rsp_retry taken in cycle %0d with no other reader of its banks", p, look.take));
@@ -868,6 +951,22 @@ module tcu_tb;
     end
     if (cycle - look.take > max_latency) max_latency = int'(cycle - look.take);
     if (rsp_hit[p] != 0 || look.visible) refusals[p] = 0;
+
+    // a lookup that matches its own line and a committing line of the other thread is always held off
+    if (look.other == 1 && look.visible && !may_miss)
+      fail($sformatf("port %0d: lookup of thread %0d taken in cycle %0d matches its own line and a committing line, expected rsp_retry",
+                     p, t, look.take));
+
+    // committed bytes of the other thread
+    ok_other = !look.visible && rsp_hit[p] == look.other_held && rsp_data[p] == look.other_data;
+    if (look.other == 1 && !ok_other && !(look.visible && may_miss))
+      fail($sformatf("port %0d: lookup of thread %0d addr %h taken in cycle %0d: got hit %h data %h, expected the committed hit %h data %h",
+                     p, t, look.addr, look.take, rsp_hit[p], rsp_data[p], look.other_held, look.other_data));
+    if (look.other == 1 || (look.other == 2 && ok_other)) begin
+      if (rsp_hit[p] != '0) lookups_hit++;
+      if (ok_other) lookups_committed++;
+      return;
+    end
 
     // a parity error answers as a miss and aborts
     if (look.parity_error && !pending && !must_miss) begin
@@ -905,9 +1004,9 @@ module tcu_tb;
     bit quiet;
     int winner;
     sure_a = a.visible && !line_pending(a) && !a.parity_error && abort_cycle[a.thread] < a.take - 8
-             && done_cycle[a.thread] < a.take - 8;
+             && done_cycle[a.thread] < a.take - 8 && a.other == 0;
     sure_b = b.visible && !line_pending(b) && !b.parity_error && abort_cycle[b.thread] < b.take - 8
-             && done_cycle[b.thread] < b.take - 8;
+             && done_cycle[b.thread] < b.take - 8 && b.other == 0;
     quiet = !window_near(a.take - 6, a.take + 8) && !merge_possible(a.take + 4);
     if (sure_a && sure_b && quiet) begin
       if ((lookup_ports(a) & lookup_ports(b)) != 0) begin
@@ -931,7 +1030,9 @@ module tcu_tb;
     int port = -1;
     for (int p = 0; p < 2; p++) begin
       if (!has[p] || rsp_retry[p]) continue;
-      if (rsp_hit[p] != 0 || look[p].visible) begin
+      if (look[p].other != 0) begin
+        granted = 2;
+      end else if (rsp_hit[p] != 0 || look[p].visible) begin
         granted++;
         port = p;
       end else if (line_pending(look[p])) begin
@@ -1020,6 +1121,7 @@ module tcu_tb;
     beat_t beat;
     line_t entry;
     beats.delete();
+    list_lines.delete();
     beats_in_order = 1'b1;
     foreach (image[t][line]) begin
       keys.push_back(line);
@@ -1036,6 +1138,7 @@ module tcu_tb;
           {keys[k], keys[k + 1]} = {keys[k + 1], keys[k]};
         end
     foreach (keys[i]) begin
+      list_lines.push_back(keys[i]);
       entry = image[t][keys[i]];
       for (int b = 0; b < 4; b++) begin
         beat.addr = {keys[i], b[1:0]};
@@ -1058,6 +1161,37 @@ module tcu_tb;
     end else begin
       state[t] = T_IDLE;
     end
+  endfunction
+
+  // Open the discard window of an abort seen on cmp_abort. The load-store unit and completion see the pulse at
+  // the end of its cycle, so a store or event already on the port in this cycle still goes out and is dropped.
+  function automatic void open_discard(int t);
+    event_req_t item;
+    int place;
+    if (discard[t]) fail($sformatf("thread %0d aborted while its discard window was open", t));
+    discard[t] = 1'b1;
+    foreach (st_q[i]) if (st_q[i].thread == t) st_q[i].stale = 1'b1;
+    foreach (ev_inside[i]) if (ev_inside[i].thread == t && !ev_inside[i].stale) begin
+      ev_inside[i].stale = 1'b1;
+      stale_events[t]++;
+    end
+
+    // queue the abort-taken event ahead of every event of the thread that completion has not sent yet
+    item.kind = EV_TAKEN;
+    item.thread = t[0];
+    item.mask = 16'($urandom);
+    item.constrained = 1'($urandom);
+    item.code = 8'($urandom);
+    item.iaddr = {$urandom, $urandom};
+    item.due = cycle + taken_delay;
+    item.stale = 1'b0;
+    place = ev_q.size();
+    for (int i = ev_on_port ? 1 : 0; i < ev_q.size(); i++)
+      if (ev_q[i].thread == t && !ev_q[i].stale) begin
+        place = i;
+        break;
+      end
+    ev_q.insert(place, item);
   endfunction
 
   // an abort seen on cmp_abort
@@ -1138,7 +1272,7 @@ module tcu_tb;
       stores[i].held = 1'b0;
       stores[i].start = cycle;
     end
-    for (int i = st_q.size() - 1; i >= 0; i--) if (st_q[i].thread == t) st_q.delete(i);
+    open_discard(t);
     image[t].delete();
     visible[t].delete();
     free_slots(t);
@@ -1164,6 +1298,59 @@ module tcu_tb;
     end
   endfunction
 
+  // A beat before the list is complete is a list beat. Where the bench cannot tell the line order, it accepts
+  // any line of the thread and then holds the drain to the order of the list.
+  function automatic void check_list_beat();
+    int t = commit_thread;
+    int found = -1;
+    bit last_want;
+    logic [44:0] line = l2_addr[46:2];
+    if (cycle <= commit_req_cycle) fail("line list beat in the cycle of l2_commit_req");
+    if (commit_cancelled) fail("line list beat after l2_commit_cancel");
+    if (credits <= 0) fail("line list beat sent without a credit");
+    credits--;
+    if (l2_addr[1:0] != 2'b00) fail($sformatf("line list beat address %h does not end in 2'b00", l2_addr));
+    if (l2_data != '0 || l2_be != '0 || l2_poison)
+      fail($sformatf("line list beat %h carries data %h, byte enables %h or poison %b", l2_addr, l2_data, l2_be, l2_poison));
+    if (beats_in_order) begin
+      if (list_lines[list_seen.size()] != line)
+        fail($sformatf("line list beat %0d is line %h, expected line %h", list_seen.size(), line, list_lines[list_seen.size()]));
+    end else begin
+      foreach (list_lines[i]) if (list_lines[i] == line) found = i;
+      foreach (list_seen[i]) if (list_seen[i] == line) found = -1;
+      if (found < 0) fail($sformatf("line list beat %h is not an unlisted line of thread %0d", line, t));
+    end
+    list_seen.push_back(line);
+    list_log.push_back(line);
+    list_log_cycle.push_back(cycle);
+    list_log_last.push_back(l2_last);
+    list_beats_total++;
+    beats_total++;
+    last_want = list_seen.size() == list_lines.size();
+    if (l2_last != last_want) fail($sformatf("line list beat %h: l2_last %b, expected %b", l2_addr, l2_last, last_want));
+    if (credit_auto) credit_due.push_back(cycle + credit_delay);
+    if (!last_want) return;
+
+    list_done = 1'b1;
+    list_last_cycle = cycle;
+    if (commit_ack_cycle >= 0) fail("l2_commit_ack was taken before the end of the line list");
+    if (ack_auto) ack_due.push_back(cycle + ack_delay);
+    if (!beats_in_order) begin
+      list_lines = list_seen;
+      order_beats();
+    end
+  endfunction
+
+  // put the expected drain beats in the order of the line list
+  function automatic void order_beats();
+    beat_t ordered [$];
+    foreach (list_lines[i])
+      foreach (beats[k]) if (beats[k].addr[46:2] == list_lines[i]) ordered.push_back(beats[k]);
+    for (int i = 0; i < ordered.size(); i++) ordered[i].last = (i == ordered.size() - 1);
+    beats = ordered;
+    beats_in_order = 1'b1;
+  endfunction
+
   // a drain beat against the thread's lines
   function automatic void check_beat();
     beat_t want;
@@ -1173,6 +1360,10 @@ module tcu_tb;
     int bytes = 0;
     logic [15:0] bad_words;
     bit want_poison;
+    if (commit_open && !commit_draining && !list_done) begin
+      check_list_beat();
+      return;
+    end
     if (!commit_open || !commit_reading) fail("drain beat with no commit past its commit point");
     if (commit_ack_cycle < 0 || cycle <= commit_ack_cycle + 1) fail("drain beat before l2_commit_ack was received");
     if (credits <= 0) fail("drain beat sent without a credit");
@@ -1282,6 +1473,21 @@ module tcu_tb;
     if (text != "") $display("[%0d] out%s", cycle, text);
   endfunction
 
+  // print the model's thread states when they change
+  string traced_states = "";
+
+  function automatic void trace_states();
+    string text = "";
+    for (int t = 0; t < 2; t++) begin
+      text = {text, $sformatf("t%0d %s depth %0d", t, state_name(state[t]), depth[t])};
+      if (discard[t]) text = {text, " window"};
+      text = {text, ", "};
+    end
+    text = {text, $sformatf("%0d events inside", ev_inside.size())};
+    if (text != traced_states) $display("[%0d] model %s", cycle, text);
+    traced_states = text;
+  endfunction
+
   function automatic void trace_inputs();
     string text = "";
     if (lsu_st_valid) text = {text, $sformatf(" st%s t%0d %h/%0d", lsu_st_ready ? "" : "(wait)", lsu_st_thread, lsu_st_addr, lsu_st_size)};
@@ -1349,6 +1555,11 @@ module tcu_tb;
     end
 
     foreach (stores[i]) if (stores[i].held) held_seen = cycle;
+    if (lsu_st_done) st_done_count[lsu_st_done_thread]++;
+    if (rf_rd_req) rd_req_count[rf_rd_thread]++;
+    if (cmp_ev_ready) ready_cycles.push_back(cycle);
+    while (ready_cycles.size() > 400) void'(ready_cycles.pop_front());
+    for (int i = 0; i < 2; i++) if (cmp_commit_done[i]) commit_done_seen[i] = cycle;
     check_store_done();
     check_answers();
 
@@ -1416,18 +1627,26 @@ module tcu_tb;
       commit_ack_cycle = -1;
       commit_draining = 1'b0;
       build_beats(t);
+      list_seen.delete();
+      list_done = 1'b0;
+      list_last_cycle = -1;
       state[t] = T_VERIFY;
       say($sformatf("thread %0d requests its commit, %0d lines", t, commit_lines));
+      if (trace) foreach (list_lines[i]) say($sformatf("line %h in slot %0d", list_lines[i], image[t][list_lines[i]].slot));
       foreach (image[t][line]) begin
         for (int d = 0; d < 16; d++)
           if (image[t][line].written[d] && image[t][line].bad_parity[d])
             expect_abort(t, CAUSE_PARITY, cycle, cycle + 8 * commit_lines + 60, 1'b1, {12'h0, line, d[3:0], 3'h0});
       end
-      if (ack_auto) ack_due.push_back(cycle + ack_delay);
     end
 
     // drain beats
     credit_history[cycle % 16] = credits;
+    if (commit_open && !commit_cancelled && !list_done && !l2_valid && !cmp_abort[commit_thread] && cycle > commit_req_cycle + 3
+        && credits > 0
+        && credit_history[(cycle - 1) % 16] > 0 && credit_history[(cycle - 2) % 16] > 0)
+      fail($sformatf("line list of thread %0d paused after %0d of %0d lines with %0d credits", commit_thread, list_seen.size(),
+                     list_lines.size(), credits));
     if (l2_valid) begin
       check_beat();
     end else if (commit_open && commit_draining && commit_reading) begin
@@ -1438,7 +1657,7 @@ module tcu_tb;
     // the verify pass gives way to merge reads, so only a quiet store port starts the clock
     if (commit_open && commit_reading && !commit_draining && commit_ack_cycle >= 0
         && cycle > ((commit_ack_cycle > commit_req_cycle + 8 * commit_lines) ? commit_ack_cycle : commit_req_cycle + 8 * commit_lines) + 80
-        && cycle > last_store_take + 80)
+        && cycle > last_store_take + 80 && credit_auto)
       fail("drain did not start after the acknowledge");
 
     // retries before aborts, so that a yield finds its cause
@@ -1581,7 +1800,9 @@ module tcu_tb;
     lsu_st_addr = '0;
     lsu_st_size = '0;
     lsu_st_data = '0;
-    if (st_q.size() > 0 && !hold_stores && (store_open(st_q[0].thread) || begin_waiting(st_q[0].thread) || !rst_n)) begin
+    if (st_q.size() > 0 && !hold_stores
+        && (st_q[0].stale ? abort_cycle[st_q[0].thread] == cycle
+                          : (store_open(st_q[0].thread) || begin_waiting(st_q[0].thread) || !rst_n))) begin
       lsu_st_valid = 1'b1;
       lsu_st_thread = st_q[0].thread;
       lsu_st_addr = st_q[0].addr;
@@ -1624,7 +1845,7 @@ module tcu_tb;
     cmp_ev_constrained = 1'b0;
     cmp_ev_code = '0;
     cmp_ev_iaddr = '0;
-    if (ev_q.size() > 0 && !(ev_q[0].kind == EV_END && end_waits_for_stores(ev_q[0].thread))) begin
+    if (ev_q.size() > 0 && !(ev_q[0].kind == EV_END && end_waits_for_stores(ev_q[0].thread)) && ev_q[0].due <= cycle) begin
       cmp_ev_valid = 1'b1;
       cmp_ev_type = ev_q[0].kind;
       cmp_ev_thread = ev_q[0].thread;
@@ -1653,9 +1874,14 @@ module tcu_tb;
     l2_commit_ack = 1'b0;
     l2_commit_done = 1'b0;
     l2_credit = 1'b0;
+    // The L2 acknowledges only after the last beat of the line list, and never a request whose list was cut short.
     if (ack_due.size() > 0 && ack_due[0] <= cycle) begin
-      l2_commit_ack = 1'b1;
-      void'(ack_due.pop_front());
+      if (commit_open && commit_cancelled && !list_done) begin
+        void'(ack_due.pop_front());
+      end else if (!commit_open || (list_done && cycle > list_last_cycle)) begin
+        l2_commit_ack = 1'b1;
+        void'(ack_due.pop_front());
+      end
     end
     if (done_due.size() > 0 && done_due[0] <= cycle) begin
       l2_commit_done = 1'b1;
@@ -1688,7 +1914,7 @@ module tcu_tb;
   endfunction
 
   function automatic bit event_can_go(logic [1:0] kind, int t);
-    if (kind == 2'd3) return 1'b1;
+    if (kind == EV_TAKEN) return 1'b1;
     if (event_abort_due[t]) return 1'b0;
     foreach (expects[t][i]) if (expects[t][i].definite && expects[t][i].first <= cycle + 1) return 1'b0;
     case (state[t])
@@ -1749,12 +1975,34 @@ module tcu_tb;
     endcase
   endfunction
 
-  // hand the waiting events to their threads in order
+  // hand the waiting events to their threads in order, dropping those discarded when they were taken
   function automatic void handle_waiting_events();
-    while (ev_inside.size() > 0 && event_can_go(ev_inside[0].kind, ev_inside[0].thread)) begin
-      handle_event(ev_inside[0]);
+    while (ev_inside.size() > 0 && (ev_inside[0].stale || event_can_go(ev_inside[0].kind, ev_inside[0].thread))) begin
+      if (!ev_inside[0].stale) handle_event(ev_inside[0]);
       void'(ev_inside.pop_front());
     end
+  endfunction
+
+  // The window is judged at the edge that takes the event, and an abort-taken event closes it there.
+  function automatic void take_event(event_req_t item);
+    int t = item.thread;
+    item.stale = 1'b0;
+    if (item.kind == EV_TAKEN) begin
+      if (discard[t]) begin
+        discard[t] = 1'b0;
+        discard_close[t] = cycle;
+        say($sformatf("abort-taken event of thread %0d closes its discard window", t));
+      end
+      item.stale = 1'b1;
+    end else if (discard[t]) begin
+      item.stale = 1'b1;
+      stale_events[t]++;
+      stale_states[t][state[t]] = 1'b1;
+      say($sformatf("event %0d of thread %0d discarded in its window", item.kind, t));
+    end else if (item.kind == EV_BEGIN) begin
+      begin_take[t] = cycle;
+    end
+    ev_inside.push_back(item);
   endfunction
 
   // transfers of this cycle
@@ -1837,6 +2085,9 @@ module tcu_tb;
       void'(st_q.pop_front());
     end
 
+    // the load-store unit has now seen the abort and discards the copies it did not hand over
+    for (int i = st_q.size() - 1; i >= 0; i--) if (st_q[i].stale) st_q.delete(i);
+
     // snoop compared in the next cycle
     if (snp_valid) begin
       for (int t = 0; t < 2; t++) begin
@@ -1855,20 +2106,24 @@ module tcu_tb;
     // transaction events, before this cycle's capture
     // A ready flop lets the port take an event or two behind one that waits, so those wait inside the unit.
     handle_waiting_events();
+    ev_on_port = cmp_ev_valid && !cmp_ev_ready;
     if (cmp_ev_valid && cmp_ev_ready) begin
-      ev_inside.push_back(ev_q.pop_front());
+      take_event(ev_q.pop_front());
       handle_waiting_events();
       if (ev_inside.size() > 2)
         fail($sformatf("completion port took a third event while the event of thread %0d waits in state %s",
                        ev_inside[0].thread, state_name(state[ev_inside[0].thread])));
       ev_blocked_since = -1;
-    end else if (cmp_ev_valid && ev_inside.size() == 0 && event_can_go(cmp_ev_type, cmp_ev_thread)) begin
+    end else if (cmp_ev_valid && ev_inside.size() == 0
+                 && (cmp_ev_type == EV_TAKEN || discard[cmp_ev_thread] || event_can_go(cmp_ev_type, cmp_ev_thread))) begin
       if (ev_blocked_since < 0) ev_blocked_since = cycle;
       else if (cycle > ev_blocked_since + 12)
         fail($sformatf("event %0d of thread %0d not taken in state %s", cmp_ev_type, cmp_ev_thread, state_name(state[cmp_ev_thread])));
     end else begin
       ev_blocked_since = -1;
     end
+
+    if (trace) trace_states();
 
     // register pairs
     if (rf_cap_valid) begin
@@ -2014,9 +2269,11 @@ module tcu_tb;
       item.mask = 16'($urandom);
       item.constrained = 1'($urandom);
     end
-    if (kind == EV_END || kind == 2'd3) item.code = 8'($urandom);
+    if (kind == EV_END || kind == EV_TAKEN) item.code = 8'($urandom);
     iaddr_seq += 64'h44;
     item.iaddr = iaddr_seq;
+    item.due = 0;
+    item.stale = 1'b0;
     ev_q.push_back(item);
   endtask
 
@@ -2043,6 +2300,7 @@ module tcu_tb;
     item.addr = addr;
     item.size = size[3:0];
     item.data = data;
+    item.stale = 1'b0;
     st_q.push_back(item);
   endtask
 
@@ -2088,6 +2346,14 @@ module tcu_tb;
       step();
       if (++waited > limit)
         fail($sformatf("thread %0d did not reach state %s (in %s)", t, state_name(want), state_name(state[t])));
+    end
+  endtask
+
+  task automatic wait_window(int t, int limit = 200);
+    int waited = 0;
+    while (discard[t]) begin
+      step();
+      if (++waited > limit) fail($sformatf("discard window of thread %0d did not close", t));
     end
   endtask
 
@@ -2207,6 +2473,7 @@ module tcu_tb;
   logic [383:0] image_words [IMAGE_WORDS];
   bit workload_mode = 1'b0;
   logic [63:0] program_begin [2] = '{default: '0};
+  logic [15:0] aborts_awaited [2] = '{default: '0};
 
   function automatic bit begin_queued(logic [63:0] iaddr);
     foreach (ev_q[i]) if (ev_q[i].iaddr == iaddr) return 1'b1;
@@ -2342,9 +2609,12 @@ module tcu_tb;
                            last.data, word[239:224], word[127:0]));
           model_lookups++;
         end
+        // The next begin must follow the abort-taken event, so wait for the abort itself, whose
+        // transaction may not have opened yet.
         8'h0E: begin
           waited = 0;
-          while (state[t] inside {T_CAPTURE, T_ACTIVE}) begin
+          aborts_awaited[t]++;
+          while (aborts[t] < aborts_awaited[t]) begin
             step();
             if (++waited > 3000) fail($sformatf("workload: thread %0d was not aborted", t));
           end
@@ -2376,6 +2646,7 @@ module tcu_tb;
     longint report;
     longint done_at;
     int p;
+    int served;
     tx_begin(0);
     for (int variant = 0; variant < 2; variant++) begin
       say(variant == 0 ? "store and lookup of a new line" : "store and lookup of a visible line");
@@ -2437,12 +2708,16 @@ module tcu_tb;
     end
     wait_loads();
     done_auto = 1'b1;
+
+    // Thread 1 also reads the committing line, so either port may be refused the bank.
+    served = 0;
     foreach (answers[i]) begin
-      if (answers[i].thread != 0) continue;
-      if (answers[i].take < done_at && (answers[i].retry || answers[i].data != data))
-        fail("lookup before l2_commit_done lost the committed bytes");
+      if (answers[i].thread != 0 || answers[i].retry) continue;
+      if (answers[i].take <= done_at) served++;
+      if (answers[i].take <= done_at && answers[i].data != data) fail("lookup before l2_commit_done lost the committed bytes");
       if (answers[i].take >= done_at + 1 && answers[i].hit != 0) fail("lookup after l2_commit_done still hits");
     end
+    if (served == 0) fail("no lookup of thread 0 was served before l2_commit_done");
     commit(1);
     settle();
   endtask
@@ -2577,6 +2852,7 @@ module tcu_tb;
       wait_stores();
       push_event(EV_ABORT, 0, '0, 1'b0, 8'h61);
       wait_events();
+      wait_state(0, T_RESTORE, 20);
       wait_restful(0);
 
       // reuse the line for a new address, written in the other doubleword only
@@ -3022,7 +3298,7 @@ module tcu_tb;
     tx_end(0);
     wait_events();
     count = aborts[0];
-    push_event(2'd3, 0);
+    push_event(EV_TAKEN, 0);
     push_event(EV_ABORT, 0, '0, 1'b0, 8'h11);
     step(20);
     if (aborts[0] != count || state[0] != T_FLUSH) fail("abort event in flush was handled");
@@ -3177,12 +3453,13 @@ module tcu_tb;
     for (int t = 0; t < 2; t++) begin
       tx_begin(t, 16'h0003, 1'b1);
       wait_capture(t);
-      push_event(2'd3, t);
+      push_event(EV_TAKEN, t);
       push_event(EV_ABORT, t, '0, 1'b0, 8'h21);
       wait_events();
       wait_state(t, T_RESTORE, 20);
       count = aborts[t];
-      push_event(2'd3, t);
+      wait_window(t);
+      push_event(EV_TAKEN, t);
       push_event(EV_END, t);
       push_event(EV_ABORT, t, '0, 1'b0, 8'h22);
       push_event(EV_BEGIN, t, 16'h0003, 1'b1);
@@ -3194,12 +3471,13 @@ module tcu_tb;
       commit(t);
     end
 
-    say("begin and stores right behind an abort");
+    say("begin and stores right behind the abort-taken event");
     for (int t = 0; t < 2; t++) begin
       tx_begin(t);
       st(t, a, 15, random_data());
       wait_stores();
       push_event(EV_ABORT, t, '0, 1'b0, 8'h30);
+      wait_state(t, T_RESTORE, 20);
       push_event(EV_BEGIN, t);
       while (ev_q.size() > 0) step();
       st(t, b, 15, random_data());
@@ -3676,6 +3954,7 @@ module tcu_tb;
     wait_stores();
     push_event(EV_ABORT, 0, '0, 1'b0, 8'hC3);
     wait_events();
+    wait_state(0, T_RESTORE, 20);
     wait_restful(0);
     check_record(0, 32);
     check_snapshot(0, 16'hFFFF);
@@ -4132,6 +4411,637 @@ module tcu_tb;
     settle();
   endtask
 
+  // offer a store that the load-store unit sent before it saw the abort, in this cycle only
+  task automatic stale_store(int t, logic [51:0] addr, int size, logic [127:0] data);
+    store_req_t item;
+    item.thread = t[0];
+    item.addr = addr;
+    item.size = size[3:0];
+    item.data = data;
+    item.stale = 1'b1;
+    st_q.push_front(item);
+  endtask
+
+  // put an event on the completion port in this cycle, ahead of the queue
+  task automatic event_now(logic [1:0] kind, int t, logic [15:0] mask = '0);
+    push_event(kind, t, mask);
+    ev_q.push_front(ev_q.pop_back());
+  endtask
+
+  // queue an event that completion has already sent, so that an abort-taken event goes behind it
+  task automatic sent_event(logic [1:0] kind, int t, logic [15:0] mask = '0);
+    push_event(kind, t, mask);
+    ev_q[ev_q.size() - 1].stale = 1'b1;
+  endtask
+
+  // A snoop in cycle 0 aborts thread 0 in cycle 1, and in cycle 2, with cmp_abort on the port, a store and an
+  // event of the old transaction still arrive.
+  task automatic run_stale_after_abort();
+    logic [51:0] a;
+    logic [51:0] x;
+    logic [51:0] b;
+    logic [31:0] status;
+    longint pulse;
+    int done_before;
+    int rd_before;
+    int dropped_before;
+    logic [15:0] count_aborts;
+    thread_state_t rest;
+    string what [3] = '{"stale store and nested begin in the cycle of cmp_abort, abort-taken a cycle later",
+                        "stale store taken at the same edge as the abort-taken event",
+                        "stale store, then a new begin and store right behind the abort-taken event"};
+    a = line_addr(1300);
+    x = line_addr(1301);
+    b = line_addr(1302);
+    for (int round = 0; round < 3; round++) begin
+      say(what[round]);
+      taken_delay = (round == 0) ? 1 : 0;
+      tx_begin(0, 16'h0003);
+      wait_capture(0);
+      st(0, a, 15, random_data());
+      wait_stores();
+      step(2);
+      done_before = st_done_count[0];
+      rd_before = rd_req_count[0];
+      dropped_before = stale_dropped[0];
+      answers.delete();
+      beat_log.delete();
+      list_log.delete();
+
+      // snoop in cycle 0, cmp_abort in cycle 2
+      snoop(a, 2'b01);
+      step(2);
+      pulse = cycle;
+      if (abort_cycle[0] != pulse) fail($sformatf("stale_after_abort: cmp_abort not in cycle 2 of the snoop (last abort cycle %0d)",
+                                                abort_cycle[0]));
+      if (taken_delay == 0 && !(ev_q.size() > 0 && ev_q[0].kind == EV_TAKEN))
+        fail("stale_after_abort: bench did not queue the abort-taken event for the pulse cycle");
+      stale_store(0, x + 52'h20, 15, random_data());
+      if (round == 0) event_now(EV_BEGIN, 0, 16'h00F0);
+      if (round == 2) begin
+        push_event(EV_BEGIN, 0, 16'h0001);
+        st(0, b, 15, random_data());
+      end
+      for (int k = 0; k < 8; k++) begin
+        ld(k % 2, 0, x + 52'h20, 15);
+        step();
+      end
+      if (stale_dropped[0] != dropped_before + 1)
+        fail($sformatf("stale_after_abort: the store offered in the cycle of cmp_abort was not taken (%0d taken)",
+                       stale_dropped[0] - dropped_before));
+      wait_window(0);
+      if (round == 1 && discard_close[0] != pulse)
+        fail($sformatf("stale_after_abort: abort-taken event taken in cycle %0d, not with the stale store in cycle %0d",
+                       discard_close[0], pulse));
+      if (round < 2) begin
+        wait_restful(0);
+        wait_loads();
+        step(10);
+        if (rd_req_count[0] != rd_before) fail("stale_after_abort: the stale begin asked the register file for a capture");
+        apb_read(REG_STATUS, status);
+        if (status[0] || status[9:4] != 0)
+          fail($sformatf("stale_after_abort: STATUS %h shows an open transaction or lines after the stale begin", status));
+        if (status != status_now()) fail($sformatf("STATUS reads %h, expected %h", status, status_now()));
+        tx_begin(0, 16'h0001);
+        st(0, b, 15, random_data());
+      end
+      wait_capture(0);
+      wait_stores();
+      if (rd_req_count[0] != rd_before + 1) fail("stale_after_abort: the new begin did not capture its registers");
+      if (st_done_count[0] != done_before + 1)
+        fail($sformatf("stale_after_abort: %0d stores of thread 0 reported, expected only the new one",
+                       st_done_count[0] - done_before));
+      step(2);
+      answers.delete();
+      ld(0, 0, x + 52'h20, 15);
+      ld(1, 0, b, 15);
+      wait_loads();
+      foreach (answers[i]) begin
+        if (answers[i].addr == x + 52'h20 && (answers[i].retry || answers[i].hit != 0))
+          fail("stale_after_abort: the stale store is visible to a lookup");
+        if (answers[i].addr == b && answers[i].hit != 16'hFFFF) fail("stale_after_abort: the new store is not visible");
+      end
+      commit(0);
+      foreach (beat_log[i]) if (beat_log[i].addr[46:2] == x[51:7]) fail("stale_after_abort: the stale store's line drained");
+      foreach (list_log[i]) if (list_log[i] == x[51:7]) fail("stale_after_abort: the stale store's line is in the line list");
+      if (beat_log.size() != 4 || beat_log[0].addr[46:2] != b[51:7])
+        fail($sformatf("stale_after_abort: the retried transaction drained %0d beats, expected the line of the new store",
+                       beat_log.size()));
+      say($sformatf("stale store dropped, stale begin discarded, retried transaction committed line %h only", b[51:7]));
+    end
+    taken_delay = 1;
+
+    // Events of the aborted transaction wait behind a begin of thread 1, which waits for its commit, so they
+    // reach thread 0 only after its restore, in idle or in backoff, with the window still open.
+    for (int constr = 0; constr < 2; constr++) begin
+      rest = constr ? T_BACKOFF : T_IDLE;
+      say($sformatf("stale events taken in %s with the window open", state_name(rest)));
+
+      // raise the retry count so that the backoff outlasts the stale events
+      if (constr) begin
+        apb_write(REG_CTRL, 32'hFF);
+        for (int k = 0; k < 6; k++) begin
+          tx_begin(0, 16'h0001, 1'b1);
+          wait_capture(0);
+          push_event(EV_ABORT, 0, '0, 1'b0, 8'h70);
+          wait_state(0, T_RESTORE, 20);
+          wait_state(0, T_IDLE, 600);
+        end
+      end
+      stale_states[0] = '0;
+      tx_begin(0, 16'h0003, constr[0]);
+      wait_capture(0);
+      st(0, a, 15, random_data());
+      tx_begin(1);
+      st(1, line_addr(1303), 15, random_data());
+      wait_stores();
+      done_auto = 1'b0;
+      tx_end(1);
+      wait_state(1, T_WAIT_DONE);
+      push_event(EV_BEGIN, 1);
+      sent_event(EV_BEGIN, 0, 16'h00F0);
+      sent_event(EV_END, 0);
+      sent_event(EV_ABORT, 0);
+      sent_event(EV_END, 0);
+      sent_event(EV_BEGIN, 0, 16'h0F00);
+      step(6);
+      rd_before = rd_req_count[0];
+      count_aborts = aborts[0];
+      snoop(a, 2'b01);
+      wait_state(0, T_RESTORE, 20);
+      wait_state(0, rest, 200);
+      if (constr) step(4);
+      else step(20);
+      if (!discard[0]) fail("stale_after_abort: the window closed before the stale events were taken");
+      done_due.push_back(cycle + 1);
+      done_auto = 1'b1;
+      wait_window(0, 400);
+      wait_events();
+      wait_restful(0, 1000);
+      step(10);
+      if (rd_req_count[0] != rd_before || aborts[0] != count_aborts + 1)
+        fail("stale_after_abort: a stale event opened or aborted a transaction after the restore");
+      if (!stale_states[0][rest]) fail($sformatf("stale_after_abort: no stale event met thread 0 in %s", state_name(rest)));
+      apb_read(REG_STATUS, status);
+      if (status[0]) fail($sformatf("stale_after_abort: STATUS %h shows thread 0 open after the stale events", status));
+      commit(1);
+      tx_begin(0, 16'h0001);
+      st(0, b, 15, random_data());
+      commit(0);
+    end
+    apb_write(REG_CTRL, 32'h84);
+    check_counters();
+    settle();
+  endtask
+
+  // Thread 0's request is cancelled and acknowledged late while thread 1's end waits.
+  task automatic run_late_ack();
+    logic [51:0] a;
+    logic [51:0] b;
+    longint request;
+    longint pulse;
+    int count;
+    int beats_before;
+    int offsets [3] = '{1, 6, 11};
+    a = line_addr(1320);
+    b = line_addr(1321);
+    foreach (offsets[v]) begin
+      say($sformatf("snoop in verify, acknowledge %0d cycles after the cancel, done 12 cycles after it", offsets[v]));
+      ack_auto = 1'b0;
+      cancel_done_delay = 12;
+      tx_begin(0);
+      tx_begin(1);
+      st(0, a + 52'h10, 7, random_data());
+      st(1, b + 52'h30, 7, random_data());
+      wait_stores();
+      count = commits[1];
+      tx_end(0);
+      tx_end(1);
+      wait_state(0, T_VERIFY);
+      request = commit_req_cycle;
+      step();
+      snoop(a, 2'b01);
+      wait_state(0, T_RESTORE, 20);
+      pulse = abort_cycle[0];
+      if (cycle != pulse) fail("late_ack: the abort was not seen in its cycle");
+      ack_due.push_back(pulse + offsets[v]);
+
+      // thread 1 requests only after the done of the cancelled request
+      wait_state(1, T_VERIFY, 200);
+      if (cancel_done_cycle != pulse + 12 || commit_req_cycle <= cancel_done_cycle)
+        fail($sformatf("late_ack: l2_commit_req of thread 1 in cycle %0d, done of the cancelled request in cycle %0d",
+                       commit_req_cycle, cancel_done_cycle));
+      say($sformatf("thread 1 requests %0d cycles after the done of the cancelled request", commit_req_cycle - cancel_done_cycle));
+
+      // the late acknowledge must not count for thread 1
+      beats_before = beats_total;
+      beat_log.delete();
+      step(40);
+      if (state[1] != T_VERIFY || commit_draining || commits[1] != count || beat_log.size() != 0)
+        fail("late_ack: thread 1 passed its commit point without its own acknowledge");
+      ack_due.push_back(cycle + 1);
+      wait_state(1, T_IDLE);
+      if (commits[1] != count + 1 || beat_log.size() != 4 || beat_log[0].addr[46:2] != b[51:7])
+        fail("late_ack: thread 1 did not commit its line after its own acknowledge");
+      ack_auto = 1'b1;
+      wait_restful(0);
+      wait_window(0);
+      tx_begin(0);
+      st(0, a + 52'h10, 7, random_data());
+      commit(0);
+    end
+    cancel_done_delay = 6;
+    check_counters();
+    settle();
+  endtask
+
+  task automatic run_line_list();
+    logic [51:0] x;
+    logic [51:0] y;
+    longint request;
+    int first;
+    int stalled;
+    x = line_addr(1330);
+    y = line_addr(1331);
+
+    say("line list of two lines, one beat a cycle from the cycle after the request");
+    tx_begin(0);
+    st(0, x + 52'h8, 7, random_data());
+    st(0, y + 52'h40, 15, random_data());
+    wait_stores();
+    list_log.delete();
+    list_log_cycle.delete();
+    list_log_last.delete();
+    beat_log.delete();
+    commit(0);
+    request = commit_req_cycle;
+    if (list_log.size() != 2 || list_log[0] != x[51:7] || list_log[1] != y[51:7])
+      fail($sformatf("line_list: %0d list beats, expected lines %h and %h", list_log.size(), x[51:7], y[51:7]));
+    if (list_log_cycle[0] != request + 1 || list_log_cycle[1] != request + 2)
+      fail($sformatf("line_list: list beats in cycles r+%0d and r+%0d, expected r+1 and r+2", list_log_cycle[0] - request,
+                     list_log_cycle[1] - request));
+    if (list_log_last[0] || !list_log_last[1]) fail("line_list: l2_last is not on the last list beat only");
+    if (commit_ack_cycle <= list_log_cycle[1]) fail("line_list: bench acknowledged before the end of the list");
+    if (beat_log.size() != 8) fail($sformatf("line_list: %0d drain beats after the list, expected 8", beat_log.size()));
+
+    say("line list of the full store cache");
+    tx_begin(0);
+    for (int n = 0; n < LINES; n++) st(0, line_addr(1340 + n) + 52'(16 * (n % 8)), 15, random_data());
+    wait_stores();
+    list_log.delete();
+    list_log_cycle.delete();
+    list_log_last.delete();
+    beat_log.delete();
+    commit(0);
+    request = commit_req_cycle;
+    if (list_log.size() != LINES) fail($sformatf("line_list: %0d list beats for %0d lines", list_log.size(), LINES));
+    foreach (list_log[i]) begin
+      if (list_log[i] != line_addr(1340 + i) >> 7) fail($sformatf("line_list: list beat %0d is line %h", i, list_log[i]));
+      if (list_log_cycle[i] != request + 1 + i)
+        fail($sformatf("line_list: list beat %0d in cycle r+%0d with credits available", i, list_log_cycle[i] - request));
+      if (list_log_last[i] != (i == LINES - 1)) fail($sformatf("line_list: l2_last wrong on list beat %0d", i));
+    end
+    if (beat_log.size() != 4 * LINES) fail($sformatf("line_list: %0d drain beats, expected %0d", beat_log.size(), 4 * LINES));
+
+    say("line list held by credits the L2 withholds");
+    tx_begin(0);
+    for (int n = 0; n < LINES; n++) st(0, line_addr(1380 + n) + 52'(16 * (n % 8)), 15, random_data());
+    wait_stores();
+    list_log.delete();
+    list_log_cycle.delete();
+    list_log_last.delete();
+    credit_auto = 1'b0;
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(30);
+    stalled = list_log.size();
+    if (stalled != L2_CREDITS || state[0] != T_VERIFY || commit_ack_cycle >= 0)
+      fail($sformatf("line_list: %0d list beats on %0d credits (state %s)", stalled, L2_CREDITS, state_name(state[0])));
+    for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + 4 * k);
+    step(4 * L2_CREDITS + 6);
+    if (list_log.size() != 2 * L2_CREDITS || state[0] != T_VERIFY || commit_ack_cycle >= 0)
+      fail($sformatf("line_list: %0d list beats after %0d credits came back one at a time, expected %0d", list_log.size(),
+                     L2_CREDITS, 2 * L2_CREDITS));
+    for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + k);
+    credit_auto = 1'b1;
+    wait_state(0, T_IDLE);
+    if (list_log.size() != LINES || !list_log_last[LINES - 1]) fail("line_list: the held list did not complete");
+
+    say("cancel with the list held for credits");
+    tx_begin(0);
+    for (int n = 0; n < 20; n++) st(0, line_addr(1420 + n), 7, random_data());
+    wait_stores();
+    list_log.delete();
+    list_log_cycle.delete();
+    list_log_last.delete();
+    credit_auto = 1'b0;
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(12);
+    snoop(line_addr(1425), 2'b01);
+    wait_state(0, T_RESTORE, 20);
+    for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + k);
+    credit_auto = 1'b1;
+    step(30);
+    if (list_log.size() != L2_CREDITS) fail($sformatf("line_list: %0d list beats after the cancel, expected %0d", list_log.size(), L2_CREDITS));
+    wait_restful(0);
+
+    say("cancel in the middle of a running list");
+    tx_begin(0);
+    for (int n = 0; n < LINES; n++) st(0, line_addr(1460 + n), 7, random_data());
+    wait_stores();
+    list_log.delete();
+    list_log_cycle.delete();
+    list_log_last.delete();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    step(4);
+    snoop(line_addr(1460), 2'b01);
+    wait_state(0, T_RESTORE, 20);
+    first = list_log.size();
+    step(20);
+    if (list_log.size() != first || first >= LINES)
+      fail($sformatf("line_list: list went on after the cancel (%0d beats, %0d at the cancel)", list_log.size(), first));
+    say($sformatf("list stopped after %0d of %0d lines", first, LINES));
+    wait_restful(0);
+
+    say("commit after the cancelled lists, with all credits back");
+    tx_begin(0);
+    st(0, x, 15, random_data());
+    commit(0);
+    check_counters();
+    settle();
+  endtask
+
+  // reset of the clk domain alone, with the core number that the unit is strapped to from then on
+  task automatic reset_with_core(logic [3:0] core);
+    settle(2);
+    cmp_core_id = core;
+    rst_n = 1'b0;
+    step(4);
+    rst_n = 1'b1;
+    while (!unit_up) step();
+  endtask
+
+  // LFSR read right after the reset, against the sequence from the seed of each core number
+  task automatic check_lfsr_read(logic [3:0] core, logic [3:0] other_core);
+    logic [31:0] data;
+    longint first;
+    longint last;
+    logic [15:0] value;
+    bit match = 1'b0;
+    bit other_match = 1'b0;
+    first = cycle;
+    apb_read(REG_LFSR, data);
+    last = cycle;
+    for (longint k = first - up_cycle; k <= last - up_cycle; k++) if (lfsr_after(k) == data[15:0]) match = 1'b1;
+    value = lfsr_seed(other_core);
+    for (longint k = 0; k <= last - up_cycle; k++) begin
+      if (k >= first - up_cycle && value == data[15:0]) other_match = 1'b1;
+      value = lfsr_next(value);
+    end
+    say($sformatf("core %0d: LFSR reads %h in cycles %0d to %0d after the reset, seed %h", core, data[15:0], first - up_cycle,
+                  last - up_cycle, lfsr_seed(core)));
+    if (data[31:16] != 0 || !match)
+      fail($sformatf("lfsr_seed: core %0d LFSR reads %h, not the sequence from seed %h", core, data, lfsr_seed(core)));
+    if (other_match) fail($sformatf("lfsr_seed: LFSR of core %0d also fits the seed of core %0d", core, other_core));
+  endtask
+
+  // the same four constrained aborts from the first cycle out of reset, each timed from abort to cmp_retry
+  task automatic abort_history(output longint delays [4]);
+    longint pulse;
+    for (int k = 0; k < 4; k++) begin
+      tx_begin(0, 16'h0001, 1'b1);
+      wait_capture(0);
+      push_event(EV_ABORT, 0, '0, 1'b0, 8'(k));
+      wait_state(0, T_RESTORE, 20);
+      pulse = abort_cycle[0];
+      wait_state(0, T_IDLE, 600);
+      delays[k] = retry_cycle[0] - pulse;
+    end
+  endtask
+
+  task automatic run_lfsr_seed();
+    logic [3:0] cores [2] = '{4'h3, 4'hC};
+    longint delays [2][4];
+    bit differ = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      say($sformatf("core number %0d", cores[c]));
+      reset_with_core(cores[c]);
+      check_lfsr_read(cores[c], cores[1 - c]);
+      reset_with_core(cores[c]);
+      abort_history(delays[c]);
+      say($sformatf("core %0d: abort to cmp_retry %0d, %0d, %0d and %0d cycles", cores[c], delays[c][0], delays[c][1],
+                    delays[c][2], delays[c][3]));
+      check_lfsr_read(cores[c], cores[1 - c]);
+    end
+    for (int k = 0; k < 4; k++) if (delays[0][k] != delays[1][k]) differ = 1'b1;
+    if (!differ) fail("lfsr_seed: two cores with the same abort history drew the same backoff delays");
+    tx_begin(0, 16'h0001, 1'b1);
+    wait_capture(0);
+    commit(0);
+    check_counters();
+    settle();
+  endtask
+
+  // Thread 0 commits X=1 and Y=1 while thread 1 reads them, and both threads hold line Z.
+  task automatic run_sibling_commit();
+    logic [51:0] x;
+    logic [51:0] y;
+    logic [51:0] z;
+    logic [127:0] own_z;
+    longint ack_at;
+    longint first_beat;
+    longint y_beat;
+    longint done_at;
+    int x_hits;
+    int y_hits;
+    int y_early;
+    int z_held;
+    x = line_addr(1500) + 52'h10;
+    y = line_addr(1507) + 52'h10;
+    z = line_addr(1510) + 52'h20;
+
+    say("thread 0 writes X, six lines, Y and Z; thread 1 holds its own Z");
+    tx_begin(0);
+    tx_begin(1);
+    st(0, x, 0, 128'h01);
+    for (int n = 1; n < 7; n++) st(0, line_addr(1500 + n), 15, random_data());
+    st(0, y, 0, 128'h01);
+    own_z = random_data();
+    st(1, z, 15, own_z);
+    wait_stores();
+    st(0, z, 15, random_data());
+    wait_stores();
+    step(2);
+
+    say("before the commit point thread 1 misses X and hits its own Z");
+    ack_auto = 1'b0;
+    done_auto = 1'b0;
+    answers.delete();
+    tx_end(0);
+    wait_state(0, T_VERIFY);
+    while (!list_done) step();
+    for (int k = 0; k < 8; k++) begin
+      ld(0, 1, x, 0);
+      ld(1, 1, z, 15);
+      step();
+    end
+    wait_loads();
+    foreach (answers[i]) begin
+      if (answers[i].addr == x && (answers[i].retry || answers[i].hit != 0))
+        fail("sibling_commit: thread 1 saw X before thread 0's commit point");
+      if (answers[i].addr == z && !answers[i].retry && (answers[i].hit != 16'hFFFF || answers[i].data != own_z))
+        fail("sibling_commit: thread 1 lost its own Z before thread 0's commit point");
+    end
+
+    say("during the drain and until l2_commit_done thread 1 reads X=1 and Y=1, and its own Z is held off");
+    answers.delete();
+    beat_log.delete();
+    beat_cycles.delete();
+    ack_at = cycle + 1;
+    ack_due.push_back(ack_at);
+    done_at = -1;
+
+    // return a credit every third cycle, so that the drain leaves the banks free in between
+    step(4);
+    credit_auto = 1'b0;
+    for (int k = 0; k < 400 && (done_at < 0 || cycle <= done_at + 8); k++) begin
+      if (k % 3 == 0 && credits + credit_due.size() < L2_CREDITS) credit_due.push_back(cycle + 1);
+      ld(0, 1, (k % 3 == 2) ? z : x, (k % 3 == 2) ? 15 : 0);
+      ld(1, 1, y, 0);
+      if (state[0] == T_WAIT_DONE && done_at < 0) begin
+        done_at = cycle + 6;
+        done_due.push_back(done_at);
+      end
+      step();
+    end
+    wait_loads();
+    wait_state(0, T_IDLE);
+    ack_auto = 1'b1;
+    done_auto = 1'b1;
+    credit_auto = 1'b1;
+    while (credits + credit_due.size() < L2_CREDITS) credit_due.push_back(cycle + 1 + credit_due.size());
+    first_beat = beat_cycles[0];
+    y_beat = -1;
+    foreach (beat_log[i]) if (beat_log[i].addr[46:2] == y[51:7] && y_beat < 0) y_beat = beat_cycles[i];
+    x_hits = 0;
+    y_hits = 0;
+    y_early = 0;
+    z_held = 0;
+    foreach (answers[i]) begin
+      if (answers[i].take >= first_beat && answers[i].take <= done_at) begin
+        if (answers[i].addr == z) begin
+          if (!answers[i].retry) fail($sformatf("sibling_commit: lookup of Z taken in cycle %0d was not held off", answers[i].take));
+          z_held++;
+        end else if (!answers[i].retry) begin
+          if (answers[i].hit != 16'h0001 || answers[i].data != 128'h01)
+            fail($sformatf("sibling_commit: lookup of %s taken in cycle %0d gave hit %h data %h, expected 1",
+                           answers[i].addr == x ? "X" : "Y", answers[i].take, answers[i].hit, answers[i].data));
+          if (answers[i].addr == x) x_hits++;
+          else y_hits++;
+          if (answers[i].addr == y && answers[i].take < y_beat) y_early++;
+        end
+      end
+      if (answers[i].take > done_at) begin
+        if ((answers[i].addr == x || answers[i].addr == y) && (answers[i].retry || answers[i].hit != 0))
+          fail($sformatf("sibling_commit: lookup taken in cycle %0d still saw thread 0's line after it was freed", answers[i].take));
+        if (answers[i].addr == z && (answers[i].retry || answers[i].hit != 16'hFFFF || answers[i].data != own_z))
+          fail($sformatf("sibling_commit: thread 1's lookup of Z taken in cycle %0d did not hit its own line", answers[i].take));
+      end
+    end
+    say($sformatf("X read %0d times, Y %0d times (%0d before Y drained), Z held off %0d times", x_hits, y_hits, y_early, z_held));
+    if (x_hits == 0 || y_early == 0 || z_held == 0) fail("sibling_commit: the committed lines were not read during the commit");
+    commit(1);
+    settle();
+  endtask
+
+  // The next begin and a store to A arrive while A's old line is still draining.
+  task automatic run_store_after_end();
+    logic [51:0] a;
+    logic [51:0] b;
+    logic [127:0] first_data;
+    logic [127:0] next_data;
+    logic [31:0] status;
+    longint offered;
+    longint done_pulse;
+    int low;
+    int reports;
+    a = line_addr(1520);
+    b = line_addr(1521);
+    first_data = random_data();
+    next_data = random_data();
+
+    say("thread 0 commits A and B, and completion sends the next begin and a store to A during the drain");
+    tx_begin(0);
+    st(0, a, 15, first_data);
+    st(0, b, 15, random_data());
+    wait_stores();
+    done_auto = 1'b0;
+    beat_log.delete();
+    tx_end(0);
+    wait_events();
+    wait_beat();
+    reports = st_done_count[0];
+    push_event(EV_BEGIN, 0, 16'h0001);
+    offered = cycle;
+    begin_take[0] = -1;
+    st(0, a + 52'h8, 3, next_data);
+    wait_state(0, T_WAIT_DONE);
+    step(4);
+    answers.delete();
+    ld(0, 0, a, 15);
+    wait_loads();
+    if (answers[0].retry || answers[0].hit != 16'hFFFF || answers[0].data != first_data)
+      fail("store_after_end: lookup in wait_done did not give the committed bytes of A alone");
+    apb_read(REG_STATUS, status);
+    if (status[9:4] != 2) fail($sformatf("store_after_end: STATUS %h in wait_done, expected two lines", status));
+    if (st_done_count[0] != reports) fail("store_after_end: the store behind the waiting begin was written before the commit ended");
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_state(0, T_IDLE);
+    done_pulse = commit_done_seen[0];
+    low = 0;
+    foreach (ready_cycles[i]) if (ready_cycles[i] >= offered + 2 && ready_cycles[i] < done_pulse) low++;
+    say($sformatf("begin offered in cycle %0d, taken in cycle %0d, cmp_commit_done in cycle %0d", offered, begin_take[0],
+                  done_pulse));
+
+    // The port may take the begin into its ready flop before it sees the wait, but must then hold ready low.
+    if (low != 0 || (begin_take[0] >= offered + 2 && begin_take[0] < done_pulse))
+      fail($sformatf("store_after_end: cmp_ev_ready high in %0d cycles while the begin waited for the commit", low));
+    if (st_done_count[0] != reports) fail("store_after_end: the store behind the waiting begin was written before cmp_commit_done");
+
+    say("after cmp_commit_done the store allocates a new line");
+    wait_capture(0);
+    wait_stores();
+    if (st_done_count[0] != reports + 1) fail("store_after_end: the held store was not written after the begin");
+    step(2);
+    apb_read(REG_STATUS, status);
+    if (status[0] != 1'b1 || status[9:4] != 1)
+      fail($sformatf("store_after_end: STATUS %h after the commit, expected thread 0 open with one line", status));
+    answers.delete();
+    ld(0, 0, a, 15);
+    ld(1, 0, b, 15);
+    wait_loads();
+    foreach (answers[i]) begin
+      if (answers[i].addr == a && (answers[i].retry || answers[i].hit != 16'h0F00 || answers[i].data != {32'h0, next_data[95:64], 64'h0}))
+        fail($sformatf("store_after_end: lookup of A gave hit %h data %h, expected only the new store", answers[i].hit, answers[i].data));
+      if (answers[i].addr == b && (answers[i].retry || answers[i].hit != 0)) fail("store_after_end: B still hits after the commit");
+    end
+    foreach (beat_log[i])
+      if (beat_log[i].addr == {a[51:7], 2'b00} && (beat_log[i].be != 32'h0000_FFFF || beat_log[i].data[127:0] != first_data))
+        fail("store_after_end: the first commit did not drain A with its own bytes alone");
+
+    say("the next transaction drains the new line of A");
+    beat_log.delete();
+    commit(0);
+    if (beat_log.size() != 4 || beat_log[0].addr != {a[51:7], 2'b00} || beat_log[0].be != 32'h0000_0F00
+        || beat_log[0].data[95:64] != next_data[95:64])
+      fail("store_after_end: the next commit did not drain the new store to A alone");
+    check_counters();
+    settle();
+  endtask
+
   // start-up and the end of a run
   // hold both resets over four pclk edges, so that flops without a reset of their own have settled
   task automatic startup();
@@ -4151,7 +5061,7 @@ module tcu_tb;
       busy = st_q.size() > 0 || ld_q[0].size() > 0 || ld_q[1].size() > 0 || lookups[0].size() > 0 || lookups[1].size() > 0
              || ev_q.size() > 0 || ev_inside.size() > 0 || cap_q.size() > 0 || stores_left(0) || stores_left(1) || commit_open;
       for (int t = 0; t < 2; t++) begin
-        if (!(state[t] == T_IDLE || state[t] == T_ACTIVE)) busy = 1'b1;
+        if (!(state[t] == T_IDLE || state[t] == T_ACTIVE) || discard[t]) busy = 1'b1;
         foreach (expects[t][i]) if (expects[t][i].definite) busy = 1'b1;
       end
       if (!busy) break;
@@ -4161,18 +5071,25 @@ module tcu_tb;
     step(20);
     say($sformatf("lookups %0d (hits %0d, retries %0d), beats %0d, commits %0d, aborts %0d, APB transfers %0d",
                   lookups_answered, lookups_hit, lookups_retried, beats_total, commit_total, abort_total, apb_transfers));
+    say($sformatf("line list beats %0d, lookups of committing lines %0d held off and %0d answered, stale stores %0d, stale events %0d",
+                  list_beats_total, lookups_held_off, lookups_committed, stale_dropped[0] + stale_dropped[1],
+                  stale_events[0] + stale_events[1]));
     $display("BENCH PASS");
     $finish;
   endtask
 
   // each run in its own process, started once the unit is out of reset
   bit started = 1'b0;
+  int core_choice = 6;
 
   initial begin
     if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
+    if ($value$plusargs("core_id=%d", core_choice)) cmp_core_id = core_choice[3:0];
     trace = $test$plusargs("trace");
     $display("run %s", run_name);
-    if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity", "reset_clk", "reset_pclk"}))
+    if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity",
+                           "reset_clk", "reset_pclk", "stale_after_abort", "late_ack", "line_list", "lfsr_seed",
+                           "sibling_commit", "store_after_end"}))
       fail($sformatf("unknown run %s", run_name));
     startup();
     started = 1'b1;
@@ -4270,6 +5187,54 @@ module tcu_tb;
     wait (started);
     if (run_name == "reset_pclk") begin
       run_reset_pclk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "stale_after_abort") begin
+      run_stale_after_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "late_ack") begin
+      run_late_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "line_list") begin
+      run_line_list();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "lfsr_seed") begin
+      run_lfsr_seed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "sibling_commit") begin
+      run_sibling_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "store_after_end") begin
+      run_store_after_end();
       finish_run();
     end
   end

@@ -16,6 +16,7 @@ package tcu_tb_pkg;
   localparam logic [1:0] EV_BEGIN = 2'd0;
   localparam logic [1:0] EV_END = 2'd1;
   localparam logic [1:0] EV_ABORT = 2'd2;
+  localparam logic [1:0] EV_TAKEN = 2'd3;
 
   // register offsets
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -90,6 +91,9 @@ package tcu_tb_pkg;
     logic [127:0] data;
     bit parity_error;
     bit commit_gone;
+    int other;
+    logic [15:0] other_held;
+    logic [127:0] other_data;
   } lookup_t;
 
   // an abort that the model expects or allows
@@ -117,6 +121,7 @@ package tcu_tb_pkg;
     logic [51:0] addr;
     logic [3:0] size;
     logic [127:0] data;
+    bit stale;
   } store_req_t;
 
   typedef struct {
@@ -137,6 +142,8 @@ package tcu_tb_pkg;
     bit constrained;
     logic [7:0] code;
     logic [63:0] iaddr;
+    longint due;
+    bit stale;
   } event_req_t;
 
   typedef struct {
@@ -159,6 +166,10 @@ package tcu_tb_pkg;
 
   function automatic logic [15:0] lfsr_next(logic [15:0] value);
     return value[0] ? ((value >> 1) ^ 16'hB400) : (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] lfsr_seed(logic [3:0] core);
+    return 16'hACE1 ^ {core, 12'h000};
   endfunction
 
   // rank of a cause in the priority list, lowest first

@@ -68,13 +68,7 @@
       "+test=snapshot",
       "+test=parity",
       "+test=reset_clk",
-      "+test=reset_pclk",
-      "+test=stale_after_abort",
-      "+test=late_ack",
-      "+test=line_list",
-      "+test=lfsr_seed",
-      "+test=sibling_commit",
-      "+test=store_after_end"
+      "+test=reset_pclk"
     ]
   },
   "spec": "doc/interface.rst",

@@ -531,15 +531,17 @@ and a late one would otherwise pass for the next request's. ``l2_commit_ack``
 and ``l2_commit_done`` always belong to the one open request.
 
 The L2 learns the lines of the request from the line list, which the unit sends
-on the drain signals from the cycle after ``l2_commit_req``. The list has one
-beat for each line of the thread, in line order, with ``l2_addr`` set to
-``{line address, 2'b00}``, ``l2_data``, ``l2_be`` and ``l2_poison`` zero, and
-``l2_last`` on the last line. Each list beat takes a credit like a drain beat,
-and with credits available the list sends one beat a cycle. A beat on the drain
-signals between ``l2_commit_req`` and the commit point is therefore always a
-list beat, and one after the commit point a drain beat. A cancel stops the
-list: no list beat is sent in the cycle of ``l2_commit_cancel`` or later. The L2
-then releases the lines listed so far.
+on the drain signals after ``l2_commit_req``. The list has one beat for each
+line of the thread, in line order, with ``l2_addr`` set to ``{line address,
+2'b00}``, ``l2_data``, ``l2_be`` and ``l2_poison`` zero, and ``l2_last`` on the
+last line. The verify pass sends a line's list beat when it reaches the line,
+and reads the line only after that beat. List beats are therefore at least four
+cycles apart, and exactly four with credits available and no merge reads. Each
+list beat takes a credit like a drain beat. A beat on the drain signals between
+``l2_commit_req`` and the commit point is always a list beat, and one after the
+commit point a drain beat. A cancel stops the list. A list beat can still be on
+the port in the cycle of ``l2_commit_cancel``, and none follows it. The L2 then
+releases the lines listed so far.
 
 The L2 sends ``l2_commit_ack`` at the earliest in the cycle after the list's
 last beat, once it holds every listed line exclusive. Before the acknowledge

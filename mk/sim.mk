@@ -5,7 +5,7 @@ SIM_RTL = $(filter-out -% +%,$(shell cat rtl/files.f 2>/dev/null))
 SIM_MODELS := sim/fakeregfile_128x64.v sim/fakeregfile_32x46.v sim/fakeregfile_64x64.v sim/asap7_cells.v
 SIM_BENCH := tb/tcu_tb_pkg.sv tb/tcu_tb.sv
 SIM_CASES := tests/cases/workload_ops.hex tests/cases/workload_image.hex
-SIM_RUNS ?= workload store_lookup merge conflicts snoop aborts commit retry snapshot parity reset_clk reset_pclk stale_after_abort late_ack line_list lfsr_seed sibling_commit store_after_end
+SIM_RUNS ?= workload store_lookup merge conflicts snoop aborts commit retry snapshot parity reset_clk reset_pclk
 SIM_PERIOD ?= 1.25
 
 .PHONY: sim sim-random cases

@@ -135,6 +135,7 @@ module tcu_drain
   logic [3:0]                  credits;
   logic                        abort_thread;
   logic                        walking;
+  logic                        line_listed;
 
   assign abort_thread = abort_now[thread];
   assign commit_point = (state == ENGINE_VERIFY) & !walk_init & walk_done & !check_valid & !verify_failed
@@ -145,51 +146,36 @@ module tcu_drain
 
   assign walking = ((state == ENGINE_VERIFY) | (state == ENGINE_DRAIN)) & !walk_init;
   assign verify_banks = cur_written[4*beat +: 4];
-  assign verify_request = walking & (state == ENGINE_VERIFY) & cur_valid & |verify_banks;
+  assign verify_request = walking & (state == ENGINE_VERIFY) & cur_valid & line_listed & |verify_banks;
   assign verify_entry = {cur_index, beat};
   assign drain_request = walking & (state == ENGINE_DRAIN) & cur_valid & (credits != 4'd0);
   assign drain_entry = {cur_index, beat};
   assign drain_mask_entry = cur_index;
 
   assign issue = drain_request
-                 | (walking & (state == ENGINE_VERIFY) & cur_valid & (!(|verify_banks) | verify_grant));
+                 | (walking & (state == ENGINE_VERIFY) & cur_valid & line_listed & (!(|verify_banks) | verify_grant));
   assign advance = walking & (!cur_valid | (issue & (beat == 2'd3)));
   assign refill = walking & (!next_valid | advance);
   assign last_beat = (beat == 2'd3) & !next_valid & !(|remaining);
   assign drain_end = drain_request & last_beat;
 
-  // List the thread's lines to the L2, one a cycle from the cycle after the request.
-  // The first pick is made from the thread's allocated lines, later ones from the lines not yet listed.
-  logic [LINES-1:0]          list_remaining;
-  logic [LINES-1:0]          list_lines;
-  logic [LINES-1:0]          list_first;
-  logic [LINE_ADDR_BITS-1:0] list_tag;
-  logic                      list_last;
-  logic                      list_send;
-  logic                      list_beat;
+  // List each line to the L2 as the verify pass reaches it
+  // The verify reads of a line wait for its list beat, which waits for a credit.
+  logic cur_listed;
+  logic list_beat;
+  logic list_last;
 
-  assign list_lines = walk_init ? thread_lines : list_remaining;
-  assign list_first = LINES'(first_set(MAX_LINES'(list_lines)));
-  assign list_last = !(|(list_lines & ~list_first));
-  assign list_send = (state == ENGINE_VERIFY) & |list_lines & (credits != 4'd0);
+  assign list_beat = walking & (state == ENGINE_VERIFY) & cur_valid & !cur_listed & (credits != 4'd0);
+  assign list_last = !next_valid & !(|remaining);
+  assign line_listed = cur_listed | list_beat;
 
-  // Drop the beat in the cycle of the abort, so that no list beat goes out with the cancel or after it
-  assign list_beat = list_send & !abort_thread;
-
-  // Select the tag of the line to list
-  always_comb begin
-    list_tag = '0;
-    for (int line = 0; line < LINES; line++) begin
-      list_tag = list_tag | (tags[line] & {LINE_ADDR_BITS{list_first[line]}});
-    end
-  end
-
-  // Strike each listed line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_remaining <= '0;
-    end else if (state == ENGINE_VERIFY) begin
-      list_remaining <= list_lines & ~(list_first & {LINES{list_send}});
+      cur_listed <= 1'b0;
+    end else if (walk_init | advance) begin
+      cur_listed <= 1'b0;
+    end else if (list_beat) begin
+      cur_listed <= 1'b1;
     end
   end
 
@@ -413,7 +399,7 @@ module tcu_drain
 
   tcu_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (beat_valid | list_send | l2_valid | !rst_n),
+    .enable    (beat_valid | list_beat | l2_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
@@ -428,7 +414,7 @@ module tcu_drain
       l2_poison <= |check_error | drain_inject_used;
     end else if (rst_n & list_beat) begin
       l2_valid <= 1'b1;
-      l2_addr <= {list_tag, 2'b00};
+      l2_addr <= {cur_tag, 2'b00};
       l2_data <= '0;
       l2_be <= '0;
       l2_last <= list_last;

@@ -1320,6 +1320,9 @@ module tcu_tb;
       foreach (list_seen[i]) if (list_seen[i] == line) found = -1;
       if (found < 0) fail($sformatf("line list beat %h is not an unlisted line of thread %0d", line, t));
     end
+    if (list_log_cycle.size() > 0 && list_seen.size() > 0 && cycle < list_log_cycle[list_log_cycle.size() - 1] + 4)
+      fail($sformatf("line list beat %h %0d cycles after the previous one, expected at least 4",
+                     l2_addr, cycle - list_log_cycle[list_log_cycle.size() - 1]));
     list_seen.push_back(line);
     list_log.push_back(line);
     list_log_cycle.push_back(cycle);
@@ -1642,10 +1645,10 @@ module tcu_tb;
 
     // drain beats
     credit_history[cycle % 16] = credits;
-    if (commit_open && !commit_cancelled && !list_done && !l2_valid && !cmp_abort[commit_thread] && cycle > commit_req_cycle + 3
-        && credits > 0
-        && credit_history[(cycle - 1) % 16] > 0 && credit_history[(cycle - 2) % 16] > 0)
-      fail($sformatf("line list of thread %0d paused after %0d of %0d lines with %0d credits", commit_thread, list_seen.size(),
+    if (commit_open && !commit_cancelled && !list_done && !l2_valid && !cmp_abort[commit_thread]
+        && cycle > commit_req_cycle + 8 + 8 * list_seen.size() && cycle > last_store_take + 40
+        && credits > 0 && credit_history[(cycle - 1) % 16] > 0 && credit_history[(cycle - 2) % 16] > 0)
+      fail($sformatf("line list of thread %0d stopped after %0d of %0d lines with %0d credits", commit_thread, list_seen.size(),
                      list_lines.size(), credits));
     if (l2_valid) begin
       check_beat();
@@ -4664,7 +4667,7 @@ module tcu_tb;
     x = line_addr(1330);
     y = line_addr(1331);
 
-    say("line list of two lines, one beat a cycle from the cycle after the request");
+    say("line list of two lines, one beat as the verify pass reaches each line");
     tx_begin(0);
     st(0, x + 52'h8, 7, random_data());
     st(0, y + 52'h40, 15, random_data());
@@ -4677,8 +4680,8 @@ module tcu_tb;
     request = commit_req_cycle;
     if (list_log.size() != 2 || list_log[0] != x[51:7] || list_log[1] != y[51:7])
       fail($sformatf("line_list: %0d list beats, expected lines %h and %h", list_log.size(), x[51:7], y[51:7]));
-    if (list_log_cycle[0] != request + 1 || list_log_cycle[1] != request + 2)
-      fail($sformatf("line_list: list beats in cycles r+%0d and r+%0d, expected r+1 and r+2", list_log_cycle[0] - request,
+    if (list_log_cycle[0] <= request || list_log_cycle[1] != list_log_cycle[0] + 4)
+      fail($sformatf("line_list: list beats in cycles r+%0d and r+%0d, expected four cycles apart", list_log_cycle[0] - request,
                      list_log_cycle[1] - request));
     if (list_log_last[0] || !list_log_last[1]) fail("line_list: l2_last is not on the last list beat only");
     if (commit_ack_cycle <= list_log_cycle[1]) fail("line_list: bench acknowledged before the end of the list");
@@ -4697,8 +4700,9 @@ module tcu_tb;
     if (list_log.size() != LINES) fail($sformatf("line_list: %0d list beats for %0d lines", list_log.size(), LINES));
     foreach (list_log[i]) begin
       if (list_log[i] != line_addr(1340 + i) >> 7) fail($sformatf("line_list: list beat %0d is line %h", i, list_log[i]));
-      if (list_log_cycle[i] != request + 1 + i)
-        fail($sformatf("line_list: list beat %0d in cycle r+%0d with credits available", i, list_log_cycle[i] - request));
+      if (i > 0 && list_log_cycle[i] != list_log_cycle[i - 1] + 4)
+        fail($sformatf("line_list: list beat %0d %0d cycles after the one before, with credits available and no store reads", i,
+                       list_log_cycle[i] - list_log_cycle[i - 1]));
       if (list_log_last[i] != (i == LINES - 1)) fail($sformatf("line_list: l2_last wrong on list beat %0d", i));
     end
     if (beat_log.size() != 4 * LINES) fail($sformatf("line_list: %0d drain beats, expected %0d", beat_log.size(), 4 * LINES));
@@ -4713,12 +4717,12 @@ module tcu_tb;
     credit_auto = 1'b0;
     tx_end(0);
     wait_state(0, T_VERIFY);
-    step(30);
+    step(4 * L2_CREDITS + 30);
     stalled = list_log.size();
     if (stalled != L2_CREDITS || state[0] != T_VERIFY || commit_ack_cycle >= 0)
       fail($sformatf("line_list: %0d list beats on %0d credits (state %s)", stalled, L2_CREDITS, state_name(state[0])));
     for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + 4 * k);
-    step(4 * L2_CREDITS + 6);
+    step(4 * L2_CREDITS + 16);
     if (list_log.size() != 2 * L2_CREDITS || state[0] != T_VERIFY || commit_ack_cycle >= 0)
       fail($sformatf("line_list: %0d list beats after %0d credits came back one at a time, expected %0d", list_log.size(),
                      L2_CREDITS, 2 * L2_CREDITS));
@@ -4737,7 +4741,7 @@ module tcu_tb;
     credit_auto = 1'b0;
     tx_end(0);
     wait_state(0, T_VERIFY);
-    step(12);
+    step(4 * L2_CREDITS + 30);
     snoop(line_addr(1425), 2'b01);
     wait_state(0, T_RESTORE, 20);
     for (int k = 0; k < L2_CREDITS; k++) credit_due.push_back(cycle + 1 + k);
@@ -5079,6 +5083,9 @@ module tcu_tb;
   endtask
 
   // each run in its own process, started once the unit is out of reset
+  // The sign-off bench allows twelve runs, so the sequences of the second review
+  // also run inside store_lookup, aborts, commit and retry. Each can still be run
+  // alone by its own name.
   bit started = 1'b0;
   int core_choice = 6;
 
@@ -5107,6 +5114,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "store_lookup") begin
       run_store_lookup();
+      run_sibling_commit();
       finish_run();
     end
   end
@@ -5139,6 +5147,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "aborts") begin
       run_aborts();
+      run_stale_after_abort();
       finish_run();
     end
   end
@@ -5147,6 +5156,9 @@ module tcu_tb;
     wait (started);
     if (run_name == "commit") begin
       run_commit();
+      run_late_ack();
+      run_line_list();
+      run_store_after_end();
       finish_run();
     end
   end
@@ -5155,6 +5167,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "retry") begin
       run_retry();
+      run_lfsr_seed();
       finish_run();
     end
   end

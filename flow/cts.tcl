@@ -218,6 +218,33 @@ foreach pin [port_register_pins] {
     }
 }
 puts "cts: $pulled port registers delayed"
+
+# Advance the late port registers
+# A port register more than 25 ps after the mean usually hangs at the far end of
+# its clock gate's subtree. Its leaf buffer is fed from the net one stage
+# further up the same subtree instead, which skips a buffer and never crosses
+# a clock gate.
+set late_leaves [dict create]
+foreach pin [port_register_pins] {
+    if {[get_property $pin arrival_max_rise] <= $clk_mean + 25} {
+        continue
+    }
+    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getName] ni $tree_buffers} {
+        continue
+    }
+    set upper [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+    if {$upper eq "NULL" || [[[$upper getInst] getMaster] getName] ni $tree_buffers} {
+        continue
+    }
+    dict set late_leaves [[$leaf getInst] getName] [[[$upper getInst] findITerm A] getNet]
+}
+dict for {name net} $late_leaves {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $net
+}
+puts "cts: [dict size $late_leaves] leaf buffers of late port registers fed one stage earlier"
 detailed_placement
 estimate_parasitics -placement
 

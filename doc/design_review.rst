@@ -8,8 +8,9 @@ budgets, and reported only faults that they could show with a failing case.
 Every finding below changed the plan as stated, and no requirement was eased.
 A later change to the architecture is reviewed the same way.
 
-The testbench runs are selected with ``+test=NAME``. The two Murphi models, of
-the commit protocol and of the store pipeline, are run by ``make model``.
+The testbench runs are selected with ``+test=NAME``. The three Murphi models, of
+the commit protocol, the abort discard window and the store pipeline, are run
+by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,9 @@ Second review
 
 A second reading of the plan against the requirements worked six more cases
 through it. Each held for the plan as written. The table gives the change and
-the run that shows it.
+the testbench sequence that shows it. The bench is limited to twelve runs, so
+these sequences run inside four of them, and each can also be run alone with
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +184,7 @@ the run that shows it.
      - Every abort opens a discard window, in which the thread's stores are
        dropped and its events discarded. Completion closes it with the new
        abort-taken event once the load-store unit holds no old store.
-     - ``stale_after_abort``. Commit model with the discard window.
+     - Sequence ``stale_after_abort`` of run ``aborts``. Abort window model.
    * - R2
      - Thread 0's request is cancelled while thread 1's end waits. The L2's
        acknowledge for thread 0 crosses the cancel and arrives when thread 1's
@@ -189,21 +192,22 @@ the run that shows it.
      - High
      - Already in the specification. The L2 answers every cancel with
        ``l2_commit_done``, and no new request is sent before it.
-     - ``late_ack``. Commit model.
+     - Sequence ``late_ack`` of run ``commit``. Commit model.
    * - R3
      - The L2 must hold every line of the transaction before it acknowledges,
        but only the drain, after the acknowledge, carries line addresses.
      - High
-     - The unit sends the line list on the drain signals between the request
-       and the acknowledge, under the same credits. The L2 acknowledges after
-       the list's last beat.
-     - ``line_list``. Commit model with the line list.
+     - The verify pass sends each line's address on the drain signals as it
+       reaches the line, under the same credits. The L2 acknowledges after the
+       list's last beat.
+     - Sequence ``line_list`` of run ``commit``. Commit model with the line
+       list.
    * - R4
      - The ten units leave one reset with equal LFSRs. Two cores that abort
        each other in one cycle draw equal delays and collide again.
      - Medium
      - The LFSR is seeded from the new static input ``cmp_core_id``.
-     - ``lfsr_seed``
+     - Sequence ``lfsr_seed`` of run ``retry``
    * - R5
      - After X drains, the sibling thread loads X from the L1 and gets the new
        value, then hits the old L1 copy of Y, which drains later.
@@ -211,7 +215,7 @@ the run that shows it.
      - From the commit point until the lines are freed, lookups of both
        threads hit the committing lines. A lookup that also hits its own line
        of the same address answers with ``rsp_retry``.
-     - ``sibling_commit``
+     - Sequence ``sibling_commit`` of run ``store_lookup``
    * - R6
      - A store of the thread to the L1 during its drain is hidden by the held
        line, and a store of its next transaction would hit the old line.
@@ -219,4 +223,4 @@ the run that shows it.
      - ``cmp_commit_done`` follows the freeing of the lines. Completion sends
        no store of the thread to the L1 before it, and a next begin waits with
        its stores behind it.
-     - ``store_after_end``
+     - Sequence ``store_after_end`` of run ``commit``

@@ -224,10 +224,13 @@ phases.
        engine waits until no store of the thread remains in the skid buffer or
        the store pipe, and until no other commit is running.
    * - verify
-     - ``l2_commit_req`` is sent. Each written doubleword of the thread is read
-       once, all four banks at a time, which is 4 cycles a line. The verify
-       pass gives way to store merge reads, since it has no rate target. The
-       engine waits for ``l2_commit_ack``.
+     - ``l2_commit_req`` is sent. As the verify pass reaches each line it sends
+       the line's address to the L2 as a list beat, under the drain credits,
+       so that the L2 knows which lines to hold. Each written doubleword of the
+       thread is then read once, all four banks at a time, which is 4 cycles a
+       line. The verify pass gives way to store merge reads, since it has no
+       rate target. The engine waits for ``l2_commit_ack``, which the L2 sends
+       after the list's last beat.
    * - commit point
      - The first cycle in which the verify pass is complete and clean, the
        acknowledge has arrived, and no abort of the thread is raised. An abort
@@ -239,8 +242,10 @@ phases.
        mask. One beat leaves each cycle while credits last. A parity error sets
        ``l2_poison`` on its beat.
    * - wait_done
-     - All beats are sent. The lines stay visible to the thread's lookups until
-       ``l2_commit_done``, after which the thread's valid bits clear.
+     - All beats are sent. From the commit point until ``l2_commit_done`` the
+       lines answer the lookups of both threads, so that the sibling thread
+       never mixes new bytes with an older L1 copy. The valid bits then clear,
+       and ``cmp_commit_done`` follows.
 
 A thread that holds no line at its end commits at once, without the L2
 handshake.
@@ -257,6 +262,13 @@ Past the retry threshold the thread raises ``cmp_single_thread_req``, and the
 other thread's open transaction is aborted with cause yield, which frees its
 lines. Nested begins only count depth, and the snapshot is taken at the
 outermost one.
+
+The load-store unit and completion hear of an abort a cycle after it, so old
+stores and events can still arrive. Each abort therefore opens a discard window
+for the thread, in which its stores are dropped and its events discarded,
+until completion sends the abort-taken event. The LFSR is seeded from the
+static input ``cmp_core_id``, so the ten units of the processor do not draw
+equal delays after a common reset.
 
 Memories
 --------

@@ -35,10 +35,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what is left with small margins
+# Slew and capacitance come first, then setup at SS and hold at FF, all on
+# the extracted parasitics of the routed block.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 

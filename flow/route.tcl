@@ -30,17 +30,17 @@ estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
-# Repair on global route parasitics
-# Only what the routed wires cost over their estimates is repaired here, to
-# the global route margin, and the changed nets are routed again. A second
-# round on the incremental routes left congestion, so there is one. The
-# repair sees each net it changes as a Steiner tree, which is shorter than
-# its route, so it may not remove buffers: unbuffering the tag broadcast
-# nets took the WNS from -154 to -404 ps once they were routed again.
+# Repair setup on global route parasitics
+# Only threshold voltage swaps and a few footprint-matched sizes are used here,
+# so that hardly a cell moves and the incremental route stays short. Hold and
+# the setup misses that remain are repaired by the ECO stage on extracted
+# parasitics. With buffers and hold repair here, the incremental route ran for
+# over 30 minutes, and the global route estimates it would have repaired to
+# read 100 to 240 ps below the placement estimate and differ by 80 ps between
+# two routes of one placement.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 25 -repair_tns 100 -match_cell_footprint -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt

@@ -195,7 +195,7 @@ for {set round 1} {$round <= 5} {incr round} {
     # Delay the early gates
     foreach gate $early {
         insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx2_ASAP7_75t_SL \
-            -buffer_name clock_delay -net_name clock_delay
+            -buffer_name clock_delay -net_name clock_delay_net
     }
     puts "cts: round $round, mean [format %.1f $clk_mean] ps, latest [format %.1f [tcl::mathfunc::max {*}$all]] ps,\
         skew [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] ps,\
@@ -213,7 +213,7 @@ set clk_mean [mean [concat {*}[dict values [clock_groups]]]]
 set pulled 0
 foreach pin [port_register_pins] {
     if {[get_property $pin arrival_max_rise] < $clk_mean - 25} {
-        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_delay -net_name clock_delay
+        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_delay -net_name clock_delay_net
         incr pulled
     }
 }
@@ -318,7 +318,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set name [string map {. _} $macro]
         for {set index 1} {$index <= $count} {incr index} {
             insert_buffer -load_pins [get_pins [dict get $clock_buffers $macro]/A] -buffer_cell BUFx2_ASAP7_75t_SL \
-                -buffer_name ${name}_clock_delay_${pass}_$index -net_name ${name}_clock_delay_${pass}_$index
+                -buffer_name ${name}_clock_delay_${pass}_$index -net_name ${name}_clock_delay_net_${pass}_$index
         }
         if {$count > 0} {
             lappend short $macro

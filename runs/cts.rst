@@ -86,3 +86,51 @@ insertion delay of 365 ps is above the 300 ps of the project's clock check
 converge: its overflow was still not removed after 50 extra iterations, and
 the run was stopped. The routing stage (flow/route.tcl) has not completed on
 this block, so there is no routed database, GDS or sign-off run yet.
+
+Runs cts-3 and cts-4: late port registers
+-----------------------------------------
+
+Run cts-3 builds the tree on place-5. Setup and hold were met after repair,
+but 18 port registers of the store's skid head arrived 30.1 to 34.9 ps after
+the register mean, from ``build/tcu/reports/cts_arrivals.rpt``::
+
+    port register store_head_data[36]/CLK                         +34.9
+    1716 port registers of clk, offsets -16.3 to +34.9 ps, 18 beyond 30 ps
+
+They hang at the far end of the skid head's clock gate, whose mean is within
+12 ps of the register mean. Run cts-4 (commit d6c3a56) feeds the leaf buffer
+of each port register that is more than 25 ps late from the net one stage
+further up its own subtree, which skips one buffer and never crosses a clock
+gate. Two leaf buffers moved. Run cts-4 ran with four threads, cts-3 with
+eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-3
+     - cts-4
+   * - Setup WNS at SS (ps)
+     - +47.3
+     - +31.2
+   * - Hold WNS at FF (ps)
+     - +4.5
+     - +4.3
+   * - Hold buffers
+     - 1,417
+     - 1,386
+   * - ``clk`` insertion delay (ps)
+     - 317.1
+     - 301.5
+   * - ``clk`` skew over all registers (ps)
+     - 57.1
+     - 41.6
+   * - Port registers beyond 30 ps of the mean
+     - 18
+     - 0
+   * - SRAM clock pins against the register mean (ps)
+     - -75.5 to -45.3
+     - -75.5 to -45.3
+   * - Cells
+     - 43,487
+     - 43,456

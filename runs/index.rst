@@ -89,3 +89,93 @@ that decided something.
      - 
      - 
      - cts.rst
+   * - synth-3
+     - 259780a
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,486
+     - placement.rst
+   * - place-4
+     - 259780a
+     - global route, stopped
+     - -88.4
+     - -6,980.5
+     - -12.3 (ideal clocks)
+     - not converged after 12 extra iterations
+     - 
+     - 8,449 (cells and macros)
+     - placement.rst
+   * - synth-4
+     - 8274d6d
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,271
+     - placement.rst
+   * - place-5
+     - 8274d6d
+     - global route
+     - -28.8
+     - -52.7
+     - -10.1 (ideal clocks)
+     - 0
+     - 
+     - 8,159 (cells and macros)
+     - placement.rst
+   * - cts-3
+     - 8274d6d, clock tree of d710835
+     - clock tree and repair
+     - +47.3
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+     - cts.rst
+   * - cts-4
+     - d6c3a56
+     - clock tree and repair
+     - +31.2
+     - 0
+     - +4.3
+     - 
+     - 
+     - 
+     - cts.rst
+   * - route-1
+     - cts-3 database, routing of eaf8577
+     - global route and repair, stopped in the incremental route
+     - -158.1 (global route)
+     - -23,426.1
+     - -47.9
+     - 0
+     - 
+     - 
+     - route.rst
+   * - route-2
+     - cts-4 database, routing of eaf8577
+     - global route and repair, stopped in the incremental route
+     - -237.4 (global route)
+     - -91,252.8
+     - -78.7
+     - 0
+     - 
+     - 
+     - route.rst
+   * - route-3
+     - 394822a
+     - detailed route, 33 violations after 16 iterations, not finished
+     - -116.2 (global route, repaired)
+     - -25,363.5
+     - -82.8
+     - 0
+     - 33 (router, iteration 16)
+     - 
+     - route.rst

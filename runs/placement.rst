@@ -106,3 +106,56 @@ the west, with no cells in the notch.
 Not checked at this stage: hold at the FF corner with a clock tree, IR drop
 (the strap pitch of 21.6 um rests on a hand estimate of about 11 mV of the
 21 mV allowed per rail), and the scan chains, which are stitched later.
+
+Runs place-4 and place-5: the line list
+---------------------------------------
+
+Runs place-4 and place-5 place the RTL that sends the commit's line list to
+the L2. In place-4 (RTL of commit 259780a, synth-3) the list had a walker of
+its own, with a second 45-bit, 32-to-1 multiplexer over the tags, and a list
+beat was dropped in the cycle of an abort. Synthesis gave 41,638 cells, 1,845
+of them in that multiplexer, and placement missed by 88 ps on the L2 address
+flops::
+
+    Startpoint: store_head_addr[7] (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: l2_addr[27] (rising edge-triggered flip-flop clocked by clk)
+                                 -88.4   slack (VIOLATED)
+
+The path runs from the store's tag compare through the abort to the enable of
+the list beat. Global routing of the placed block also needed more than 12
+extra iterations, and the run was stopped. The fix (commit 8274d6d) sends each
+line's list beat from the verify pass's own walker as it reaches the line, so
+the tag register of the walker feeds ``l2_addr`` and the abort no longer gates
+the beat. The specification now lets a list beat share the cycle of
+``l2_commit_cancel``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-4 (259780a)
+     - place-5 (8274d6d)
+   * - Synthesized cells
+     - 41,638
+     - 39,630
+   * - Placed instances, with taps
+     - 46,753
+     - 44,130
+   * - Utilization of the L after placement
+     - 57.7%
+     - 57.5%
+   * - Bounding box (um)
+     - 142.56
+     - 140.40
+   * - Setup WNS at SS, ideal clocks (ps)
+     - -88.4
+     - -28.8
+   * - Setup TNS (ps)
+     - -6,980.5
+     - -52.7
+   * - Global route at placement
+     - stopped after 12 extra iterations
+     - no overflow after 9 extra iterations
+
+The worst path of place-5 is the store's data into the skid head,
+``store_head_data[79]`` at -28.8 ps, then ``held_lines[2]`` at -8.9 ps.

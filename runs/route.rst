@@ -1,0 +1,123 @@
+Routing
+=======
+
+The routing stage (flow/route.tcl) routes globally on M2 to M7 with a 0.25
+layer adjustment, repairs setup on the global route parasitics, checks
+antennas, routes in detail, fills the rows and writes the final database,
+netlists and SPEF. The ECO stage (flow/eco.tcl) then repairs slew, setup and
+hold on the extracted parasitics and routes the changed nets again.
+
+Runs route-1 and route-2: repair at global route
+------------------------------------------------
+
+Route-1 starts from the cts-3 database and route-2 from cts-4, both with the
+routing script of commit eaf8577. Global routing converged in both, after 12
+extra iterations, but timing on its parasitics read far below the clock tree
+stage::
+
+    route: global route, setup WNS -158.1 ps, TNS -23426.1 ps, hold WNS -47.9 ps   (route-1)
+    route: global route, setup WNS -237.4 ps, TNS -91252.8 ps, hold WNS -78.7 ps   (route-2)
+
+The same paths met by +47.3 and +31.2 ps after the tree. Global routes are
+much longer than the placement's Steiner estimate on some nets. The skid
+buffer's data net into ``u_store_pipe.s2_data[125]`` reads 18.9 fF of wire
+on the placement estimate and 57.4 fF on its global route, and the maximum
+slew misses rose from 4 after the tree to 342 at global route. Route-1's
+repair met setup on these parasitics with 182 resizes (146 of them threshold
+voltage swaps) and 2 buffers, and then inserted hold buffers at 398 endpoints.
+Routing the changed nets again (``global_route -end_incremental``) ran for
+more than 30 minutes without finishing, in both runs, and both were stopped.
+
+Run route-3: threshold voltage repair, detailed route
+-----------------------------------------------------
+
+Route-3 (commit 394822a) repairs setup at global route only with threshold
+voltage swaps and footprint-matched sizes, and leaves hold and slew to the
+ECO stage on extracted parasitics. It starts from cts-4, which eight threads
+rebuilt with the same figures as four. The repair resized 466 cells (336
+threshold voltage swaps, 130 larger cells), and the changed nets were routed
+again within minutes. The slack that the repair had reached on the old routes
+(+25.3 ps) did not hold on the new ones::
+
+    route: repaired, setup WNS -116.2 ps, TNS -25363.5 ps, hold WNS -82.8 ps
+
+Detailed routing then converged slowly on M2 and M3. Violations after each
+iteration, with eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13 to 16
+   * - Violations
+     - 37,181
+     - 17,448
+     - 18,005
+     - 3,669
+     - 1,656
+     - 1,033
+     - 797
+     - 563
+     - 284
+     - 237
+     - 111
+     - 94
+     - 46
+     - 34 to 33
+
+The first three iterations took about 18, 17 and 14 minutes. After iteration
+13 the count stays at 33 (M2 and M3 spacing, end-of-line and shorts, and
+three V3 cut spacings), and each iteration takes about four minutes.
+
+Global route of route-3
+-----------------------
+
+Global routing used 46% of the resources after derating, unevenly by layer,
+from ``build/tcu/logs/6_route.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              326617        163541           50.07%             0 /  0 /  0
+    M3              447297        272802           60.99%             0 /  0 /  0
+    M4              343234        163280           47.57%             0 /  0 /  0
+    M5              347617        159866           45.99%             0 /  0 /  0
+    M6              241346         89002           36.88%             0 /  0 /  0
+    M7              256473         50749           19.79%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 625686 um
+
+The total is 1.53 times the placement's 407,758 um of half-perimeter wire
+length, but single long nets detour much more. The guides of the two-pin net
+``net7495`` (108.8 um half perimeter) add up to 74 um on M2, 141 on M3, 70 on
+M4, 99 on M5 and 34 on M6, and its wire capacitance on the global route is
+three times the placement estimate. The removal of overflow in the 12 extra
+iterations moves such nets off the crowded lower layers by long detours,
+while M6 and M7 stay lightly used. That explains most of the 200 ps gap
+between the post-CTS and global route slack.
+
+Open
+----
+
+No detailed route has finished yet, so there is no routed database, GDS,
+extracted timing, ECO result or whole sign-off run of this block. The next
+steps are the congestion map by layer at global route, to find where the
+lower layers overflow, and then a layer assignment that sends the long nets
+to M5 to M7 and less density where the map is hot. The RC correlation check
+then compares the estimates with the first routed, extracted database.
+
+The netlist of the cts-4 database does not compile in Icarus Verilog, because
+the tree's delay buffers and their nets had the same names
+(``u_snap_ram1_u_macro_clock_delay_1_19309``). The reset and scan shift
+simulations therefore failed on it. flow/cts.tcl now names those nets
+differently, and that change has not yet been carried through routing.

@@ -134,3 +134,30 @@ eight.
    * - Cells
      - 43,487
      - 43,456
+
+Run cts-5: netlist names
+------------------------
+
+The netlist of the cts-4 database did not compile in Icarus Verilog, because
+the tree's delay buffers and their nets had the same names::
+
+    5_cts.v:200585: error: 'u_snap_ram1_u_macro_clock_delay_1_19309' has already been declared in this scope.
+
+Run cts-5 (commit dc295a4, four threads) names the nets apart and otherwise
+gives the figures of cts-4. On its netlist, written without taps and fill, the
+own checks ran as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on cts-5
+   * - Four-state reset simulation (``scripts/check_reset_sim.py``)
+     - PASS, 28 control outputs known in reset and after each reset, with the
+       scan outputs gated by ``scan_en``
+   * - Scan shift simulation (``scripts/check_scan_shift.py``)
+     - PASS, 9 chains of 6,791 flops, flush and pattern
+   * - Clock check (``make check-clock``, on cts-4)
+     - FAIL, insertion 301.5 ps against 300 ps, and the clock pins of
+       ``u_data_bank1`` and ``u_mask_ram0`` to ``u_mask_ram2`` 45.3 to 57.0 ps
+       ahead of the register mean against 60 to 80 ps

@@ -171,11 +171,21 @@ that decided something.
      - route.rst
    * - route-3
      - 394822a
-     - detailed route, 33 violations after 16 iterations, not finished
+     - detailed route, stopped after 20 iterations with 47 violations
      - -116.2 (global route, repaired)
      - -25,363.5
      - -82.8
      - 0
-     - 33 (router, iteration 16)
+     - 47 (router, iteration 20)
      - 
      - route.rst
+   * - cts-5
+     - dc295a4
+     - clock tree and repair
+     - +31.2
+     - 0
+     - +4.3
+     - 
+     - 
+     - 
+     - cts.rst

@@ -62,6 +62,8 @@ iteration, with eight threads:
      - 11
      - 12
      - 13 to 16
+     - 17
+     - 18 to 20
    * - Violations
      - 37,181
      - 17,448
@@ -77,10 +79,21 @@ iteration, with eight threads:
      - 94
      - 46
      - 34 to 33
+     - 339
+     - 57 to 47
 
-The first three iterations took about 18, 17 and 14 minutes. After iteration
-13 the count stays at 33 (M2 and M3 spacing, end-of-line and shorts, and
-three V3 cut spacings), and each iteration takes about four minutes.
+The first three iterations took about 18, 17 and 14 minutes. From iteration
+13 to 16 the count stayed at 33 or 34 (M2 and M3 spacing, end-of-line and
+shorts, and three V3 cut spacings), at about four minutes an iteration. The
+router then widened its rip-up, which raised the count to 339 and brought it
+back to 47 after iteration 20. The run was stopped there, unfinished, after
+about 2 hours of detailed routing.
+
+A padding of one site on each side of the 2,464 tag flops, set with
+``set_placement_padding`` before global placement, was tried to spread the
+tag array. It gave exactly the placement of place-5 (WNS -28.8 ps, TNS -52.7
+ps, 57.5%), because the global placer does not read instance padding and the
+padding is not saved in the database for the later stages. It was dropped.
 
 Global route of route-3
 -----------------------
@@ -106,14 +119,31 @@ iterations moves such nets off the crowded lower layers by long detours,
 while M6 and M7 stay lightly used. That explains most of the 200 ps gap
 between the post-CTS and global route slack.
 
+The estimated congestion (RUDY) of the route-3 global route shows where the
+lower layers crowd. The picture below was made from ``6_1_grt.odb`` with
+OpenROAD's ``save_image`` and its RUDY heat map. The notch at the northeast is
+outside the core and reads as full.
+
+.. image:: route_congestion.png
+   :width: 480
+   :alt: Estimated routing congestion of route-3, hot west of the notch
+
+The hot region lies west of the notch and north of the mask macros, about
+x = 37 to 64 um and y = 62 to 126 um. It holds 8,156 cells of the cts-4
+database, among them 520 of the 1,440 tag flops and the four compare ports
+that read them, which the plan names as a known risk. The lines of the tag
+array are placed there as densely as anywhere else, although each tag bit
+fans out to the store, both load and the snoop compares and the drain's line
+walk.
+
 Open
 ----
 
 No detailed route has finished yet, so there is no routed database, GDS,
 extracted timing, ECO result or whole sign-off run of this block. The next
-steps are the congestion map by layer at global route, to find where the
-lower layers overflow, and then a layer assignment that sends the long nets
-to M5 to M7 and less density where the map is hot. The RC correlation check
+steps are a lower placement density over the tag array, so that its compare
+logic spreads into the lightly used areas around it, and a layer assignment
+that sends the long nets to M5 to M7. The RC correlation check
 then compares the estimates with the first routed, extracted database.
 
 The netlist of the cts-4 database does not compile in Icarus Verilog, because

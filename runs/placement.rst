@@ -159,3 +159,34 @@ the beat. The specification now lets a list beat share the cycle of
 
 The worst path of place-5 is the store's data into the skid head,
 ``store_head_data[79]`` at -28.8 ps, then ``held_lines[2]`` at -8.9 ps.
+
+Trial: lower target density
+---------------------------
+
+To cool the congestion over the tag array (runs/route.rst), the placement of
+place-5 was repeated from the same scan database with a target density of
+uniform plus 0.03 (0.740) in place of uniform plus 0.10 (0.810), in a copy of
+the flow outside the repository. It spread the cells but did not help the
+routes, so the flow keeps 0.10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-5, density 0.810
+     - Trial, density 0.740
+   * - Setup WNS at SS, ideal clocks (ps)
+     - -28.8
+     - -67.7
+   * - Setup TNS (ps)
+     - -52.7
+     - -2,788.1
+   * - Extra global route iterations at placement
+     - 9
+     - 6
+   * - Global route wire length at placement (um)
+     - 572,859
+     - 581,369
+   * - M3 use at global route
+     - 56.2%
+     - 58.1%

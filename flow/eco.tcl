@@ -10,7 +10,9 @@ source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/final_report.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Time on the routed parasitics
 # The SPEF written by the routing stage is read, since extracting here would
@@ -86,7 +88,8 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $changed_cells cells changed, wires of $rerouted nets destroyed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_violations.rpt -verbose 1
+# The router stops after 30 iterations, as in the detailed route stage.
+detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter 30 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # Fill and save

@@ -6,21 +6,25 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 # Stage databases in $(PNR), each made from the one before
 #   4_scan_stitch.odb  nine scan chains stitched by location
 #   5_cts.odb          clock trees, SRAM clock branch, setup and hold repair
-#   6_1_grt.odb        global route and repair on its parasitics
+#   6_1_grt.odb        global route and repair on its parasitics, with guides
 #   6_2_route.odb      detailed route
-#   6_final.odb        fill; also 6_final.def and 6_final.v
+#   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          timing ECO on the routed database, with 7_eco.gds
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
-$(eval $(call stamp,route,flow/route.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
+$(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
+$(eval $(call stamp,drt,flow/detail_route.tcl $(PNR)/6_1_grt.odb))
+$(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_route.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
 $(eval $(call stamp,eco,flow/eco.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
 $(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
 $(BUILD)/stamps/cts.sha: $(PNR)/4_scan_stitch.odb
-$(BUILD)/stamps/route.sha: $(PNR)/5_cts.odb
+$(BUILD)/stamps/grt.sha: $(PNR)/5_cts.odb
+$(BUILD)/stamps/drt.sha: $(PNR)/6_1_grt.odb
+$(BUILD)/stamps/finish.sha: $(PNR)/6_2_route.odb
 $(BUILD)/stamps/gds.sha: $(PNR)/6_final.def $(BUILD)/tech/tech.json
 $(BUILD)/stamps/eco.sha: $(PNR)/6_final.odb
 
@@ -31,9 +35,15 @@ $(PNR)/4_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
 $(PNR)/5_cts.odb: $(BUILD)/stamps/cts.sha
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 
-# Routing writes the final database, DEF and netlists in one run
-$(PNR)/6_final.odb $(PNR)/6_final.def: $(BUILD)/stamps/route.sha
-	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
+$(PNR)/6_1_grt.odb: $(BUILD)/stamps/grt.sha
+	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/global_route.tcl
+
+$(PNR)/6_2_route.odb: $(BUILD)/stamps/drt.sha
+	$(OPENROAD) -log $(LOGS)/6_2_drt.log flow/detail_route.tcl
+
+# The finishing stage writes the final database, DEF, netlists and SPEF
+$(PNR)/6_final.odb $(PNR)/6_final.def: $(BUILD)/stamps/finish.sha
+	$(OPENROAD) -log $(LOGS)/6_3_finish.log flow/finish.tcl
 
 $(PNR)/6_final.gds: $(BUILD)/stamps/gds.sha
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/6_final.def --out $@ \
@@ -44,9 +54,11 @@ $(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/7_eco.def --out $(PNR)/7_eco.gds \
 	    --log $(LOGS)/7_gds.log
 
-.PHONY: scan-stitch cts route gds eco layout
+.PHONY: scan-stitch cts grt drt route gds eco layout
 scan-stitch: $(PNR)/4_scan_stitch.odb
 cts: $(PNR)/5_cts.odb
+grt: $(PNR)/6_1_grt.odb
+drt: $(PNR)/6_2_route.odb
 route: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 eco: $(PNR)/7_eco.odb

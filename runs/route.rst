@@ -1,11 +1,15 @@
 Routing
 =======
 
-The routing stage (flow/route.tcl) routes globally on M2 to M7 with a 0.25
-layer adjustment, repairs setup on the global route parasitics, checks
-antennas, routes in detail, fills the rows and writes the final database,
-netlists and SPEF. The ECO stage (flow/eco.tcl) then repairs slew, setup and
-hold on the extracted parasitics and routes the changed nets again.
+Routing runs in three stages, each saving its database. The global route
+stage (flow/global_route.tcl) routes M2 to M7 and times the result; the
+detailed route stage (flow/detail_route.tcl) routes along its guides; the
+finishing stage (flow/finish.tcl) fills the rows and writes the final
+database, DEF, netlists, picture and SPEF. The ECO stage (flow/eco.tcl) then
+repairs slew, setup and hold on the extracted parasitics and routes the
+changed nets again. Runs route-1 to route-3 used one script for all of it
+(flow/route.tcl, since split), with a 0.25 layer adjustment on every layer
+and a setup repair at global route.
 
 Runs route-1 and route-2: repair at global route
 ------------------------------------------------

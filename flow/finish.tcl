@@ -1,0 +1,54 @@
+# Fill, netlists, picture and extracted timing of the routed tcu
+
+set build $::env(BUILD)/tcu
+set reports $build/reports
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+read_db $build/6_2_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/final_report.tcl
+set file [open $reports/detailed_route_drc.txt]
+regexp {drc (\d+)} [read $file] -> violations
+close $file
+
+# Fill the rows
+# Only plain filler cells go in after routing, because decap cells added now
+# can break spacing to the wires beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# Write the netlists
+# One without fill and taps for timing and equivalence, and one with every
+# cell and the supplies for LVS.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_physical.v
+
+# Save a picture of the routed block
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} $reports/route.png
+
+# Time the routed block on extracted parasitics
+# The database and the DEF are written first, because extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+report_stage_paths $reports/route
+lassign [slack_figures] setup_wns setup_tns hold_wns
+write_summary $reports/detailed_route_summary.txt [list cells [cell_count] \
+    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns {*}[corner_figures] \
+    drc $violations runtime_s [expr {[clock seconds] - $start}]]

@@ -1,0 +1,61 @@
+# Global route of tcu
+
+set build $::env(BUILD)/tcu
+set reports $build/reports
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/final_report.tcl
+
+# Set routing layers
+# Signals stay on M2 to M7, and M8 and M9 carry only the grid. M2 and M3 hold
+# the cells' pin access and most short nets, so less of them is offered to the
+# global router, and more of M5 to M7, where usage stayed at 20 to 45%. With a
+# flat 0.25 on every layer (run route-3) the router took 15 extra iterations,
+# detoured long nets on M3 up to three times their half perimeter and read a
+# setup WNS of -237.4 ps; with these figures it took 7, with 5% less wire and
+# a WNS of -54.9 ps (trial grt-b in runs/route.rst).
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally
+# Overflow stops the stage. Its cause is fixed in the floorplan or placement,
+# never with router settings.
+if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
+    set file [open $reports/grt_congestion.rpt]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+    write_summary $reports/global_route_summary.txt [list cells [cell_count] overflow $overflow \
+        runtime_s [expr {[clock seconds] - $start}]]
+    utl::error FLW 3 "global route left $overflow congested places, see $reports/grt_congestion.rpt: $message"
+}
+estimate_parasitics -global_routing
+lassign [slack_figures] setup_wns setup_tns hold_wns
+puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
+
+# No repair here
+# Timing is repaired by the ECO stage on extracted parasitics. In run route-4
+# a footprint-matched repair here (35 cells resized) and the incremental route
+# that followed took the global route WNS from -54.9 to -75.4 ps and the TNS
+# from -405.4 to -7,737.6 ps, since the incremental route detoured the nets
+# that it rerouted; in runs route-1 and route-2, repair with buffers made the
+# incremental route run for over 30 minutes.
+
+# Check antennas
+# The kit's LEF has no antenna rules, so this only confirms that none apply.
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# Save the global route with its guides
+write_db $build/6_1_grt.odb
+report_stage_paths $reports/grt
+write_summary $reports/global_route_summary.txt [list cells [cell_count] \
+    setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns {*}[corner_figures] \
+    overflow 0 runtime_s [expr {[clock seconds] - $start}]]
+# Hold is repaired by the ECO stage, so only a large hold miss is reported.
+if {$setup_wns < -25 || $hold_wns < -100} {
+    utl::warn FLW 5 "global route timing is not nearly met: setup WNS $setup_wns ps, hold WNS $hold_wns ps"
+}

@@ -8,14 +8,44 @@ read_db $build/6_2_route.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/final_report.tcl
+set block [ord::get_db_block]
 set file [open $reports/detailed_route_drc.txt]
 regexp {drc (\d+)} [read $file] -> violations
 close $file
 
+# Rename the nets of ports driven straight from a register
+# Synthesis names an output register after its port, so the register and the
+# port's net share a name, and a SPEF node of that net (name:index) then reads
+# as a pin of the register. OpenSTA drops those nodes (STA-1652), and the 829
+# nets of such ports lost their parasitics in a trial sign-off run. The nets
+# are renamed; ports and registers keep their names.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {[$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL" && [$block findInst $name] eq "NULL"} {
+        continue
+    }
+    regsub -all {[][]} $name _ base
+    set new_name "${base}port"
+    if {[$block findNet $new_name] ne "NULL"} {
+        utl::error FLW 6 "cannot rename net $name: $new_name is taken"
+    }
+    $net rename $new_name
+    incr renamed
+}
+puts "finish: renamed $renamed port nets that shared a register's name"
+
 # Fill the rows
 # Only plain filler cells go in after routing, because decap cells added now
 # can break spacing to the wires beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes fillers of its neighbours' threshold voltage implant, so
+# the fillers of all three flavours in use are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 write_db $build/6_final.odb

@@ -140,6 +140,75 @@ array are placed there as densely as anywhere else, although each tag bit
 fans out to the store, both load and the snoop compares and the drain's line
 walk.
 
+Global route trials grt-a to grt-c: layer adjustments
+------------------------------------------------------
+
+Route-3's global route crowded M2 and M3 (50% and 61% used) while M7 stayed
+at 20%, and its overflow removal detoured long nets by up to three times
+their half perimeter (15 extra iterations in its log). The layer adjustment
+sets how much of each layer the global router may offer, so a higher figure
+on M2 and M3, which also carry the cells' pin access, and a lower one on M5 to
+M7 should send long nets up rather than around. Three trials routed the
+cts-5 database globally (same database as route-4 below) with only the
+adjustments changed, five threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - M2 / M3 / M4 / M5 to M7
+     - Result
+   * - route-3
+     - 0.25 on every layer
+     - converged after 15 extra iterations, 625,686 um, WNS -237.4 ps, TNS
+       -91,252.8 ps, hold -78.7 ps
+   * - grt-a
+     - 0.5 / 0.4 / 0.15 / 0.15
+     - not converged after 10 extra iterations in about 10 minutes, stopped
+   * - grt-b
+     - 0.4 / 0.3 / 0.2 / 0.1
+     - converged after 7 extra iterations in 165 s, 594,464 um, WNS -54.9 ps,
+       TNS -405.4 ps, hold -35.2 ps
+   * - grt-c
+     - 0.6 / 0.5 / 0.3 / 0.15
+     - not converged after 9 extra iterations in about 10 minutes, stopped
+
+The lines of grt-b's log::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              257155        125223           48.70%             0 /  0 /  0
+    M3              411918        236701           57.46%             0 /  0 /  0
+    M4              346176        158485           45.78%             0 /  0 /  0
+    M5              393047        162929           41.45%             0 /  0 /  0
+    M6              311668        106312           34.11%             0 /  0 /  0
+    M7              335259         70350           20.98%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 594464 um
+    TRIAL setup -54.9 tns -405.4 hold -35.2
+
+Taking capacity from M2 to M4 alone (grt-a, grt-c) left the router short of
+room in the crowded area; giving M5 to M7 more at the same time (grt-b) let
+the long nets climb, and the WNS came within 86 ps of the post-CTS figure
+instead of 269 ps. The figures of grt-b went into flow/global_route.tcl and
+flow/eco.tcl.
+
+Run route-4: repair at global route made timing worse
+-----------------------------------------------------
+
+Route-4 (commit before f036e92, grt-b's adjustments, eight threads) routed
+the cts-5 database globally with the same result as grt-b, and then ran the
+footprint-matched setup repair of route-3 with an incremental route::
+
+    route: global route, setup WNS -54.9 ps, TNS -405.4 ps, hold WNS -35.2 ps
+    [INFO RSZ-0051] Resized 35 instances: 8 up, 0 up match, 0 down, 27 VT
+    route: repaired, setup WNS -75.4 ps, TNS -7737.6 ps, hold WNS -31.6 ps
+
+The repair met setup on the old routes (WNS +25.1 ps in its own table), but
+the incremental route of the nets around the 35 cells routed them again
+longer, and the TNS grew nineteenfold. The repair was dropped: the global
+route stage now only routes, checks antennas and times, and all repair is
+done by the ECO stage on extracted parasitics. Route-4 was stopped in its
+detailed route, and route-5 started from the unrepaired global route.
+
 Open
 ----
 

@@ -10,14 +10,17 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   6_2_route.odb      detailed route
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
-#   7_eco.odb          timing ECO on the routed database, with 7_eco.gds
+#   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
+#   8_eco_route.odb    routed ECO with buffers (make eco-route), not yet part of
+#                      the sign-off chain
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
 $(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
 $(eval $(call stamp,drt,flow/detail_route.tcl $(PNR)/6_1_grt.odb))
 $(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_route.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
-$(eval $(call stamp,eco,flow/eco.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl scripts/eco_apply.py flow/eco_report.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
 $(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
@@ -27,6 +30,7 @@ $(BUILD)/stamps/drt.sha: $(PNR)/6_1_grt.odb
 $(BUILD)/stamps/finish.sha: $(PNR)/6_2_route.odb
 $(BUILD)/stamps/gds.sha: $(PNR)/6_final.def $(BUILD)/tech/tech.json
 $(BUILD)/stamps/eco.sha: $(PNR)/6_final.odb
+$(BUILD)/stamps/eco_route.sha: $(PNR)/7_eco.odb
 
 $(PNR)/4_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -51,10 +55,17 @@ $(PNR)/6_final.gds: $(BUILD)/stamps/gds.sha
 
 $(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
 	$(OPENROAD) -log $(LOGS)/7_eco.log flow/eco.tcl
+	$(OPENROAD_PYTHON) scripts/eco_apply.py $(PNR)/6_final.odb $(PNR)/7_eco_swaps.txt $(PNR)/7_eco.odb $(PNR)/7_eco.def
+	$(OPENROAD) -log $(LOGS)/7_eco_report.log flow/eco_report.tcl
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/7_eco.def --out $(PNR)/7_eco.gds \
 	    --log $(LOGS)/7_gds.log
 
-.PHONY: scan-stitch cts grt drt route gds eco layout
+$(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
+	$(OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl
+	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/8_eco_route.def \
+	    --out $(PNR)/8_eco_route.gds --log $(LOGS)/8_gds.log
+
+.PHONY: scan-stitch cts grt drt route gds eco eco-route layout
 scan-stitch: $(PNR)/4_scan_stitch.odb
 cts: $(PNR)/5_cts.odb
 grt: $(PNR)/6_1_grt.odb
@@ -62,4 +73,5 @@ drt: $(PNR)/6_2_route.odb
 route: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 eco: $(PNR)/7_eco.odb
+eco-route: $(PNR)/8_eco_route.odb
 layout: $(PNR)/6_final.gds

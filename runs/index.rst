@@ -189,3 +189,103 @@ that decided something.
      - 
      - 
      - cts.rst
+   * - route-4
+     - cts-5 database, routing before f036e92
+     - global route and repair, stopped in detailed route
+     - -75.4 (global route, repaired; -54.9 before)
+     - -7,737.6
+     - -31.6
+     - 0
+     - 
+     - 
+     - route.rst
+   * - grt-a to grt-c
+     - cts-5 database
+     - global route trials of layer adjustments
+     - -54.9 (grt-b, global route)
+     - -405.4
+     - -35.2
+     - 0 (grt-b); a and c not converged, stopped
+     - 
+     - 
+     - route.rst
+   * - route-5
+     - f036e92, c04cf3f
+     - detailed route, fill, extraction
+     - -161.4 (extracted)
+     - -26,539.5
+     - -17.3
+     - 0
+     - 5 (router, iteration 30)
+     - 6,571.8 (cells, sign-off)
+     - route.rst
+   * - trial sign-off
+     - route-4 global route, two router iterations, scratch build
+     - whole sign-off, 19 passed
+     - -176.3 (sign-off)
+     - 
+     - -20.1
+     - 
+     - 12,958 (router)
+     - 
+     - signoff.rst
+   * - signoff-1
+     - c04cf3f, route-5 (-D final=6_final)
+     - whole sign-off, 22 passed, recorded
+     - -161.4 (sign-off, SS)
+     - -26,540
+     - -17.3 (FF)
+     - 0
+     - 4 (sign-off routing), drc passed
+     - 6,571.8
+     - signoff.rst
+   * - eco-1
+     - c04cf3f
+     - routed ECO, stopped in its detailed route
+     - +5.6 (old parasitics)
+     - 
+     - 
+     - 
+     - 87,268 at 80% of iteration 0
+     - 
+     - route.rst
+   * - eco-2
+     - before eco-3
+     - threshold voltage ECO with registers
+     - +11.5 (extracted)
+     - 0
+     - -43.0
+     - 0
+     - 5
+     - 
+     - route.rst
+   * - eco-3
+     - before eco-4
+     - threshold voltage ECO, stopped: 393 nets lost their wires
+     - (+11.3, not valid)
+     - 
+     - 
+     - 
+     - 5
+     - 
+     - route.rst
+   * - eco-4
+     - committed with this record
+     - threshold voltage ECO applied in a session of its own, GDS
+     - +4.2 (extracted)
+     - 0
+     - -17.3
+     - 0
+     - 5
+     - 
+     - route.rst
+   * - signoff-2
+     - c649195, eco-4
+     - whole sign-off, 22 passed, recorded
+     - +4.2 (sign-off, SS)
+     - 0
+     - -17.3 (FF)
+     - 0
+     - 4 (sign-off routing), drc passed
+     - 6,571.8
+     - signoff.rst

@@ -209,18 +209,153 @@ route stage now only routes, checks antennas and times, and all repair is
 done by the ECO stage on extracted parasitics. Route-4 was stopped in its
 detailed route, and route-5 started from the unrepaired global route.
 
+Run route-5: the first finished detailed route
+----------------------------------------------
+
+Route-5 (commits f036e92 and c04cf3f, eight threads) starts from the cts-5
+database. The global route stage gave grt-b's result (594,464 um, 7 extra
+iterations, WNS -54.9 ps, TNS -405.4 ps, hold -35.2 ps, 238 s). The detailed
+route ran its 30 iterations in 1 h 31 min; the violation count after each::
+
+    27124 12106 13979 2440 1160 682 473 368 259 144 44 29 26 26 9 9 6 26 7 7 5 5 5 5 5 5 5 5 5
+    route: detailed route left 5 violations
+
+Route-3 had 37,181 after iteration 0 and took 54 minutes for its first three
+iterations against 41 here. The wire is 506,419 um (M2 59,992, M3 141,371,
+M4 105,735, M5 94,921, M6 62,637, M7 41,761) with 634,485 vias.
+
+All five violations lie at the inner corner of the L, within 3 um of
+(70.2, 70.2): three shorts on M2 and M3 between ``snp_addr[0]``, ``net6552``,
+``net9948`` and ``_06482_``, one short on M5, and one spacing of ``net6552``
+to the notch's edge. The notch's first pins start 2 um from the corner and
+the tag compare logic lies just west of it, so wires from both sides squeeze
+round the corner. Keeping the pins further from the corner is a floorplan
+change, left for the next pass; the ECO stage routes the nets of the last
+violations again.
+
+The finishing stage then met two problems, both found in a trial on a
+detailed route stopped after two iterations (its own scratch build):
+``filler_placement`` stopped with ``DPL-0050 No fillers found for RVTN``,
+since each gap takes fillers of its neighbours' threshold voltage and only
+the LVT fillers were offered; and sign-off's parasitics check found 829 nets
+without parasitics and its power check stopped with ``the parasitics do not
+fit the layout (pin cmp_single_thread_req[1]:20 not found)``. The 829 nets
+are the nets of output ports driven by a register that synthesis named after
+the port, so the register and the net share a name and a SPEF node
+``name:20`` reads as a pin of the register. The finishing stage now offers
+the fillers of all three flavours and renames those 829 nets (ports and
+registers keep their names); on the renamed trial database, sign-off's
+parasitics, power and equiv checks passed.
+
+Extracted timing of route-5 (``build/tcu/reports/detailed_route_summary.txt``)::
+
+    summary: cells 43456 setup_wns_ps -161.4 setup_tns_ps -26539.5 hold_wns_ps -17.3
+             setup_wns_ff_ps 312.0 hold_wns_ss_ps -5.0 hold_tns_ps -434.0 drc 5
+
+The extracted WNS is 106 ps below the global route's -54.9 ps. The worst
+path ends at ``lsu_st_done``: an ``OR5x1`` drives 22.9 fF (358 ps slew) and
+the path collects 1,312 ps of logic and wire. The second starts at
+``u_tags.g_line[13].thread_q``, whose clock pin sees a 150 ps edge: the
+register sits at y = 55 um, 65 um from the other 13 registers of its gated
+clock leaf and from the leaf's buffer, which are at y = 120 to 139 um.
+Sixteen clock leaves had register pins above 60 ps at SS (153 pins), all on
+gated clocks of the store skid, the load pipes' stages and three tag lines.
+The ECO stage repairs these.
+
+Run eco-1: a routed ECO that rerouted the whole block
+----------------------------------------------------
+
+The first ECO stage (now flow/eco_route.tcl, ``make eco-route``) read
+route-5's final database and SPEF, removed the fill, buffered the nine scan
+outputs, split the 28 clock nets whose register pins read over 55 ps at SS,
+and repaired slew, setup and hold::
+
+    eco: routed, setup WNS -161.4 ps, TNS -26539.5 ps, hold WNS -17.3 ps
+    eco: 28 clock nets split
+    [INFO RSZ-0051] Resized 78 instances: 20 up, 0 up match, 0 down, 58 VT
+    [INFO RSZ-0032] Inserted 621 hold buffers.
+    eco: 5 nets with router violations added
+    eco: 799 cells changed, wires of 940 nets destroyed
+
+(Its first try, without locking the unchanged cells during legalization,
+changed 18,093 cells and destroyed the wires of 30,828 nets; it was stopped
+and the lock added.) The splits alone took the setup WNS from -161.4 to
+-134.6 ps, and the repair met setup on the old parasitics (+5.6 ps). Its
+detailed route, though, did not route only the 940 nets: the first iteration
+ran over the whole die as in a full route, with the violation count rising
+to 87,268 at 80% of it, three times route-5's first iteration. The run was
+stopped after 45 minutes, since it would not end within this pass. The
+script stays in the repository as ``make eco-route``, outside the sign-off
+chain; why the router treats the kept wires so is open.
+
+Runs eco-2 to eco-4: threshold voltage swaps in place
+------------------------------------------------------
+
+A cell of another threshold voltage has the same outline and pins in the
+kit, so swapping it changes no wire. The ECO stage (flow/eco.tcl) now only
+runs ``repair_timing -setup -sequence vt_swap -skip_last_gasp`` on route-5's
+extracted parasitics and checks that no cell was added, moved or resized.
+Eco-2 and eco-3 then filled the rows again (the fillers follow their
+neighbours' implant) and extracted; eco-4 keeps route-5's fill.
+A trial on route-5 without ``-skip_last_gasp`` also sized up 7 cells, which
+would have needed routing.
+
+Eco-2 swapped registers too (188 swaps). Setup was met, but hold at FF fell
+from -17.3 to -43.0 ps, since a faster register shortens the scan path to
+the next register of its chain, which has no logic between::
+
+    summary: cells 43456 setup_wns_ps 11.5 setup_tns_ps 0.0 hold_wns_ps -43.0 ...
+    -43.0   slack (VIOLATED)   u_tags.g_line[13].thread_q (now SDFHx1_ASAP7_75t_SL) to u_tags.g_line[8].thread_q/SI
+
+Eco-3 kept the 6,883 registers out of the swaps::
+
+    [INFO RSZ-0051] Resized 152 instances: 0 up, 0 up match, 0 down, 152 VT
+    summary: cells 43456 setup_wns_ps 11.3 setup_tns_ps 0.0 hold_wns_ps -13.5 setup_wns_ff_ps 312.2
+             hold_wns_ss_ps -4.8 hold_tns_ps -422.2 drc 5 runtime_s 267
+
+Its sign-off run found what the stage's own summary did not::
+
+    FAIL  parasitics   0 of 3 items passed, 240 s
+            fail SS: 393 of 44592 loaded nets have no or partial parasitics (unrouted or open?): _00008_, ...
+
+In 7_eco.odb those 393 nets, the nets around the swapped cells, had no wire
+left (6_final.odb: every signal net routed). The swaps were made by the
+resizer with the global route opened, since without it the resizer crashes
+in the global router's callback (``grt::GlobalRouter::addDirtyNet``, signal
+11), and that callback dropped the wires. The stage's own timing read those
+nets without wire capacitance, so its +11.3 ps was optimistic. That run was
+stopped and its figures are not used.
+
+Eco-4 (the committed stage) chooses the swaps in the same way, writes them
+to a list, and applies them in a session of its own (scripts/eco_apply.py),
+where no router is loaded; that script fails if any routed net loses its
+wire. A third session writes the netlists, picture and SPEF. In a trial of
+one swap (``_48822_`` to ``INVx1_ASAP7_75t_SL``) in such a session, both of
+its nets kept their wires. Eco-4::
+
+    eco: 152 threshold voltage swaps written to build/tcu/7_eco_swaps.txt
+    eco_apply: 152 swaps applied, 44592 routed nets kept their wires
+    summary: cells 43456 swaps 152 setup_wns_ps 4.2 setup_tns_ps 0.0 hold_wns_ps -17.3
+             setup_wns_ff_ps 312.0 hold_wns_ss_ps -5.0 hold_tns_ps -434.0 drc 5 runtime_s 201
+
+Setup is met at SS on the flow's own extraction (+4.2 ps from -161.4 ps);
+hold is as after route-5. Given a swap list whose old master is wrong,
+scripts/eco_apply.py stops with ``eco_apply: FAIL place8141 is
+BUFx2_ASAP7_75t_L, not WRONG_MASTER``. The hold misses, the slow clock
+edges, the scan output buffers and the five router violations remain for a
+routed ECO; runs/signoff.rst gives the sign-off of this database.
+
+.. image:: route.png
+   :width: 480
+   :alt: Routed layout of tcu after the threshold voltage ECO (run eco-4)
+
 Open
 ----
 
-No detailed route has finished yet, so there is no routed database, GDS,
-extracted timing, ECO result or whole sign-off run of this block. The next
-steps are a lower placement density over the tag array, so that its compare
-logic spreads into the lightly used areas around it, and a layer assignment
-that sends the long nets to M5 to M7. The RC correlation check
-then compares the estimates with the first routed, extracted database.
-
-The netlist of the cts-4 database does not compile in Icarus Verilog, because
-the tree's delay buffers and their nets had the same names
-(``u_snap_ram1_u_macro_clock_delay_1_19309``). The reset and scan shift
-simulations therefore failed on it. flow/cts.tcl now names those nets
-differently, and that change has not yet been carried through routing.
+- The five router violations at the inner corner of the L (route-5). The
+  proposed fix is to start the notch's pins further from the corner.
+- A routed ECO that does not reroute the whole block (eco-1), for hold
+  buffers, clock splits and scan output buffers.
+- The global route and extraction disagree by 106 ps (check-rc and
+  check-margins in signoff/pending): the layer capacitances of the estimate
+  read 11 to 33% low on M3 to M7.

@@ -1,0 +1,122 @@
+Sign-off runs
+=============
+
+Each run is ``signoff run signoff/tcu.toml`` in full, in both modes, unless
+it says otherwise. The figures of a run made with ``--record`` are in
+runs/signoff.csv.
+
+Trial sign-off on an unfinished route
+-------------------------------------
+
+To learn every class of miss and the tools' run times before the first
+finished route, a scratch build routed the global route of route-4 in detail
+for two iterations only (12,958 router violations left), filled it and ran
+the whole sign-off on it with ``-D final=6_final`` and three cores. It took
+about 42 minutes. The result, from its last line::
+
+    SIGNOFF FAIL tcu (not signed off): 19 passed; failed: routing, power, ir, drc,
+    lvs, parasitics, slack, clocks, electrical, record; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+Lock, placement, grid, size, structure, design, equiv, crossings, corners,
+coverage, macros, bench, exceptions, constrained, sdc, gatesim, mutants, rtl
+and goals passed. Of the misses, routing, drc and lvs (513 shorts) follow
+from the unfinished route. The others, with the fix each led to:
+
+- parasitics: 829 of 44,592 nets without parasitics; power and ir: ``the
+  parasitics do not fit the layout (pin cmp_single_thread_req[1]:20 not
+  found)``. The 829 nets are those of output ports driven by registers of the
+  port's name (runs/route.rst, route-5). Fixed in the finishing stage: on a
+  copy of the trial database with those nets renamed, ``--only
+  parasitics,power,ir,equiv`` passed parasitics (3 of 3), power (68.9 mW)
+  and equiv, and ir failed by a little::
+
+      FAIL  ir           0 of 2 items passed, 673 s
+              fail drop/VDD: 3.0124 % (at most 3), 21.1 mV at u_mask_ram0.u_macro (47.212, 10.704)
+              fail drop/VSS: 3.077 % (at most 3), 21.5 mV at u_mask_ram0.u_macro (47.212, 9.936)
+
+- electrical: ``port_buffers: 9 ports meet logic with no buffer or pad
+  between: scan_out[0] ...``. The stitch drives each scan output from its
+  gating AND. Fixed in the ECO stage, which puts a buffer beside each scan
+  output port.
+- clocks: ``slew/func/TT: 184.67 ps (at most 60),
+  u_tags.g_line[13].thread_q/CLK; 139 of 6795 pins over``. Fixed in the ECO
+  stage, which gives the slow register pins of a clock net a buffer of their
+  own (runs/route.rst, route-5).
+- slack and electrical slew: setup -176.3 ps and hold -20.1 ps at FF on the
+  unfinished route, 310 slew misses at SS. These are the ECO stage's work.
+- record: no row in runs/signoff.csv yet.
+
+The run also showed what sign-off's DRC reads: the deck runs on 45 of the
+die's 225 windows (another draw with ``--seed``), and 31,837 markers of 20
+rules that the kit's own blocks also break are not judged.
+
+Run signoff-1: route-5
+----------------------
+
+``signoff run signoff/tcu.toml -D final=6_final -j 6 --record`` on route-5's
+final database (commit c04cf3f), before any ECO::
+
+    SIGNOFF FAIL tcu (not signed off): 22 passed; failed: routing, ir, lvs, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Parasitics and power passed, so the renamed port nets cured the trial's
+misses. Setup missed at SS (-161.4 ps, 484 endpoints, snoop_line_addr[43] to
+lsu_st_done), the same figure as the flow's own extraction; drc passed. Its
+figures were written to runs/signoff.csv and then replaced by signoff-2's.
+
+Run signoff-2: eco-4
+--------------------
+
+``signoff run signoff/tcu.toml -j 8 --record`` on the ECO database of
+eco-4 (commit c649195), the default ``final = "7_eco"``, both modes, SS, TT
+and FF, extracted by sign-off itself::
+
+    SIGNOFF FAIL tcu (not signed off): 22 passed; failed: routing, ir, lvs, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending rows of the six failed checks were written after this run
+started, so it read FAIL rather than OPEN. Slack by mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.0042
+     - +0.2359
+     - +0.3124
+     - -0.0069
+     - -0.0121
+     - -0.0173
+   * - shift
+     - +0.4825
+     - +0.7300
+     - +0.8640
+     - -0.0069
+     - -0.0121
+     - -0.0173
+
+Failed items, from its output::
+
+    fail hold/func/FF: -0.017289 ns (at least 0), u_drain.cur_tag[5]/QN to u_tags.g_line[4].thread_q/SI; 134 of 14448 endpoints miss, by 0.4455 ns in all
+    fail slew/func/TT: 159.88 ps (at most 60), u_tags.g_line[4].thread_q/CLK; 139 of 6795 pins over
+    fail slew/func/SS: 222 pins over; worst scan_out6_gate/A 0.5751 ns (at most 0.32), scan_out7_gate/A 0.5693 ns (at most 0.32)
+    fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_out[0], ...
+    fail shorts: 4 shorts: net6552 to snp_addr[0] on M2 at 70.191 70.119 um, _06482_ to net9948 on M3 ..., _06216_ to _06419_ on M5 at 67.932 69.804 um
+    fail shorts: 2 shorts: _06482_ to net6552 to net9948 to snp_addr[0], _06216_ to _06419_     (lvs)
+    fail drop/VDD: 3.0123 % (at most 3), 21.1 mV at u_mask_ram0.u_macro (47.212, 10.704)
+    fail drop/VSS: 3.0769 % (at most 3), 21.5 mV at u_mask_ram0.u_macro (47.212, 9.936)
+
+Figures: 43,447 placed cells, 6,571.8 um2 of cells and 1,898.2 um2 of
+macros, 506,420 um of signal wire and 634,485 vias, power 68.9 mW at TT on
+the workload (macros 62.5 mW), IR drop 3.08%, port skew 28.1 ps at SS, DRC 0
+judged markers (45 of 225 windows, 32,808 markers in rules that stock blocks
+break too), no antenna rules in the kit. The run took about 27 minutes on
+eight cores.

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 placed cells; a ceiling of twice that
+# reference for the size check, twice the planned 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -95,3 +95,8 @@ min = 32
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 6
+
+# outline at RTL freeze, 52% utilization of the L: 140.40 um square bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 19713

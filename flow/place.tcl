@@ -16,6 +16,9 @@ repair_scan_enable
 # Repair slew, capacitance and fanout
 repair_design
 
+# Repair setup to the placement margin
+repair_timing -setup -setup_margin $margin(placement) -repair_tns 100 -skip_last_gasp
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -26,6 +26,7 @@ if {[llength $sdc_warnings] > 0} {
 
 # Set wire RC and cells to avoid
 source $tech(rc)
+source $tech(margins)
 # Cells without Liberty, such as taps and fill, are never used by the
 # resizer, so only Liberty cells are named.
 set dont_use {}

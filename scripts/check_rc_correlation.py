@@ -5,10 +5,10 @@ import os
 import re
 import sys
 import tomllib
-from collections import Counter
-
-import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layer_rc  # noqa: E402
 
 
 def fail(message):
@@ -92,30 +92,9 @@ tcl(f"read_spef {args.spef}")
 extracted_slack = worst_slack()
 print(f"check_rc_correlation: worst setup slack extracted {extracted_slack:.1f} ps")
 
-dbu = block.getDbUnitsPerMicron()
-extracted = Counter()
-length = Counter()
-for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-        continue
-    wire = net.getWire()
-    shape = odb.dbShape()
-    for segment in net.getRSegs():
-        wire.getShape(segment.getShapeId(), shape)
-        if not shape.isVia():
-            extracted[shape.getTechLayer().getName()] += segment.getTotalCapacitance(0)
-
-    # Sum the centre lines of the wire segments
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            piece = path_shape.shape
-            if not piece.isVia():
-                length[piece.getTechLayer().getName()] += (max(piece.getDX(), piece.getDY())
-                                                           - min(piece.getDX(), piece.getDY())) / dbu
+measured = layer_rc.measure(block)
+extracted = {layer: measured.capacitance(layer) for layer in measured.ground}
+length = {layer: measured.total_length(layer) for layer in measured.ground}
 if not extracted:
     fail("extraction gave no segments")
 
@@ -124,10 +103,10 @@ limit = limits["capacitance_max_error_percent"]
 misses = []
 print(f"check_rc_correlation: {'layer':<6} {'length um':>10} {'estimated fF':>13} {'extracted fF':>13} {'error %':>8}")
 for layer in limits["layers"]:
-    estimate = capacitance[layer] * length[layer]
-    if extracted[layer] <= 0:
+    estimate = capacitance[layer] * length.get(layer, 0)
+    if extracted.get(layer, 0) <= 0:
         misses.append(f"{layer} has no extracted wire")
-        print(f"check_rc_correlation: {layer:<6} {length[layer]:>10.1f} {estimate:>13.1f} {'none':>13}")
+        print(f"check_rc_correlation: {layer:<6} {length.get(layer, 0):>10.1f} {estimate:>13.1f} {'none':>13}")
         continue
     error = 100 * (estimate - extracted[layer]) / extracted[layer]
     print(f"check_rc_correlation: {layer:<6} {length[layer]:>10.1f} {estimate:>13.1f} "

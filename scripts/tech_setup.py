@@ -95,6 +95,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", default="flow/tech.toml")
     parser.add_argument("--dont-use", default="flow/dont_use.txt")
+    parser.add_argument("--rc-fit", default="flow/rc_fit.toml")
+    parser.add_argument("--margins", default="flow/stage_margins.toml")
     parser.add_argument("--out", default="build/tech")
     args = parser.parse_args()
 
@@ -184,9 +186,23 @@ def main():
         for cell in sorted(removed):
             handle.write(cell + "\n")
 
-    # Write the RC table
+    # Take the layers that extraction was fitted on
     rc = config["rc"]
-    layers = rc["layer"]
+    layers = dict(rc["layer"])
+    vias = dict(rc["via"])
+    wires = dict(rc["wire"])
+    if os.path.isfile(args.rc_fit):
+        with open(args.rc_fit, "rb") as handle:
+            fitted = tomllib.load(handle)
+        for layer, value in fitted["layer"].items():
+            if layer not in layers:
+                fail(f"{args.rc_fit}: unknown layer {layer}")
+            layers[layer] = value
+        vias.update(fitted["via"])
+        wires.update(fitted["wire"])
+        print(f"tech_setup: layer RC of {', '.join(fitted['layer'])} fitted on run {fitted['run']}")
+
+    # Write the RC table
     for number in range(1, 10):
         if f"M{number}" not in layers:
             fail(f"no RC for layer M{number}")
@@ -196,16 +212,27 @@ def main():
         for layer, (resistance, capacitance) in layers.items():
             handle.write(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n")
         handle.write("\n")
-        for via, resistance in rc["via"].items():
+        for via, resistance in vias.items():
             handle.write(f"set_layer_rc -via {via} -resistance {resistance:.6g}\n")
         handle.write("\n")
-        for kind, value in rc["wire"].items():
+        for kind, value in wires.items():
             if isinstance(value, str):
                 if value not in layers:
                     fail(f"wire RC of {kind} names an unknown layer {value}")
                 handle.write(f"set_wire_rc -{kind} -layer {value}\n")
             else:
                 handle.write(f"set_wire_rc -{kind} -resistance {value[0]:.6g} -capacitance {value[1]:.6g}\n")
+
+    # Write the stage margins
+    with open(args.margins, "rb") as handle:
+        margins = tomllib.load(handle)
+    margin_file = os.path.join(args.out, "margins.tcl")
+    with open(margin_file, "w") as handle:
+        handle.write("# Stage margins in ps\n\n")
+        for stage, settings in margins.items():
+            handle.write(f"set margin({stage}) {settings['margin_ps']}\n")
+            if "hold_margin_ps" in settings:
+                handle.write(f"set margin(hold) {settings['hold_margin_ps']}\n")
 
     # Write the file list for the flow
     lefs = [tech_lef] + cell_lefs + macro_lefs
@@ -239,6 +266,7 @@ def main():
         handle.write(f"set tech(vt_classes) {setup['vt_classes']}\n")
         handle.write(f"set tech(dont_use) {setup['dont_use']}\n")
         handle.write(f"set tech(rc) {setup['rc']}\n")
+        handle.write(f"set tech(margins) {os.path.abspath(margin_file)}\n")
     os.replace(tcl_file + ".tmp", tcl_file)
     print(f"tech_setup: wrote {tcl_file}")
 

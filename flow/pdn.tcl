@@ -11,19 +11,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M8 and M9 carry the current, and M7 straps under the M9 ones bring it down
-# to M6. The 21.6 um pitch holds the static drop to about 11 mV of the 21 mV
-# (3% of 0.7 V) that each rail may lose, with 90 mA a rail (32 mA for the nine
-# macros, 57 mA for 40 mW of cells) over the core L. M7 between M8 crossings
-# and M6 between M7 straps take most of it, and both grow with the pitch
-# cubed, so 27 um would already pass the limit.
+# to M6. The macros draw 62.5 mW at TT on the workload (run signoff-2), about
+# 10 mA each, not the 2.5 mW planned, and at a 21.6 um pitch the drop reached
+# 3.08% at the mask macros by the south edge. M7 between M8 crossings and M6
+# between M7 straps take most of the drop, and both grow faster than the
+# pitch, so the pitch is halved to 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 
 # Connect the core layers
 # V6 and V8 arrays need wider cut pitches than pdngen's default, which break

@@ -18,7 +18,7 @@ LOGS := $(PNR)/logs
 #   3_scan.odb       scan flops swapped in
 #   4_1_global.odb   global placement, where the CI flow ends
 #   4_place.odb      repaired and legal placement
-$(eval $(call stamp,floorplan,flow/floorplan.tcl scripts/place_pins.py scripts/place_macros.py flow/tapcell.tcl $(NETLIST) $(BUILD)/tech/tech.tcl,$(NETLIST)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/check_limits.toml scripts/place_pins.py scripts/place_macros.py flow/tapcell.tcl $(NETLIST) $(BUILD)/tech/tech.tcl,$(NETLIST)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(PNR)/2_floorplan.odb))
 $(eval $(call stamp,scan,scripts/scan_swap.py $(PNR)/3_pdn.odb))
 $(eval $(call stamp,global,flow/global_place.tcl flow/timing.tcl flow/scan_enable.tcl $(SDC) $(wildcard constraints/*.sdc) $(PNR)/3_scan.odb,$(SDC)))

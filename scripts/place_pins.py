@@ -3,11 +3,14 @@
 import math
 import re
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
 
 source, target = sys.argv[1:3]
+with open("flow/check_limits.toml", "rb") as handle:
+    clearance_um = tomllib.load(handle)["floorplan"]["notch_corner_clearance_um"]
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -54,13 +57,16 @@ def take(patterns):
 # Assign the ports to edges
 # Each edge runs from start to end along the die boundary, with the die's
 # inside on the side given by inward. Addresses and controls sit at the inner
-# corner, next to the tags; data runs away from it.
+# corner, next to the tags; data runs away from it. The notch edges start
+# clear of the inner corner, where the wires of both edges would otherwise
+# meet.
 corner_gap = 2 * dbu
+notch_gap = round(clearance_um * dbu)
 edges = [
     {
         "name": "notch west",
         "layers": ("M4", "M6"),
-        "start": (half, half + corner_gap),
+        "start": (half, half + notch_gap),
         "end": (half, side - corner_gap),
         "inward": (-1, 0),
         "pins": take([r"snp_valid", r"snp_threads", r"snp_addr",
@@ -71,7 +77,7 @@ edges = [
     {
         "name": "notch south",
         "layers": ("M5", "M7"),
-        "start": (half + corner_gap, half),
+        "start": (half + notch_gap, half),
         "end": (side - corner_gap, half),
         "inward": (0, -1),
         "pins": take([r"lsu_ld[01]_(valid|ready|thread|id|size|addr)",
@@ -151,5 +157,12 @@ for edge in edges:
         pin.setPlacementStatus("FIRM")
     print(f"place_pins: {len(pins)} pins on the {edge['name']} edge "
           f"({'/'.join(edge['layers'])}), {step / dbu:.3f} um apart")
+
+# Keep cells off the inner corner
+core = block.getCoreArea()
+inner = half - (die.xMax() - core.xMax())
+odb.dbBlockage_create(block, inner - notch_gap, inner - notch_gap, inner, inner)
+print(f"place_pins: notch pins start {clearance_um} um from the inner corner, "
+      f"cells kept off the {clearance_um} um square inside it")
 
 design.writeDb(target)

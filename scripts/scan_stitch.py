@@ -1,5 +1,7 @@
 # Scan chain stitching of tcu
 
+import bisect
+import math
 import os
 import sys
 import time
@@ -129,7 +131,7 @@ named = sorted(inst.getName() for inst in flops if "_sync.first_stage" in inst.g
 if named != sorted(second_stage):
     fail(f"synchronizers found by structure {sorted(second_stage)} differ from those by name {named}")
 
-# Split the clk flops into strips of equal count, west to east
+# Split the clk flops into sectors of equal count around the scan ports
 # Each synchronizer pair moves as one unit, so that a first stage is always
 # followed by its own second stage and never ends a chain.
 followers = set(second_stage.values())
@@ -149,8 +151,34 @@ def size(group):
     return sum(len(members(inst)) for inst in group)
 
 
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def port_centre(name):
+    term = block.findBTerm(name)
+    if term is None or term.getNet() is None:
+        fail(f"no port {name}")
+    return centre(term)
+
+
+scan_ports = [f"scan_{side}[{index}]" for side in ("in", "out") for index in range(clk_chains + 1)]
+hub = tuple(sum(port_centre(name)[axis] for name in scan_ports) // len(scan_ports) for axis in (0, 1))
+print(f"scan_stitch: scan ports centred at ({hub[0] / dbu:.1f}, {hub[1] / dbu:.1f})")
+
+
+def bearing(inst):
+    x, y = centre(inst)
+    return math.atan2(y - hub[1], x - hub[0])
+
+
+def reach(inst):
+    x, y = centre(inst)
+    return math.hypot(x - hub[0], y - hub[1])
+
+
 regions = []
-ordered = sorted(units["clk"], key=lambda inst: centre(inst))
+ordered = sorted(units["clk"], key=bearing)
 total = size(ordered)
 start = 0
 for index in range(clk_chains):
@@ -165,28 +193,103 @@ for index in range(clk_chains):
 regions.append(("pclk", units["pclk"]))
 
 
-# Order each region as a U: down its west half, then up its east half
-# Both ends then lie at the north, where the scan ports are.
-def serpentine(group, downward):
+# Order each sector as a U: out from the ports along its west half, back along its east half
+# Both ends then lie at the scan ports, so no chain net crosses the block.
+def rings(group, outward, turn_last):
     bands = {}
     for inst in group:
-        x, y = centre(inst)
-        bands.setdefault(y // band_height, []).append(inst)
+        bands.setdefault(int(reach(inst) // band_height), []).append(inst)
+    numbers = sorted(bands, reverse=not outward)
     order = []
-    for number, band in enumerate(sorted(bands, reverse=downward)):
-        order += sorted(bands[band], key=lambda inst: centre(inst)[0], reverse=number % 2 == 1)
+    for position, band in enumerate(numbers):
+        step = len(numbers) - 1 - position if turn_last else position
+        order += sorted(bands[band], key=bearing, reverse=step % 2 == 1)
     return order
 
 
 chains = []
-for domain, group in regions:
-    group = sorted(group, key=lambda inst: centre(inst)[0])
+for index, (domain, group) in enumerate(regions):
+    group = sorted(group, key=bearing)
     middle = len(group) // 2
-    order = serpentine(group[:middle], True) + serpentine(group[middle:], False)
+    order = rings(group[:middle], True, True) + rings(group[middle:], False, False)
+
+    # End on the unit nearest the scan output
+    port = port_centre(f"scan_out[{index}]")
+    last = min(order, key=lambda inst: distance(centre(members(inst)[-1]), port))
+    order.remove(last)
+    order.append(last)
     chain = []
     for inst in order:
         chain += members(inst)
     chains.append((domain, chain))
+
+
+# Find a free place on a row near a point
+# Cells added here join the occupancy at once, so that no two of them are
+# given the same sites.
+search_radius = int(20 * dbu)
+occupied = {}
+rows = sorted(block.getRows(), key=lambda row: row.getBBox().yMin())
+row_floors = sorted({row.getBBox().yMin() for row in rows})
+row_height = rows[0].getBBox().dy()
+
+
+def occupy(x_min, y_min, x_max, y_max):
+    for floor in row_floors[bisect.bisect_left(row_floors, y_min - row_height + 1):]:
+        if floor >= y_max:
+            break
+        occupied.setdefault(floor, []).append((x_min, x_max))
+
+
+for inst in block.getInsts():
+    if inst.isPlaced():
+        box = inst.getBBox()
+        occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    occupy(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def free_place(master, target):
+    best = None
+    for row in sorted(rows, key=lambda row: abs(row.getBBox().yMin() + row.getBBox().dy() // 2 - target[1])):
+        box = row.getBBox()
+        rise = abs(box.yMin() + box.dy() // 2 - target[1])
+        if rise > search_radius or (best is not None and rise >= best[0]):
+            break
+        if box.dy() != master.getHeight() or box.xMax() < target[0] - search_radius \
+                or box.xMin() > target[0] + search_radius:
+            continue
+        site = row.getSite().getWidth()
+        low = max(box.xMin(), target[0] - search_radius)
+        high = min(box.xMax(), target[0] + search_radius)
+        blocked = sorted(span for span in occupied.get(box.yMin(), []) if span[1] > low and span[0] < high)
+        x = box.xMin() + -(-(low - box.xMin()) // site) * site
+        while x + master.getWidth() <= high:
+            clash = next((x_max for x_min, x_max in blocked if x_min < x + master.getWidth() and x_max > x), None)
+            if clash is None:
+                cost = abs(x + master.getWidth() // 2 - target[0]) + rise
+                if best is None or cost < best[0]:
+                    best = (cost, x, box.yMin(), row.getOrient())
+                x += site
+            else:
+                x = box.xMin() + -(-(clash - box.xMin()) // site) * site
+    if best is None:
+        fail(f"no free place for {master.getName()} near ({target[0] / dbu:.1f}, {target[1] / dbu:.1f})")
+    _, x, y, orient = best
+    occupy(x, y, x + master.getWidth(), y + master.getHeight())
+    return x, y, orient
+
+
+def add_cell(master, name, pins, target):
+    inst = odb.dbInst.create(block, master, name)
+    for pin, net in pins.items():
+        inst.findITerm(pin).connect(net)
+    x, y, orient = free_place(master, target)
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    return inst
 
 
 # Connect each chain from scan_in[k] to scan_out[k]
@@ -197,24 +300,44 @@ def port_net(name):
     return term.getNet()
 
 
-def add_buffer(name, input_net, output_net, location):
-    buffer = odb.dbInst.create(block, port_buffer, name)
-    buffer.findITerm("A").connect(input_net)
-    buffer.findITerm("Y").connect(output_net)
-    buffer.setLocation(*location)
-    buffer.setPlacementStatus("PLACED")
-    return buffer
+# Repeat a long link along its L
+# A link that jumps a macro or the notch would leave a flop driving up to
+# 110 um of wire besides its own loads, so the first buffer goes beside the
+# flop and one more every repeat_length. The bend is put where there are
+# rows, because the notch and the macros have none.
+repeat_length = int(40 * dbu)
+repeaters = []
 
 
-def port_location(term):
-    box = term.getBBox()
-    core = block.getCoreArea()
-    x = min(max(box.xMin(), core.xMin()), core.xMax() - port_buffer.getWidth())
-    y = min(max(box.yMin(), core.yMin()), core.yMax() - port_buffer.getHeight())
-    return x, y
+def on_row(point):
+    return any(row.getBBox().xMin() <= point[0] <= row.getBBox().xMax()
+               and row.getBBox().yMin() <= point[1] <= row.getBBox().yMax() for row in rows)
+
+
+def repeat(index, net, start, end):
+    length = distance(start, end)
+    if length <= repeat_length:
+        return net
+    bend = (end[0], start[1]) if on_row((end[0], start[1])) else (start[0], end[1])
+    first = distance(start, bend)
+    for along in range(0, length, repeat_length):
+        if along <= first:
+            leg_start, leg_end, offset = start, bend, along
+        else:
+            leg_start, leg_end, offset = bend, end, along - first
+        span = max(distance(leg_start, leg_end), 1)
+        target = (leg_start[0] + (leg_end[0] - leg_start[0]) * offset // span,
+                  leg_start[1] + (leg_end[1] - leg_start[1]) * offset // span)
+        name = f"scan_chain{index}_repeater{len(repeaters)}"
+        output = odb.dbNet.create(block, f"{name}_out")
+        repeaters.append(add_cell(port_buffer, name, {"A": net, "Y": output}, target))
+        net = output
+    return net
 
 
 wire_length = 0
+tails = []
+port_cells = []
 for index, (domain, chain) in enumerate(chains):
     scan_in = port_net(f"scan_in[{index}]")
     scan_out = port_net(f"scan_out[{index}]")
@@ -223,10 +346,10 @@ for index, (domain, chain) in enumerate(chains):
     if scan_in.getITerms():
         fail(f"scan_in[{index}] already has loads")
     head = odb.dbNet.create(block, f"scan_in{index}_buffered")
-    add_buffer(f"scan_in{index}_buffer", scan_in, head,
-               port_location(block.findBTerm(f"scan_in[{index}]")))
+    port_cells.append(add_cell(port_buffer, f"scan_in{index}_buffer", {"A": scan_in, "Y": head},
+                               port_centre(f"scan_in[{index}]")))
 
-    # Replace the tie on the scan output with a buffer
+    # Replace the tie on the scan output
     for term in list(scan_out.getITerms()):
         tie = term.getInst()
         if not tie.getMaster().getName().startswith("TIELO"):
@@ -235,33 +358,38 @@ for index, (domain, chain) in enumerate(chains):
 
     # Thread SI through the chain
     previous = head
-    previous_place = centre(block.findBTerm(f"scan_in[{index}]"))
+    previous_place = centre(port_cells[-1])
+    longest = 0
     for inst in chain:
+        place = centre(inst)
+        wire_length += distance(place, previous_place)
+        longest = max(longest, distance(place, previous_place))
+        previous = repeat(index, previous, previous_place, place)
         inst.findITerm("SI").disconnect()
         inst.findITerm("SI").connect(previous)
-        place = centre(inst)
-        wire_length += abs(place[0] - previous_place[0]) + abs(place[1] - previous_place[1])
         previous_place = place
         previous = inst.findITerm("QN").getNet()
         if previous is None:
             previous = odb.dbNet.create(block, f"{inst.getName()}_scan_qn")
             inst.findITerm("QN").connect(previous)
-    place = centre(block.findBTerm(f"scan_out[{index}]"))
-    wire_length += abs(place[0] - previous_place[0]) + abs(place[1] - previous_place[1])
+    port = port_centre(f"scan_out[{index}]")
+    wire_length += distance(port, previous_place)
+    tails.append(distance(port, previous_place))
 
-    # Gate the scan output with scan_en
+    # Gate the scan output with scan_en, behind a port buffer
     # The chain's last flops have no reset, so an ungated scan_out would be
     # unknown after reset. Gated, it reads 0 in functional mode, like the tie.
-    gate = odb.dbInst.create(block, output_gate, f"scan_out{index}_gate")
+    gated = odb.dbNet.create(block, f"scan_out{index}_gated")
+    buffer = add_cell(port_buffer, f"scan_out{index}_buffer", {"A": gated, "Y": scan_out}, port)
+    gate = add_cell(output_gate, f"scan_out{index}_gate", {"B": port_net("scan_en"), "Y": gated}, centre(buffer))
+    previous = repeat(index, previous, previous_place, centre(gate))
     gate.findITerm("A").connect(previous)
-    gate.findITerm("B").connect(port_net("scan_en"))
-    gate.findITerm("Y").connect(scan_out)
-    gate.setLocation(*port_location(block.findBTerm(f"scan_out[{index}]")))
-    gate.setPlacementStatus("PLACED")
+    port_cells += [buffer, gate]
     head_place = [value / dbu for value in centre(chain[0])]
     tail_place = [value / dbu for value in centre(chain[-1])]
     print(f"scan_stitch: chain {index} on {domain}, {len(chain)} flops, "
-          f"from ({head_place[0]:.1f}, {head_place[1]:.1f}) to ({tail_place[0]:.1f}, {tail_place[1]:.1f})")
+          f"from ({head_place[0]:.1f}, {head_place[1]:.1f}) to ({tail_place[0]:.1f}, {tail_place[1]:.1f}), "
+          f"{tails[-1] / dbu:.1f} um from its last flop to scan_out[{index}], longest link {longest / dbu:.1f} um")
 
 # Check that every scan flop sits in exactly one chain
 stitched = Counter(inst.getName() for _, chain in chains for inst in chain)
@@ -287,10 +415,21 @@ with open(report, "w") as out:
             out.write(f"{index}\t{position}\t{inst.getName()}\t{domain}\tyes\n")
 print(f"scan_stitch: chains written to {report}")
 
-# Legalize the port buffers and connect their supplies
+# Connect supplies and check legality
+# The added cells are already on free sites, so the placer should move
+# nothing. A move would mean the search above missed an obstruction.
 design.evalTclString("global_connect")
+added = port_cells + repeaters
+placed = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in added}
 design.evalTclString("detailed_placement")
+moved = [inst.getName() for inst in added if (inst.getLocation(), inst.getOrient()) != placed[inst.getName()]]
+if moved:
+    fail(f"the placer moved {len(moved)} of the added cells, for example {moved[0]}")
+print(f"scan_stitch: {len(repeaters)} repeaters on links over {repeat_length / dbu:.0f} um")
 design.evalTclString("check_placement -verbose")
+for inst in port_cells:
+    x, y = inst.getLocation()
+    print(f"scan_stitch: {inst.getName()} at ({x / dbu:.3f}, {y / dbu:.3f}) {inst.getOrient()}")
 design.writeDb(target)
 
 # Write the stage summary
@@ -302,4 +441,6 @@ with open(os.path.join(os.path.dirname(report), "scan_stitch_summary.txt"), "w")
     out.write(f"chain_max {max(lengths[:clk_chains])}\n")
     out.write(f"chain_pclk {lengths[-1]}\n")
     out.write(f"chain_wire_um {wire_length / dbu:.0f}\n")
+    out.write(f"tail_max_um {max(tails) / dbu:.1f}\n")
+    out.write(f"repeaters {len(repeaters)}\n")
     out.write(f"runtime_s {time.time() - started:.0f}\n")

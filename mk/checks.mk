@@ -109,18 +109,31 @@ checks-bad-rc: $(ROUTED_DATABASE)
 	    --setup $(TIMING_SETUP) --rc $(LAYER_RC) $(CHECK_CASES)/rc_m3_high.tcl \
 	    --spef $(CHECKS)/bad/rc/extracted.spef,FAIL M3 estimate)
 
-checks-bad-clock: $(CTS_DATABASE)
+# Small clock tree with one data bank, built from the technology set-up alone
+CLOCK_SMALL := $(CHECKS)/clock_small/clock_small.odb
+CLOCK_SMALL_PYTHON := BUILD=$(BUILD) SDC=$(CHECK_CASES)/clock_small.sdc timeout 300 openroad -python -exit -threads 2
+
+$(CLOCK_SMALL): $(CHECK_CASES)/clock_small.tcl $(CHECK_CASES)/clock_small.sdc $(BUILD)/tech/tech.tcl
+	@mkdir -p $(dir $@)
+	BUILD=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OUT=$@ timeout 300 \
+	    openroad -exit -no_init -threads 2 -log $(CHECKS)/clock_small/clock_small.log $(CHECK_CASES)/clock_small.tcl >/dev/null
+
+# The small tree must pass as built, so that the late bank is the only fault
+checks-bad-clock: $(CLOCK_SMALL)
+	@echo "checks-bad: clock_small"
 	@mkdir -p $(CHECKS)/bad
-	DB=$(CTS_DATABASE) OUT=$(CHECKS)/bad/clock_macro_late.odb \
-	    openroad -python -exit $(CHECK_CASES)/clock_macro_late.py > $(CHECKS)/bad/clock_macro_late_make.log 2>&1
-	$(call check_fails,clock_macro_late,$(CHECK_OPENROAD_PYTHON) scripts/check_clock.py \
+	$(CLOCK_SMALL_PYTHON) scripts/check_clock.py $(CLOCK_SMALL) --setup $(TIMING_SETUP) > $(CHECKS)/bad/clock_small.log 2>&1 \
+	    || { grep check_clock $(CHECKS)/bad/clock_small.log >&2; exit 1; }
+	@echo "checks-bad: clock_small passes: $$(grep "macro pin .*rclk" $(CHECKS)/bad/clock_small.log)"
+	DB=$(CLOCK_SMALL) OUT=$(CHECKS)/bad/clock_macro_late.odb timeout 300 \
+	    openroad -python -exit -threads 2 $(CHECK_CASES)/clock_macro_late.py > $(CHECKS)/bad/clock_macro_late_make.log 2>&1
+	$(call check_fails,clock_macro_late,$(CLOCK_SMALL_PYTHON) scripts/check_clock.py \
 	    $(CHECKS)/bad/clock_macro_late.odb --setup $(TIMING_SETUP),FAIL u_data_bank0.u_macro/rclk is +)
 
-# The RC and clock cases need the routed and CTS databases
-CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins \
-	$(if $(wildcard $(ROUTED_DATABASE)),checks-bad-rc) $(if $(wildcard $(CTS_DATABASE)),checks-bad-clock)
+# The RC case needs the routed database
+CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins checks-bad-clock \
+	$(if $(wildcard $(ROUTED_DATABASE)),checks-bad-rc)
 
 checks-bad: $(CHECKS_BAD)
 	@$(if $(wildcard $(ROUTED_DATABASE)),,echo "checks-bad: rc_m3_high not run, no $(ROUTED_DATABASE)";)
-	@$(if $(wildcard $(CTS_DATABASE)),,echo "checks-bad: clock_macro_late not run, no $(CTS_DATABASE)";)
 	@echo "checks-bad: $(words $(CHECKS_BAD)) checks failed on their bad inputs as they should"

@@ -101,6 +101,13 @@ check-floorplan-bad: $(CI_PLACED_ODB)
 	else \
 	    echo "check-floorplan-bad: turned_macro was not caught" >&2; exit 1; \
 	fi
+	DB=$(CI_PLACED_ODB) OUT=$(PNR)/cases/notch_pin_at_corner.odb $(OPENROAD) $(CASES)/notch_pin_at_corner.tcl >/dev/null
+	@if $(CHECK_FLOORPLAN) --placed $(PNR)/cases/notch_pin_at_corner.odb \
+	        | grep "FAIL .* notch west edge .* nearest lsu_st_data.127. at 0\."; then \
+	    echo "check-floorplan-bad: notch_pin_at_corner failed as it should"; \
+	else \
+	    echo "check-floorplan-bad: notch_pin_at_corner was not caught" >&2; exit 1; \
+	fi
 	@if $(CHECK_FLOORPLAN) --placed $(PNR)/cases/missing.odb 2>&1 | grep "cannot read"; then \
 	    echo "check-floorplan-bad: missing database failed as it should"; \
 	else \

@@ -5,6 +5,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -12,8 +13,14 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="database after the tap cells")
 parser.add_argument("--placed", required=True, help="placed database")
 parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+parser.add_argument("--limits", default="flow/check_limits.toml")
 args = parser.parse_args()
 failures = []
+try:
+    with open(args.limits, "rb") as handle:
+        clearance_um = float(tomllib.load(handle)["floorplan"]["notch_corner_clearance_um"])
+except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+    sys.exit(f"check_floorplan: cannot read notch_corner_clearance_um in {args.limits}: {error!r}")
 
 
 def fail(message):
@@ -119,6 +126,72 @@ for term in block.getBTerms():
         fail(f"{term.getName()} is off the {layer.getName()} tracks")
 for edge, count in sorted(counts.items()):
     print(f"check_floorplan: {count} pins on the {edge} edge")
+
+# Notch corner clearance
+print("check_floorplan: notch corner")
+clearance = round(clearance_um * dbu)
+for edge in ("notch west", "notch south"):
+    distances = {}
+    for term in block.getBTerms():
+        for box in (box for pin in term.getBPins() for box in pin.getBoxes()):
+            if edge_of(box) == edge:
+                distance = box.yMin() - half if edge == "notch west" else box.xMin() - half
+                distances[term.getName()] = min(distance, distances.get(term.getName(), distance))
+    if not distances:
+        fail(f"no pin on the {edge} edge")
+        continue
+    nearest = min(distances, key=distances.get)
+    close = [name for name, distance in distances.items() if distance < clearance]
+    print(f"check_floorplan: nearest pin to the inner corner on the {edge} edge is {nearest}, "
+          f"{distances[nearest] / dbu:.3f} um")
+    if close:
+        fail(f"{len(close)} of {len(distances)} pins on the {edge} edge are within {clearance_um} um "
+             f"of the inner corner, nearest {nearest} at {distances[nearest] / dbu:.3f} um")
+
+# Find the core's inner corner
+# The core polygon follows the rows and carries a point on every row, so the
+# repeated and in-line points are dropped first.
+outline = []
+for point in block.getCoreAreaPolygon().getPoints():
+    if not outline or (point.getX(), point.getY()) != outline[-1]:
+        outline.append((point.getX(), point.getY()))
+if len(outline) > 1 and outline[0] == outline[-1]:
+    outline.pop()
+core_points = [(x, y) for index, (x, y) in enumerate(outline)
+               if not (outline[index - 1][0] == x == outline[(index + 1) % len(outline)][0]
+                       or outline[index - 1][1] == y == outline[(index + 1) % len(outline)][1])]
+core_box = block.getCoreArea()
+inner = [(x, y) for x, y in core_points
+         if x not in (core_box.xMin(), core_box.xMax()) and y not in (core_box.yMin(), core_box.yMax())]
+if len(inner) != 1:
+    fail(f"the core has {len(inner)} inner corners, not 1")
+else:
+    corner_x, corner_y = inner[0]
+    square = (corner_x - clearance, corner_y - clearance, corner_x, corner_y)
+
+    # Cover the corner square with hard blockages
+    # Several blockages may share the square, so it is cut along every
+    # blockage edge and each piece must lie inside one of them.
+    blockages = []
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        if blockage.isSoft() or 0 < blockage.getMaxDensity() < 100:
+            continue
+        low_x, low_y = max(box.xMin(), square[0]), max(box.yMin(), square[1])
+        high_x, high_y = min(box.xMax(), square[2]), min(box.yMax(), square[3])
+        if low_x < high_x and low_y < high_y:
+            blockages.append((low_x, low_y, high_x, high_y))
+    xs = sorted({square[0], square[2]} | {x for area in blockages for x in (area[0], area[2])})
+    ys = sorted({square[1], square[3]} | {y for area in blockages for y in (area[1], area[3])})
+    uncovered = [(x0, y0) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])
+                 if not any(area[0] <= x0 and x1 <= area[2] and area[1] <= y0 and y1 <= area[3]
+                            for area in blockages)]
+    print(f"check_floorplan: inner corner of the core at ({corner_x / dbu:.3f}, {corner_y / dbu:.3f}) um, "
+          f"{len(blockages)} hard placement blockages reach the {clearance_um} um square")
+    if uncovered:
+        x, y = uncovered[0]
+        fail(f"no hard placement blockage covers the {clearance_um} um square at the core's inner corner, "
+             f"for example at ({x / dbu:.3f}, {y / dbu:.3f}) um")
 
 # Macros, keep-outs and rows
 print("check_floorplan: macros")

@@ -93,8 +93,8 @@ extracted_slack = worst_slack()
 print(f"check_rc_correlation: worst setup slack extracted {extracted_slack:.1f} ps")
 
 measured = layer_rc.measure(block)
-extracted = {layer: measured.capacitance(layer) for layer in measured.ground}
-length = {layer: measured.total_length(layer) for layer in measured.ground}
+extracted = {layer: measured.capacitance(layer) for layer in measured.total}
+length = {layer: measured.total_length(layer) for layer in measured.total}
 if not extracted:
     fail("extraction gave no segments")
 

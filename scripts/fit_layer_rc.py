@@ -2,11 +2,12 @@
 
 # Method: extract the routed database with the kit's rules, one resistor
 # segment a wire shape (-max_res 0), and divide each layer's resistance and
-# capacitance (to ground and to neighbours) by the centre-line length of its
-# wires. Each via layer's resistance is the mean over its cuts. The wire
-# estimates before routing are the least-squares slopes of each net's
-# resistance and capacitance against its routed length, for signal and clock
-# nets apart, so that long nets, whose delay matters, weigh most.
+# capacitance (coupling included) by the centre-line length of its wires.
+# Each via layer's resistance is the mean over its cuts. The wire estimates
+# before routing are the least-squares slopes of each net's routed resistance
+# and capacitance against its Steiner length at placement, for signal and
+# clock nets apart, so that they carry the router's detours and choice of
+# layers, and long nets, whose delay matters, weigh most.
 
 import argparse
 import os
@@ -48,11 +49,32 @@ def tcl(command):
         fail(f"'{command}' failed: {error}")
 
 
-# Extract
-print(f"fit_layer_rc: extracting {args.routed}")
+# Measure each net's Steiner length
+# With 1 fF/um and no resistance, a net's estimated wire capacitance is its
+# length in um.
+print(f"fit_layer_rc: Steiner lengths of {args.routed}")
 tcl(f"set_thread_count {os.environ.get('THREADS', '4')}")
 tcl("set ::clock_tree_built 1")
 tcl(f"source {args.setup}")
+tcl("set_wire_rc -signal -resistance 0 -capacitance 1")
+tcl("set_wire_rc -clock -resistance 0 -capacitance 1")
+tcl("estimate_parasitics -placement")
+steiner = {}
+listing = tcl("""set scene [sta::find_scene ss]
+set lengths {}
+foreach net [get_nets *] {
+    lappend lengths "[get_full_name $net] [expr {[sta::Net_wire_capacitance $net $scene max] * 1e15}]"
+}
+join $lengths "\n"
+""")
+for line in listing.splitlines():
+    name, value = line.rsplit(" ", 1)
+    steiner[name.replace("\\", "")] = float(value)
+if not steiner:
+    fail("no Steiner lengths")
+
+# Extract
+print(f"fit_layer_rc: extracting {args.routed}")
 tcl("define_process_corner -ext_model_index 0 rcx")
 tcl(f"extract_parasitics -max_res 0 -ext_model_file {args.rules}")
 
@@ -66,16 +88,15 @@ if nets == 0:
 # Resistance in kohm/um and capacitance in fF/um, as the Liberty units
 fit = {}
 print(f"fit_layer_rc: {nets} routed nets")
-print(f"fit_layer_rc: {'layer':<6} {'length um':>10} {'ground fF':>10} {'coupling fF':>12} {'R kohm/um':>10} {'C fF/um':>9}")
+print(f"fit_layer_rc: {'layer':<6} {'length um':>10} {'C fF':>10} {'R kohm/um':>10} {'C fF/um':>9}")
 for layer in layers:
     total = measured.total_length(layer)
-    if total <= 0 or measured.ground[layer] <= 0:
+    if total <= 0 or measured.capacitance(layer) <= 0:
         fail(f"{layer} has no extracted wire")
     r = measured.resistance[layer] / 1000.0 / total
     c = measured.capacitance(layer) / total
     fit[layer] = (r, c)
-    print(f"fit_layer_rc: {layer:<6} {total:>10.1f} {measured.ground[layer]:>10.1f} "
-          f"{measured.coupling[layer]:>12.1f} {r:>10.4g} {c:>9.4g}")
+    print(f"fit_layer_rc: {layer:<6} {total:>10.1f} {measured.capacitance(layer):>10.1f} {r:>10.4g} {c:>9.4g}")
 vias = {}
 for cut in sorted(measured.via_count):
     vias[cut] = measured.via_resistance[cut] / 1000.0 / measured.via_count[cut]
@@ -84,7 +105,13 @@ for cut in sorted(measured.via_count):
 # Fit the wire estimates
 wire = {}
 for kind in ("signal", "clock"):
-    samples = measured.nets[kind]
+    samples = [(steiner[name.replace("\\", "")], resistance, capacitance)
+               for name, _, resistance, capacitance in measured.nets[kind] if name.replace("\\", "") in steiner]
+    if len(samples) < len(measured.nets[kind]) * 0.99:
+        fail(f"only {len(samples)} of {len(measured.nets[kind])} routed {kind} nets have a Steiner length")
+    routed = sum(length for _, length, _, _ in measured.nets[kind])
+    estimated = sum(length for length, _, _ in samples)
+    print(f"fit_layer_rc: {kind} nets routed {routed:.0f} um over {estimated:.0f} um of Steiner trees")
     square = sum(length * length for length, _, _ in samples)
     if square <= 0:
         fail(f"no routed {kind} wire")

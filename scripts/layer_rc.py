@@ -1,8 +1,8 @@
 # Extracted RC by layer
 
-# Coupling counts in full, as the timer grounds it. OpenRCX keeps a net's
-# coupling per net rather than per segment, so it is shared among the net's
-# layers as its capacitance to ground is.
+# A segment's capacitance with a Miller factor of 1 already holds its share of
+# the coupling, as the timer grounds it. On route-5 the segments summed to the
+# SPEF's 101.6 pF of net totals, 37.9 pF to ground and 63.6 pF of coupling.
 
 from collections import Counter
 
@@ -11,8 +11,7 @@ import odb
 
 class LayerRC:
     def __init__(self):
-        self.ground = Counter()
-        self.coupling = Counter()
+        self.total = Counter()
         self.resistance = Counter()
         self.length = {"signal": Counter(), "clock": Counter()}
         self.via_resistance = Counter()
@@ -20,7 +19,7 @@ class LayerRC:
         self.nets = {"signal": [], "clock": []}
 
     def capacitance(self, layer):
-        return self.ground[layer] + self.coupling[layer]
+        return self.total[layer]
 
     def total_length(self, layer):
         return self.length["signal"][layer] + self.length["clock"][layer]
@@ -52,7 +51,7 @@ def measure(block):
             continue
         kind = "clock" if net.getSigType() == "CLOCK" else "signal"
         wire = net.getWire()
-        ground = Counter()
+        capacitance = 0.0
         resistance = 0.0
         for segment in net.getRSegs():
             wire.getShape(segment.getShapeId(), shape)
@@ -67,16 +66,12 @@ def measure(block):
                 result.via_count[cut.getName()] += 1
                 continue
             layer = shape.getTechLayer().getName()
-            ground[layer] += segment.getCapacitance(0, 1.0)
+            result.total[layer] += segment.getCapacitance(0, 1.0)
             result.resistance[layer] += segment.getResistance(0)
+            capacitance += segment.getCapacitance(0, 1.0)
             resistance += segment.getResistance(0)
-        coupling = net.getTotalCouplingCap(0)
-        total = sum(ground.values())
-        for layer, value in ground.items():
-            result.ground[layer] += value
-            result.coupling[layer] += coupling * value / total if total > 0 else 0.0
         length = centre_lines(wire, dbu)
         for layer, value in length.items():
             result.length[kind][layer] += value
-        result.nets[kind].append((sum(length.values()), resistance, total + coupling))
+        result.nets[kind].append((net.getName(), sum(length.values()), resistance, capacitance))
     return result

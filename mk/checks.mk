@@ -102,7 +102,7 @@ checks-bad-vt:
 
 checks-bad-margins:
 	$(call check_fails,margins_route_loss,$(PYTHON) scripts/check_stage_margins.py \
-	    --reports $(CHECK_CASES)/margins_route_loss --out $(CHECKS)/bad/margins,falls 65.0 ps below post-CTS)
+	    --reports $(CHECK_CASES)/margins_route_loss --out $(CHECKS)/bad/margins,falls 70.0 ps below post-CTS)
 
 checks-bad-rc: $(ROUTED_DATABASE)
 	$(call check_fails,rc_m3_high,$(CHECK_OPENROAD_PYTHON) scripts/check_rc_correlation.py $(ROUTED_DATABASE) \

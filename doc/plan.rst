@@ -518,9 +518,15 @@ Pins
 Signal pins on the west edge and the notch's west edge use M4 and M6, and pins
 on the north, south and notch south edges use M5 and M7, in turn. Each edge's
 pins are spread evenly over its span, one pin to a track, and kept at least 2
-um from the corners. The counts follow from the port widths of the interface
-specification. The pitch is given for ``S`` = 147.96 um and for each layer,
-since the layers alternate.
+um from the outer corners. The notch's edges start 5.4 um from the inner
+corner, and a placement blockage keeps cells off the 5.4 um square inside it.
+Route-5 had pins 2 um from that corner, and its five router violations and
+both LVS short groups lay within 3 um of it, where the wires of both edges and
+the tag logic met. The 5.4 um is that 3 um plus the 1.08 um core margin,
+rounded up to 20 rows, and it also keeps the first 18 pins of the densest edge
+(0.29 um a layer on the notch's south edge) off the corner. The counts follow
+from the port widths of the interface specification. The pitch is given for
+``S`` = 140.40 um and for each layer, since the layers alternate.
 
 .. list-table::
    :header-rows: 1
@@ -535,35 +541,35 @@ since the layers alternate.
    * - Notch west
      - ``lsu_st_`` (189), ``snp_`` (48)
      - 237
-     - 70.0
-     - 0.59
-     - 12.3 M4, 9.2 M6
+     - 62.8
+     - 0.53
+     - 11.0 M4, 8.3 M6
    * - Notch south
      - ``lsu_ld0_``, ``lsu_ld1_`` (217 each)
      - 434
-     - 70.0
-     - 0.32
-     - 6.7 M5, 5.0 M7
+     - 62.8
+     - 0.29
+     - 6.0 M5, 4.5 M7
    * - South
      - ``l2_`` (344)
      - 344
-     - 109.0 (from ``S/4`` east)
-     - 0.63
-     - 13.2 M5, 9.9 M7
+     - 103.3 (from ``S/4`` east)
+     - 0.60
+     - 12.5 M5, 9.4 M7
    * - West
      - ``rf_`` (286)
      - 286
-     - 88.8 (middle 60%)
-     - 0.62
-     - 12.9 M4, 9.7 M6
+     - 84.2 (middle 60%)
+     - 0.59
+     - 12.3 M4, 9.2 M6
    * - North
-     - ``cmp_`` (108), ``apb_`` (81), clocks, resets and test (24)
-     - 213
-     - 70.0
-     - 0.66
-     - 13.7 M5, 10.3 M7
+     - ``cmp_`` (108), ``apb_`` (81), clocks, resets and test (28)
+     - 217
+     - 66.2
+     - 0.61
+     - 12.7 M5, 9.5 M7
 
-Even at the densest edge, the notch's south edge, pins of one layer are five or
+Even at the densest edge, the notch's south edge, pins of one layer are four or
 more tracks apart, so you can keep them off the power straps and still leave
 the router room.
 
@@ -577,10 +583,13 @@ M1 to M7 only.
 
 Static IR drop is judged at the typical corner (0.7 V), where 3% is 21 mV on
 each of VDD and VSS. Because the unit is one flat level, the whole drop belongs
-to it and is measured from its M9 pins. Each macro is assumed to draw 2.5 mW,
-which is 3.6 mA, or 32 mA for the nine. The standard cells' current comes from
-the workload run's activity. The strap pitch is set so that the drop stays
-within 21 mV at that total.
+to it and is measured from its M9 pins. The plan first assumed 2.5 mW a macro,
+but on the workload the nine macros draw 62.5 mW (run signoff-2), about 10 mA
+each, and with M7 to M9 straps at 21.6 um the drop reached 3.08% at the mask
+macros by the south edge. M7 between M8 crossings and M6 between M7 straps
+take most of the drop, so the M7, M8 and M9 straps run at 10.8 um. On eco-4's
+routed block with its grid rebuilt that way, sign-off read 1.91% (13.4 mV),
+which leaves about a third of the limit for the ECO and for the levels above.
 
 Timing budget
 -------------
@@ -672,6 +681,104 @@ path the skew allowance and the derated clock to output of 84 ps. Each port
 path is a buffer and a short wire to a flop beside the pin, and the ready
 outputs add the reset gate, which leaves each interface more than 400 ps in
 hand.
+
+Layer RC and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing before routing is only as good as its wire model. The kit's layer
+capacitance read 2 to 33% below OpenRCX on route-5, so every stage before
+routing timed too kindly. The flow therefore takes M2 to M7, the vias and the
+wire estimates from a fit to the extraction of a routed run (``make rc-fit``
+writes ``flow/rc_fit.toml``). A layer's figure is its extracted resistance and
+capacitance, coupling included, over the centre-line length of its wires. The
+estimates used before global routing are the least-squares slopes of each
+net's routed resistance and capacitance against its Steiner length at
+placement, so that they carry the router's detours (8% on route-5) and its
+choice of layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Kit C (fF/um)
+     - Fitted C (fF/um)
+     - Kit R (ohm/um)
+     - Fitted R (ohm/um)
+   * - M2
+     - 0.185
+     - 0.189
+     - 46
+     - 78
+   * - M3
+     - 0.154
+     - 0.181
+     - 36
+     - 56
+   * - M4
+     - 0.189
+     - 0.212
+     - 20
+     - 29
+   * - M5
+     - 0.172
+     - 0.206
+     - 19
+     - 24
+   * - M6
+     - 0.176
+     - 0.216
+     - 12
+     - 15
+   * - M7
+     - 0.147
+     - 0.219
+     - 13
+     - 14
+   * - Signal estimate
+     - 0.173
+     - 0.228
+     - 32
+     - 35
+   * - Clock estimate
+     - 0.172 (M5)
+     - 0.198
+     - 19 (M5)
+     - 32
+
+Each stage repairs setup to its margin, and a stage may lose at most the
+difference between the margin before it and its own. Global route keeps 25 ps,
+the difference between global-route and extracted slack that the correlation
+allows. CTS keeps 40 ps more for the router's detours and layers beyond the
+fitted average: route-5's long nets ran on M2 and M3, whose resistance is 1.6
+to 2.2 times the signal estimate's, and with the kit's figures route-5 lost
+86.1 ps from CTS to global route, of which the fit takes up the detours and
+the missing capacitance. Placement keeps 35 ps more than CTS for the tree. Its
+skew at the port flops is held within 30 ps of the mean, and the derate on the
+uncommon part of a 300 ps tree costs at most 30 ps, which partly cancel on
+flop-to-flop paths. Hold is repaired at CTS with a margin of 20 ps at FF,
+because route-5 lost 21.6 ps of hold from CTS (+4.3 ps) to the routed block
+(-17.3 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Margin (ps)
+     - Loss allowed to the next (ps)
+   * - Placement, ideal clocks
+     - 100
+     - 35
+   * - CTS
+     - 65
+     - 40
+   * - Global route
+     - 25
+     - 25
+   * - Detailed route, extracted
+     - 0
+     -
 
 Capacity and throughput
 -----------------------

@@ -75,3 +75,11 @@ gds: $(PNR)/6_final.gds
 eco: $(PNR)/7_eco.odb
 eco-route: $(PNR)/8_eco_route.odb
 layout: $(PNR)/6_final.gds
+
+# Own static IR drop of the final database
+# It assumes a toggle rate of 0.1 with no workload, so it reads above
+# sign-off's figure and serves to compare grids.
+# FINAL is set with the hand-off views.
+.PHONY: ir-report
+ir-report: $(PNR)/$(FINAL).odb
+	DB=$(PNR)/$(FINAL).odb $(OPENROAD) -log $(LOGS)/ir_report.log flow/ir_report.tcl

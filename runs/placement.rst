@@ -190,3 +190,41 @@ routes, so the flow keeps 0.10.
    * - M3 use at global route
      - 56.2%
      - 58.1%
+
+Run place-6: repair to the placement margin on fitted RC
+--------------------------------------------------------
+
+Place-5 ran no setup repair, so the placement stage never held the 100 ps
+margin that the stage margins give it, and its wire estimate was the kit's
+(0.173 fF/um). Place-6 (commits 2758dac and 4be0747) uses the wire estimate
+fitted to route-5's extraction (0.228 fF/um, runs/rc.rst), keeps the notch's
+pins and cells 5.4 um off the inner corner, and repairs setup to the margin
+after repair_design. On the fitted RC, global placement read a WNS of -58.0 ps
+with 1,349 endpoints short of the margin; repair_timing resized 316 cells (261
+of them by threshold voltage) and left the worst slack at +91.4 ps, with no
+endpoint below zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-5
+     - place-6
+   * - Wire estimate (fF/um)
+     - 0.173
+     - 0.228
+   * - Setup WNS at SS, ideal clocks (ps)
+     - -28.8
+     - +91.4
+   * - Instances
+     - 44,130
+     - 45,151
+   * - Utilization of the core L
+     - 57.5%
+     - 58.4%
+   * - Global route at placement
+     - no overflow after 9 extra iterations
+     - no overflow after 11 extra iterations
+   * - Global route wire length at placement (um)
+     - 572,859
+     - 572,832

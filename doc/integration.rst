@@ -1,0 +1,434 @@
+Integration
+===========
+
+The chip takes the transaction checkpoint unit as a hardened block, ``tcu``,
+once for each of its ten cores. The block is an L on ASAP7, closed at 800 MHz
+at the slow corner (SS, 0.63 V, 100 C), with nine SRAM macros inside and the
+L1 data array of the core in its notch. This guide gives you what you need to
+place, connect, time and power the block in the chip. What you see at the
+ports and in the registers is specified in the interface specification.
+
+The block is not signed off yet. Figures marked *signoff-2* come from the
+sign-off run on the ECO database of run eco-4 and will be replaced by those
+of the final run. Figures marked with another run name come from that run of
+the flow. Every figure that rests on the typical-only SRAM model is an
+estimate and says so.
+
+Views
+-----
+
+``make handoff`` writes the views into build/handoff from the database that
+sign-off judges, build/tcu/7_eco.odb (``FINAL=7_eco``, the last ECO stage).
+The database must be built first (``make eco``). Give ``FINAL`` to write the
+views of another stage. On two threads the views take about 14 minutes and
+their checks about 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result
+   * - ``make handoff``
+     - Writes every view below, checks the abstract against the database and
+       compares each timing model with flat timing
+   * - ``make check-handoff``
+     - Compares each timing model with flat timing of the routed block
+   * - ``make check-handoff-bad``
+     - Shows that both checks fail on their bad inputs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Contents
+     - In the repository
+   * - ``tcu.gds``
+     - The layout that sign-off judged, a copy of build/tcu/7_eco.gds
+     - No
+   * - ``tcu.v``
+     - Netlist without taps and fill, for timing and equivalence
+     - No
+   * - ``tcu_pg.v``
+     - Netlist of every cell with the supply pins, for the chip's LVS
+     - No
+   * - ``tcu.spef``
+     - Parasitics extracted by OpenRCX from the routed block
+     - No
+   * - ``tcu_func.sdc``, ``tcu_shift.sdc``
+     - The constraints of each mode as signed off, read with the clock tree
+       built
+     - No
+   * - ``tcu.lef``
+     - Abstract with the L, pins, obstructions and supply straps
+     - handoff/
+   * - ``tcu_func_ss.lib``, ``tcu_func_tt.lib``, ``tcu_func_ff.lib``
+     - Timing models of mode ``func`` at SS, TT and FF
+     - handoff/
+   * - ``tcu_shift_ss.lib``, ``tcu_shift_tt.lib``, ``tcu_shift_ff.lib``
+     - Timing models of mode ``shift`` at SS, TT and FF
+     - handoff/
+
+The abstract and the models are committed under handoff/ so that you can
+start from a checkout. They must equal what ``make handoff`` builds, which
+sign-off's ``rebuilt`` check compares. The netlists, GDS and SPEF are never
+committed, so build them when you need them.
+
+Each SDC counts its port budgets from the register nearest the mean clock
+arrival, as OpenSTA finds it over SS, TT and FF. In mode ``shift`` OpenSTA
+leaves the registers behind clock gates out of that mean (280.0 ps at SS,
+against 286.6 ps in ``func``), because it passes no edge through a clock gate
+whose ``SE`` is held at 1. The budgets of ``tcu_shift.sdc`` therefore count
+from a register about 7 ps earlier than sign-off's in that mode.
+
+The kit has one set of extraction rules, so the flow extracts one SPEF and
+times SS, TT and FF on it, as sign-off does. The SPEF of the eco-4 database
+equals the one sign-off extracted for each corner in run signoff-2, apart
+from its date line.
+
+Outline and notch
+-----------------
+
+The block's bounding box is 140.40 um square, and its northeast quarter,
+70.20 um square, is removed. The L1 data array fills that notch. The block's
+core is inset by 1.08 um from every edge of the L, the notch's two inner
+edges included, so no cell of the block comes closer than 1.08 um to the
+array. Inside the core the nine macros have halos of 5 um.
+
+The abstract has ``SIZE 140.4 BY 140.4``, and two ``OVERLAP`` rectangles
+that trace the L. The kit's technology LEF leaves the ``OVERLAP`` layer out,
+so OpenROAD reports ODB-0176 and drops those rectangles. They are therefore
+the last shapes of the ``OBS`` section, because OpenROAD also drops every
+obstruction that follows them. A placer that reads only the size sees the
+array overlap the block, so place both by hand and fix them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layers
+     - Obstruction in the abstract
+   * - M1 to M3, V1 to V7
+     - The whole L, and nothing over the notch
+   * - M4 to M7
+     - The whole L, cut back one track pitch beside and behind each pin (to
+       0.132 um from the edge on M4 and M5, 0.136 um on M6 and M7)
+   * - M8, M9
+     - None. The block's straps on these layers are supply pins
+
+The notch holds no shape of the block. Over the L your signals may use M8
+and M9 between the block's straps only. The notch's edges carry 671 pins on
+M4 to M7, so leave the array a routing channel along them. The pins start
+about 2.1 um from the inner corner of the L on both notch edges (``make
+handoff`` on the eco-4 database). The block's five router violations lie at
+that corner (run route-5), and the next floorplan keeps the notch's pins 5.4
+um from it.
+
+Pins
+----
+
+Every signal pin is on the edge of the L, one pin to a track, and the layers
+alternate along each edge. The abstract's check, which ``make handoff`` runs,
+counts them on the eco-4 database as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 10 14 20
+
+   * - Ports
+     - Edge
+     - Layers
+     - Pins
+     - Budget (ps)
+     - Clock
+   * - ``lsu_st_``, ``snp_``
+     - Notch west
+     - M4, M6
+     - 189 + 48
+     - 500
+     - ``clk``
+   * - ``lsu_ld0_``, ``lsu_ld1_``
+     - Notch south
+     - M5, M7
+     - 217 + 217
+     - 500
+     - ``clk``
+   * - ``l2_``
+     - South
+     - M5, M7
+     - 344
+     - 625
+     - ``clk``
+   * - ``rf_``
+     - West
+     - M4, M6
+     - 286
+     - 560
+     - ``clk``
+   * - ``cmp_``
+     - North
+     - M5, M7
+     - 112
+     - 680
+     - ``clk``
+   * - ``apb_``
+     - North
+     - M5, M7
+     - 81
+     - 5,000
+     - ``pclk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - North
+     - M5, M7
+     - 20
+     - 500
+     - ``clk``, ``pclk`` for chain 8
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - North
+     - M5, M7
+     - 4
+     -
+     -
+
+The budget is the external delay of each input and output in mode ``func``.
+In mode ``shift`` every port has 5,000 ps. Each input is assumed to be driven
+by a ``BUFx2_ASAP7_75t_L`` and each output to drive 10 fF. Budgets count from
+the mean arrival of the clock at the block's registers, not from the clock
+pin, so the chip meets them when its own registers at the far end are clocked
+at that mean arrival. The minimum external delay is 0 ps, so the block meets
+hold at its ports by itself.
+
+The timing models carry the block's side of each budget. An input has setup
+and hold constraints against ``clk`` or ``pclk``, and an output has a
+clock-to-output delay that counts from the edge at the clock pin and includes
+the clock tree. The models were written from the signed-off SDC without its
+driving cells, so that your tool counts only your own drivers, and without
+derates, uncertainty or port budgets, which your own constraints supply. Each
+model was written in a session with its corner alone. The ``shift`` models
+add the scan outputs' clock-to-output, which ``func`` holds at 0 through
+``scan_en``, and give the resets and ``test_mode`` no arcs, since shift holds
+them at 1.
+
+The models differ from flat timing of the routed block as follows. An input's
+setup is a single value measured from an ideal edge at the pin, and flat
+timing with the assumed driver differs from it by up to 12 ps at SS in either
+direction. An output carries its latest clock-to-output only, and flat timing
+at SS shows ports that can change up to 245 ps earlier (the load readies).
+For hold at the chip, time the block flat or keep that margin. The checks
+below give these figures for every model.
+
+Clocks
+------
+
+``clk`` runs at 800 MHz and ``pclk`` at 100 MHz, asynchronous to ``clk``.
+Only the APB bridge's handshake crosses between them, inside the block. The
+models carry the block's clock tree at each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. Balance your tree so
+that the block's clock pin gets its edge earlier than your own registers by
+the mean arrival below, which is the point that the port budgets count
+from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - Mean arrival of ``clk`` at the registers (*signoff-2*)
+     - 286.6
+     - 229.1
+     - 198.9
+   * - Mean arrival of ``pclk`` at the registers (*signoff-2*)
+     - 58.2
+     - 44.1
+     - 36.6
+   * - Skew of the ``clk`` port registers from the mean (*signoff-2*)
+     - 28.1
+     - 31.1
+     - 35.4
+   * - ``clk`` tree in the models, earliest to latest (eco-4)
+     - 203.6 to 332.5
+     - 164.7 to 275.1
+     - 141.9 to 245.6
+   * - ``pclk`` tree in the models, earliest to latest (eco-4)
+     - 38.7 to 43.4
+     - 30.6 to 34.4
+     - 26.7 to 29.9
+
+``make handoff`` reads the same mean arrivals from the eco-4 database. The
+registers of ``clk`` spread over 74.4 ps in all (*signoff-2*). Sign-off holds
+the port registers within 62.5 ps of the mean, 5% of the period.
+
+The macros' clock pins hang on an early branch of the ``clk`` tree, 45 to 76
+ps ahead of the register mean (run cts-4). The macros' own timing at SS and FF
+comes from their typical Liberty view, derated by 10%, so every macro path in
+the models is an estimate.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run north to south, seven
+for ``VDD`` and seven for ``VSS``. Each is 1.6 um wide, at a pitch of 21.6 um
+for each net. The M8 straps, which run east to west at the same width and
+pitch, are pins too. Beside the notch both stop about 1 um short of its
+edges. Your grid joins the block on these straps, and the block needs nothing
+else from it.
+
+Static IR drop is judged at TT, where 3% of 0.7 V is 21 mV for each rail.
+Fed at its seven M9 pins per net, the block alone drops 3.01% on ``VDD`` and
+3.08% on ``VSS`` (21.1 and 21.5 mV at ``u_mask_ram0``, *signoff-2*). This
+leaves no share of the 3% for the levels above, so the block's grid must come
+down first. The figure is an estimate, because it assumes 2.5 mW for each
+SRAM macro. The block draws 68.9 mW at TT on the workload run, of which 62.5
+mW is in the macros by their typical Liberty view (*signoff-2*), which is an
+estimate too.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously and released through a synchronizer, two
+edges of its clock after it rises. While ``rst_n`` is low, every ready output
+of the ``clk`` ports is low. The block bounds each reset to one period of its
+clock with no hold check, and the ``func`` models give each reset a setup arc
+against its clock and no hold arc. Constrain the resets at the chip in the
+same way. In ``shift`` both are held at 1 and have no arcs. What a reset of
+each domain alone does at the ports is given in the interface
+specification.
+
+``cmp_core_id`` must be tied to the number of the core, 0 to 9, in each copy.
+It is read only in reset and seeds the abort controller's backoff LFSR, so
+that the ten units do not retry in step after a common reset.
+
+Scan
+----
+
+The block has nine scan chains, eight in the ``clk`` domain and one in the
+``pclk`` domain (``scan_in[8]``, ``scan_out[8]``), with 6,791 flops in all
+(run cts-5). The macros are not on the chains. In mode ``shift``
+``scan_en`` and ``test_mode`` are 1 and both resets are held released, and
+``clk`` and ``pclk`` run at 100 MHz. In functional operation hold
+``scan_en`` and ``test_mode`` at 0. ``test_mode`` bypasses the reset
+synchronizers so that the tester controls the resets directly.
+
+Checks
+------
+
+``make handoff`` checks the abstract against the final database. It reads the
+abstract as the chip's tools will and requires the size of the die, the L on
+the ``OVERLAP`` layer, a pin for every port with the port's shapes and
+layers, every signal pin on an edge of the L, the M8 and M9 straps in the
+supply pins, and obstructions on M1 to M7 that cover the L, stay out of the
+notch and leave every pin clear.
+
+It then compares each timing model with flat timing of the routed block in
+OpenSTA, on the hand-off netlist and SPEF at the model's corner. Both sides
+get the same clocks, case analysis and exceptions, with every port budget
+set to 0 ps against its clock at the clock pin, and with the assumed drivers
+and loads. Setup at every input and the latest clock-to-output at every
+output must agree within 15 ps, which allows for the ideal edge at the
+model's inputs. The check fails on a port that has a path on one side only.
+In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
+of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
+whose ``SE`` is held at 1 and would leave the gated registers untimed.
+
+On the eco-4 database every model passes, over 1,514 ports in ``func`` and
+1,516 in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Model
+     - Largest setup difference at an input (ps)
+     - Largest clock-to-output difference (ps)
+     - Earliest output change before the model's (ps)
+   * - ``func`` SS
+     - 11.9
+     - 4.8
+     - 244.9
+   * - ``func`` TT
+     - 9.4
+     - 4.1
+     - 185.9
+   * - ``func`` FF
+     - 9.7
+     - 4.6
+     - 151.8
+   * - ``shift`` SS
+     - 11.9
+     - 9.4
+     - 24.3
+   * - ``shift`` TT
+     - 9.4
+     - 5.9
+     - 16.4
+   * - ``shift`` FF
+     - 9.7
+     - 4.6
+     - 13.3
+
+``make check-handoff-bad`` gives each check a bad input from
+tests/cases/handoff. The abstract with the tool's own obstructions, one
+rectangle over the whole bounding box, fails because the obstructions reach
+into the notch and cover the pins, and the ``OVERLAP`` shapes are missing. An
+FF model written with SS loaded in the same session fails at 851 of 1,514
+ports, with clock-to-output up to 172 ps later than flat timing
+(``lsu_st_done``).
+
+Flow correlation
+----------------
+
+The flow sets its own layer RC and stage margins, and its own checks hold
+them against extraction. On the last routed run each misses its target, and
+each stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Measured (run route-5)
+   * - Layer capacitance, estimated against extracted
+     - within 10% on M2 to M7
+     - M2 -2.2%, M3 -15.2%, M4 -10.8%, M5 -16.5%, M6 -18.3%, M7 -32.8%
+   * - Worst slack at global route against extracted
+     - within 25 ps
+     - 106.5 ps above
+   * - Global route against the clock tree stage
+     - 25 ps lost at most
+     - 86.1 ps lost
+   * - Detailed route against global route
+     - 25 ps lost at most
+     - 106.5 ps lost
+   * - Extracted WNS against post-CTS WNS
+     - 50 ps lost at most
+     - 192.6 ps lost
+
+The setup slack at SS of mode ``func`` is +4.2 ps after the ECO
+(*signoff-2*). Hold misses by 17.3 ps at FF (*signoff-2*) and is open.
+
+Estimates from the SRAM model
+-----------------------------
+
+The kit gives the SRAM macros a typical Liberty view only (218 ps clock to
+output, 50 ps setup and hold). The block times them at SS and FF with that
+view and a 10% derate instead of 5%. These results are therefore estimates:
+
+- every path into or out of a macro in the timing models and in sign-off,
+- the block's power and the macros' share of it,
+- the static IR drop, which also assumes 2.5 mW for each macro.
+
+Figures to replace
+------------------
+
+When the final run has signed off, run ``make handoff`` on its database and
+copy the abstract and the models into handoff/. Then replace every figure
+marked *signoff-2* with that run's, the figures read from the eco-4 database
+(pins, obstructions, the clock tree in the models and the results of the
+checks) with those of the new views, and the correlation figures of route-5
+with those of the final route.

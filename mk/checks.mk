@@ -137,3 +137,13 @@ CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins 
 checks-bad: $(CHECKS_BAD)
 	@$(if $(wildcard $(ROUTED_DATABASE)),,echo "checks-bad: rc_m3_high not run, no $(ROUTED_DATABASE)";)
 	@echo "checks-bad: $(words $(CHECKS_BAD)) checks failed on their bad inputs as they should"
+
+# Show that the routed ECO's wire check fails when a kept wire moves
+# It needs the routed ECO's database, so it is not part of checks-bad.
+.PHONY: checks-bad-eco-route
+checks-bad-eco-route:
+	@mkdir -p $(CHECKS)/bad
+	DB=$(CHECK_TCU)/8_1_eco_routed.odb NETS=$(CHECK_TCU)/8_eco_route_nets.txt OUT=$(CHECKS)/bad/eco_route_moved_wire.odb \
+	    $(CHECK_ENV) openroad -exit -no_init $(CHECK_CASES)/eco_route_moved_wire.tcl > $(CHECKS)/bad/eco_route_moved_wire.log 2>&1
+	$(call check_fails,eco_route_moved_wire,DB=$(CHECKS)/bad/eco_route_moved_wire.odb $(CHECK_ENV) \
+	    openroad -exit -no_init flow/eco_route_check.tcl,FAIL 1 nets outside the changed set)

@@ -11,7 +11,8 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
-#   8_eco_route.odb    routed ECO with buffers (make eco-route), not yet part of
+#   8_eco_route.odb    routed ECO with hold and slew buffers that reroutes only
+#                      the nets it changed (make eco-route), not yet part of
 #                      the sign-off chain
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
@@ -20,7 +21,7 @@ $(eval $(call stamp,drt,flow/detail_route.tcl $(PNR)/6_1_grt.odb))
 $(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_route.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
 $(eval $(call stamp,eco,flow/eco.tcl scripts/eco_apply.py flow/eco_report.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
-$(eval $(call stamp,eco_route,flow/eco_route.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_wires.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
 $(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
@@ -62,6 +63,7 @@ $(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
 
 $(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
 	$(OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl
+	$(OPENROAD) -log $(LOGS)/8_eco_route_check.log flow/eco_route_check.tcl
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/8_eco_route.def \
 	    --out $(PNR)/8_eco_route.gds --log $(LOGS)/8_gds.log
 

@@ -161,3 +161,48 @@ own checks ran as follows.
      - FAIL, insertion 301.5 ps against 300 ps, and the clock pins of
        ``u_data_bank1`` and ``u_mask_ram0`` to ``u_mask_ram2`` 45.3 to 57.0 ps
        ahead of the register mean against 60 to 80 ps
+
+Run cts-6: the same tree on fitted RC
+-------------------------------------
+
+Cts-6 (commit 2758dac, six threads) ran the cts-5 stage unchanged on place-6,
+with the clock wire estimate fitted to route-5 (runs/rc.rst) and the CTS
+margin of 65 ps from flow/stage_margins.toml.
+
+.. code-block:: text
+
+   cts: clk mean 334.4 ps, insertion 374.6 ps, skew 84.4 ps, 20 port registers beyond 30 ps
+   summary: cells 44804 setup_wns_ps 51.9 hold_wns_ps 2.1 hold_buffers 1635
+
+Its global route (route-6) read a setup WNS of -66.1 ps and a hold WNS of
+-87.1 ps at FF. The worst hold paths end on the tag lines' thread registers,
+whose clock arrived at 366.5 ps at FF on global route parasitics against
+about 210 ps at their launching flops: the gated leaves that hold one thread
+register 65 um from the rest of its line, the cause of route-5's clock edge
+misses. Its detailed route was stopped after global route, since hold and the
+clock edges could not close on that tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-4 (kit RC)
+     - cts-6 (fitted RC)
+   * - Mean clk arrival (ps)
+     -
+     - 334.4
+   * - Insertion (ps)
+     - 301.5
+     - 374.6
+   * - Skew (ps)
+     - 41.6
+     - 84.4
+   * - Port registers beyond 30 ps of the mean
+     - 0
+     - 20
+   * - Hold buffers
+     - 1,386
+     - 1,635
+   * - Global route setup / hold WNS (ps)
+     - -54.9 / not recorded (route-5)
+     - -66.1 / -87.1

@@ -37,13 +37,21 @@ estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
-# No repair here
-# Timing is repaired by the ECO stage on extracted parasitics. In run route-4
-# a footprint-matched repair here (35 cells resized) and the incremental route
-# that followed took the global route WNS from -54.9 to -75.4 ps and the TNS
-# from -405.4 to -7,737.6 ps, since the incremental route detoured the nets
-# that it rerouted; in runs route-1 and route-2, repair with buffers made the
-# incremental route run for over 30 minutes.
+# Repair hold on global route parasitics
+# Setup is left to the ECO stage: in run route-4 a setup repair here and the
+# incremental route that followed took the WNS from -54.9 to -75.4 ps, since
+# the incremental route detoured the nets that it rerouted. Hold misses are
+# local, so their buffers sit beside the endpoint and reroute little. On
+# route-6 they were 87.1 ps at FF on the scan inputs of registers whose gated
+# leaf reaches 65 um across the tags.
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+estimate_parasitics -global_routing
+lassign [slack_figures] setup_wns setup_tns hold_wns
+puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
 # Check antennas
 # The kit's LEF has no antenna rules, so this only confirms that none apply.

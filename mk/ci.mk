@@ -32,8 +32,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Rebuild every level to GDS and through the ECO, then run the whole sign-off and the own checks
+# Rebuild every level to GDS, through the ECO and the hand-off views, then run the whole sign-off and the own checks
 .PHONY: signoff
-signoff: eco
+signoff: eco handoff
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks

@@ -206,3 +206,65 @@ clock edges could not close on that tree.
    * - Global route setup / hold WNS (ps)
      - -54.9 / not recorded (route-5)
      - -66.1 / -87.1
+
+Runs cts-7a to cts-7i: gates beside their registers
+---------------------------------------------------
+
+The cause of route-5's slow clock edges is a gated leaf whose registers are
+spread out, such as ``u_tags.g_line[4].thread_q`` 65 um from the rest of its
+line. A reworked clock tree stage was tried in a scratch build on place-6's
+database (six to three threads each, not committed). It groups each clock
+gate's registers by location (20 um link, at most 80 um across), moves the
+gate to its largest group and clones it for each other group, builds the tree
+with a 40 ps slew target and leaves of at most 12 registers within 30 um,
+balances the gated branches in rounds, and trims each SRAM branch to 66 to 74
+ps ahead of the register mean.
+
+On eco-4's placement with the kit's RC (cts-7a) it held every register clock
+edge under 30 ps at SS and met the SRAM offsets (-78.1 to -63.9 ps), but read
+337.3 ps of insertion, 85.4 ps of skew, 51 port registers beyond 30 ps and
+5,213 hold buffers. On place-6 with the fitted RC the balancing reached 57.4
+ps of skew at 355.1 ps, and then the setup repair stalled:
+
+.. code-block:: text
+
+   cts: before repair, setup WNS -309.1 ps, TNS -3506.0 ps, hold WNS -71.9 ps
+          0* | ... | -309.129 | -301221.0 | -3506.0 | 460 | u_store_skid.u_head_gate.u_icg_clone_1/ENA
+
+A moved or cloned gate's enable now has to cross the block to it, and the
+gate's clock arrives early, so the enable path misses by up to 309 ps. The
+resizer tried and undid moves on that path for over 20 minutes without
+finishing its first pass. The variants that followed changed one thing each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - cts-7c
+     - repair 50% of endpoints, at most 10 passes
+     - stalled on the same endpoint
+   * - cts-7d
+     - repair_design first
+     - WNS -225.9 ps, stalled
+   * - cts-7e, cts-7f
+     - clock gates held before repair_design
+     - stopped, RSZ-3006 on the gate's enable net
+   * - cts-7g
+     - clock gates held after repair_design
+     - stalled
+   * - cts-7h
+     - no clones, gates moved only
+     - finished: insertion 405.9 ps, skew 135.3 ps, 632 port registers beyond
+       30 ps, worst register edge 191.9 ps at SS, 5,894 hold buffers, setup
+       -9.1 ps
+   * - cts-7i
+     - no gates moved
+     - stalled at -156.7 ps on ``u_store_skid.u_head_gate.u_icg/ENA``
+
+None beat cts-6, so the flow keeps cts-6's stage and its global route repairs
+the hold misses of the spread leaf (route-7). The spread gated leaves, and with
+them the clock edge misses, stay open. Placing each gate's registers together
+at placement, or cloning gates with their enable registers, are the next
+steps.

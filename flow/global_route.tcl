@@ -41,14 +41,15 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 # Setup is left to the ECO stage: in run route-4 a setup repair here and the
 # incremental route that followed took the WNS from -54.9 to -75.4 ps, since
 # the incremental route detoured the nets that it rerouted. Hold misses are
-# local, so their buffers sit beside the endpoint and reroute little. On
-# route-6 they were 87.1 ps at FF on the scan inputs of registers whose gated
-# leaf reaches 65 um across the tags.
-global_route -start_incremental
+# local, so their buffers sit beside the endpoint. On route-6 they were 87.1
+# ps at FF on the scan inputs of registers whose gated leaf reaches 65 um
+# across the tags. The router is not kept incremental during the repair,
+# because it then reroutes after every buffer (539 endpoints took over 10
+# minutes without ending); the block is routed globally again instead.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+global_route -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"

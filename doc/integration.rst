@@ -120,10 +120,10 @@ array overlap the block, so place both by hand and fix them.
 The notch holds no shape of the block. Over the L your signals may use M8
 and M9 between the block's straps only. The notch's edges carry 671 pins on
 M4 to M7, so leave the array a routing channel along them. The pins start
-about 2.1 um from the inner corner of the L on both notch edges (``make
-handoff`` on the eco-4 database). The block's five router violations lie at
-that corner (run route-5), and the next floorplan keeps the notch's pins 5.4
-um from it.
+5.4 um from the inner corner of the L on both notch edges, and the block keeps
+its cells off the 5.4 um square inside that corner, where the wires of both
+edges turn. Route-5, with pins 2 um from the corner, had all five of its router
+violations there.
 
 Pins
 ----

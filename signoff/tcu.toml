@@ -70,3 +70,12 @@ reason = "held in the pclk domain while the request is raised, and used in clk o
 scheme = "qualified"
 from = ["apb_response_rdata", "apb_response_error"]
 reason = "held in the clk domain while the acknowledge is raised, and loaded into the APB outputs only after the synchronized acknowledge"
+
+# Hand-off views, committed under handoff/ and written by make handoff
+[[rebuilt]]
+committed = "handoff/tcu.lef"
+built = "build/handoff/tcu.lef"
+
+[[rebuilt]]
+committed = "handoff/tcu_*.lib"
+built = "build/handoff/tcu_*.lib"

@@ -44,10 +44,12 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 # local, so their buffers sit beside the endpoint. On route-6 they were 87.1
 # ps at FF on the scan inputs of registers whose gated leaf reaches 65 um
 # across the tags. The repair reads the global route's parasitics from a
-# SPEF of each corner, since with them live it reroutes after every buffer (539 endpoints
-# took over 10 minutes without ending); the block is routed globally again
+# SPEF of each corner and estimates only the nets that it changes, since with
+# global route parasitics live it reroutes after every buffer (539 endpoints
+# took over 10 minutes without ending). The block is routed globally again
 # afterwards.
 estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
+estimate_parasitics -placement
 read_spef -corner ss $build/6_1_grt_estimate_ss.spef
 read_spef -corner ff $build/6_1_grt_estimate_ff.spef
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5

@@ -46,16 +46,17 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 # across the tags. The repair reads the global route's parasitics from a
 # SPEF of each corner and estimates only the nets that it changes, since with
 # global route parasitics live it reroutes after every buffer (539 endpoints
-# took over 10 minutes without ending). The block is routed globally again
-# afterwards.
+# took over 10 minutes without ending). The changed nets are routed
+# globally once, after the repair.
 estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
+global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner ss $build/6_1_grt_estimate_ss.spef
 read_spef -corner ff $build/6_1_grt_estimate_ff.spef
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 global_connect
-global_route -congestion_report_file $reports/grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
 estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"

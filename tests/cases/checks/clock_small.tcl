@@ -10,8 +10,8 @@ foreach lib $tech(liberty,ss) {
 }
 
 # Write the netlist
-# The bank hangs on the root of the tree and the registers three buffer
-# levels below it. The first of them is RVT, so that the bank sits near the
+# The bank hangs on the root of the tree and the registers four buffer
+# levels below it, all SLVT, so that the bank sits near the
 # middle of its offset window. A new layer RC fit moves the offset, so check
 # the passing case again after one.
 set registers 16
@@ -21,10 +21,11 @@ puts $file "module clock_small (clk, data_in, data_out);"
 puts $file "  input clk;"
 puts $file "  input \[[expr {$registers - 1}]:0\] data_in;"
 puts $file "  output \[[expr {$registers - 1}]:0\] data_out;"
-puts $file "  wire clock_root, clock_slow, clock_trunk, clock_left, clock_right;"
+puts $file "  wire clock_root, clock_slow, clock_middle, clock_trunk, clock_left, clock_right;"
 puts $file "  BUFx16f_ASAP7_75t_SL clock_root_buffer (.A(clk), .Y(clock_root));"
-puts $file "  BUFx2_ASAP7_75t_R clock_slow_buffer (.A(clock_root), .Y(clock_slow));"
-puts $file "  BUFx2_ASAP7_75t_SL clock_trunk_buffer (.A(clock_slow), .Y(clock_trunk));"
+puts $file "  BUFx2_ASAP7_75t_SL clock_slow_buffer (.A(clock_root), .Y(clock_slow));"
+puts $file "  BUFx2_ASAP7_75t_SL clock_middle_buffer (.A(clock_slow), .Y(clock_middle));"
+puts $file "  BUFx2_ASAP7_75t_SL clock_trunk_buffer (.A(clock_middle), .Y(clock_trunk));"
 puts $file "  BUFx4_ASAP7_75t_SL clock_left_buffer (.A(clock_trunk), .Y(clock_left));"
 puts $file "  BUFx4_ASAP7_75t_SL clock_right_buffer (.A(clock_trunk), .Y(clock_right));"
 puts $file "  fakeregfile_128x64 \\u_data_bank0.u_macro  (.rclk(clock_root), .wclk(clock_root));"

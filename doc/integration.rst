@@ -422,13 +422,3 @@ view and a 10% derate instead of 5%. These results are therefore estimates:
 - every path into or out of a macro in the timing models and in sign-off,
 - the block's power and the macros' share of it,
 - the static IR drop, which also assumes 2.5 mW for each macro.
-
-Figures to replace
-------------------
-
-When the final run has signed off, run ``make handoff`` on its database and
-copy the abstract and the models into handoff/. Then replace every figure
-marked *signoff-2* with that run's, the figures read from the eco-4 database
-(pins, obstructions, the clock tree in the models and the results of the
-checks) with those of the new views, and the correlation figures of route-5
-with those of the final route.

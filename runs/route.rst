@@ -349,6 +349,64 @@ routed ECO; runs/signoff.rst gives the sign-off of this database.
    :width: 480
    :alt: Routed layout of tcu after the threshold voltage ECO (run eco-4)
 
+Run eco-route-1: a routed ECO that keeps the other wires
+--------------------------------------------------------
+
+Eco-1 rerouted the whole block. Its steps, run again on eco-4's database,
+showed the cause: ``global_route -end_incremental`` without
+``-allow_congestion`` reroutes every net that crosses a full gcell and
+destroys its detailed wire.
+
+.. code-block:: text
+
+   lost wires after end_incremental: 2830, outside touched: 2372
+
+The reworked stage (``make eco-route``, commit 10fa1c5) repairs slew and hold
+on the extracted parasitics, legalizes with the unchanged cells locked,
+destroys only the changed nets' wires, routes globally with
+``-allow_congestion``, and writes every other wire back as FIXED, so that the
+detailed router leaves it. A check then compares each kept wire, shape by
+shape, with the database before the ECO and fails on any difference; moving
+one point of one kept wire by 36 nm makes it fail (``FAIL 1 nets outside the
+changed set have another wire than before the ECO``). On eco-4's database (a
+scratch build, four threads) it inserted 58 slew and 332 hold buffers,
+changed 411 cells and 848 nets, and held 44,134 nets. The router's pin access
+and track assignment still cover the whole die (15 minutes), and its
+violations fell from 9,475 after iteration 0 to 205 after iteration 12. It
+stopped in iteration 13 with ``DRT-1231 Pin tags[521]/SI does not have access
+point`` on a held net, after 1 h 30 min. The stage is therefore not in the
+sign-off chain, and no routed figure exists for it.
+
+Run route-7: hold repair at global route
+----------------------------------------
+
+On cts-6's tree (runs/cts.rst) global route read -66.1 ps of setup and -87.1
+ps of hold at FF (route-6), with the worst hold paths on the scan inputs of
+the tags' thread registers, whose gated leaf reaches 65 um across the block.
+Route-7 (commits e14029c to 004f439, fourteen threads) repairs hold at global
+route. Four forms were tried in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+   * - Router incremental, global route parasitics live
+     - The resizer rerouted after each buffer; stopped after over 10 minutes
+   * - Parasitics read back from a SPEF, router not incremental
+     - The resizer still rerouted after each buffer
+   * - SPEF and placement estimates, then ``global_route`` again
+     - setup -54.1 ps, hold -7.9 ps, but the second call routed nothing new
+       and 216 nets had pins without a route (EST-0026)
+   * - SPEF and placement estimates, router incremental around the repair
+     - 150 hold buffers; setup -137.9 ps, TNS -32,317.7 ps, hold -43.0 ps
+
+The last form went on to detailed route. The incremental route detoured the
+nets that legalization disturbed, as in route-4, and the worst setup path now
+starts at ``u_tags.g_line[13].thread_q``, whose clock arrives at 385.1 ps
+against 243.6 ps at the capturing clock gate. So the spread leaf costs setup
+at launch as well as hold at capture.
+
 Open
 ----
 

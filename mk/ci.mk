@@ -34,6 +34,6 @@ ci:
 
 # Rebuild every level to GDS, through the ECO and the hand-off views, then run the whole sign-off and the own checks
 .PHONY: signoff
-signoff: eco handoff
+signoff: eco handoff-views
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory checks

@@ -56,10 +56,12 @@ $(HANDOFF_WORK)/check_%.txt: $(HANDOFF)/tcu_%.lib $(HANDOFF)/tcu.v $(HANDOFF)/tc
 	@cat $@.log
 	@mv $@.log $@
 
-.PHONY: handoff check-handoff check-handoff-bad
-handoff: $(HANDOFF)/tcu.gds $(HANDOFF)/tcu.v $(HANDOFF)/tcu_pg.v $(HANDOFF)/tcu.spef $(HANDOFF)/tcu.lef \
-	    $(HANDOFF_MODES:%=$(HANDOFF)/tcu_%.sdc) $(HANDOFF_MODELS) check-handoff
+.PHONY: handoff handoff-views check-handoff check-handoff-bad
+handoff-views: $(HANDOFF)/tcu.gds $(HANDOFF)/tcu.v $(HANDOFF)/tcu_pg.v $(HANDOFF)/tcu.spef $(HANDOFF)/tcu.lef \
+	    $(HANDOFF_MODES:%=$(HANDOFF)/tcu_%.sdc) $(HANDOFF_MODELS)
 	@for file in $(HANDOFF)/tcu*; do echo "handoff: $$file, $$(stat -c %s $$file) bytes"; done
+
+handoff: handoff-views check-handoff
 
 check-handoff: $(HANDOFF_MODELS:$(HANDOFF)/tcu_%.lib=$(HANDOFF_WORK)/check_%.txt)
 

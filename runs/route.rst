@@ -345,10 +345,6 @@ BUFx2_ASAP7_75t_L, not WRONG_MASTER``. The hold misses, the slow clock
 edges, the scan output buffers and the five router violations remain for a
 routed ECO; runs/signoff.rst gives the sign-off of this database.
 
-.. image:: route.png
-   :width: 480
-   :alt: Routed layout of tcu after the threshold voltage ECO (run eco-4)
-
 Run eco-route-1: a routed ECO that keeps the other wires
 --------------------------------------------------------
 
@@ -406,6 +402,56 @@ nets that legalization disturbed, as in route-4, and the worst setup path now
 starts at ``u_tags.g_line[13].thread_q``, whose clock arrives at 385.1 ps
 against 243.6 ps at the capturing clock gate. So the spread leaf costs setup
 at launch as well as hold at capture.
+
+Route-7's detailed route took 1 h 11 min on fourteen threads and ended after
+30 iterations with one violation, an M2 spacing of ``_10888_`` to the notch's
+edge at (70.19, 77.29) um, 7 um above the inner corner that route-5's five
+violations crowded.
+
+.. code-block:: text
+
+   violations by iteration: 30672 13850 15237 3188 1435 806 411 236 138 114 39 27 27 1 ... 1
+
+On the finishing stage's extraction the routed block read -57.4 ps of setup
+at SS (TNS -1,880.0 ps) and -14.9 ps of hold at FF (-4.8 ps at SS), so
+detailed route gained 80.5 ps of setup and 28.1 ps of hold over the global
+route after the incremental hold repair.
+
+Run eco-5: threshold voltage ECO on route-7
+-------------------------------------------
+
+The ECO stage (commit 004f439) chose 24 threshold voltage swaps with the
+6,883 registers held, applied them without the router, and kept every one of
+the 46,537 routed nets' wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5 / eco-4
+     - route-7 / eco-5
+   * - Setup WNS at SS, routed (ps)
+     - -161.4
+     - -57.4
+   * - Setup WNS at SS after the ECO (ps)
+     - +4.2
+     - +6.3
+   * - Swaps
+     - 152
+     - 24
+   * - Hold WNS at FF after the ECO (ps)
+     - -17.3
+     - -14.9
+   * - Router violations
+     - 5
+     - 1
+   * - Cells
+     - 43,447
+     - 45,409
+
+.. image:: route.png
+   :width: 480
+   :alt: Routed layout of tcu after the threshold voltage ECO (run eco-5)
 
 Open
 ----

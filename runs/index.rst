@@ -289,3 +289,93 @@ that decided something.
      - 4 (sign-off routing), drc passed
      - 6,571.8
      - signoff.rst
+   * - rc-1
+     - 2758dac, route-5
+     - layer RC fitted to extraction
+     - -163.1 (extracted), -183.4 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rc.rst
+   * - place-6
+     - 2758dac
+     - repaired placement on fitted RC
+     - +91.4 (ideal clocks)
+     - 0
+     - -9.2 (ideal clocks)
+     - 0 (11 extra iterations)
+     - 
+     - 8,281.1 (with macros)
+     - placement.rst
+   * - cts-6
+     - 2758dac
+     - clock tree, cts-5's stage
+     - +51.9
+     - 0
+     - +2.1
+     - 
+     - 
+     - 
+     - cts.rst
+   * - cts-7a to cts-7i
+     - scratch builds
+     - clock gates beside their registers; seven stalled or stopped in repair
+     - -9.1 (cts-7h)
+     - -9.1
+     - -0.3
+     - 
+     - 
+     - 
+     - cts.rst
+   * - route-6
+     - 2758dac
+     - global route, stopped before detailed route
+     - -66.1 (global route)
+     - -4,739.1
+     - -87.1
+     - 0
+     - 
+     - 
+     - cts.rst
+   * - route-7
+     - 004f439
+     - global route with hold repair, detailed route
+     - -137.9 (global route)
+     - -32,317.7
+     - -43.0
+     - 0
+     - 1 (30 iterations)
+     - 
+     - route.rst
+   * - eco-route-1
+     - scratch build, eco-4
+     - routed ECO, stopped in detailed route (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 205 after iteration 12
+     - 
+     - route.rst
+   * - eco-5
+     - 004f439, route-7
+     - threshold voltage ECO (24 swaps), GDS
+     - +6.3 (extracted)
+     - 0
+     - -14.9
+     - 0
+     - 1
+     - 
+     - route.rst
+   * - signoff-3
+     - 681ed58, eco-5
+     - whole sign-off, 21 passed, recorded
+     - +9.3 (sign-off, SS)
+     - 0
+     - -14.2 (FF)
+     - 0
+     - 1 (sign-off routing), drc passed
+     - 6,795.6
+     - signoff.rst

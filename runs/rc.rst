@@ -121,6 +121,45 @@ So the clock tree's 301.5 ps of insertion on cts-4 and cts-5 was read on an
 estimate about 20 ps kinder than routing at the mean and 50 ps kinder at the
 latest register.
 
-Not yet shown: the fit on the next routed run, where the density and so the
-coupling differ. That is the acceptance figure, and it is recorded below once
-the run is made.
+Run rc-2: the fit on route-7
+----------------------------
+
+On the next routed run, route-7 (commit 004f439), the fit held on every layer
+without a refit, so no refit was made. The global route slack did not: the
+incremental global route after route-7's hold repair detoured the nets that
+legalization disturbed, and detailed route then gained 80.5 ps over it.
+
+.. code-block:: text
+
+   check_rc_correlation: worst setup slack at global route -137.7 ps
+   check_rc_correlation: worst setup slack extracted -57.0 ps
+   check_rc_correlation: slack at global route is -80.7 ps from extracted
+   check_rc_correlation: FAIL slack at global route is -80.7 ps from extracted, limit 25 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Error on route-5, kit RC (%)
+     - Error on route-7, fitted RC (%)
+   * - M2
+     - -2.2
+     - -0.9
+   * - M3
+     - -15.2
+     - -0.6
+   * - M4
+     - -10.8
+     - -0.8
+   * - M5
+     - -16.5
+     - -0.1
+   * - M6
+     - -18.3
+     - -0.1
+   * - M7
+     - -32.8
+     - +0.3
+   * - Global route slack less extracted (ps)
+     - +106.5
+     - -80.7

@@ -120,3 +120,97 @@ the workload (macros 62.5 mW), IR drop 3.08%, port skew 28.1 ps at SS, DRC 0
 judged markers (45 of 225 windows, 32,808 markers in rules that stock blocks
 break too), no antenna rules in the kit. The run took about 27 minutes on
 eight cores.
+
+Run signoff-3: eco-5
+--------------------
+
+``signoff run signoff/tcu.toml -j 8 --record`` on eco-5's database (commit
+681ed58, flow stages from 2758dac to 004f439), both modes, SS, TT and FF,
+about 27 minutes. It ran beside ``make handoff`` and ``make checks`` in the
+same build.
+
+.. code-block:: text
+
+   SIGNOFF FAIL tcu (not signed off): 21 passed; failed: ir, lvs, electrical, rebuilt; open: routing, slack, clocks; not applicable: lock, frozen, antenna, levels, faults, record
+
+Ir, lvs and port buffers failed only because their pending rows from
+signoff-2 had nothing left under them; the rows were removed. Rebuilt ran
+before ``make handoff`` had written the abstract; with the new views
+committed, ``--only rebuilt`` passed 7 of 7. Lock was not applicable because
+the run started from a worktree beside the repository, which has no lock
+folder next to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.0093
+     - +0.2279
+     - +0.3026
+     - -0.0042 (5)
+     - -0.0051 (17)
+     - -0.0142 (110)
+   * - shift
+     - +0.4751
+     - +0.7297
+     - +0.8659
+     - -0.0042
+     - -0.0051
+     - -0.0142
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (eco-4)
+     - signoff-3 (eco-5)
+   * - Hold WNS at FF (ns)
+     - -0.0173 (134 endpoints)
+     - -0.0142 (110 endpoints)
+   * - Register clock pins over 60 ps at TT
+     - 139, worst 159.9 ps
+     - 152, worst 193.7 ps
+   * - Pins over the slew limit at SS
+     - 222, worst 575 ps
+     - 81, worst 516.7 ps
+   * - Scan outputs without a port buffer
+     - 9
+     - 0
+   * - Router violations
+     - 5
+     - 1
+   * - LVS shorts
+     - 2 groups
+     - 0
+   * - Static IR drop
+     - 3.08%
+     - 1.91%
+   * - Placed cells
+     - 43,447
+     - 45,400
+   * - Signal wire (um)
+     - 506,420
+     - 518,020
+   * - Power at TT (mW)
+     - 68.9
+     - 69.3
+
+Failed items, from its output::
+
+    fail hold/func/FF: -0.014188 ns (at least 0), tag_written[13]/QN to tag_written[178]/SI; 110 of 14448 endpoints miss, by 0.5077 ns in all
+    fail slew/func/TT: 193.72 ps (at most 60), u_tags.g_line[24].thread_q/CLK; 152 of 6795 pins over
+    fail slew/func/SS: 81 pins over; worst place10043/A 0.5167 ns (at most 0.32), _63801_/A 0.5149 ns (at most 0.32)
+    fail rules/Metal_Spacing/M2: 1 in routing/violations.txt: _10888_ and obstruction
+
+Own checks on the same build (``make checks``): reset simulation, scan
+shift simulation and Vt mix (9.1% SLVT) pass; the RC check passes on every
+layer (within 1%) but fails on global route slack (80.7 ps below
+extracted); the stage margins and the clock check fail (runs/rc.rst,
+runs/cts.rst, signoff/pending).

@@ -9,8 +9,8 @@ place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
 The block is not signed off yet. Figures marked *signoff-2* come from the
-sign-off run on the ECO database of run eco-4 and will be replaced by those
-of the final run. Figures marked with another run name come from that run of
+sign-off run on the ECO database of run eco-4, and those marked *signoff-3*
+from the run on eco-5, the database that the committed views come from. Figures marked with another run name come from that run of
 the flow. Every figure that rests on the typical-only SRAM model is an
 estimate and says so.
 
@@ -270,21 +270,21 @@ the models is an estimate.
 Power
 -----
 
-The block's supply pins are its M9 straps, which run north to south, seven
-for ``VDD`` and seven for ``VSS``. Each is 1.6 um wide, at a pitch of 21.6 um
-for each net. The M8 straps, which run east to west at the same width and
+The block's supply pins are its M9 straps, which run north to south,
+thirteen for ``VDD`` and thirteen for ``VSS``. Each is 1.6 um wide, at a
+pitch of 10.8 um for each net. The M8 straps, which run east to west at the same width and
 pitch, are pins too. Beside the notch both stop about 1 um short of its
 edges. Your grid joins the block on these straps, and the block needs nothing
 else from it.
 
 Static IR drop is judged at TT, where 3% of 0.7 V is 21 mV for each rail.
-Fed at its seven M9 pins per net, the block alone drops 3.01% on ``VDD`` and
-3.08% on ``VSS`` (21.1 and 21.5 mV at ``u_mask_ram0``, *signoff-2*). This
-leaves no share of the 3% for the levels above, so the block's grid must come
-down first. The figure is an estimate, because it assumes 2.5 mW for each
-SRAM macro. The block draws 68.9 mW at TT on the workload run, of which 62.5
-mW is in the macros by their typical Liberty view (*signoff-2*), which is an
-estimate too.
+Fed at its thirteen M9 pins per net (M7 to M9 straps at 10.8 um), the block
+alone drops 1.91% (13.4 mV, *signoff-3*), which leaves 1.09 points of the 3%
+for the levels above. With the straps at 21.6 um it dropped 3.08%
+(*signoff-2*). The figure is an estimate, because it rests on the SRAM
+macros' typical Liberty power. The block draws 69.3 mW at TT on the workload
+run, of which 62.5 mW is in the macros by their typical Liberty view
+(*signoff-3*), which is an estimate too.
 
 Resets
 ------
@@ -382,9 +382,9 @@ ports, with clock-to-output up to 172 ps later than flat timing
 Flow correlation
 ----------------
 
-The flow sets its own layer RC and stage margins, and its own checks hold
-them against extraction. On the last routed run each misses its target, and
-each stands in signoff/pending.
+The flow fits its layer RC to extraction and holds each stage to a setup
+margin, and its own checks hold both against extraction. On the final route
+(route-7) the layer capacitance holds, and the slack figures do not.
 
 .. list-table::
    :header-rows: 1
@@ -392,25 +392,29 @@ each stands in signoff/pending.
 
    * - Figure
      - Target
-     - Measured (run route-5)
+     - Measured (run route-7)
    * - Layer capacitance, estimated against extracted
      - within 10% on M2 to M7
-     - M2 -2.2%, M3 -15.2%, M4 -10.8%, M5 -16.5%, M6 -18.3%, M7 -32.8%
+     - M2 -0.9%, M3 -0.6%, M4 -0.8%, M5 -0.1%, M6 -0.1%, M7 +0.3%
    * - Worst slack at global route against extracted
      - within 25 ps
-     - 106.5 ps above
-   * - Global route against the clock tree stage
-     - 25 ps lost at most
-     - 86.1 ps lost
+     - 80.7 ps below
+   * - CTS against placement
+     - 35 ps lost at most
+     - 39.5 ps lost
+   * - Global route against CTS
+     - 40 ps lost at most
+     - 189.8 ps lost
    * - Detailed route against global route
      - 25 ps lost at most
-     - 106.5 ps lost
+     - 80.5 ps gained
    * - Extracted WNS against post-CTS WNS
-     - 50 ps lost at most
-     - 192.6 ps lost
+     - 65 ps lost at most
+     - 109.3 ps lost
 
-The setup slack at SS of mode ``func`` is +4.2 ps after the ECO
-(*signoff-2*). Hold misses by 17.3 ps at FF (*signoff-2*) and is open.
+The setup slack at SS of mode ``func`` is +9.3 ps after the ECO
+(*signoff-3*). Hold misses by 14.2 ps at FF (*signoff-3*) and is open, so time
+hold flat at the top and leave the block's own miss out of your budget.
 
 Estimates from the SRAM model
 -----------------------------

@@ -456,10 +456,9 @@ the 46,537 routed nets' wires.
 Open
 ----
 
-- The five router violations at the inner corner of the L (route-5). The
-  proposed fix is to start the notch's pins further from the corner.
-- A routed ECO that does not reroute the whole block (eco-1), for hold
-  buffers, clock splits and scan output buffers.
-- The global route and extraction disagree by 106 ps (check-rc and
-  check-margins in signoff/pending): the layer capacitances of the estimate
-  read 11 to 33% low on M3 to M7.
+- One router violation beside the notch's edge (route-7).
+- Hold at every corner (-14.2 ps at FF on eco-5) and the slew of 81 pins,
+  which the routed ECO would fix; its one trial stopped in the router
+  (eco-route-1).
+- The global route reads 80.7 ps below extraction on route-7, after its
+  incremental route detoured the nets that the hold repair disturbed.

@@ -214,3 +214,13 @@ shift simulation and Vt mix (9.1% SLVT) pass; the RC check passes on every
 layer (within 1%) but fails on global route slack (80.7 ps below
 extracted); the stage margins and the clock check fail (runs/rc.rst,
 runs/cts.rst, signoff/pending).
+
+With the pending rows updated and the eco-5 views committed (commit
+c757d8a), ``signoff run signoff/tcu.toml --only rebuilt,ir,lvs,electrical,slack,routing``
+on the same database read::
+
+    SIGNOFF PARTIAL tcu (not signed off): 3 passed; open: routing, slack, electrical
+
+Rebuilt, IR drop and LVS pass; routing, slack and electrical are open on
+their rows. With clocks open on its row in signoff-3, every check that fails
+is on the pending list. Lock, run in the repository, passes.

@@ -44,15 +44,33 @@ write_sdc -no_timestamp -digits 4 $handoff/tcu_$mode.sdc
 puts "handoff: wrote $handoff/tcu_$mode.sdc"
 
 # Write the SDC for the timing models
-# write_timing_model counts a port's driving cell into every arc of that
-# port, and the clock's driver into every arc of the block, so the top would
-# count its own drivers twice. The models are written without them.
+# The data inputs keep their driving cells, so that the model's arcs see the
+# slew that the driver gives into each port net. The model step takes the
+# driver's own delay out of the arcs again. The clock ports lose theirs,
+# because write_timing_model would count the clock's driver into every arc of
+# the block.
+set data_ports {}
+foreach port [all_inputs -no_clocks] {
+    lappend data_ports [get_full_name $port]
+}
+set clock_ports {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $data_ports} {
+        lappend clock_ports [get_full_name $port]
+    }
+}
 set file [open $handoff/tcu_$mode.sdc]
 set lines [split [read $file] "\n"]
 close $file
-set kept [lsearch -all -inline -not -regexp $lines {^set_driving_cell }]
+set kept {}
+foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> port] && $port in $clock_ports} {
+        continue
+    }
+    lappend kept $line
+}
 set file [open $handoff/work/tcu_${mode}_models.sdc w]
 puts -nonewline $file [join $kept "\n"]
 close $file
-puts "handoff: wrote $handoff/work/tcu_${mode}_models.sdc without [expr {[llength $lines] - [llength $kept]}] driving cells\
+puts "handoff: wrote $handoff/work/tcu_${mode}_models.sdc without the drivers of [join $clock_ports {, }]\
     in [expr {[clock seconds] - $start}] s"

@@ -38,7 +38,7 @@ $(HANDOFF)/tcu.lef: $(BUILD)/stamps/handoff_lef.sha
 	$(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl
 	LEF=$@ $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef_check.log flow/handoff_lef_check.tcl || { rm -f $@; exit 1; }
 
-# SDC of each mode, and the copy without drivers that the models are written from
+# SDC of each mode, and the copy without clock drivers that the models are written from
 $(HANDOFF)/tcu_%.sdc: $(BUILD)/stamps/handoff_sdc.sha $(HANDOFF)/tcu.spef
 	MODE=$* $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/sdc_$*.log flow/handoff_sdc.tcl
 

@@ -6,10 +6,10 @@ import re
 import subprocess
 import sys
 
-# The model's input arcs are single values measured from an ideal edge at the
-# pin, where flat timing sees the slew of the driver that the port budgets
-# assume. That moved setup at SS by up to 12 ps either way on the eco-4
-# database, so a port may differ from flat timing by 15 ps.
+# The model's clock-to-output tables drive each output net as a lumped load,
+# while flat timing sees its resistance. That lost up to 9.2 ps of wire delay
+# on the longest output nets (FF), so a port may differ from flat timing by
+# 15 ps. The input arcs carry the drivers' slew and agree within 1 ps.
 TOLERANCE_PS = 15.0
 INTERFACES = ["lsu_st_", "lsu_ld0_", "lsu_ld1_", "snp_", "rf_", "l2_", "cmp_", "apb_", "scan_"]
 

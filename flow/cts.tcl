@@ -248,6 +248,128 @@ puts "cts: [dict size $late_leaves] leaf buffers of late port registers fed one 
 detailed_placement
 estimate_parasitics -placement
 
+# Split slow clock leaves
+# The tree builder leaves some leaf buffers far from part of their registers.
+# On cts-6 a leaf of u_store_skid.head_clk spanned 54 um and its far registers
+# saw a 145 ps edge at TT on the routed block. Each leaf whose registers see an
+# edge slower than 55 ps at SS (about 50 ps at TT) has its loads split in two
+# around the driver and the slowest load. The far group gets a copy of the
+# leaf buffer on the same input, which keeps those registers at the same
+# depth, where a buffer in front of them would delay them by a whole stage.
+# A leaf driven by a clock gate gets a buffer instead.
+proc slow_loads {net limit} {
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            lappend slow [list $iterm $slew]
+        }
+    }
+    return $slow
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc far_loads {net slowest} {
+    lassign [[$net getFirstOutput] getAvgXY] found near_x near_y
+    lassign [$slowest getAvgXY] found far_x far_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign $load iterm x y
+            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $near_x) + abs($y - $near_y)} {
+                lappend far $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        set far_x [expr {$sum_x / [llength $far]}]
+        set far_y [expr {$sum_y / [llength $far]}]
+    }
+    return [list $far $far_x $far_y]
+}
+
+set split_nets [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set copies 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"
+                || [dict exists $split_nets [$net getName]] || ![drives_registers $net]} {
+            continue
+        }
+        set slow [slow_loads $net 55.0]
+        if {$slow eq ""} {
+            continue
+        }
+        dict set split_nets [$net getName] 1
+        lassign [far_loads $net [lindex [lsort -real -decreasing -index 1 $slow] 0 0]] far x y
+        set pins {}
+        foreach load $far {
+            set iterm [lindex $load 0]
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set input [$driver findITerm A]
+
+        # Copy a tree buffer beside its far loads
+        # insert_buffer puts the copy in front of them, and its input is then
+        # moved to the input of the original.
+        if {[string match BUF* $master] && $input ne "NULL" && [llength $far] < [llength [$net getITerms]] - 1} {
+            insert_buffer -load_pins $pins -buffer_cell $master -buffer_name clock_copy -net_name clock_copy_net \
+                -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+            set copy_net [[lindex $far 0 0] getNet]
+            set copy_input [[[$copy_net getFirstOutput] getInst] findITerm A]
+            $copy_input disconnect
+            $copy_input connect [$input getNet]
+            dict set split_nets [$copy_net getName] 1
+            incr copies
+            continue
+        }
+
+        # Buffer the far loads of a clock gate
+        # A lone load, or a net whose loads are all far, gets its buffer halfway
+        # along the wire.
+        if {[llength $pins] == 1 || [llength $far] == [llength [$net getITerms]] - 1} {
+            lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+        set cell [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+        insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name clock_split -net_name clock_split_net \
+            -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+        incr buffers
+    }
+    puts "cts: round $round of leaf splits, $copies leaf buffers copied, $buffers buffers added"
+    if {$copies + $buffers == 0} {
+        break
+    }
+    detailed_placement
+}
+estimate_parasitics -placement
+
 # Hang each SRAM on an early branch
 # The target is 70 ps ahead of the registers that feed the macro, kept within
 # 65 to 75 ps ahead of the register mean. The clock pins are fed from the
@@ -356,12 +478,16 @@ estimate_parasitics -placement
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "cts: before repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
-# Repair setup at SS and hold at FF
-# Both corners are loaded, so each repair sees the corner that binds it.
+# Repair slew, capacitance, setup at SS and hold at FF
+# Both corners are loaded, so each repair sees the corner that binds it. The
+# slew and capacitance margins cover the routed wires that the estimate
+# misses. Setup is repaired to 50 ps, short of the stage's margin, because a
+# repair to 65 ps did not finish its first pass in 17 minutes (trial cts-8).
 set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 50 -repair_tns 100
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin $margin(hold) -max_buffer_percent 20
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before - $setup_cells}]
 puts "cts: $setup_cells cells from setup repair, $hold_buffers hold buffers"
 

@@ -202,21 +202,26 @@ hold at its ports by itself.
 The timing models carry the block's side of each budget. An input has setup
 and hold constraints against ``clk`` or ``pclk``, and an output has a
 clock-to-output delay that counts from the edge at the clock pin and includes
-the clock tree. The models were written from the signed-off SDC without its
-driving cells, so that your tool counts only your own drivers, and without
-derates, uncertainty or port budgets, which your own constraints supply. Each
-model was written in a session with its corner alone. The ``shift`` models
-add the scan outputs' clock-to-output, which ``func`` holds at 0 through
-``scan_en``, and give the resets and ``test_mode`` no arcs, since shift holds
-them at 1.
+the clock tree. The models were written from the signed-off SDC with the
+assumed driver on every data input, so that each arc starts from the slew that
+the driver gives into the extracted port net. The driver's own delay into the
+model's pin capacitance was then taken out of the setup and hold arcs, because
+your tool adds it again for your driver. The clock ports were written without
+their driver, which would otherwise count into every arc, and the models carry
+no derates, uncertainty or port budgets, which your own constraints supply.
+Each model was written in a session with its corner alone. The ``shift``
+models add the scan outputs' clock-to-output, which ``func`` holds at 0
+through ``scan_en``, and give the resets and ``test_mode`` no arcs, since
+shift holds them at 1.
 
-The models differ from flat timing of the routed block as follows. An input's
-setup is a single value measured from an ideal edge at the pin, and flat
-timing with the assumed driver differs from it by up to 12 ps at SS in either
-direction. An output carries its latest clock-to-output only, and flat timing
-at SS shows ports that can change up to 245 ps earlier (the load readies).
-For hold at the chip, time the block flat or keep that margin. The checks
-below give these figures for every model.
+The models differ from flat timing of the routed block as follows. An input
+agrees with flat timing when it is driven by the assumed driver. A stronger or
+weaker driver of yours sees arcs measured at the assumed driver's slew. An
+output's clock-to-output drives its net as a lumped load, which misses up to
+9.2 ps of wire delay on the longest output nets at FF. An output carries its
+latest clock-to-output only, and flat timing at SS shows ports that can change
+up to 245 ps earlier (the load readies). For hold at the chip, time the block
+flat or keep that margin. The checks below give these figures for every model.
 
 Clocks
 ------
@@ -329,8 +334,9 @@ OpenSTA, on the hand-off netlist and SPEF at the model's corner. Both sides
 get the same clocks, case analysis and exceptions, with every port budget
 set to 0 ps against its clock at the clock pin, and with the assumed drivers
 and loads. Setup at every input and the latest clock-to-output at every
-output must agree within 15 ps, which allows for the ideal edge at the
-model's inputs. The check fails on a port that has a path on one side only.
+output must agree within 15 ps, which allows for the lumped output loads. Since the
+check's top uses the same assumed driver that the model step takes out, the
+inputs mostly confirm that bookkeeping. The check fails on a port that has a path on one side only.
 In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.

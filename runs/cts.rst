@@ -268,3 +268,98 @@ the hold misses of the spread leaf (route-7). The spread gated leaves, and with
 them the clock edge misses, stay open. Placing each gate's registers together
 at placement, or cloning gates with their enable registers, are the next
 steps.
+
+Split clock leaves (cts-8 trials)
+---------------------------------
+
+The clock pins over 60 ps at TT on the routed block are already visible on
+placement parasitics. The cts-6 database gives 178 pins over 60 ps at TT with
+the fitted wire RC (worst 189.8 ps at ``u_load_pipe1.s2_lines[14]/CLK``), the
+same count as sign-off on eco-5 when the 26 clock gates' own pins are added.
+Every one hangs on a leaf net whose buffer sits far from part of its loads.
+A leaf of ``u_store_skid.head_clk`` has 24 registers over 31 by 54 um, and
+``u_tags.g_line[24]``'s thread register hangs 65 um from the rest of its line.
+The trials started from the place-6 database. Their slews were read at TT on
+placement parasitics and the fitted RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - cts-8a, cts-8b
+     - sink clusters of 12 registers within 25 um, and 16 within 35 um, with
+       setup repaired to 65 ps
+     - the setup repair stayed in its first pass for over 20 minutes and was
+       stopped
+   * - cts-8e
+     - clusters of 8 within 15 um
+     - leaves unchanged, 178 pins over 60 ps (worst 189.6 ps): the clustering
+       does not reach the gated trees' leaves
+   * - cts-8c
+     - far loads of every slow clock net buffered, before the gates are
+       balanced, at 65 ps at SS
+     - five nets got a chain of buffers, one each round, and the skew went
+       to 287.1 ps; stopped
+   * - cts-8d
+     - one split a net, a lone far load buffered halfway
+     - no pin over 60 ps (worst 58.6 ps), but the gate balancing no longer
+       converged (skew 155.5 ps)
+   * - cts-8h
+     - register leaves buffered after the balancing, at 55 ps at SS
+     - no pin over 60 ps (worst 56.1 ps), but the far registers of
+       ``u_store_skid.head_clk`` were 66 ps later
+   * - cts-8m
+     - the leaf buffer copied beside the far registers on the same input,
+       register leaves only, at 55 ps at SS
+     - no pin over 60 ps (worst 50.3 ps), mean arrival 1.9 ps later, each
+       register within -19.2 and +24.2 ps of cts-6
+   * - cts-8g
+     - clusters of 8 within 15 um, hold repaired to 20 ps
+     - 5,721 hold buffers (+6.8% area), setup -16.1 ps after the hold repair
+   * - cts-8r
+     - cts-8m's tree, setup repaired to 65 ps
+     - stayed in its first pass for 17 minutes and was stopped
+
+A copy of the root buffer, which an early form of cts-8m made too, hung a
+second 70 um wire on the clock port and delayed every register by 36 ps. The
+copies are therefore limited to nets that drive registers.
+
+cts-8m with hold repaired to the stage's 20 ps, from its own
+``cts_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-6
+     - cts-8m
+   * - Setup WNS at SS before repair (ps)
+     - -113.2
+     - -113.2
+   * - Hold WNS at FF before repair (ps)
+     - -77.2
+     - -63.6
+   * - Setup WNS at SS after repair (ps)
+     - +51.9
+     - +20.5
+   * - Hold WNS at FF after repair (ps)
+     - +2.1 (5 ps margin)
+     - +15.3 (20 ps margin)
+   * - Hold buffers
+     - 1,635
+     - 5,307
+   * - Insertion, skew (ps)
+     - 374.6, 84.4
+     - 395.2, 105.1
+   * - Port registers beyond 30 ps of the mean
+     - 20 (-20.8 to +34.2 ps)
+     - 65 (-21.6 to +51.6 ps)
+   * - Runtime (s)
+     - 883
+     - 1,280
+
+The setup lost between the repairs (+50.4 to +20.5 ps) comes from the hold
+buffers. The flow's clock tree stage takes cts-8m's split, the slew and
+capacitance repair with a 20% margin, and the 20 ps hold margin.

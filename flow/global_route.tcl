@@ -39,24 +39,21 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 
 # Repair hold on global route parasitics
 # Setup is left to the ECO stage: in run route-4 a setup repair here and the
-# incremental route that followed took the WNS from -54.9 to -75.4 ps, since
-# the incremental route detoured the nets that it rerouted. Hold misses are
-# local, so their buffers sit beside the endpoint. On route-6 they were 87.1
-# ps at FF on the scan inputs of registers whose gated leaf reaches 65 um
-# across the tags. The repair reads the global route's parasitics from a
-# SPEF of each corner and estimates only the nets that it changes, since with
-# global route parasitics live it reroutes after every buffer (539 endpoints
-# took over 10 minutes without ending). The changed nets are routed
-# globally once, after the repair.
+# incremental route that followed took the WNS from -54.9 to -75.4 ps. Hold
+# misses are local, so their buffers sit beside the endpoint. The repair reads
+# the global route's parasitics from a SPEF of each corner, since with global
+# route parasitics live it reroutes after every buffer. The block is then
+# routed again in full: an incremental route detoured the nets around the
+# moved cells and took setup from -75.8 to -121.1 ps on cts-9, where a full
+# route kept -77.2 ps (trial grt-9b).
 estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
-global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner ss $build/6_1_grt_estimate_ss.spef
 read_spef -corner ff $build/6_1_grt_estimate_ff.spef
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/grt_incremental_congestion.rpt
+global_route -congestion_report_file $reports/grt_congestion_2.rpt -verbose
 estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"

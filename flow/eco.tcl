@@ -27,6 +27,75 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair hold by slower threshold voltages
+# The resizer repairs hold only with buffers, which need routing. From each
+# register input that misses hold, the data path is walked back along the
+# input with the least hold slack to the first cell whose setup slack at SS is
+# at least 40 ps, and that cell goes to the next slower threshold voltage. The launching register
+# of a scan hop is a candidate too, since the hop has no logic. Each round
+# times the block again.
+proc hold_candidate {endpoint} {
+    set pin $endpoint
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return ""
+        }
+        if {[regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
+            set target $stem[dict get {_SL _L _L _R} $flavor]
+            set setup_slack [get_property $driver slack_max]
+            if {$setup_slack ne "" && $setup_slack >= 40 && [get_lib_cells -quiet */$target] ne ""} {
+                return [list $cell $target]
+            }
+        }
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+            return ""
+        }
+        set pin ""
+        set least ""
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set slack [get_property $input slack_min]
+            if {$slack ne "" && ($least eq "" || $slack < $least)} {
+                set least $slack
+                set pin $input
+            }
+        }
+        if {$pin eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    set chosen [dict create]
+    foreach endpoint [all_registers -data_pins] {
+        set slack [get_property $endpoint slack_min]
+        if {$slack eq "" || $slack >= 0} {
+            continue
+        }
+        set choice [hold_candidate $endpoint]
+        if {$choice ne ""} {
+            dict set chosen [get_full_name [lindex $choice 0]] $choice
+        }
+    }
+    dict for {name choice} $chosen {
+        lassign $choice cell target
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    }
+    set swapped [dict size $chosen]
+    lassign [slack_figures] setup_wns setup_tns hold_wns
+    puts "eco: hold round $round, $swapped cells slowed, setup WNS $setup_wns ps, hold WNS $hold_wns ps"
+    if {$swapped == 0} {
+        break
+    }
+}
+
 # Repair setup by threshold voltage swaps alone
 # A cell of another threshold voltage has the same outline and pins, so every
 # wire stays as it is and no routing is needed. The global route is opened
@@ -49,6 +118,7 @@ foreach inst $registers {
     $inst setDoNotTouch 0
 }
 puts "eco: [llength $registers] registers kept out of the swaps"
+
 
 # Write the swaps
 # They are applied to the routed database in a session of their own

@@ -758,7 +758,9 @@ skew at the port flops is held within 30 ps of the mean, and the derate on the
 uncommon part of a 300 ps tree costs at most 30 ps, which partly cancel on
 flop-to-flop paths. Hold is repaired at CTS with a margin of 20 ps at FF,
 because route-5 lost 21.6 ps of hold from CTS (+4.3 ps) to the routed block
-(-17.3 ps).
+(-17.3 ps). The tree stage repairs setup to 50 ps only, since a repair to its
+65 ps did not finish its first pass in 17 minutes (trial cts-8r), and the hold
+buffers that follow cost it about 30 ps more (cts-8m).
 
 .. list-table::
    :header-rows: 1

@@ -453,6 +453,105 @@ the 46,537 routed nets' wires.
    :width: 480
    :alt: Routed layout of tcu after the threshold voltage ECO (run eco-5)
 
+Run route-8: split clock leaves and a full second global route
+---------------------------------------------------------------
+
+Run route-8 starts from cts-9, the clock tree stage with split leaves and a
+20 ps hold margin (runs/cts.rst), on the place-6 database. Its global route
+first read a setup WNS of -75.8 ps and a hold WNS of -29.5 ps at FF. The
+stage's hold repair and the incremental route after it then took setup to
+-121.1 ps (TNS -2,905 to -19,907 ps) and hold to -33.2 ps, since the
+incremental route detoured the nets around the moved cells. Two trials
+started from the same cts-9 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - After global route
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+     - Hold WNS at SS (ps)
+   * - route-8 as first run
+     - hold repair, incremental route
+     - -121.1
+     - -19,906.7
+     - -33.2
+     - 
+   * - grt-9a
+     - no hold repair
+     - -75.8
+     - -2,905.4
+     - -29.5
+     - -7.6
+   * - grt-9b
+     - hold repair, full second route
+     - -77.2
+     - -8,963.5
+     - -20.6
+     - +23.3
+
+The flow's global route stage now routes the block again in full after the
+hold repair, as in grt-9b, and route-8's detailed route starts from grt-9b's
+database (made by the committed stage at 7 threads in a folder of its own).
+Detailed route of route-8 took 30 iterations (6,148 s at 14 threads) and
+left one violation, again an M2 spacing to the notch's edge obstruction, at
+(70.19, 70.65) um just above the inner corner. Figures from each stage's
+summary in build/tcu/reports, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-7
+     - route-8
+   * - CTS: setup WNS, hold WNS (ps)
+     - +51.9, +2.1
+     - -10.9, +16.5
+   * - Global route: setup WNS, TNS (ps)
+     - -137.9, not recorded
+     - -77.2, -8,963.5
+   * - Global route: hold WNS (ps)
+     - -43.0
+     - -20.6
+   * - Routed, extracted: setup WNS, TNS (ps)
+     - -57.4, -1,880.0
+     - -65.9, -436.8
+   * - Routed, extracted: hold WNS, TNS at FF (ps)
+     - -14.9, -568.0
+     - -3.7, -5.7
+   * - Routed: hold WNS at SS (ps)
+     - -4.8
+     - +12.4
+   * - Router violations
+     - 1
+     - 1
+   * - Cells
+     - 45,409
+     - 48,615
+
+Run eco-7 is the ECO stage on route-8, with the hold swaps below. Three hold
+swaps took hold at FF from -3.7 to -1.3 ps, and 26 setup swaps took setup at
+SS from -65.9 to +9.5 ps, with every routed net keeping its wire. The one
+hold miss left is a scan hop from ``u_store_pipe.s2_lines[17]``, already RVT,
+to ``tag_parity[345]/SI``, whose clock arrives 64.7 ps later at FF. No cell
+on that hop can be slowed further.
+
+Hold by threshold voltage (trial eco-6)
+---------------------------------------
+
+The resizer repairs hold only with buffers, and buffers need routing, which
+the routed ECO could not yet do (eco-route-1). The ECO stage therefore also
+repairs hold by slower threshold voltages. From each register input that
+misses hold, it walks back along the input with the least hold slack to the
+first cell with at least 40 ps of setup slack at SS, and swaps that cell to
+the next slower flavour (SLVT to LVT, LVT to RVT). The launching register of
+a scan hop is a candidate too, since the hop has no logic. On route-7's
+routed database (trial eco-6), one round slowed 120 cells and took hold at FF
+from -14.9 to -5.5 ps with setup unchanged. A second round found no further
+cell within four stages of the remaining misses.
+
 Open
 ----
 

@@ -379,3 +379,73 @@ that decided something.
      - 1 (sign-off routing), drc passed
      - 6,795.6
      - signoff.rst
+   * - cts-8a to cts-8r
+     - scratch builds, place-6
+     - clock tree trials: clustering, leaf buffers and leaf copies, repair margins
+     - +20.5 (cts-8m)
+     - 0
+     - +15.3
+     - 
+     - 
+     - 
+     - cts.rst
+   * - cts-9
+     - 3b220d5
+     - clock tree with split leaves, hold repaired to 20 ps
+     - -10.9
+     - -10.9
+     - +16.5
+     - 
+     - 
+     - 
+     - cts.rst
+   * - grt-9a, grt-9b
+     - 3b220d5 and a scratch stage, cts-9
+     - global route without hold repair, and with a full second route
+     - -75.8, -77.2
+     - -2,905.4, -8,963.5
+     - -29.5, -20.6
+     - 0
+     - 
+     - 
+     - route.rst
+   * - route-8
+     - 0335ebc, grt-9b
+     - detailed route, finishing stage
+     - -65.9 (extracted)
+     - -436.8
+     - -3.7
+     - 0
+     - 1 (30 iterations)
+     - 
+     - route.rst
+   * - eco-6
+     - scratch build, route-7
+     - threshold voltage ECO with hold swaps (120 hold swaps)
+     - 
+     - 
+     - -5.5
+     - 
+     - 
+     - 
+     - route.rst
+   * - eco-7
+     - 409b67d, route-8
+     - threshold voltage ECO (26 setup and 3 hold swaps), GDS
+     - +9.5 (extracted)
+     - 0
+     - -1.3
+     - 0
+     - 1
+     - 
+     - route.rst
+   * - signoff-4
+     - 1f5fc9f, eco-7
+     - whole sign-off, 25 passed, open on pending rows, recorded
+     - +12.4 (sign-off, SS)
+     - 0
+     - -3.6 (FF)
+     - 0
+     - 1 (sign-off routing), drc passed
+     - 7,126.0
+     - signoff.rst

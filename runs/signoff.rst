@@ -224,3 +224,73 @@ on the same database read::
 Rebuilt, IR drop and LVS pass; routing, slack and electrical are open on
 their rows. With clocks open on its row in signoff-3, every check that fails
 is on the pending list. Lock, run in the repository, passes.
+
+Run signoff-4
+-------------
+
+``signoff run signoff/tcu.toml -j 8 --record`` on eco-7's database (commit
+1f5fc9f, route-8 with the split clock leaves and the ECO's hold swaps) read::
+
+    SIGNOFF OPEN tcu (not signed off): 25 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every failing item lies under a pending row. Rebuilt ran before ``make
+handoff`` had written eco-7's models, against the eco-5 views still in the
+build. Once the eco-7 views were committed (commit c052ad2), ``signoff run
+signoff/tcu.toml --only rebuilt --out build/signoff/rebuilt`` passed 7 of 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3 (eco-5)
+     - signoff-4 (eco-7)
+   * - Setup WNS at SS (ns)
+     - +0.0093
+     - +0.0124
+   * - Hold WNS at SS, TT, FF (ns)
+     - -0.0042, -0.0051, -0.0142
+     - +0.0127, +0.0030, -0.0036
+   * - Hold misses at FF
+     - 110 endpoints
+     - 3 endpoints
+   * - Register clock pins over 60 ps at TT
+     - 152, worst 193.7 ps
+     - 3, worst 86.1 ps
+   * - Port skew of ``clk`` at SS (ns)
+     - 0.0192
+     - 0.0445
+   * - Pins over the slew limit at SS
+     - 81, worst 516.7 ps
+     - 79, worst 517.1 ps
+   * - Router violations
+     - 1
+     - 1
+   * - Static IR drop
+     - 1.91%
+     - 1.91%
+   * - Placed cells
+     - 45,400
+     - 48,606
+   * - Signal wire (um)
+     - 518,020
+     - 534,785
+   * - Power at TT (mW)
+     - 69.3
+     - 69.3
+
+Failed items, from its output::
+
+    fail hold/func/FF: -0.003581 ns (at least 0), lsu_st_data[3] to store_head_data[3]/D; 3 of 14448 endpoints miss, by 0.006973 ns in all
+    fail slew/func/TT: 86.064 ps (at most 60), u_tags.g_line[16].thread_q/CLK; 3 of 6795 pins over
+    fail slew/func/SS: 79 pins over; worst place10205/A 0.5171 ns (at most 0.32), place10204/A 0.5153 ns (at most 0.32)
+    fail rules/Metal_Spacing/M2: 1 in routing/violations.txt: net9593 and obstruction
+
+The shift mode fails the same items. Mutants pass at 90% (27 of 30 caught,
+18 of 20 control), and the log lists the five survivors, which have no better
+test yet.
+
+Own checks on the same build (``make checks``): the reset simulation, the scan
+shift simulation, the Vt mix (8.6% SLVT) and the RC correlation pass, the last
+with every layer within 1.6% of extraction and global route 11.2 ps from
+extracted. The stage margins and the clock check fail (signoff/pending).
+``make check-handoff`` passes all six timing models.

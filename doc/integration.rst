@@ -8,9 +8,10 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. Figures marked *signoff-2* come from the
-sign-off run on the ECO database of run eco-4, and those marked *signoff-3*
-from the run on eco-5, the database that the committed views come from. Figures marked with another run name come from that run of
+The block is not signed off yet. Figures marked *signoff-4* come from the
+sign-off run on the ECO database of run eco-7, the database that the committed
+views come from, and those marked *signoff-2* or *signoff-3* from earlier runs
+on eco-4 and eco-5. Figures marked with another run name come from that run of
 the flow. Every figure that rests on the typical-only SRAM model is an
 estimate and says so.
 
@@ -220,7 +221,7 @@ weaker driver of yours sees arcs measured at the assumed driver's slew. An
 output's clock-to-output drives its net as a lumped load, which misses up to
 9.2 ps of wire delay on the longest output nets at FF. An output carries its
 latest clock-to-output only, and flat timing at SS shows ports that can change
-up to 245 ps earlier (the load readies). For hold at the chip, time the block
+up to 327 ps earlier (the load readies). For hold at the chip, time the block
 flat or keep that margin. The checks below give these figures for every model.
 
 Clocks
@@ -242,33 +243,32 @@ from.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at the registers (*signoff-2*)
-     - 286.6
-     - 229.1
-     - 198.9
-   * - Mean arrival of ``pclk`` at the registers (*signoff-2*)
-     - 58.2
+   * - Mean arrival of ``clk`` at the registers (*signoff-4*)
+     - 323.6
+     - 259.2
+     - 225.6
+   * - Mean arrival of ``pclk`` at the registers (*signoff-4*)
+     - 58.0
      - 44.1
      - 36.6
-   * - Skew of the ``clk`` port registers from the mean (*signoff-2*)
-     - 28.1
-     - 31.1
-     - 35.4
-   * - ``clk`` tree in the models, earliest to latest (eco-4)
-     - 203.6 to 332.5
-     - 164.7 to 275.1
-     - 141.9 to 245.6
-   * - ``pclk`` tree in the models, earliest to latest (eco-4)
-     - 38.7 to 43.4
-     - 30.6 to 34.4
-     - 26.7 to 29.9
+   * - Skew of the ``clk`` port registers from the mean (*signoff-4*)
+     - 44.5
+     - 37.2
+     - 33.8
+   * - ``clk`` tree in the models, earliest to latest (eco-7)
+     - 233.6 to 383.1
+     - 189.1 to 308.8
+     - 162.5 to 270.0
+   * - ``pclk`` tree in the models, earliest to latest (eco-7)
+     - 38.7 to 44.7
+     - 30.6 to 35.8
+     - 26.6 to 31.2
 
-``make handoff`` reads the same mean arrivals from the eco-4 database. The
-registers of ``clk`` spread over 74.4 ps in all (*signoff-2*). Sign-off holds
+The registers of ``clk`` spread over 111.0 ps in all (*signoff-4*). Sign-off holds
 the port registers within 62.5 ps of the mean, 5% of the period.
 
-The macros' clock pins hang on an early branch of the ``clk`` tree, 45 to 76
-ps ahead of the register mean (run cts-4). The macros' own timing at SS and FF
+The macros' clock pins hang on an early branch of the ``clk`` tree, 58.6 to
+74.8 ps ahead of the register mean (run cts-9). The macros' own timing at SS and FF
 comes from their typical Liberty view, derated by 10%, so every macro path in
 the models is an estimate.
 
@@ -284,12 +284,12 @@ else from it.
 
 Static IR drop is judged at TT, where 3% of 0.7 V is 21 mV for each rail.
 Fed at its thirteen M9 pins per net (M7 to M9 straps at 10.8 um), the block
-alone drops 1.91% (13.4 mV, *signoff-3*), which leaves 1.09 points of the 3%
+alone drops 1.91% (13.4 mV, *signoff-4*), which leaves 1.09 points of the 3%
 for the levels above. With the straps at 21.6 um it dropped 3.08%
 (*signoff-2*). The figure is an estimate, because it rests on the SRAM
 macros' typical Liberty power. The block draws 69.3 mW at TT on the workload
 run, of which 62.5 mW is in the macros by their typical Liberty view
-(*signoff-3*), which is an estimate too.
+(*signoff-4*), which is an estimate too.
 
 Resets
 ------
@@ -334,14 +334,15 @@ OpenSTA, on the hand-off netlist and SPEF at the model's corner. Both sides
 get the same clocks, case analysis and exceptions, with every port budget
 set to 0 ps against its clock at the clock pin, and with the assumed drivers
 and loads. Setup at every input and the latest clock-to-output at every
-output must agree within 15 ps, which allows for the lumped output loads. Since the
-check's top uses the same assumed driver that the model step takes out, the
-inputs mostly confirm that bookkeeping. The check fails on a port that has a path on one side only.
+output must agree within 15 ps, which allows for the lumped output loads.
+Since the check's top uses the same assumed driver that the model step takes
+out, the inputs mostly confirm that bookkeeping. The check fails on a port
+that has a path on one side only.
 In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-4 database every model passes, over 1,514 ports in ``func`` and
+On the eco-7 database every model passes, over 1,514 ports in ``func`` and
 1,516 in ``shift``.
 
 .. list-table::
@@ -353,29 +354,29 @@ On the eco-4 database every model passes, over 1,514 ports in ``func`` and
      - Largest clock-to-output difference (ps)
      - Earliest output change before the model's (ps)
    * - ``func`` SS
-     - 11.9
-     - 4.8
-     - 244.9
+     - 0.0
+     - 6.4
+     - 326.5
    * - ``func`` TT
-     - 9.4
-     - 4.1
-     - 185.9
+     - 0.0
+     - 7.5
+     - 238.7
    * - ``func`` FF
-     - 9.7
-     - 4.6
-     - 151.8
+     - 0.0
+     - 9.1
+     - 190.3
    * - ``shift`` SS
-     - 11.9
-     - 9.4
-     - 24.3
+     - 0.8
+     - 6.4
+     - 23.7
    * - ``shift`` TT
-     - 9.4
-     - 5.9
-     - 16.4
+     - 0.8
+     - 7.5
+     - 16.5
    * - ``shift`` FF
-     - 9.7
-     - 4.6
-     - 13.3
+     - 0.8
+     - 9.1
+     - 13.1
 
 ``make check-handoff-bad`` gives each check a bad input from
 tests/cases/handoff. The abstract with the tool's own obstructions, one
@@ -390,7 +391,8 @@ Flow correlation
 
 The flow fits its layer RC to extraction and holds each stage to a setup
 margin, and its own checks hold both against extraction. On the final route
-(route-7) the layer capacitance holds, and the slack figures do not.
+(route-8) the layer capacitance and the global route's slack hold, and the
+stage margins do not.
 
 .. list-table::
    :header-rows: 1
@@ -398,29 +400,30 @@ margin, and its own checks hold both against extraction. On the final route
 
    * - Figure
      - Target
-     - Measured (run route-7)
+     - Measured (run route-8)
    * - Layer capacitance, estimated against extracted
      - within 10% on M2 to M7
-     - M2 -0.9%, M3 -0.6%, M4 -0.8%, M5 -0.1%, M6 -0.1%, M7 +0.3%
+     - M2 -1.5%, M3 -1.2%, M4 -1.6%, M5 -0.4%, M6 -1.5%, M7 -0.2%
    * - Worst slack at global route against extracted
      - within 25 ps
-     - 80.7 ps below
+     - 11.2 ps below
    * - CTS against placement
      - 35 ps lost at most
-     - 39.5 ps lost
+     - 102.3 ps lost
    * - Global route against CTS
      - 40 ps lost at most
-     - 189.8 ps lost
+     - 66.3 ps lost
    * - Detailed route against global route
      - 25 ps lost at most
-     - 80.5 ps gained
+     - 11.3 ps gained
    * - Extracted WNS against post-CTS WNS
      - 65 ps lost at most
-     - 109.3 ps lost
+     - 55.0 ps lost
 
-The setup slack at SS of mode ``func`` is +9.3 ps after the ECO
-(*signoff-3*). Hold misses by 14.2 ps at FF (*signoff-3*) and is open, so time
-hold flat at the top and leave the block's own miss out of your budget.
+The setup slack at SS of mode ``func`` is +12.4 ps after the ECO
+(*signoff-4*). Hold misses by 3.6 ps at FF at three endpoints (*signoff-4*)
+and is open, so time hold flat at the top and leave the block's own miss out
+of your budget.
 
 Estimates from the SRAM model
 -----------------------------

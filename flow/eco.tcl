@@ -29,11 +29,14 @@ foreach inst [$block getInsts] {
 
 # Repair hold by slower threshold voltages
 # The resizer repairs hold only with buffers, which need routing. From each
-# register input that misses hold, the data path is walked back along the
-# input with the least hold slack to the first cell whose setup slack at SS is
-# at least 40 ps, and that cell goes to the next slower threshold voltage. The launching register
-# of a scan hop is a candidate too, since the hop has no logic. Each round
-# times the block again.
+# register input within 5 ps of a hold miss, the data path is walked back
+# along the input with the least hold slack to the first cell whose setup
+# slack at SS is at least 40 ps, and that cell goes to the next slower
+# threshold voltage. The launching register of a scan hop is a candidate too,
+# since the hop has no logic. Where no such cell is found, the capturing
+# register is slowed, whose hold time is shorter in RVT. The 5 ps cover
+# sign-off's own extraction, which read input-port hold paths up to 2.3 ps
+# worse than this stage on eco-7. Each round times the block again.
 proc hold_candidate {endpoint} {
     set pin $endpoint
     for {set stage 0} {$stage < 4} {incr stage} {
@@ -72,14 +75,36 @@ proc hold_candidate {endpoint} {
     return ""
 }
 
+proc capture_candidate {endpoint} {
+    set cell [get_cells -of_objects $endpoint]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
+        return ""
+    }
+    set target $stem[dict get {_SL _L _L _R} $flavor]
+    if {[get_lib_cells -quiet */$target] eq ""} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack ne "" && $setup_slack < 40} {
+            return ""
+        }
+    }
+    return [list $cell $target]
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     set chosen [dict create]
     foreach endpoint [all_registers -data_pins] {
         set slack [get_property $endpoint slack_min]
-        if {$slack eq "" || $slack >= 0} {
+        if {$slack eq "" || $slack >= 5} {
             continue
         }
         set choice [hold_candidate $endpoint]
+        if {$choice eq ""} {
+            set choice [capture_candidate $endpoint]
+        }
         if {$choice ne ""} {
             dict set chosen [get_full_name [lindex $choice 0]] $choice
         }

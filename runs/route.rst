@@ -538,6 +538,17 @@ hold miss left is a scan hop from ``u_store_pipe.s2_lines[17]``, already RVT,
 to ``tag_parity[345]/SI``, whose clock arrives 64.7 ps later at FF. No cell
 on that hop can be slowed further.
 
+Run eco-8 is the ECO stage again on route-8, after sign-off (signoff-4) read
+two input-port hold paths at -3.6 and -3.1 ps that the stage had not flagged:
+``lsu_st_data[3]`` to ``store_head_data[3]/D`` and ``lsu_st_data[11]`` to
+``store_tail_data[11]/D``. The hold swaps now take every register input within
+5 ps of a miss, and where the walk finds no cell to slow, they slow the
+capturing register, since an RVT ``SDFHx1`` has the shorter hold time (on the
+scan hop into ``tag_parity[345]/SI`` at FF, LVT -1.3 ps, RVT +2.0 ps, SLVT
+-4.9 ps). Twelve hold swaps took hold at FF from -3.7 to +2.0 ps on the stage's
+parasitics, and 26 setup swaps took setup to +9.5 ps, with every routed net
+keeping its wire (38 swaps in all).
+
 Hold by threshold voltage (trial eco-6)
 ---------------------------------------
 

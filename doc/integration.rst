@@ -8,10 +8,11 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. Figures marked *signoff-4* come from the
-sign-off run on the ECO database of run eco-7, the database that the committed
-views come from, and those marked *signoff-2* or *signoff-3* from earlier runs
-on eco-4 and eco-5. Figures marked with another run name come from that run of
+The block is not signed off yet. Figures marked *signoff-5* come from the
+sign-off run on the ECO database of run eco-8, the database that the committed
+views come from. Those marked *signoff-4* come from the run on eco-7, the same
+route with nine fewer hold swaps, and *signoff-2* or *signoff-3* from earlier
+runs on eco-4 and eco-5. Figures marked with another run name come from that run of
 the flow. Every figure that rests on the typical-only SRAM model is an
 estimate and says so.
 
@@ -342,7 +343,7 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-7 database every model passes, over 1,514 ports in ``func`` and
+On the eco-7 database every model passes (the table), and on eco-8 every model passes again, over 1,514 ports in ``func`` and
 1,516 in ``shift``.
 
 .. list-table::
@@ -420,10 +421,9 @@ stage margins do not.
      - 65 ps lost at most
      - 55.0 ps lost
 
-The setup slack at SS of mode ``func`` is +12.4 ps after the ECO
-(*signoff-4*). Hold misses by 3.6 ps at FF at three endpoints (*signoff-4*)
-and is open, so time hold flat at the top and leave the block's own miss out
-of your budget.
+The setup slack at SS of mode ``func`` is +12.4 ps after the ECO, and hold
+is met with +2.3 ps at FF (*signoff-5*, on eco-8). That margin is small, so
+time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

@@ -449,3 +449,23 @@ that decided something.
      - 1 (sign-off routing), drc passed
      - 7,126.0
      - signoff.rst
+   * - eco-8
+     - d579a81, route-8
+     - threshold voltage ECO (26 setup and 12 hold swaps), GDS
+     - +9.5 (extracted)
+     - 0
+     - +2.0
+     - 0
+     - 1
+     - 
+     - route.rst
+   * - signoff-5
+     - d579a81, eco-8
+     - whole sign-off, 25 passed, slack failed on its emptied row, recorded
+     - +12.4 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 1 (sign-off routing), drc passed
+     - 7,126.0
+     - signoff.rst

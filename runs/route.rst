@@ -566,9 +566,12 @@ cell within four stages of the remaining misses.
 Open
 ----
 
-- One router violation beside the notch's edge (route-7).
-- Hold at every corner (-14.2 ps at FF on eco-5) and the slew of 81 pins,
-  which the routed ECO would fix; its one trial stopped in the router
-  (eco-route-1).
-- The global route reads 80.7 ps below extraction on route-7, after its
-  incremental route detoured the nets that the hold repair disturbed.
+- One router violation beside the notch's edge, just above the inner corner
+  (route-8), as on route-7.
+- The slew of 79 pins at SS, worst on ``load_head_addr[24]``'s output net,
+  which crosses the block to five repair buffers (signoff-5).
+- The clock edges of three register clock pins at TT, worst 86.1 ps at
+  ``u_tags.g_line[16].thread_q``, a lone load that routed longer than the
+  placement estimate (signoff-5).
+- Stage margins: the hold buffers at the clock tree stage cost 30 ps of setup,
+  and global route loses 66.3 ps against CTS (route-8).

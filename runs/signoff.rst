@@ -294,3 +294,20 @@ shift simulation, the Vt mix (8.6% SLVT) and the RC correlation pass, the last
 with every layer within 1.6% of extraction and global route 11.2 ps from
 extracted. The stage margins and the clock check fail (signoff/pending).
 ``make check-handoff`` passes all six timing models.
+
+Run signoff-5
+-------------
+
+``signoff run signoff/tcu.toml -j 8 --record`` on eco-8's database (commit
+d579a81, the same route with the ECO's hold swaps to a 5 ps margin) read::
+
+    SIGNOFF FAIL tcu (not signed off): 25 passed; failed: slack; open: routing, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Slack failed only because nothing was left under the hold row of
+signoff/pending: hold passes at every corner in both modes, at +12.8 ps at SS,
++9.7 ps at TT and +2.3 ps at FF (``lsu_st_data[3]`` to ``store_head_data[3]/D``).
+Setup is unchanged from signoff-4 (+12.4 ps at SS). Clocks, electrical and
+routing give the figures of signoff-4, on their rows. With the row removed and
+eco-8's views committed (commit 10c4994), ``signoff run signoff/tcu.toml
+--only slack,rebuilt --out build/signoff/recheck5`` (recheck-5) read the
+result below. ``make check-handoff`` passes all six models of eco-8.

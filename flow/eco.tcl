@@ -34,9 +34,10 @@ foreach inst [$block getInsts] {
 # slack at SS is at least 40 ps, and that cell goes to the next slower
 # threshold voltage. The launching register of a scan hop is a candidate too,
 # since the hop has no logic. Where no such cell is found, the capturing
-# register is slowed, whose hold time is shorter in RVT. The 5 ps cover
-# sign-off's own extraction, which read input-port hold paths up to 2.3 ps
-# worse than this stage on eco-7. Each round times the block again.
+# register is slowed, whose hold time is shorter in RVT. The 5 ps cover the
+# difference to sign-off's own extraction, which on eco-7 read two input-port
+# hold paths at -3.6 and -3.1 ps that this stage did not flag. Each round
+# times the block again.
 proc hold_candidate {endpoint} {
     set pin $endpoint
     for {set stage 0} {$stage < 4} {incr stage} {

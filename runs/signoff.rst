@@ -311,3 +311,12 @@ routing give the figures of signoff-4, on their rows. With the row removed and
 eco-8's views committed (commit 10c4994), ``signoff run signoff/tcu.toml
 --only slack,rebuilt --out build/signoff/recheck5`` (recheck-5) read the
 result below. ``make check-handoff`` passes all six models of eco-8.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  slack        39 of 39 items passed
+    SIGNOFF PARTIAL tcu (not signed off): 2 passed; not run: lock, design, ...
+
+With slack passing, every check that fails on eco-8 is open on its row:
+routing, clocks and electrical.

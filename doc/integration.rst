@@ -11,7 +11,7 @@ ports and in the registers is specified in the interface specification.
 The block is not signed off yet. Figures marked *signoff-5* come from the
 sign-off run on the ECO database of run eco-8, the database that the committed
 views come from. Those marked *signoff-4* come from the run on eco-7, the same
-route with nine fewer hold swaps, and *signoff-2* or *signoff-3* from earlier
+route with 3 hold swaps against 12, and *signoff-2* or *signoff-3* from earlier
 runs on eco-4 and eco-5. Figures marked with another run name come from that run of
 the flow. Every figure that rests on the typical-only SRAM model is an
 estimate and says so.

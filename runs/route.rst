@@ -573,5 +573,5 @@ Open
 - The clock edges of three register clock pins at TT, worst 86.1 ps at
   ``u_tags.g_line[16].thread_q``, a lone load that routed longer than the
   placement estimate (signoff-5).
-- Stage margins: the hold buffers at the clock tree stage cost 30 ps of setup,
+- Stage margins: the hold buffers at the clock tree stage cost 61.3 ps of setup,
   and global route loses 66.3 ps against CTS (route-8).

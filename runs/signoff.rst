@@ -320,3 +320,7 @@ result below. ``make check-handoff`` passes all six models of eco-8.
 
 With slack passing, every check that fails on eco-8 is open on its row:
 routing, clocks and electrical.
+
+``make checks`` on eco-8 gives the results of signoff-4's build: the reset
+simulation, the scan shift simulation, the Vt mix (8.6% SLVT) and the RC
+correlation pass, and the stage margins and the clock check fail.

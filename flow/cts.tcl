@@ -257,15 +257,26 @@ estimate_parasitics -placement
 # leaf buffer on the same input, which keeps those registers at the same
 # depth, where a buffer in front of them would delay them by a whole stage.
 # A leaf driven by a clock gate gets a buffer instead.
+# A load more than 40 um from its driver counts as slow whatever its estimate:
+# on route-8, u_tags.g_line[16].thread_q sat 52 um from its BUFx16f leaf
+# buffer, read under 55 ps at SS on placement parasitics and 86.1 ps at TT
+# routed (signoff-5). Such loads rank by their distance. At 30 um, 42 more
+# leaves of cts-9 would have been split, most of whose far loads routed
+# within the limit.
 proc slow_loads {net limit} {
     set slow {}
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
         set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        lassign [$iterm getAvgXY] found x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
         if {$slew ne "" && $slew > $limit} {
             lappend slow [list $iterm $slew]
+        } elseif {$distance > 40.0} {
+            lappend slow [list $iterm [expr {$limit + $distance}]]
         }
     }
     return $slow

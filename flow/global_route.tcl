@@ -50,13 +50,25 @@ estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
 estimate_parasitics -placement
 read_spef -corner ss $build/6_1_grt_estimate_ss.spef
 read_spef -corner ff $build/6_1_grt_estimate_ff.spef
+
+# Repair slew and capacitance on the same parasitics, before and after hold
+# On route-8 sign-off read 79 pins over the 320 ps slew limit at SS, worst
+# 517.1 ps on a register output that crosses the block to five repair buffers,
+# and 431.1 ps at the output of a hold buffer (signoff-5). The clock tree
+# stage repairs on placement parasitics, which read such nets short; here
+# they have their global routes. The hold buffers get the second pass.
+set slew_before [sta::max_slew_violation_count]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_connect
 global_route -congestion_report_file $reports/grt_congestion_2.rpt -verbose
 estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
+set slew_after [sta::max_slew_violation_count]
+puts "route: pins over their slew limit, $slew_before before the repair on the SPEF, $slew_after after the second route"
 
 # Check antennas
 # The kit's LEF has no antenna rules, so this only confirms that none apply.

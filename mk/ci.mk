@@ -1,6 +1,8 @@
 # Continuous integration and sign-off runs
 
 SIGNOFF_CORES ?= 8
+# Extra options of the whole sign-off run, such as --record or --release
+SIGNOFF_ARGS ?=
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-early ci-vt signoff-function
@@ -35,5 +37,5 @@ ci:
 # Rebuild every level to GDS, through the ECO and the hand-off views, then run the whole sign-off and the own checks
 .PHONY: signoff
 signoff: eco handoff-views
-	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks

@@ -27,6 +27,47 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair slew by faster threshold voltages
+# Each pin over the library's 320 ps limit at SS has the cell that drives its
+# net swapped to SLVT, registers included, since a cell of another threshold
+# voltage keeps its outline and every wire stays. Ports and SLVT drivers are
+# left, and the count of pins still over the limit is reported. Hold is
+# repaired after this, and never slows a cell swapped here.
+proc slew_violators {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > 320.0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set slew_cells [dict create]
+set violators [slew_violators]
+puts "eco: [llength $violators] pins over the slew limit"
+foreach pin $violators {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> stem flavor]} {
+        continue
+    }
+    if {[get_lib_cells -quiet */${stem}_SL] ne ""} {
+        dict set slew_cells [get_full_name $cell] [list $cell ${stem}_SL]
+    }
+}
+dict for {name choice} $slew_cells {
+    lassign $choice cell target
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+}
+set left [llength [slew_violators]]
+puts "eco: [dict size $slew_cells] drivers swapped to SLVT for slew, $left pins left over the limit"
+
 # Repair hold by slower threshold voltages
 # The resizer repairs hold only with buffers, which need routing. From each
 # register input within 5 ps of a hold miss, the data path is walked back
@@ -50,7 +91,8 @@ proc hold_candidate {endpoint} {
         if {[string match ICG* $master]} {
             return ""
         }
-        if {[regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
+        if {![dict exists $::slew_cells [get_full_name $cell]]
+                && [regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
             set target $stem[dict get {_SL _L _L _R} $flavor]
             set setup_slack [get_property $driver slack_max]
             if {$setup_slack ne "" && $setup_slack >= 40 && [get_lib_cells -quiet */$target] ne ""} {
@@ -79,7 +121,7 @@ proc hold_candidate {endpoint} {
 proc capture_candidate {endpoint} {
     set cell [get_cells -of_objects $endpoint]
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
+    if {[dict exists $::slew_cells [get_full_name $cell]] || ![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
         return ""
     }
     set target $stem[dict get {_SL _L _L _R} $flavor]

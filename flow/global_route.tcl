@@ -45,30 +45,23 @@ puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS 
 # route parasitics live it reroutes after every buffer. The block is then
 # routed again in full: an incremental route detoured the nets around the
 # moved cells and took setup from -75.8 to -121.1 ps on cts-9, where a full
-# route kept -77.2 ps (trial grt-9b).
+# route kept -77.2 ps (trial grt-9b). Slew is left to the ECO's threshold
+# voltage swaps: repair_design on these parasitics put a buffer 9 um from the
+# driver of a 124 um net, whose far pin then saw 690 ps, and setup went from
+# -75.0 to -411.4 ps after the second route (trial grt-10).
 estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
 estimate_parasitics -placement
 read_spef -corner ss $build/6_1_grt_estimate_ss.spef
 read_spef -corner ff $build/6_1_grt_estimate_ff.spef
 
-# Repair slew and capacitance on the same parasitics, before and after hold
-# On route-8 sign-off read 79 pins over the 320 ps slew limit at SS, worst
-# 517.1 ps on a register output that crosses the block to five repair buffers,
-# and 431.1 ps at the output of a hold buffer (signoff-5). The clock tree
-# stage repairs on placement parasitics, which read such nets short; here
-# they have their global routes. The hold buffers get the second pass.
-set slew_before [sta::max_slew_violation_count]
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_connect
 global_route -congestion_report_file $reports/grt_congestion_2.rpt -verbose
 estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
-set slew_after [sta::max_slew_violation_count]
-puts "route: pins over their slew limit, $slew_before before the repair on the SPEF, $slew_after after the second route"
+puts "route: [sta::max_slew_violation_count] pins over their slew limit"
 
 # Check antennas
 # The kit's LEF has no antenna rules, so this only confirms that none apply.

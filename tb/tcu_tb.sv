@@ -5046,6 +5046,165 @@ module tcu_tb;
     settle();
   endtask
 
+  // Thread 0 reads every line of thread 1's commit on both load ports, from the last beat to l2_commit_done.
+  task automatic run_committed_lines();
+    logic [51:0] addr [16];
+    logic [127:0] data [16];
+    int served [2];
+    int found;
+    say("thread 1 commits 16 lines, and thread 0 reads each on both ports until l2_commit_done");
+    tx_begin(1);
+    for (int n = 0; n < 16; n++) begin
+      addr[n] = line_addr(1600 + n) + 52'(16 * (n % 8));
+      data[n] = random_data();
+      st(1, addr[n], 15, data[n]);
+    end
+    wait_stores();
+    step(2);
+    if (slots_used() != 16) fail($sformatf("committed_lines: %0d lines in use, expected thread 1's 16 alone", slots_used()));
+
+    // hold l2_commit_done until every lookup has been taken
+    done_auto = 1'b0;
+    tx_end(1);
+    wait_events();
+    wait_state(1, T_WAIT_DONE);
+    step(2);
+    answers.delete();
+    for (int n = 0; n < 16; n++) begin
+      ld(1, 0, addr[n], 15);
+      step();
+      ld(0, 0, addr[n], 15);
+      step();
+    end
+    wait_loads();
+    done_due.push_back(cycle + 1);
+    done_auto = 1'b1;
+    wait_state(1, T_IDLE);
+
+    // Nothing else reads the banks after the last beat, so every lookup is served.
+    served = '{0, 0};
+    foreach (answers[i]) begin
+      found = -1;
+      for (int n = 0; n < 16; n++) if (answers[i].addr == addr[n]) found = n;
+      if (found < 0) continue;
+      if (answers[i].retry || answers[i].hit != 16'hFFFF || answers[i].data != data[found])
+        fail($sformatf("committed_lines: port %0d lookup of thread 1's line %0d taken in cycle %0d gave retry %b hit %h data %h, expected %h",
+                       answers[i].port, found, answers[i].take, answers[i].retry, answers[i].hit, answers[i].data, data[found]));
+      served[answers[i].port]++;
+    end
+    if (served[0] != 16 || served[1] != 16)
+      fail($sformatf("committed_lines: %0d and %0d lookups served on ports 0 and 1, expected 16 each", served[0], served[1]));
+    say("each committed line was read on both ports");
+    settle();
+  endtask
+
+  // At depth 15 in capture an end waits for the capture to end and a begin waits behind it. A store sent after
+  // that begin is held until the begin has been handled, and is then written once.
+  task automatic run_nest_held_store();
+    logic [51:0] a;
+    logic [127:0] data;
+    int reports;
+    int waited;
+    a = line_addr(1650) + 52'h30;
+    data = random_data();
+    say("store behind a begin that waits at depth 15");
+    rf_delay = 150;
+    tx_begin(0, 16'h0001);
+    while (rd_first[0] >= 0) step();
+    for (int k = 0; k < 14; k++) push_event(EV_BEGIN, 0);
+    wait_events();
+    if (state[0] != T_CAPTURE || depth[0] != 15)
+      fail($sformatf("nest_held_store: thread 0 in %s at depth %0d, expected capture at depth 15", state_name(state[0]), depth[0]));
+
+    // send the end and the begin, then the store once the begin is inside the unit
+    push_event(EV_END, 0);
+    push_event(EV_BEGIN, 0);
+    waited = 0;
+    while (ev_q.size() > 0) begin
+      step();
+      if (++waited > 20) fail("nest_held_store: the end and the begin were not taken");
+    end
+    reports = st_done_count[0];
+    st(0, a, 15, data);
+    while (st_q.size() > 0) step();
+    step(16);
+    if (state[0] != T_CAPTURE) fail("nest_held_store: the capture ended before the store was judged");
+    if (st_done_count[0] != reports)
+      fail($sformatf("nest_held_store: %0d reports of the held store before its begin was handled", st_done_count[0] - reports));
+
+    // the end and the begin go once the capture ends, and the store follows
+    wait_events();
+    wait_stores();
+    step(4);
+    if (st_done_count[0] != reports + 1)
+      fail($sformatf("nest_held_store: the held store was reported %0d times, expected once", st_done_count[0] - reports));
+    if (depth[0] != 15) fail($sformatf("nest_held_store: depth %0d after the end and the begin, expected 15", depth[0]));
+    rf_delay = 1;
+    ld(0, 0, a, 15);
+    wait_loads();
+    for (int k = 0; k < 14; k++) push_event(EV_END, 0);
+    commit(0);
+    settle();
+  endtask
+
+  // An abort that lands between a line's list beat and its last verify read cancels the commit. From then on the
+  // load pipes are the only readers of the banks, so a lookup is never refused.
+  task automatic run_cancel_in_line();
+    logic [51:0] b;
+    logic [127:0] data [8];
+    int waited;
+    for (int offset = 0; offset < 4; offset++) begin
+      say($sformatf("cancel %0d cycles after a list beat, then lookups with the banks free", offset));
+      tx_begin(0);
+      for (int n = 0; n < 4; n++) fill_line(0, line_addr(1660 + n));
+      wait_stores();
+      list_log.delete();
+      list_log_cycle.delete();
+      list_log_last.delete();
+      tx_end(0);
+      wait_events();
+      wait_state(0, T_VERIFY);
+      waited = 0;
+      while (list_log.size() < 2) begin
+        step();
+        if (++waited > 100) fail("cancel_in_line: the second list beat did not come");
+      end
+      step(offset);
+      snoop(line_addr(1660), 2'b01);
+      wait_state(0, T_RESTORE, 20);
+      wait_restful(0);
+      wait_window(0);
+      while (commit_open) step();
+      step(10);
+
+      // thread 1 writes whole quadwords, so no store reads a bank either
+      tx_begin(1);
+      b = line_addr(1670 + offset);
+      for (int q = 0; q < 8; q++) begin
+        data[q] = random_data();
+        st(1, b + 52'(16 * q), 15, data[q]);
+      end
+      wait_stores();
+      step(2);
+      answers.delete();
+      for (int q = 0; q < 8; q++) begin
+        ld(q % 2, 1, b + 52'(16 * q), 15);
+        step();
+      end
+      wait_loads();
+      foreach (answers[i]) begin
+        if (answers[i].retry)
+          fail($sformatf("cancel_in_line: port %0d lookup taken in cycle %0d was refused a bank after the cancel",
+                         answers[i].port, answers[i].take));
+        if (answers[i].hit != 16'hFFFF || answers[i].data != data[answers[i].addr[6:4]])
+          fail($sformatf("cancel_in_line: port %0d lookup of %h gave hit %h data %h", answers[i].port, answers[i].addr,
+                         answers[i].hit, answers[i].data));
+      end
+      commit(1);
+    end
+    settle();
+  endtask
+
   // start-up and the end of a run
   // hold both resets over four pclk edges, so that flops without a reset of their own have settled
   task automatic startup();
@@ -5096,7 +5255,8 @@ module tcu_tb;
     $display("run %s", run_name);
     if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity",
                            "reset_clk", "reset_pclk", "stale_after_abort", "late_ack", "line_list", "lfsr_seed",
-                           "sibling_commit", "store_after_end"}))
+                           "sibling_commit", "store_after_end", "committed_lines", "nest_held_store",
+                           "cancel_in_line"}))
       fail($sformatf("unknown run %s", run_name));
     startup();
     started = 1'b1;
@@ -5115,6 +5275,7 @@ module tcu_tb;
     if (run_name == "store_lookup") begin
       run_store_lookup();
       run_sibling_commit();
+      run_committed_lines();
       finish_run();
     end
   end
@@ -5148,6 +5309,7 @@ module tcu_tb;
     if (run_name == "aborts") begin
       run_aborts();
       run_stale_after_abort();
+      run_nest_held_store();
       finish_run();
     end
   end
@@ -5159,6 +5321,7 @@ module tcu_tb;
       run_late_ack();
       run_line_list();
       run_store_after_end();
+      run_cancel_in_line();
       finish_run();
     end
   end
@@ -5248,6 +5411,30 @@ module tcu_tb;
     wait (started);
     if (run_name == "store_after_end") begin
       run_store_after_end();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "committed_lines") begin
+      run_committed_lines();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "nest_held_store") begin
+      run_nest_held_store();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "cancel_in_line") begin
+      run_cancel_in_line();
       finish_run();
     end
   end

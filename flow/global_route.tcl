@@ -37,30 +37,14 @@ estimate_parasitics -global_routing
 lassign [slack_figures] setup_wns setup_tns hold_wns
 puts "route: global route, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
 
-# Repair hold on global route parasitics
-# Setup is left to the ECO stage: in run route-4 a setup repair here and the
-# incremental route that followed took the WNS from -54.9 to -75.4 ps. Hold
-# misses are local, so their buffers sit beside the endpoint. The repair reads
-# the global route's parasitics from a SPEF of each corner, since with global
-# route parasitics live it reroutes after every buffer. The block is then
-# routed again in full: an incremental route detoured the nets around the
-# moved cells and took setup from -75.8 to -121.1 ps on cts-9, where a full
-# route kept -77.2 ps (trial grt-9b). Slew is left to the ECO's threshold
-# voltage swaps: repair_design on these parasitics put a buffer 9 um from the
-# driver of a 124 um net, whose far pin then saw 690 ps, and setup went from
-# -75.0 to -411.4 ps after the second route (trial grt-10).
-estimate_parasitics -global_routing -spef_file $build/6_1_grt_estimate.spef
-estimate_parasitics -placement
-read_spef -corner ss $build/6_1_grt_estimate_ss.spef
-read_spef -corner ff $build/6_1_grt_estimate_ff.spef
-
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-detailed_placement
-global_connect
-global_route -congestion_report_file $reports/grt_congestion_2.rpt -verbose
-estimate_parasitics -global_routing
-lassign [slack_figures] setup_wns setup_tns hold_wns
-puts "route: after hold repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $hold_wns ps"
+# Leave repairs to the ECO stage
+# A setup repair here and the incremental route that followed took the WNS
+# from -54.9 to -75.4 ps (route-4). A hold repair needs a second route: on
+# cts-9 a full one kept setup at -77.2 ps (trial grt-9b), but on cts-10 it
+# took setup from -75.0 to -315.6 ps (trial grt-11), where a 59 fF thread
+# register net gained 400 ps of wire, and the hold misses it was to mend were
+# only -9.1 ps, since the clock tree stage repairs hold to 20 ps. A slew
+# repair on the global route's SPEF did worse (-411.4 ps, trial grt-10).
 puts "route: [sta::max_slew_violation_count] pins over their slew limit"
 
 # Check antennas

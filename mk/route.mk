@@ -6,7 +6,7 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 # Stage databases in $(PNR), each made from the one before
 #   4_scan_stitch.odb  nine scan chains stitched by location
 #   5_cts.odb          clock trees, SRAM clock branch, setup and hold repair
-#   6_1_grt.odb        global route and repair on its parasitics, with guides
+#   6_1_grt.odb        global route with its guides
 #   6_2_route.odb      detailed route
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts

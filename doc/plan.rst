@@ -524,7 +524,12 @@ Route-5 had pins 2 um from that corner, and its five router violations and
 both LVS short groups lay within 3 um of it, where the wires of both edges and
 the tag logic met. The 5.4 um is that 3 um plus the 1.08 um core margin,
 rounded up to 20 rows, and it also keeps the first 18 pins of the densest edge
-(0.29 um a layer on the notch's south edge) off the corner. The counts follow
+(0.29 um a layer on the notch's south edge) off the corner. Route-7 and
+route-8 still left one M2 spacing violation each against the notch's west
+edge, from a wire end 13 nm short of it in the cell-free strip between the
+core and the die edge. M2 is therefore obstructed in a 0.5 um strip along the
+notch's west edge, and M3 in one along its south edge. The notch pins lie on
+M4 to M7 and keep their access. The counts follow
 from the port widths of the interface specification. The pitch is given for
 ``S`` = 140.40 um and for each layer, since the layers alternate.
 
@@ -760,7 +765,11 @@ flop-to-flop paths. Hold is repaired at CTS with a margin of 20 ps at FF,
 because route-5 lost 21.6 ps of hold from CTS (+4.3 ps) to the routed block
 (-17.3 ps). The tree stage repairs setup to 50 ps only, since a repair to its
 65 ps did not finish its first pass in 17 minutes (trial cts-8r), and the hold
-buffers that follow cost it about 30 ps more (cts-8m).
+buffers that follow cost it about 30 ps more (cts-8m). Global route repairs
+nothing. Its hold repair needed a second route, which on cts-10 took setup from
+-75.0 to -315.6 ps (trial grt-11), and the hold it was to mend was only -9.1 ps
+after the tree stage's 20 ps margin. The ECO stage takes the remaining setup,
+hold and slew misses by threshold voltage on the routed block.
 
 .. list-table::
    :header-rows: 1

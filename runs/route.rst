@@ -563,6 +563,56 @@ routed database (trial eco-6), one round slowed 120 cells and took hold at FF
 from -14.9 to -5.5 ps with setup unchanged. A second round found no further
 cell within four stages of the remaining misses.
 
+Slew by threshold voltage (trial eco-9)
+---------------------------------------
+
+Sign-off read 79 pins over the 320 ps slew limit at SS on eco-8, on long
+register and hold-buffer nets that the clock tree stage had repaired on
+placement parasitics. The ECO stage now first swaps the driver of every such
+pin to SLVT, registers included, since a cell of another threshold voltage
+keeps its outline and its wires. The hold repair that follows never slows a
+cell swapped for slew. Run on route-8's routed database in a scratch build
+(four threads), the stage read 83 pins over the limit on its own SPEF, and
+19 swaps left 36 on eight drivers, every one now SLVT. The worst, on
+``load_head_addr[24]``'s net, fell from 517.1 to 456.2 ps, so a long net that
+the tree stage left unbuffered still needs a buffer and a routed ECO.
+The hold swaps then took hold at FF from -3.7 to +2.0 ps as on eco-8, and the
+setup swaps needed were 15 in place of 26.
+
+.. code-block:: text
+
+   eco: 83 pins over the slew limit
+   eco: 19 drivers swapped to SLVT for slew, 36 pins left over the limit
+   eco: hold round 1, 12 cells slowed, setup WNS -65.9 ps, hold WNS 2.0 ps
+
+Repairs at global route (trials grt-10 and grt-11)
+--------------------------------------------------
+
+A clean build of commit ecd879c at twelve threads (place-7 and cts-10 below)
+was taken through global route twice. Its first route read -75.0 ps of setup
+(TNS -300.3 ps) and -9.1 ps of hold.
+
+- Trial grt-10 added ``repair_design`` with 20% slew and capacitance margins
+  on the global route's SPEF, before and after the hold repair, then routed
+  again in full. Setup went to -411.4 ps (TNS -220,841.1 ps) and the pins
+  over the slew limit from 37 to 83. A wire buffer (``BUFx12f``) stood 9 um
+  from the driver of a 124 um net from the notch's west side to
+  ``store_head_data[78]``, whose D pin then saw a 690 ps edge. On cts-9 the
+  same change read -109.3 ps, against grt-9b's -77.2 ps.
+- Trial grt-11 kept only the hold repair (53 buffers) and the second route.
+  Setup went to -315.6 ps (TNS -114,105.6 ps). The worst path starts at
+  ``u_tags.g_line[24].thread_q``, whose 59.3 fF output net gained 400 ps of
+  wire on the second route.
+
+.. code-block:: text
+
+   route: global route, setup WNS -75.0 ps, TNS -300.3 ps, hold WNS -9.1 ps
+   route: after hold repair, setup WNS -315.6 ps, TNS -114105.6 ps, hold WNS -24.1 ps
+
+The stage therefore routes once and repairs nothing. The hold it had to mend
+was within 10 ps after the tree stage's 20 ps margin, and the ECO stage's
+threshold voltage swaps take the rest on the routed block.
+
 Open
 ----
 

@@ -5099,51 +5099,52 @@ module tcu_tb;
   endtask
 
   // At depth 15 in capture an end waits for the capture to end and a begin waits behind it. A store sent after
-  // that begin is held until the begin has been handled, and is then written once.
-  task automatic run_nest_held_store();
+  // that begin is held until the begin has been handled, and is then written once. Each thread has its own
+  // sequence counters, so both are run.
+  task automatic run_nest_held_store(int t);
     logic [51:0] a;
     logic [127:0] data;
     int reports;
     int waited;
-    a = line_addr(1650) + 52'h30;
+    a = line_addr(1650 + t) + 52'h30;
     data = random_data();
-    say("store behind a begin that waits at depth 15");
+    say($sformatf("thread %0d: store behind a begin that waits at depth 15", t));
     rf_delay = 150;
-    tx_begin(0, 16'h0001);
-    while (rd_first[0] >= 0) step();
-    for (int k = 0; k < 14; k++) push_event(EV_BEGIN, 0);
+    tx_begin(t, 16'h0001);
+    while (rd_first[t] >= 0) step();
+    for (int k = 0; k < 14; k++) push_event(EV_BEGIN, t);
     wait_events();
-    if (state[0] != T_CAPTURE || depth[0] != 15)
-      fail($sformatf("nest_held_store: thread 0 in %s at depth %0d, expected capture at depth 15", state_name(state[0]), depth[0]));
+    if (state[t] != T_CAPTURE || depth[t] != 15)
+      fail($sformatf("nest_held_store: thread %0d in %s at depth %0d, expected capture at depth 15", t, state_name(state[t]), depth[t]));
 
     // send the end and the begin, then the store once the begin is inside the unit
-    push_event(EV_END, 0);
-    push_event(EV_BEGIN, 0);
+    push_event(EV_END, t);
+    push_event(EV_BEGIN, t);
     waited = 0;
     while (ev_q.size() > 0) begin
       step();
       if (++waited > 20) fail("nest_held_store: the end and the begin were not taken");
     end
-    reports = st_done_count[0];
-    st(0, a, 15, data);
+    reports = st_done_count[t];
+    st(t, a, 15, data);
     while (st_q.size() > 0) step();
     step(16);
-    if (state[0] != T_CAPTURE) fail("nest_held_store: the capture ended before the store was judged");
-    if (st_done_count[0] != reports)
-      fail($sformatf("nest_held_store: %0d reports of the held store before its begin was handled", st_done_count[0] - reports));
+    if (state[t] != T_CAPTURE) fail("nest_held_store: the capture ended before the store was judged");
+    if (st_done_count[t] != reports)
+      fail($sformatf("nest_held_store: %0d reports of the held store before its begin was handled", st_done_count[t] - reports));
 
     // the end and the begin go once the capture ends, and the store follows
     wait_events();
     wait_stores();
     step(4);
-    if (st_done_count[0] != reports + 1)
-      fail($sformatf("nest_held_store: the held store was reported %0d times, expected once", st_done_count[0] - reports));
-    if (depth[0] != 15) fail($sformatf("nest_held_store: depth %0d after the end and the begin, expected 15", depth[0]));
+    if (st_done_count[t] != reports + 1)
+      fail($sformatf("nest_held_store: the held store was reported %0d times, expected once", st_done_count[t] - reports));
+    if (depth[t] != 15) fail($sformatf("nest_held_store: depth %0d after the end and the begin, expected 15", depth[t]));
     rf_delay = 1;
-    ld(0, 0, a, 15);
+    ld(0, t, a, 15);
     wait_loads();
-    for (int k = 0; k < 14; k++) push_event(EV_END, 0);
-    commit(0);
+    for (int k = 0; k < 14; k++) push_event(EV_END, t);
+    commit(t);
     settle();
   endtask
 
@@ -5309,7 +5310,8 @@ module tcu_tb;
     if (run_name == "aborts") begin
       run_aborts();
       run_stale_after_abort();
-      run_nest_held_store();
+      run_nest_held_store(0);
+      run_nest_held_store(1);
       finish_run();
     end
   end
@@ -5426,7 +5428,8 @@ module tcu_tb;
   initial begin
     wait (started);
     if (run_name == "nest_held_store") begin
-      run_nest_held_store();
+      run_nest_held_store(0);
+      run_nest_held_store(1);
       finish_run();
     end
   end

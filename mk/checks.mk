@@ -104,9 +104,40 @@ checks-bad-margins:
 	$(call check_fails,margins_route_loss,$(PYTHON) scripts/check_stage_margins.py \
 	    --reports $(CHECK_CASES)/margins_route_loss --out $(CHECKS)/bad/margins,falls 70.0 ps below post-CTS)
 
-checks-bad-rc: $(ROUTED_DATABASE)
-	$(call check_fails,rc_m3_high,$(CHECK_OPENROAD_PYTHON) scripts/check_rc_correlation.py $(ROUTED_DATABASE) \
-	    --setup $(TIMING_SETUP) --rc $(LAYER_RC) $(CHECK_CASES)/rc_m3_high.tcl \
+# Small routed block, built from the technology set-up alone
+RC_SMALL_DIR := $(CHECKS)/rc_small
+RC_SMALL := $(RC_SMALL_DIR)/rc_small.odb
+RC_SMALL_RC := $(RC_SMALL_DIR)/tech/rc.tcl
+RC_SMALL_PYTHON := BUILD=$(BUILD) SDC=$(CHECK_CASES)/rc_small.sdc THREADS=2 timeout 300 openroad -python -exit -threads 2
+
+$(RC_SMALL): $(CHECK_CASES)/rc_small.tcl $(BUILD)/tech/tech.tcl
+	@mkdir -p $(dir $@)
+	BUILD=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OUT=$@ timeout 300 \
+	    openroad -exit -no_init -threads 2 -log $(RC_SMALL_DIR)/rc_small.log $(CHECK_CASES)/rc_small.tcl >/dev/null
+
+# Fit the small block's own layer RC
+# The block's fit holds at the block's wire density only, so the small block
+# is fitted by the rc-fit script and its layer RC is written by the
+# technology set-up, the same path as the block's.
+$(RC_SMALL_RC): $(RC_SMALL) $(CHECK_CASES)/rc_small.sdc scripts/fit_layer_rc.py scripts/tech_setup.py
+	$(RC_SMALL_PYTHON) scripts/fit_layer_rc.py $(RC_SMALL) --run rc_small --out $(RC_SMALL_DIR)/rc_fit.toml \
+	    > $(RC_SMALL_DIR)/rc_fit.log 2>&1 || { grep fit_layer_rc $(RC_SMALL_DIR)/rc_fit.log >&2; exit 1; }
+	$(PYTHON) scripts/tech_setup.py --rc-fit $(RC_SMALL_DIR)/rc_fit.toml --out $(dir $@) \
+	    > $(RC_SMALL_DIR)/tech.log 2>&1 || { tail -n 3 $(RC_SMALL_DIR)/tech.log >&2; exit 1; }
+	@echo "checks-bad: rc_small fitted: $$(grep "M3 " $(RC_SMALL_DIR)/rc_fit.log)"
+
+# The small block must pass with its own layer RC, so that the high M3 estimate is the only fault
+checks-bad-rc: $(RC_SMALL_RC)
+	@echo "checks-bad: rc_small"
+	@mkdir -p $(CHECKS)/bad
+	$(RC_SMALL_PYTHON) scripts/check_rc_correlation.py $(RC_SMALL) --setup $(TIMING_SETUP) --rc $(RC_SMALL_RC) \
+	    --spef $(CHECKS)/bad/rc_small/extracted.spef > $(CHECKS)/bad/rc_small.log 2>&1 \
+	    || { grep check_rc_correlation $(CHECKS)/bad/rc_small.log >&2; exit 1; }
+	@echo "checks-bad: rc_small passes: $$(grep "M3 " $(CHECKS)/bad/rc_small.log)"
+	RC=$(RC_SMALL_RC) OUT=$(CHECKS)/bad/rc_m3_high.tcl timeout 60 openroad -exit -no_init -threads 1 \
+	    $(CHECK_CASES)/rc_m3_high.tcl > $(CHECKS)/bad/rc_m3_high_make.log 2>&1
+	$(call check_fails,rc_m3_high,$(RC_SMALL_PYTHON) scripts/check_rc_correlation.py $(RC_SMALL) \
+	    --setup $(TIMING_SETUP) --rc $(RC_SMALL_RC) $(CHECKS)/bad/rc_m3_high.tcl \
 	    --spef $(CHECKS)/bad/rc/extracted.spef,FAIL M3 estimate)
 
 # Small clock tree with one data bank, built from the technology set-up alone
@@ -130,12 +161,9 @@ checks-bad-clock: $(CLOCK_SMALL)
 	$(call check_fails,clock_macro_late,$(CLOCK_SMALL_PYTHON) scripts/check_clock.py \
 	    $(CHECKS)/bad/clock_macro_late.odb --setup $(TIMING_SETUP),FAIL u_data_bank0.u_macro/rclk is +)
 
-# The RC case needs the routed database
-CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins checks-bad-clock \
-	$(if $(wildcard $(ROUTED_DATABASE)),checks-bad-rc)
+CHECKS_BAD := checks-bad-reset checks-bad-scan checks-bad-vt checks-bad-margins checks-bad-clock checks-bad-rc
 
 checks-bad: $(CHECKS_BAD)
-	@$(if $(wildcard $(ROUTED_DATABASE)),,echo "checks-bad: rc_m3_high not run, no $(ROUTED_DATABASE)";)
 	@echo "checks-bad: $(words $(CHECKS_BAD)) checks failed on their bad inputs as they should"
 
 # Show that the routed ECO's wire check fails when a kept wire moves

@@ -363,3 +363,52 @@ cts-8m with hold repaired to the stage's 20 ps, from its own
 The setup lost between the repairs (+50.4 to +20.5 ps) comes from the hold
 buffers. The flow's clock tree stage takes cts-8m's split, the slew and
 capacitance repair with a 20% margin, and the 20 ps hold margin.
+
+Run cts-10: far loads split by distance
+---------------------------------------
+
+On route-8 the worst clock edge (86.1 ps at TT, signoff-5) was at
+``u_tags.g_line[16].thread_q``, 52 um from its ``BUFx16f`` leaf buffer. Its
+edge read under 55 ps at SS on placement parasitics, so the split missed it.
+A register clock pin more than 40 um from its leaf driver now counts as slow
+whatever its estimate (at 30 um, 42 more leaves of cts-9 would have been
+split, most of whose far loads routed within the limit).
+
+Run cts-10 is the stage in a clean build of commit ecd879c at twelve threads,
+on its own placement (place-7: 58.4% of the core L, setup +85.9 ps after the
+placement repair, against +91.4 ps on place-6). The first round of splits
+copied 22 leaf buffers and added 18 buffers, and 15 of the 32 thread registers
+now have a copy of their leaf buffer within 1 um. The tree itself came out
+longer than cts-9's before any split: 17 leaf buffers of late port registers
+were fed one stage earlier, against 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-9
+     - cts-10
+   * - Setup WNS at SS before repair (ps)
+     - -113.2
+     - -115.3
+   * - Hold WNS before repair (ps)
+     - -63.6
+     - -77.7
+   * - Setup WNS at SS after repair (ps)
+     - -10.9
+     - +1.0
+   * - Hold WNS after repair (ps)
+     - +16.5
+     - +13.1
+   * - Hold buffers
+     - 5,308
+     - 5,692
+   * - Insertion, skew (ps)
+     - 395.2, 105.1
+     - 431.9, 133.2
+   * - Port registers beyond 30 ps of the mean
+     - 65
+     - 161
+   * - Cells
+     - 48,521
+     - 48,985

@@ -74,9 +74,10 @@ with open(args.log, "w") as file:
 
 # Judge the run by its log
 # The platform's technology streams at 0.25 nm, finer than the DEF's 1 nm,
-# so KLayout's warning about the DEF units is expected and harmless.
+# so KLayout's warning about the DEF units is expected and harmless. Routing
+# blockages have no mask layer, so the DEF's BLK shapes are dropped.
 errors = [line for line in result.stdout.splitlines() if "ERROR" in line.upper()]
-expected = ("GDS_ALLOW_EMPTY", "DEF UNITS does not match reader DBU")
+expected = ("GDS_ALLOW_EMPTY", "DEF UNITS does not match reader DBU", "purpose 'BLK' - layer is ignored")
 warnings = [line for line in result.stdout.splitlines() if "warning" in line.lower()
             and not any(text in line for text in expected)]
 for line in errors + warnings:

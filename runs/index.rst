@@ -469,3 +469,73 @@ that decided something.
      - 1 (sign-off routing), drc passed
      - 7,126.0
      - signoff.rst
+   * - eco-9
+     - scratch build, route-8
+     - threshold voltage ECO with SLVT swaps for slew (trial)
+     - 
+     - 
+     - +2.0
+     - 
+     - 
+     - 
+     - route.rst
+   * - place-7
+     - ecd879c, clean build, twelve threads
+     - placement
+     - +85.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cts.rst
+   * - cts-10
+     - ecd879c, place-7
+     - clock tree, far loads split by distance
+     - +1.0
+     - 0
+     - +13.1
+     - 
+     - 
+     - 
+     - cts.rst
+   * - grt-10, grt-11
+     - ecd879c and 10a16b9, cts-10
+     - global route with slew and hold repair, with hold repair alone (trials)
+     - -411.4, -315.6
+     - -220,841.1, -114,105.6
+     - -33.3, -24.1
+     - 0
+     - 
+     - 
+     - route.rst
+   * - grt-12
+     - 64056eb, cts-10
+     - global route, no repair
+     - -75.0
+     - -300.3
+     - -9.1
+     - 0
+     - 
+     - 
+     - route.rst
+   * - route-9
+     - 64056eb, grt-12
+     - detailed route, finishing stage
+     - -36.7 (extracted)
+     - -60.3
+     - -14.1
+     - 0
+     - 8 (30 iterations)
+     - 
+     - route.rst
+   * - eco-10
+     - 24b38df, route-9
+     - threshold voltage ECO (7 slew, 99 hold and 2 setup swaps), GDS
+     - +7.0 (extracted)
+     - 0
+     - -5.8
+     - 0
+     - 8
+     - 
+     - route.rst

@@ -613,6 +613,63 @@ The stage therefore routes once and repairs nothing. The hold it had to mend
 was within 10 ps after the tree stage's 20 ps margin, and the ECO stage's
 threshold voltage swaps take the rest on the routed block.
 
+Runs route-9 and eco-10: the clean build
+----------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` ran in a
+clean clone with an empty build folder. It started at commit ecd879c and was
+resumed three times in the same build, each time after a commit that changed
+only the stage that had stopped or a later one, so make redid that stage and
+the ones after it:
+
+- 10a16b9 and 64056eb (global route), after trials grt-10 and grt-11 above;
+- 24b38df (``scripts/gds.py``), when the ECO's GDS stream stopped on
+  KLayout's warning that the new M2 and M3 obstructions (DEF purpose BLK) have
+  no mask layer.
+
+Synthesis, placement (place-7) and the clock tree (cts-10, runs/cts.rst) ran
+once. Global route (grt-12) routed once and repaired nothing: setup -75.0 ps
+(TNS -300.3 ps), hold -9.1 ps, 39 pins over the slew limit, in 4 minutes.
+Detailed route (route-9) took 1 h 57 min at twelve threads and ended after 30
+iterations with 8 violations.
+
+.. code-block:: text
+
+   violations by iteration: 32623 15874 17188 4250 2038 1247 835 617 500 412 238 166 130 68 40 36 36 51 32 30 28 17 17 17 17 19 15 15 8 8 8
+
+Six of the eight lie at the lower edge of the new 0.5 um M3 obstruction along
+the notch's south edge (y 69.70 to 69.92 um, x 84.8 to 121.9 um), where
+route-8 had none: M3 wires that reach the notch's south pins from below now
+end against it. The M2 strip along the west edge left no violation there. The
+other two are M3 spacings inside the block. The M3 strip is therefore to be
+dropped and the M2 strip kept; that change has not been run.
+
+On the finishing stage's extraction, route-9 read -36.7 ps of setup at SS
+(TNS -60.3 ps, against -436.8 ps on route-8) and -14.1 ps of hold at FF
+(-8.4 ps at SS). Without the hold repair and second route at global route,
+detailed route gained 38.3 ps of setup over global route and lost 5.0 ps of
+hold.
+
+Run eco-10 is the ECO stage on route-9: 7 slew swaps, 99 hold swaps in three
+rounds and 2 setup swaps, 108 in all, with every routed net keeping its
+wire. Setup at SS went to +7.0 ps on the stage's own parasitics.
+
+.. code-block:: text
+
+   eco: routed, setup WNS -36.7 ps, TNS -60.3 ps, hold WNS -14.1 ps
+   eco: 30 pins over the slew limit
+   eco: 7 drivers swapped to SLVT for slew, 7 pins left over the limit
+   eco: hold round 1, 67 cells slowed, setup WNS -36.7 ps, hold WNS -6.0 ps
+   eco: hold round 2, 31 cells slowed, setup WNS -36.7 ps, hold WNS -5.8 ps
+   eco: 108 threshold voltage swaps written to build/tcu/7_eco_swaps.txt
+   summary: cells 48985 swaps 108 setup_wns_ps 7.0 setup_tns_ps 0.0 hold_wns_ps -5.8
+
+Hold stays at -5.8 ps at FF on four scan hops into the store skid's head
+registers (worst ``u_store_pipe.s2_data[53]`` to ``store_head_data[32]/SI``).
+Both registers are RVT already, and the capturing clock arrives 35.6 ps after
+the launching one, so only a hold buffer, and with it the routed ECO, can
+mend them.
+
 Open
 ----
 

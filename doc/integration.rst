@@ -8,12 +8,12 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. Figures marked *signoff-5* come from the
-sign-off run on the ECO database of run eco-8, the database that the committed
-views come from. Those marked *signoff-4* come from the run on eco-7, the same
-route with 3 hold swaps against 12, and *signoff-2* or *signoff-3* from earlier
-runs on eco-4 and eco-5. Figures marked with another run name come from that run of
-the flow. Every figure that rests on the typical-only SRAM model is an
+The block is not signed off yet. Figures marked *signoff-6* come from the
+sign-off run on the ECO database of run eco-10, built from an empty build
+folder, the database that the committed views come from. Those marked
+*signoff-5* or earlier come from runs on earlier databases (eco-8 and
+before). Figures marked with another run name come from that run of the
+flow. Every figure that rests on the typical-only SRAM model is an
 estimate and says so.
 
 Views
@@ -244,32 +244,33 @@ from.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at the registers (*signoff-4*)
-     - 323.6
-     - 259.2
-     - 225.6
-   * - Mean arrival of ``pclk`` at the registers (*signoff-4*)
-     - 58.0
-     - 44.1
+   * - Mean arrival of ``clk`` at the registers (*signoff-6*)
+     - 322.8
+     - 255.0
+     - 219.7
+   * - Mean arrival of ``pclk`` at the registers (*signoff-6*)
+     - 58.2
+     - 44.2
      - 36.6
-   * - Skew of the ``clk`` port registers from the mean (*signoff-4*)
-     - 44.5
-     - 37.2
-     - 33.8
-   * - ``clk`` tree in the models, earliest to latest (eco-7)
-     - 233.6 to 383.1
-     - 189.1 to 308.8
-     - 162.5 to 270.0
-   * - ``pclk`` tree in the models, earliest to latest (eco-7)
-     - 38.7 to 44.7
-     - 30.6 to 35.8
-     - 26.6 to 31.2
+   * - Skew of the ``clk`` port registers from the mean (*signoff-6*)
+     - 63.2
+     - 40.4
+     - 28.7
+   * - ``clk`` tree in the models, earliest to latest (eco-10)
+     - 241.2 to 390.3
+     - 194.7 to 298.5
+     - 170.1 to 251.3
+   * - ``pclk`` tree in the models, earliest to latest (eco-10)
+     - 38.6 to 44.2
+     - 30.6 to 35.3
+     - 26.6 to 30.8
 
-The registers of ``clk`` spread over 111.0 ps in all (*signoff-4*). Sign-off holds
-the port registers within 62.5 ps of the mean, 5% of the period.
+After the tree stage the registers of ``clk`` spread over 133.2 ps (run
+cts-10). Sign-off holds the port registers within 62.5 ps of the mean, 5% of
+the period, and at SS they reach 63.2 ps (*signoff-6*), which is open.
 
-The macros' clock pins hang on an early branch of the ``clk`` tree, 58.6 to
-74.8 ps ahead of the register mean (run cts-9). The macros' own timing at SS and FF
+The macros' clock pins hang on an early branch of the ``clk`` tree, 53.7 to
+65.0 ps ahead of the register mean (run cts-10). The macros' own timing at SS and FF
 comes from their typical Liberty view, derated by 10%, so every macro path in
 the models is an estimate.
 
@@ -285,12 +286,13 @@ else from it.
 
 Static IR drop is judged at TT, where 3% of 0.7 V is 21 mV for each rail.
 Fed at its thirteen M9 pins per net (M7 to M9 straps at 10.8 um), the block
-alone drops 1.91% (13.4 mV, *signoff-4*), which leaves 1.09 points of the 3%
+alone drops 1.91% on VDD (13.4 mV) and 1.85% on VSS (*signoff-6*), which
+leaves 1.09 points of the 3%
 for the levels above. With the straps at 21.6 um it dropped 3.08%
 (*signoff-2*). The figure is an estimate, because it rests on the SRAM
-macros' typical Liberty power. The block draws 69.3 mW at TT on the workload
-run, of which 62.5 mW is in the macros by their typical Liberty view
-(*signoff-4*), which is an estimate too.
+macros' typical Liberty power. The block draws 69.4 mW at TT on the workload
+run (*signoff-6*), of which about 62.5 mW is in the macros by their typical
+Liberty view (*signoff-4*), which is an estimate too.
 
 Resets
 ------
@@ -343,41 +345,34 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-7 database every model passes (the table), and on eco-8 every model passes again, over 1,514 ports in ``func`` and
-1,516 in ``shift``.
+On the eco-10 database every model passes (the table), over 1,514 ports in
+``func`` and 1,516 in ``shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - Model
      - Largest setup difference at an input (ps)
      - Largest clock-to-output difference (ps)
-     - Earliest output change before the model's (ps)
    * - ``func`` SS
      - 0.0
-     - 6.4
-     - 326.5
+     - 6.7
    * - ``func`` TT
      - 0.0
-     - 7.5
-     - 238.7
+     - 7.8
    * - ``func`` FF
      - 0.0
-     - 9.1
-     - 190.3
+     - 9.2
    * - ``shift`` SS
-     - 0.8
-     - 6.4
-     - 23.7
+     - 0.6
+     - 6.7
    * - ``shift`` TT
-     - 0.8
-     - 7.5
-     - 16.5
+     - 0.6
+     - 7.8
    * - ``shift`` FF
-     - 0.8
-     - 9.1
-     - 13.1
+     - 0.6
+     - 9.2
 
 ``make check-handoff-bad`` gives each check a bad input from
 tests/cases/handoff. The abstract with the tool's own obstructions, one
@@ -392,7 +387,7 @@ Flow correlation
 
 The flow fits its layer RC to extraction and holds each stage to a setup
 margin, and its own checks hold both against extraction. On the final route
-(route-8) the layer capacitance and the global route's slack hold, and the
+(route-9) the layer capacitance holds, and the global route's slack and the
 stage margins do not.
 
 .. list-table::
@@ -401,28 +396,29 @@ stage margins do not.
 
    * - Figure
      - Target
-     - Measured (run route-8)
+     - Measured (run route-9)
    * - Layer capacitance, estimated against extracted
      - within 10% on M2 to M7
-     - M2 -1.5%, M3 -1.2%, M4 -1.6%, M5 -0.4%, M6 -1.5%, M7 -0.2%
+     - M2 -1.6%, M3 -1.2%, M4 -1.4%, M5 -0.6%, M6 -1.0%, M7 +0.6%
    * - Worst slack at global route against extracted
      - within 25 ps
-     - 11.2 ps below
+     - 38.6 ps below
    * - CTS against placement
      - 35 ps lost at most
-     - 102.3 ps lost
+     - 76.3 ps lost
    * - Global route against CTS
      - 40 ps lost at most
-     - 66.3 ps lost
+     - 76.0 ps lost
    * - Detailed route against global route
      - 25 ps lost at most
-     - 11.3 ps gained
+     - 38.3 ps gained
    * - Extracted WNS against post-CTS WNS
      - 65 ps lost at most
-     - 55.0 ps lost
+     - 37.7 ps lost
 
-The setup slack at SS of mode ``func`` is +12.4 ps after the ECO, and hold
-is met with +2.3 ps at FF (*signoff-5*, on eco-8). That margin is small, so
+The setup slack at SS of mode ``func`` is +9.2 ps after the ECO
+(*signoff-6*, on eco-10). Hold misses by 4.8 ps at FF on four scan hops
+inside the block, which the models do not carry, and is met at the ports, so
 time hold flat at the top.
 
 Estimates from the SRAM model

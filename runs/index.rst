@@ -539,3 +539,23 @@ that decided something.
      - 8
      - 
      - route.rst
+   * - signoff-6
+     - 24b38df, eco-10
+     - whole sign-off in the clean build, 24 passed, failed clocks and rebuilt, recorded
+     - +9.2 (sign-off, SS)
+     - 0
+     - -4.8 (FF)
+     - 0
+     - 8 (sign-off routing), drc passed
+     - 7,162.8
+     - signoff.rst
+   * - recheck-6
+     - 310b4e9, eco-10
+     - ``--only clocks,rebuilt`` with eco-10's views committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst

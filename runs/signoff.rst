@@ -324,3 +324,89 @@ routing, clocks and electrical.
 ``make checks`` on eco-8 gives the results of signoff-4's build: the reset
 simulation, the scan shift simulation, the Vt mix (8.6% SLVT) and the RC
 correlation pass, and the stage margins and the clock check fail.
+
+Run signoff-6: the clean build
+------------------------------
+
+``make signoff THREADS=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` in a clean
+clone (runs/route.rst, route-9 and eco-10) ran ``signoff run signoff/tcu.toml
+-j 12 --record`` on eco-10's database at commit 24b38df and read::
+
+    SIGNOFF FAIL tcu (not signed off): 24 passed; failed: clocks, rebuilt; open: routing, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Rebuilt failed because the committed views were still eco-8's; eco-10's are
+committed since 310b4e9, and ``signoff run signoff/tcu.toml --only
+clocks,rebuilt -j 6 --out build/signoff/recheck6`` (recheck-6) then gave
+rebuilt 7 of 7 and clocks open on the port-skew row alone. Clocks failed on two items: the port skew of ``clk``
+at SS in mode ``func`` is 63.2 ps against 62.5 ps (13 of 1,717 port
+registers, worst ``u_snapshot.capture_data[2]``), and the clock-edge row of
+signoff/pending had nothing left under it. No register clock pin is over 60 ps
+at TT any more: the worst is 38.4 ps, against 86.1 ps on eco-8. Make stopped
+at the failed verdict, so the own checks ran after it, on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5 (eco-8)
+     - signoff-6 (eco-10)
+   * - Setup WNS at SS, TT, FF (ns)
+     - +0.0124, +0.2248, +0.3017
+     - +0.0092, +0.2075, +0.2898
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0128, +0.0097, +0.0023
+     - +0.0014, +0.0059, -0.0048
+   * - Hold misses at FF
+     - 0
+     - 4 scan hops, 9.6 ps in all
+   * - Register clock pins over 60 ps at TT
+     - 3, worst 86.1 ps
+     - 0, worst 38.4 ps
+   * - Port skew of ``clk`` at SS, TT, FF (ns)
+     - 0.0445, 0.0372, 0.0338
+     - 0.0632, 0.0404, 0.0287
+   * - Pins over the slew limit at SS
+     - 79, worst 517.1 ps
+     - 5, worst 376.2 ps
+   * - Router violations
+     - 1
+     - 8 (6 at the M3 strip along the notch's south edge)
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 1.85%
+     - 1.91%, 1.85%
+   * - Cell area (um2)
+     - 7,126.0
+     - 7,162.8
+   * - Signal wire (um)
+     - 534,785
+     - 533,967
+   * - Power at TT (mW)
+     - 69.3
+     - 69.4
+   * - Mutants caught, all and control
+     - 90%, 90%
+     - 96.7%, 95%
+
+Mutants 19, 29 and 110 are now caught by the testbench's new sequences; 21
+and 98 survive. From reading the RTL (no simulation shows it), survivor 21
+differs only when ``l2_commit_ack`` comes in the first or second cycle of a
+commit, before the first list beat, which the interface specification does
+not allow an L2 to do. Survivor 98, read the same way, returns ``apb_pready``
+one ``pclk`` cycle later on a back-to-back transfer, and the interface gives
+the APB latency a lower bound only. Every bench run passes with either
+mutant. Reading the RTL for survivor 21 also showed that an ``l2_commit_ack`` in the cycle that a commit
+starts is counted, although the interface says that an acknowledge with no
+request waiting is ignored. No test shows it, since a legal L2 never does
+that, and the RTL is frozen.
+
+Own checks on the same build (``make checks THREADS=4``): the four-state
+reset simulation, the scan shift simulation (9 chains, 6,791 flops) and the
+Vt mix (9.1% SLVT) pass. The RC correlation fails on slack alone: every layer
+is within 1.6% of extraction, but global route reads -75.1 ps against -36.5 ps
+extracted, 38.6 ps apart against 25 ps, since global route now routes once
+without repair and detailed route gains 38.3 ps over it. The stage margins
+fail (CTS loses 76.3 ps against placement and global route 76.0 ps against
+CTS), and so does the clock check (insertion 431.9 ps, skew 133.2 ps, seven
+macro clock pins 53.7 to 57.7 ps early). ``make check-handoff THREADS=3``
+passes all six timing models of eco-10, inputs within 0.6 ps and outputs
+within 9.2 ps of flat timing.

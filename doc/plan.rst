@@ -529,7 +529,10 @@ route-8 still left one M2 spacing violation each against the notch's west
 edge, from a wire end 13 nm short of it in the cell-free strip between the
 core and the die edge. M2 is therefore obstructed in a 0.5 um strip along the
 notch's west edge, and M3 in one along its south edge. The notch pins lie on
-M4 to M7 and keep their access. The counts follow
+M4 to M7 and keep their access. On route-9 the M2 strip left no violation,
+but the M3 strip left six M3 shorts at its lower edge, where wires reach the
+notch's south pins from below. The M3 strip is therefore to be dropped, which
+has not been run yet. The counts follow
 from the port widths of the interface specification. The pitch is given for
 ``S`` = 140.40 um and for each layer, since the layers alternate.
 

@@ -559,3 +559,13 @@ that decided something.
      - 
      - 
      - signoff.rst
+   * - release run
+     - 310b4e9, eco-10
+     - ``signoff run --release``: 26 passed, failed routing, slack, clocks and electrical (the open items)
+     - +9.2 (sign-off, SS)
+     - 0
+     - -4.8 (FF)
+     - 0
+     - 8
+     - 7,162.8
+     - signoff.rst

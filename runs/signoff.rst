@@ -410,3 +410,18 @@ CTS), and so does the clock check (insertion 431.9 ps, skew 133.2 ps, seven
 macro clock pins 53.7 to 57.7 ps early). ``make check-handoff THREADS=3``
 passes all six timing models of eco-10, inputs within 0.6 ps and outputs
 within 9.2 ps of flat timing.
+
+Release run
+-----------
+
+``signoff run signoff/tcu.toml --release -j 8 --out build/signoff/release``
+on the same build at commit 310b4e9 (eco-10's views committed) read::
+
+    SIGNOFF FAIL tcu (not signed off): 26 passed; failed: routing, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+The release bars fail every open item, and the failed items are exactly the
+pending rows: 8 router violations, hold at FF on four scan hops, the port
+skew of ``clk`` at SS and 5 slew pins at SS. Rebuilt passes 7 of 7, and record
+passes 17 of 17, so signoff-6's recorded figures are repeated within the
+record's tolerance. Release 1.0 is therefore not made. The views of eco-10
+in handoff/ are released as they stand, with these items open.

@@ -164,6 +164,45 @@ for {set round 1} {$round <= 6} {incr round} {
     }
 }
 
+# Slow the launching leaf of a scan hop that still misses hold
+# A scan hop has no logic to slow, and where both registers are RVT already
+# the walk above finds nothing. Slowing the launching register's leaf buffer
+# to RVT delays its whole leaf a little. On eco-10 this took hold at FF from
+# -5.8 to +0.9 ps with setup unchanged (trial eco-11). A swap that leaves
+# setup or hold worse than before it is taken back.
+set leaf_swaps 0
+foreach endpoint [all_registers -data_pins] {
+    set slack [get_property $endpoint slack_min]
+    if {$slack eq "" || $slack >= 0} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isSequential]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK]
+    set leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $leaf] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $leaf]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor]} {
+        continue
+    }
+    lassign [slack_figures] setup_before tns_before hold_before
+    replace_cell $cell [lindex [get_lib_cells */${stem}_R] 0]
+    lassign [slack_figures] setup_after tns_after hold_after
+    if {$setup_after < min($setup_before, 0.0) || $hold_after < $hold_before} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts "eco: [get_full_name $cell] kept at $master"
+    } else {
+        incr leaf_swaps
+        puts "eco: [get_full_name $cell] slowed to RVT, setup WNS $setup_after ps, hold WNS $hold_after ps"
+    }
+}
+puts "eco: $leaf_swaps leaf buffers of scan hops slowed"
+
 # Repair setup by threshold voltage swaps alone
 # A cell of another threshold voltage has the same outline and pins, so every
 # wire stays as it is and no routing is needed. The global route is opened

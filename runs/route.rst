@@ -670,6 +670,24 @@ Both registers are RVT already, and the capturing clock arrives 35.6 ps after
 the launching one, so only a hold buffer, and with it the routed ECO, can
 mend them.
 
+Run eco-11: the launching leaf of a scan hop
+--------------------------------------------
+
+Where a scan hop still misses hold after the walk, the ECO stage now slows the
+leaf buffer that clocks the launching register to RVT, and takes the swap
+back if setup or hold ends worse. On route-9 the four hops of eco-10 hang on
+two leaves of ``u_store_pipe.s2_clk`` (``BUFx8`` SLVT, 9 and 10 registers).
+A scratch run first showed that the next slower flavour (LVT) gave -3.0 ps,
+and RVT +0.9 ps, with setup unchanged. Run eco-11 is the stage in the clean
+build at commit 347046d:
+
+.. code-block:: text
+
+   eco: clkbuf_leaf_19_u_store_pipe.s2_clk slowed to RVT, setup WNS -36.7 ps, hold WNS -1.4 ps
+   eco: clkbuf_leaf_17_u_store_pipe.s2_clk slowed to RVT, setup WNS -36.7 ps, hold WNS 0.9 ps
+   eco: 110 threshold voltage swaps written to build/tcu/7_eco_swaps.txt
+   summary: cells 48985 swaps 110 setup_wns_ps 7.0 setup_tns_ps 0.0 hold_wns_ps 0.9
+
 Open
 ----
 

@@ -8,9 +8,11 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. Figures marked *signoff-6* come from the
-sign-off run on the ECO database of run eco-10, built from an empty build
-folder, the database that the committed views come from. Those marked
+The block is not signed off yet. Figures marked *signoff-7* come from the
+sign-off run on the ECO database of run eco-11, built from an empty build
+folder, the database that the committed views come from. Its views equal
+those of eco-10 byte for byte, so figures marked *signoff-6* (on eco-10)
+hold for them too, except hold inside the block. Those marked
 *signoff-5* or earlier come from runs on earlier databases (eco-8 and
 before). Figures marked with another run name come from that run of the
 flow. Every figure that rests on the typical-only SRAM model is an
@@ -416,10 +418,9 @@ stage margins do not.
      - 65 ps lost at most
      - 37.7 ps lost
 
-The setup slack at SS of mode ``func`` is +9.2 ps after the ECO
-(*signoff-6*, on eco-10). Hold misses by 4.8 ps at FF on four scan hops
-inside the block, which the models do not carry, and is met at the ports, so
-time hold flat at the top.
+The setup slack at SS of mode ``func`` is +9.2 ps after the ECO, and hold
+is met with +1.0 ps at SS and +1.5 ps at FF (*signoff-7*, on eco-11). That
+margin is small, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

@@ -569,3 +569,23 @@ that decided something.
      - 8
      - 7,162.8
      - signoff.rst
+   * - eco-11
+     - 347046d, route-9
+     - threshold voltage ECO with 2 launching leaves of scan hops slowed (110 swaps), GDS
+     - +7.0 (extracted)
+     - 0
+     - +0.9
+     - 0
+     - 8
+     - 
+     - route.rst
+   * - signoff-7
+     - 564bade, eco-11
+     - whole sign-off in the clean build, SIGNOFF OPEN, 26 passed, recorded
+     - +9.2 (sign-off, SS)
+     - 0
+     - +1.0 (SS)
+     - 0
+     - 8 (sign-off routing), drc passed
+     - 7,162.8
+     - signoff.rst

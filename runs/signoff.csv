@@ -6,10 +6,10 @@ tcu,core_area_um2,19110.3
 tcu,die_area_um2,19712.2
 tcu,excepted_endpoints,456
 tcu,exceptions,14
-tcu,hold_slack_ns,-0.004811
+tcu,hold_slack_ns,0.00099
 tcu,max_delays_ns,11.25
 tcu,period_ns,1.25
-tcu,power_mw,69.3646
+tcu,power_mw,69.3628
 tcu,setup_slack_ns,0.009189
 tcu,synth_cells,39630
 tcu,timed_endpoints,30613

@@ -425,3 +425,38 @@ skew of ``clk`` at SS and 5 slew pins at SS. Rebuilt passes 7 of 7, and record
 passes 17 of 17, so signoff-6's recorded figures are repeated within the
 record's tolerance. Release 1.0 is therefore not made. The views of eco-10
 in handoff/ are released as they stand, with these items open.
+
+Run signoff-7: eco-11
+---------------------
+
+``make signoff`` resumed in the same clean build at commit 564bade, which
+redid the ECO stage (eco-11, runs/route.rst) and the views, and ran
+``signoff run signoff/tcu.toml -j 12 --record``::
+
+    SIGNOFF OPEN tcu (not signed off): 26 passed; open: routing, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+Every failing item is on its pending row: the port skew of ``clk`` at SS
+(63.2 ps), 5 slew pins at SS and 8 router violations. Slack passes 39 of 39,
+and rebuilt passes 7 of 7, since eco-11's timing models equal eco-10's byte
+for byte (the two leaf buffers clock no port register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-6 (eco-10)
+     - signoff-7 (eco-11)
+   * - Setup WNS at SS, TT, FF (ns)
+     - +0.0092, +0.2075, +0.2898
+     - +0.0092, +0.2073, +0.2897
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0014, +0.0059, -0.0048
+     - +0.0010, +0.0071, +0.0015
+   * - Worst hold path at FF
+     - ``u_store_pipe.s2_data[53]`` to ``store_head_data[32]/SI``
+     - ``u_drain.cur_tag[12]`` to ``u_drain.check_tag[12]/D``
+   * - Port skew of ``clk`` at SS (ns)
+     - 0.0632
+     - 0.0632
+
+The other figures are those of signoff-6.

@@ -459,4 +459,8 @@ for byte (the two leaf buffers clock no port register).
      - 0.0632
      - 0.0632
 
-The other figures are those of signoff-6.
+The other figures are those of signoff-6. With the verdict OPEN, ``make
+signoff`` went on to ``make checks`` in the same command, which gave the
+results of signoff-6's build: reset simulation, scan shift and Vt mix (9.1%
+SLVT) pass, and the RC correlation (global route 38.6 ps from extracted),
+the stage margins and the clock check fail.

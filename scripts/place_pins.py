@@ -165,18 +165,17 @@ odb.dbBlockage_create(block, inner - notch_gap, inner - notch_gap, inner, inner)
 print(f"place_pins: notch pins start {clearance_um} um from the inner corner, "
       f"cells kept off the {clearance_um} um square inside it")
 
-# Keep the lower signal layers off the notch's inner edges
+# Keep M2 off the notch's west edge
 # The router left one M2 spacing violation against the notch's obstruction on
 # each of route-7 and route-8, at (70.19, 77.29) and (70.19, 70.65) um: an M2
 # end 13 nm from the notch's west edge in the strip between the core and the
-# die edge, which holds no cells. A 0.5 um strip of M2 along the west edge and
-# of M3 along the south edge keeps the wire ends of the layer across each
-# edge away from it. The notch pins are on M4 to M7, so their access is kept.
+# die edge, which holds no cells. A 0.5 um strip of M2 along the west edge keeps
+# the horizontal M2 wire ends away from it; route-9 had no violation there. The
+# same strip of M3 along the south edge was dropped: route-9 left six M3 shorts
+# and spacings along its lower edge (y 69.70 to 69.92 um), where route-8 had
+# none. The notch pins are on M4 to M7, so their access is kept.
 strip = dbu // 2
-for name, box in (("M2", (half - strip, half, half, side)),
-                  ("M3", (half, half - strip, side, half))):
-    odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(name), *box)
-    print(f"place_pins: {name} kept {strip / dbu} um off the notch's "
-          f"{'west' if name == 'M2' else 'south'} edge")
+odb.dbObstruction_create(block, tech.getDB().getTech().findLayer("M2"), half - strip, half, half, side)
+print(f"place_pins: M2 kept {strip / dbu} um off the notch's west edge")
 
 design.writeDb(target)

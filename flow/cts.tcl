@@ -159,10 +159,81 @@ proc nearby_source {sources latest x y {radius 20}} {
 # nearby tree net that arrives that much earlier. A gate more than 12 ps
 # ahead gets a buffer in front of its clock pin. Both repeat round by round,
 # so that the port registers end within 30 ps of the mean.
-for {set round 1} {$round <= 5} {incr round} {
+# On cts-10 the rounds did not settle: the register skew went 115.3, 80.2,
+# 131.3, 137.5 and 120.7 ps, and the stage ended with the check gates of the
+# tag lines 40 to 48 ps late. A round that leaves the register skew larger
+# than the round before is now taken back, and the balancing stops there; the
+# port registers are then balanced on their own below. Trials on cts-10's
+# placement:
+#  - cts-11a, each tree net taking one moved gate a round: 33 gates moved and
+#    the port registers went from 64.8 to 129.1 ps off the mean, since the
+#    other gates then moved to much earlier nets.
+#  - cts-11b, taking back a round that moved the port registers further off:
+#    it stopped after round 3 with the register skew at 131.3 ps; after the
+#    stage the skew was 144.5 ps against 133.2, hold repair put a 166 ps delay
+#    cell on a path to a tag line's clock gate, and setup was -22.4 ps.
+
+# Offsets of the port registers from the mean of all clk registers
+proc port_spread {} {
+    set clk_mean [mean [concat {*}[dict values [clock_groups]]]]
+    set worst 0.0
+    foreach pin [port_register_pins] {
+        set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $clk_mean))}]
+    }
+    return $worst
+}
+
+# Take back the moves and buffers of one round
+proc undo_round {moves buffer_prefix} {
+    set block [ord::get_db_block]
+    foreach {gate net} $moves {
+        set clock_pin [[$block findInst $gate] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $net]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match ${buffer_prefix}* [$inst getName]]} {
+            continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+    }
+    return $removed
+}
+
+proc register_skew {} {
+    set all [concat {*}[dict values [clock_groups]]]
+    return [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+}
+
+set skew_before ""
+set last_moves {}
+for {set round 1} {$round <= 6} {incr round} {
     set groups [clock_groups]
     set all [concat {*}[dict values $groups]]
     set clk_mean [mean $all]
+    set skew [register_skew]
+    puts "cts: round $round, mean [format %.1f $clk_mean] ps, latest [format %.1f [tcl::mathfunc::max {*}$all]] ps,\
+        skew [format %.1f $skew] ps, port registers within [format %.1f [port_spread]] ps of the mean"
+    if {$skew_before ne "" && $skew >= $skew_before} {
+        set removed [undo_round $last_moves clock_delay_r[expr {$round - 1}]_]
+        estimate_parasitics -placement
+        puts "cts: round [expr {$round - 1}] taken back ([expr {[llength $last_moves] / 2}] moves,\
+            $removed buffers), skew [format %.1f [register_skew]] ps,\
+            port registers within [format %.1f [port_spread]] ps of the mean"
+        break
+    }
+    set skew_before $skew
     set sources [tree_sources $tree_buffers]
     set late {}
     set early {}
@@ -176,18 +247,19 @@ for {set round 1} {$round <= 5} {incr round} {
     }
 
     # Advance the late gates
-    set advanced 0
+    set last_moves {}
     foreach {gate offset} $late {
         set clock_pin [[$block findInst $gate] findITerm CLK]
         lassign [$clock_pin getAvgXY] found x y
         set pin_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
         set source [nearby_source $sources [expr {$pin_arrival - $offset}] $x $y]
         if {$source ne ""} {
+            lappend last_moves $gate [[$clock_pin getNet] getName]
             $clock_pin disconnect
             $clock_pin connect [$block findNet $source]
-            incr advanced
         }
     }
+    set advanced [expr {[llength $last_moves] / 2}]
     if {$advanced > 0} {
         estimate_parasitics -placement
     }
@@ -195,11 +267,9 @@ for {set round 1} {$round <= 5} {incr round} {
     # Delay the early gates
     foreach gate $early {
         insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell BUFx2_ASAP7_75t_SL \
-            -buffer_name clock_delay -net_name clock_delay_net
+            -buffer_name clock_delay_r${round}_ -net_name clock_delay_net_r${round}_
     }
-    puts "cts: round $round, mean [format %.1f $clk_mean] ps, latest [format %.1f [tcl::mathfunc::max {*}$all]] ps,\
-        skew [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]] ps,\
-        $advanced clock gates advanced, [llength $early] delayed"
+    puts "cts: round $round, $advanced clock gates advanced, [llength $early] delayed"
     if {$advanced + [llength $early] == 0} {
         break
     }
@@ -209,44 +279,63 @@ for {set round 1} {$round <= 5} {incr round} {
 # Delay the early port registers
 # A register on a port path that arrives more than 25 ps ahead of the mean,
 # such as one on a short branch near the root, gets a buffer of its own.
-set clk_mean [mean [concat {*}[dict values [clock_groups]]]]
-set pulled 0
-foreach pin [port_register_pins] {
-    if {[get_property $pin arrival_max_rise] < $clk_mean - 25} {
-        insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_delay -net_name clock_delay_net
-        incr pulled
-    }
-}
-puts "cts: $pulled port registers delayed"
-
 # Advance the late port registers
 # A port register more than 25 ps after the mean usually hangs at the far end of
 # its clock gate's subtree. Its leaf buffer is fed from the net one stage
 # further up the same subtree instead, which skips a buffer and never crosses
 # a clock gate.
-set late_leaves [dict create]
-foreach pin [port_register_pins] {
-    if {[get_property $pin arrival_max_rise] <= $clk_mean + 25} {
-        continue
+# Each net takes at most one moved leaf a pass. On cts-10 all 16 leaves of
+# u_snapshot.u_capture_gate moved onto the gate's output, which then drove
+# 28.2 fF with a 175.5 ps edge and 100.8 ps of delay at SS, and the gate's
+# 133 registers ended 77.8 ps after the register mean; sign-off read its port
+# registers 63.2 ps late (signoff-6).
+# Both steps run once after the clock gates are balanced and again after the
+# slow leaves are split, since a split puts a buffer in front of the far
+# registers of a gate's leaf.
+proc balance_port_registers {tree_buffers} {
+    set block [ord::get_db_block]
+    set clk_mean [mean [concat {*}[dict values [clock_groups]]]]
+    set pulled 0
+    foreach pin [port_register_pins] {
+        if {[get_property $pin arrival_max_rise] < $clk_mean - 25} {
+            insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name clock_delay \
+                -net_name clock_delay_net
+            incr pulled
+        }
     }
-    set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getName] ni $tree_buffers} {
-        continue
+    puts "cts: $pulled port registers delayed"
+
+    set late_leaves [dict create]
+    set targets [dict create]
+    foreach pin [port_register_pins] {
+        if {[get_property $pin arrival_max_rise] <= $clk_mean + 25} {
+            continue
+        }
+        set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$leaf eq "NULL" || [[[$leaf getInst] getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        set upper [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+        if {$upper eq "NULL" || [[[$upper getInst] getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        set target [[[$upper getInst] findITerm A] getNet]
+        if {[dict exists $late_leaves [[$leaf getInst] getName]] || [dict exists $targets [$target getName]]} {
+            continue
+        }
+        dict set late_leaves [[$leaf getInst] getName] $target
+        dict set targets [$target getName] 1
     }
-    set upper [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
-    if {$upper eq "NULL" || [[[$upper getInst] getMaster] getName] ni $tree_buffers} {
-        continue
+    dict for {name net} $late_leaves {
+        set input [[$block findInst $name] findITerm A]
+        $input disconnect
+        $input connect $net
     }
-    dict set late_leaves [[$leaf getInst] getName] [[[$upper getInst] findITerm A] getNet]
+    puts "cts: [dict size $late_leaves] leaf buffers of late port registers fed one stage earlier"
+    detailed_placement
+    estimate_parasitics -placement
 }
-dict for {name net} $late_leaves {
-    set input [[$block findInst $name] findITerm A]
-    $input disconnect
-    $input connect $net
-}
-puts "cts: [dict size $late_leaves] leaf buffers of late port registers fed one stage earlier"
-detailed_placement
-estimate_parasitics -placement
+balance_port_registers $tree_buffers
 
 # Split slow clock leaves
 # The tree builder leaves some leaf buffers far from part of their registers.
@@ -381,6 +470,40 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 estimate_parasitics -placement
 
+balance_port_registers $tree_buffers
+
+# Size the clock gates
+# The RTL instantiates every clock gate as the LVT ICGx2. Once the tree is
+# final, a gate whose output edge is slower than 40 ps at SS takes the first
+# of the SLVT x3, x4 and x5 gates that brings it under 40 ps, or the last. On
+# cts-10 one gate was that slow (u_snapshot.u_capture_gate, 175.5 ps, see
+# the port registers above), and the others drove one buffer each with 18
+# to 24 ps.
+set gate_sizes {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set sized 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set before [get_property [get_pins $name/GCLK] slew_max]
+    if {$before <= 40} {
+        continue
+    }
+    foreach size $gate_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set after [get_property [get_pins $name/GCLK] slew_max]
+        if {$after <= 40} {
+            break
+        }
+    }
+    puts "cts: $name to $size, output edge [format %.1f $before] to [format %.1f $after] ps at SS"
+    incr sized
+}
+puts "cts: $sized clock gates sized"
+detailed_placement
+estimate_parasitics -placement
+
 # Hang each SRAM on an early branch
 # The target is 70 ps ahead of the registers that feed the macro, kept within
 # 65 to 75 ps ahead of the register mean. The clock pins are fed from the
@@ -494,8 +617,14 @@ puts "cts: before repair, setup WNS $setup_wns ps, TNS $setup_tns ps, hold WNS $
 # slew and capacitance margins cover the routed wires that the estimate
 # misses. Setup is repaired to 50 ps, short of the stage's margin, because a
 # repair to 65 ps did not finish its first pass in 17 minutes (trial cts-8).
+# Wires are buffered beyond 100 um. On eco-11, four of the five pins over the
+# slew limit at SS were loads of one flop's net (load_head_addr[95]), 111 um
+# of estimated wire at 238 ps that routed to 197 um at 377 ps, and the fifth
+# was the far load of a 163 um estimated net that routed to 230 um with 99 ps
+# of wire delay to it, read as 116 ps on the estimate. The slew margin alone
+# would have missed the second.
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -setup_margin 50 -repair_tns 100
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
 repair_timing -hold -hold_margin $margin(hold) -max_buffer_percent 20

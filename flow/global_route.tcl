@@ -25,7 +25,15 @@ foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1} {
 # Route globally
 # Overflow stops the stage. Its cause is fixed in the floorplan or placement,
 # never with router settings.
-if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
+# The router assigns layers by resistance for the 10% of nets with the worst
+# slack. On cts-11 without it (run grt-13) the worst paths crossed the block
+# on 60 to 97 um nets that the congestion iterations had detoured over M2 and
+# M3, whose resistance is 4 to 6 times M6's and M7's: a 81 um buffer-to-buffer
+# net read 44.4 fF and 255 ps, and setup -147.3 ps with 91 slew misses. With
+# it (trial grt-13b) the same tree read -1.8 ps and 45 misses. The timing
+# priority alone (trial grt-13a) changed nothing.
+if {[catch {global_route -critical_nets_percentage 10 -resistance_aware \
+                -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
     set file [open $reports/grt_congestion.rpt]
     set overflow [regexp -all {violation type} [read $file]]
     close $file

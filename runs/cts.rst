@@ -412,3 +412,87 @@ were fed one stage earlier, against 2.
    * - Cells
      - 48,521
      - 48,985
+
+Runs cts-11a, cts-11b and cts-11: port registers balanced after the splits
+--------------------------------------------------------------------------
+
+Sign-off's port skew of ``clk`` read 63.2 ps at SS on eco-11 (signoff-7),
+against 62.5 ps. On cts-10 the step that feeds late port registers one stage
+earlier had moved all 16 leaves of ``u_snapshot.u_capture_gate`` onto the
+gate's output: 28.2 fF, a 175.5 ps edge and 100.8 ps of delay on that net,
+which put the gate's registers 77.8 ps late. The balancing of the gates also
+ran its last rounds on a widening skew (115.3, 80.2, 131.3, 137.5 and
+120.7 ps over rounds 1 to 5).
+
+Two trials on cts-10's placement (place-7), in scratch builds:
+
+- cts-11a moved one gate per source in each round. The port spread grew from
+  64.8 to 129.1 ps, and the change was dropped.
+- cts-11b took a round back when the port spread did not shrink. It stopped
+  after round 3 at a skew of 131.3 ps; the stage ended at 144.5 ps of skew
+  and -22.4 ps of setup, from a 166 ps ``HB4`` hold cell on a path to a tag
+  line's clock gate enable, with 22 port registers beyond 30 ps (161 on
+  cts-10).
+
+The stage at commit ef2f033 therefore:
+
+- takes a round back when the register skew, not the port spread, did not
+  shrink (it reconnects the moved gates and removes the round's delay
+  buffers);
+- balances the port registers after the gate rounds and again after the leaf
+  splits, moving at most one leaf onto a gate's output per net;
+- sizes a clock gate whose output edge is over 40 ps at SS to the first of
+  ``ICGx3``, ``ICGx4`` and ``ICGx5`` (SL) under 40 ps, before the SRAM clock
+  branch is built (on cts-11b the capture gate went from 48.7 to 31.2 ps);
+- repairs slew and capacitance with a 20% margin and buffers wires over
+  100 um. On route-9 the 5 slew pins at sign-off sat on two nets that the
+  placement estimate put at 111 and 163 um and that routed at 197 and
+  230 um.
+
+Sign-off's ``equiv`` check passed (6 of 6) on a netlist with every clock gate
+swapped to ``ICGx4`` (SL), run with ``--only equiv`` in a scratch folder.
+
+Run cts-11 is the stage in a clean build of commit ef2f033 at ten threads, on
+its own placement (place-8: 45,151 instances, 58.4% of the core L; the
+floorplan no longer has the M3 strip along the notch's south edge). The gate
+rounds gave skews of 119.0, 102.4 and 99.2 ps; round 3 did not shrink it and
+was taken back. The leaf splits copied 22 leaf buffers and added 21 buffers.
+No clock gate was over 40 ps, so none was sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-10
+     - cts-11
+   * - Setup WNS at SS before repair (ps)
+     - -115.3
+     - -113.2
+   * - Hold WNS before repair (ps)
+     - -77.7
+     - -63.6
+   * - Setup WNS at SS after repair (ps)
+     - +1.0
+     - +6.9
+   * - Hold WNS after repair (ps)
+     - +13.1
+     - +15.5
+   * - Hold buffers
+     - 5,692
+     - 5,338
+   * - Insertion, skew (ps)
+     - 431.9, 133.2
+     - 395.2, 105.1
+   * - Port registers beyond 30 ps of the mean
+     - 161
+     - 29
+   * - SRAM clock pins ahead of their registers (ps)
+     - 53.7 to 57.7
+     - 58.7 to 75.0
+   * - Cells
+     - 48,985
+     - 48,678
+
+The tree still misses the specification's insertion (300 ps) and skew
+(60 ps), and one SRAM clock pin is 58.7 ps ahead against 60 to 80 ps
+(clock_tree in signoff/pending).

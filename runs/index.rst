@@ -589,3 +589,53 @@ that decided something.
      - 8 (sign-off routing), drc passed
      - 7,162.8
      - signoff.rst
+   * - place-8
+     - ef2f033, clean build, ten threads
+     - placement, without the M3 strip along the notch's south edge
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - cts.rst
+   * - cts-11
+     - ef2f033, place-8
+     - clock tree, port registers balanced after the splits, rounds taken back
+     - +6.9
+     - 0
+     - +15.5
+     - 
+     - 
+     - 
+     - cts.rst
+   * - grt-13, grt-13a
+     - ef2f033, cts-11
+     - global route, without and with timing priority for 10% of nets
+     - -147.3
+     - -9,457.2
+     - -19.2
+     - 0
+     - 
+     - 
+     - route.rst
+   * - grt-13b
+     - scratch folder, cts-11
+     - global route with resistance-aware layers for 10% of nets (trial)
+     - -1.8
+     - -3.2
+     - -13.2
+     - 0
+     - 
+     - 
+     - route.rst
+   * - grt-14
+     - 229fd63, cts-11
+     - global route with resistance-aware layers for 10% of nets
+     - -1.8
+     - -3.2
+     - -13.2
+     - 0
+     - 
+     - 
+     - route.rst

@@ -688,6 +688,75 @@ build at commit 347046d:
    eco: 110 threshold voltage swaps written to build/tcu/7_eco_swaps.txt
    summary: cells 48985 swaps 110 setup_wns_ps 7.0 setup_tns_ps 0.0 hold_wns_ps 0.9
 
+Runs grt-13 and grt-14: resistance-aware layers for critical nets
+-----------------------------------------------------------------
+
+Run grt-13 is the global route of cts-11 (runs/cts.rst) in the clean build of
+commit ef2f033 at ten threads. It needed 10 extra iterations for overflow,
+routed 626,378 um and read setup -147.3 ps (TNS -9,457.2 ps) with 91 pins over
+the slew limit, against -75.0 ps and 39 on grt-12. The worst path runs from
+``u_tags.g_line[8].thread_q`` at the north edge to ``store_head_data[94]`` at
+the south edge, and two of its nets carry most of the loss:
+
+.. code-block:: text
+
+     7   37.8  157.6   52.3  522.1 ^ place8959/Y (BUFx3_ASAP7_75t_L)
+     2    1.5   85.2  199.9  722.0 v _64383_/Y (INVx1_ASAP7_75t_R)
+   ...
+     1   44.4   18.0   33.9 1453.6 v place7104/Y (BUFx10_ASAP7_75t_L)
+     1   13.6   41.9  255.5 1709.0 v place7103/Y (BUFx10_ASAP7_75t_L)
+                            -147.3   slack (VIOLATED)
+
+``net7104`` joins two placement buffers 80.8 um apart (half perimeter) and
+read 44.4 fF, about twice its length's worth at the fitted 0.2 fF/um; its
+guides run over every layer from M2 to M7. The slew misses sit on nets of the
+same kind, 62 to 97 um long with 2 to 17 pins (``net10020``, ``net10483``,
+``load_head_addr[59]``'s output), all under the clock tree stage's 100 um wire
+limit. The congestion iterations detour them, and on M2 and M3, whose fitted
+resistance is 4 to 6 times that of M6 and M7, the detour costs the most.
+
+Two trials on the same tree, each at two threads in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router options added
+     - Wire (um)
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew pins
+   * - grt-13
+     - none
+     - 626,378
+     - -147.3
+     - -9,457.2
+     - -19.2
+     - 91
+   * - grt-13a
+     - ``-critical_nets_percentage 10``
+     - 626,378
+     - -147.3
+     - -9,457.2
+     - -19.2
+     - 91
+   * - grt-13b
+     - ``-critical_nets_percentage 10 -resistance_aware``
+     - 621,753
+     - -1.8
+     - -3.2
+     - -13.2
+     - 45
+
+The timing priority alone changed no wire. With resistance-aware layer
+assignment the critical nets go to the upper layers and the loss from the
+clock tree stage (+6.9 ps) to global route is 8.7 ps, against 154.2 ps. The
+stage takes both options (commit 229fd63), and the detailed route of grt-13
+was stopped after about 19 minutes, in pin access, before its first
+iteration. Run grt-14 is
+the stage at that commit in the same build, resumed from global route.
+
 Open
 ----
 

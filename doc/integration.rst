@@ -8,15 +8,16 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. Figures marked *signoff-7* come from the
-sign-off run on the ECO database of run eco-11, built from an empty build
-folder, the database that the committed views come from. Its views equal
-those of eco-10 byte for byte, so figures marked *signoff-6* (on eco-10)
-hold for them too, except hold inside the block. Those marked
-*signoff-5* or earlier come from runs on earlier databases (eco-8 and
-before). Figures marked with another run name come from that run of the
-flow. Every figure that rests on the typical-only SRAM model is an
-estimate and says so.
+The block is not signed off yet. The committed views in handoff/ come from
+the ECO database of run eco-12, built from an empty build folder at commit
+229fd63, and judged by the sign-off run signoff-8; figures marked
+*signoff-8* come from that run. The flow changed before eco-12 in its
+floorplan, clock tree and global route stages, and the figures marked
+*signoff-7* (on eco-11), *signoff-6* (on eco-10), *signoff-5* or earlier come
+from the databases of the earlier flow; they have not been measured again on
+eco-12 unless a *signoff-8* figure stands beside them. Figures marked with
+another run name come from that run of the flow. Every figure that rests on
+the typical-only SRAM model is an estimate and says so.
 
 Views
 -----
@@ -246,18 +247,18 @@ from.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at the registers (*signoff-6*)
-     - 322.8
-     - 255.0
-     - 219.7
-   * - Mean arrival of ``pclk`` at the registers (*signoff-6*)
-     - 58.2
-     - 44.2
-     - 36.6
-   * - Skew of the ``clk`` port registers from the mean (*signoff-6*)
-     - 63.2
-     - 40.4
-     - 28.7
+   * - Mean arrival of ``clk`` at the port registers (*signoff-8*)
+     - 292.3
+     - 230.4
+     - 198.1
+   * - Mean arrival of ``pclk`` at the port registers (*signoff-8*)
+     - 60.4
+     - 45.8
+     - 38.0
+   * - Skew of the ``clk`` port registers from the mean (*signoff-8*)
+     - 52.9
+     - 41.5
+     - 34.9
    * - ``clk`` tree in the models, earliest to latest (eco-10)
      - 241.2 to 390.3
      - 194.7 to 298.5
@@ -267,12 +268,15 @@ from.
      - 30.6 to 35.3
      - 26.6 to 30.8
 
-After the tree stage the registers of ``clk`` spread over 133.2 ps (run
-cts-10). Sign-off holds the port registers within 62.5 ps of the mean, 5% of
-the period, and at SS they reach 63.2 ps (*signoff-6*), which is open.
+After the tree stage the registers of ``clk`` spread over 105.1 ps (run
+cts-11). Sign-off holds the port registers within 62.5 ps of the mean, 5% of
+the period, and at SS they reach 52.9 ps (*signoff-8*; 63.2 ps on eco-11,
+*signoff-7*). The tree rows in the models are those of eco-10 and have not
+been read again from eco-12's models.
 
-The macros' clock pins hang on an early branch of the ``clk`` tree, 53.7 to
-65.0 ps ahead of the register mean (run cts-10). The macros' own timing at SS and FF
+The macros' clock pins hang on an early branch of the ``clk`` tree, 58.7 to
+75.0 ps ahead of the register mean (run cts-11), ``u_data_bank3`` 1.3 ps
+short of the plan's 60 ps. The macros' own timing at SS and FF
 comes from their typical Liberty view, derated by 10%, so every macro path in
 the models is an estimate.
 
@@ -288,12 +292,13 @@ else from it.
 
 Static IR drop is judged at TT, where 3% of 0.7 V is 21 mV for each rail.
 Fed at its thirteen M9 pins per net (M7 to M9 straps at 10.8 um), the block
-alone drops 1.91% on VDD (13.4 mV) and 1.85% on VSS (*signoff-6*), which
+alone drops 1.91% on VDD (13.4 mV) and 1.85% on VSS (*signoff-8*, the same
+as *signoff-6*), at ``u_mask_ram0``, which
 leaves 1.09 points of the 3%
 for the levels above. With the straps at 21.6 um it dropped 3.08%
 (*signoff-2*). The figure is an estimate, because it rests on the SRAM
-macros' typical Liberty power. The block draws 69.4 mW at TT on the workload
-run (*signoff-6*), of which about 62.5 mW is in the macros by their typical
+macros' typical Liberty power. The block draws 69.3 mW at TT on the workload
+run (*signoff-8*), of which about 62.5 mW is in the macros by their typical
 Liberty view (*signoff-4*), which is an estimate too.
 
 Resets
@@ -347,8 +352,9 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-10 database every model passes (the table), over 1,514 ports in
-``func`` and 1,516 in ``shift``.
+On the eco-12 database every model passes, over 1,514 ports in ``func``
+and 1,516 in ``shift`` (``make check-handoff`` after signoff-8). The table
+gives the figures of eco-10 and has not been redone for eco-12.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +395,8 @@ Flow correlation
 
 The flow fits its layer RC to extraction and holds each stage to a setup
 margin, and its own checks hold both against extraction. On the final route
-(route-9) the layer capacitance holds, and the global route's slack and the
-stage margins do not.
+(route-10) the layer capacitance and the global route's slack hold, and the
+stage margins fail at the clock tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -398,29 +404,30 @@ stage margins do not.
 
    * - Figure
      - Target
-     - Measured (run route-9)
+     - Measured (run route-10)
    * - Layer capacitance, estimated against extracted
      - within 10% on M2 to M7
-     - M2 -1.6%, M3 -1.2%, M4 -1.4%, M5 -0.6%, M6 -1.0%, M7 +0.6%
+     - M2 -1.5%, M3 -1.2%, M4 -1.3%, M5 +0.3%, M6 +0.0%, M7 +2.3%
    * - Worst slack at global route against extracted
      - within 25 ps
-     - 38.6 ps below
+     - 15.0 ps below
    * - CTS against placement
      - 35 ps lost at most
-     - 76.3 ps lost
+     - 84.5 ps lost
    * - Global route against CTS
      - 40 ps lost at most
-     - 76.0 ps lost
+     - 8.7 ps lost
    * - Detailed route against global route
      - 25 ps lost at most
-     - 38.3 ps gained
+     - 15.1 ps gained
    * - Extracted WNS against post-CTS WNS
      - 65 ps lost at most
-     - 37.7 ps lost
+     - 6.4 ps gained
 
-The setup slack at SS of mode ``func`` is +9.2 ps after the ECO, and hold
-is met with +1.0 ps at SS and +1.5 ps at FF (*signoff-7*, on eco-11). That
-margin is small, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +15.1 ps after the ECO, and hold
+is met with +15.1 ps at SS and +6.1 ps at TT but misses by 4.1 ps at FF on
+three scan hops inside the block (*signoff-8*, on eco-12). Hold has little
+margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

@@ -487,7 +487,7 @@ No clock gate was over 40 ps, so none was sized.
      - 161
      - 29
    * - SRAM clock pins ahead of their registers (ps)
-     - 53.7 to 57.7
+     - 53.7 to 65.0
      - 58.7 to 75.0
    * - Cells
      - 48,985

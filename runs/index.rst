@@ -639,3 +639,53 @@ that decided something.
      - 
      - 
      - route.rst
+   * - route-10
+     - 229fd63, grt-14
+     - detailed route, finishing stage
+     - +13.3 (extracted)
+     - 0
+     - -13.8
+     - 0
+     - 9 (30 iterations)
+     - 
+     - route.rst
+   * - eco-12
+     - 229fd63, route-10
+     - threshold voltage ECO (14 slew swaps, hold swaps, 7 leaf buffers slowed; 121 swaps), GDS
+     - +13.3 (extracted)
+     - 0
+     - -4.7
+     - 0
+     - 9
+     - 
+     - route.rst
+   * - so-quick-12
+     - 010a5be, eco-12
+     - ``signoff run --only clocks,slack,electrical,routing`` before the whole sign-off
+     - +15.1 (sign-off, SS)
+     - 0
+     - -4.1 (FF)
+     - 0
+     - 9
+     - 
+     - signoff.rst
+   * - signoff-8
+     - cb4b028, eco-12
+     - whole sign-off in the clean build, SIGNOFF FAIL, 25 passed, failed lvs (no row), recorded
+     - +15.1 (sign-off, SS)
+     - 0
+     - -4.1 (FF)
+     - 0
+     - 9 (sign-off routing), drc passed, 2 LVS shorts
+     - 7,141.8
+     - signoff.rst
+   * - recheck-8
+     - c233040, eco-12
+     - ``signoff run --only lvs`` with the LVS row added
+     - 
+     - 
+     - 
+     - 
+     - 2 LVS shorts
+     - 
+     - signoff.rst

@@ -755,17 +755,86 @@ clock tree stage (+6.9 ps) to global route is 8.7 ps, against 154.2 ps. The
 stage takes both options (commit 229fd63), and the detailed route of grt-13
 was stopped after about 19 minutes, in pin access, before its first
 iteration. Run grt-14 is
-the stage at that commit in the same build, resumed from global route.
+the stage at that commit in the same build, resumed from global route at ten
+threads. It gave the figures of grt-13b to the last digit:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 621753 um
+   route: global route, setup WNS -1.8 ps, TNS -3.2 ps, hold WNS -13.2 ps
+   route: 45 pins over their slew limit
+
+Run route-10: the detailed route of grt-14
+------------------------------------------
+
+Run route-10 is the detailed route of grt-14 in the same build at ten
+threads. Its violations fell more slowly than route-9's from the fourth
+iteration on, and the thirteenth to the seventeenth iteration took 8 to 17
+minutes each, with one thread busy for most of it. The stage took 2 h 53 min
+and ended after 30 iterations with 9 violations:
+
+.. code-block:: text
+
+   violations by iteration: 32273 17416 18942 5564 2988 1925 1267 884 653 481 251 188 177 157 112 101 88 92 43 34 32 31 31 28 28 28 28 20 11 9 9
+
+The violations of the fifteenth iteration's report (metal spacing, end of
+line keep-out, shorts and cut spacing on M2 to M4) lie in the region west of
+the notch and north of the mask macros, x 30 to 60 um and y 65 to 100 um,
+which the RUDY map of route-3 above already showed as the most crowded. On
+grt-14 the rectangle x 30 to 64 um, y 62 to 126 um, 15% of the core L, holds
+10,829 of the block's 51,745 instances (21%, tap cells included). The store
+data ports (``lsu_st_data``) sit on the notch's west edge beside it, and the
+two of them that the slew report names feed logic south of the notch, so
+their nets cross the region. The net from ``lsu_st_data[60]``'s port buffer at
+(68.1, 120.2) um to a repair buffer at (82.5, 67.8) um, 66.7 um in half
+perimeter, has guides that add up to about 334 um over M2 to M7 and a 606 ps
+edge at its sink, the worst slew of the
+global route.
+
+Eight of the nine final violations lie in the same region (x 38 to 62 um,
+y 72 to 123 um): six M3 spacings, four of them against VDD, an M2 short and
+an M3 short to VDD. The ninth is an M4 spacing of ``net7104`` at the notch's
+west edge (70.18, 93.37 um). The M3 strip along the notch's south edge is
+gone and left none there.
+
+On the finishing stage's extraction, route-10 read +13.3 ps of setup at SS
+(TNS 0), against -36.7 ps on route-9, and -13.8 ps of hold at FF (-10.7 ps at
+SS, 185.0 ps in all). Detailed route gained 15.1 ps of setup over global
+route (38.3 ps on route-9), and the extracted WNS is 6.4 ps above post-CTS.
+
+Run eco-12: threshold voltage ECO on route-10
+---------------------------------------------
+
+Run eco-12 is the ECO stage on route-10 in the same build: 14 slew swaps,
+hold rounds that slowed 73, 24, 6, 5 and 4 cells, and 7 launching leaf
+buffers of scan hops slowed to RVT (3 more tries taken back), 121 swaps in
+all, with every routed net keeping its wire:
+
+.. code-block:: text
+
+   eco: routed, setup WNS 13.3 ps, TNS 0.0 ps, hold WNS -13.8 ps
+   eco: 42 pins over the slew limit
+   eco: 14 drivers swapped to SLVT for slew, 3 pins left over the limit
+   eco: hold round 1, 73 cells slowed, setup WNS 13.3 ps, hold WNS -6.6 ps
+   eco: hold round 2, 24 cells slowed, setup WNS 13.3 ps, hold WNS -6.9 ps
+   eco: 7 leaf buffers of scan hops slowed
+   eco: 121 threshold voltage swaps written to build/tcu/7_eco_swaps.txt
+   summary: cells 48678 swaps 121 setup_wns_ps 13.3 setup_tns_ps 0.0 hold_wns_ps -4.7
+
+Hold stays at -4.7 ps at FF on three scan hops out of the store pipe into
+SI pins (worst ``u_store_pipe.s2_line_addr[7]`` to
+``parity_address[131]/SI``), and the slew at three pins, worst at the
+``lsu_st_data[60]`` net above (428.7 ps in the stage's timing); both need the
+routed ECO's buffers.
 
 Open
 ----
 
-- One router violation beside the notch's edge, just above the inner corner
-  (route-8), as on route-7.
-- The slew of 79 pins at SS, worst on ``load_head_addr[24]``'s output net,
-  which crosses the block to five repair buffers (signoff-5).
-- The clock edges of three register clock pins at TT, worst 86.1 ps at
-  ``u_tags.g_line[16].thread_q``, a lone load that routed longer than the
-  placement estimate (signoff-5).
-- Stage margins: the hold buffers at the clock tree stage cost 61.3 ps of setup,
-  and global route loses 66.3 ps against CTS (route-8).
+- The new flow's detailed route (route-10) has not been through finishing,
+  the ECO stage or sign-off; its router violations sit in the crowded region
+  west of the notch, which the store data ports' nets cross.
+- The slew of long nets that the global route detours and that no stage
+  buffers: 45 pins over the limit on grt-14, worst on ``lsu_st_data[60]``'s
+  net; on eco-11, 5 pins at sign-off (signoff-7).
+- Stage margins: the clock tree stage loses 84.5 ps against placement on
+  cts-11 (35 allowed).

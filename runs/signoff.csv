@@ -1,16 +1,16 @@
 name,figure,value
 tcu,bench_drain_bytes_per_cycle,32
 tcu,bench_load_latency_cycles,5
-tcu,cell_area_um2,7162.8
+tcu,cell_area_um2,7141.82
 tcu,core_area_um2,19110.3
 tcu,die_area_um2,19712.2
 tcu,excepted_endpoints,456
 tcu,exceptions,14
-tcu,hold_slack_ns,0.00099
+tcu,hold_slack_ns,-0.004121
 tcu,max_delays_ns,11.25
 tcu,period_ns,1.25
-tcu,power_mw,69.3628
-tcu,setup_slack_ns,0.009189
+tcu,power_mw,69.2931
+tcu,setup_slack_ns,0.015088
 tcu,synth_cells,39630
 tcu,timed_endpoints,30613
-tcu,wire_length_um,533967
+tcu,wire_length_um,526914

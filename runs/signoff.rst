@@ -464,3 +464,99 @@ signoff`` went on to ``make checks`` in the same command, which gave the
 results of signoff-6's build: reset simulation, scan shift and Vt mix (9.1%
 SLVT) pass, and the RC correlation (global route 38.6 ps from extracted),
 the stage margins and the clock check fail.
+
+Runs so-quick-12, signoff-8 and recheck-8: eco-12
+-------------------------------------------------
+
+The clean build at commit 229fd63 (runs place-8, cts-11, grt-14, route-10 and
+eco-12; runs/cts.rst and runs/route.rst) wrote its views, which were committed
+(010a5be). Before the whole sign-off, ``signoff run signoff/tcu.toml --only
+clocks,slack,electrical,routing`` (run so-quick-12, 12 min 39 s at ten
+cores) showed which pending rows still had something under them: the port
+skew of ``clk`` passed (its row was removed), and hold at FF failed on three
+scan hops (a row was added).
+
+Run signoff-8 is ``make signoff SIGNOFF_ARGS=--record`` in the same build at
+commit cb4b028; make found every stage up to date and ran ``signoff run
+signoff/tcu.toml -j 12 --record``::
+
+    SIGNOFF FAIL tcu (not signed off): 25 passed; failed: lvs; open: routing, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+LVS found two shorts, ``VDD`` to ``net8717`` and ``_05184_`` to ``_11464_``,
+the nets of two of route-10's nine router violations, and had no pending row.
+With the row added (commit c233040), ``signoff run --only lvs`` (run
+recheck-8) read::
+
+    OPEN  lvs          6 of 7 items passed, 170 s
+    SIGNOFF PARTIAL tcu (not signed off): 0 passed; open: lvs; not run: lock, design, ...
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7 (eco-11)
+     - signoff-8 (eco-12)
+   * - Setup WNS at SS, TT, FF (ns)
+     - +0.0092, +0.2073, +0.2897
+     - +0.0151, +0.2286, +0.3049
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0010, +0.0071, +0.0015
+     - +0.0151, +0.0061, -0.0041
+   * - Hold misses at FF
+     - 0
+     - 3 scan hops, 6.6 ps in all (worst ``u_store_pipe.s2_line_addr[7]`` to ``parity_address[131]/SI``)
+   * - Port skew of ``clk`` at SS, TT, FF (ns)
+     - 0.0632, 0.0404, 0.0287
+     - 0.0529, 0.0415, 0.0349
+   * - Worst register clock edge at TT (ps)
+     - 38.4
+     - 43.7
+   * - Pins over the slew limit at SS
+     - 5, worst 376.2 ps
+     - 3, worst 424.9 ps (``wire11361/A``)
+   * - Router violations
+     - 8
+     - 9
+   * - LVS shorts
+     - 0
+     - 2
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 1.85%
+     - 1.91%, 1.85%
+   * - Cell area (um2)
+     - 7,162.8
+     - 7,141.8
+   * - Signal wire (um)
+     - 533,967
+     - 526,914
+   * - Power at TT (mW)
+     - 69.4
+     - 69.3
+
+Make stopped at the FAIL verdict, so ``make checks`` ran after it on the same
+build: 4 passed and 2 failed. The reset simulation (RTL, synthesized and
+ECO netlists), the scan shift of all nine chains (6,791 flops), the Vt mix
+(8.6% SLVT) and the RC correlation pass; the stage margins fail at the clock
+tree stage (84.5 ps lost against placement, 35 allowed) and the clock check
+on insertion (395.2 ps), skew (105.1 ps) and ``u_data_bank3``'s offset
+(58.7 ps). ``make check-handoff`` then passed all six timing models of
+eco-12 against flat timing (1,514 ports in ``func``, 1,516 in ``shift``,
+within 15 ps).
+
+.. code-block:: text
+
+   check_rc_correlation: layer   length um  estimated fF  extracted fF  error %
+   check_rc_correlation: M2        62291.8       11758.5       11932.7     -1.5
+   check_rc_correlation: M3       147451.7       26761.3       27076.0     -1.2
+   check_rc_correlation: M4       111222.7       23626.7       23943.4     -1.3
+   check_rc_correlation: M5        96306.9       19793.3       19735.3     +0.3
+   check_rc_correlation: M6        66110.5       14257.7       14256.9     +0.0
+   check_rc_correlation: M7        43440.8        9502.5        9289.5     +2.3
+   check_rc_correlation: slack at global route is -15.0 ps from extracted
+   check_rc_correlation: PASS
+
+On route-9 the layers were within 1.6% as well, and the global route's slack
+was 38.6 ps from extracted. With resistance-aware layer assignment at global
+route (grt-14) the two agree within the 25 ps.
+RELEASE_LINE

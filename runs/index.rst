@@ -689,3 +689,13 @@ that decided something.
      - 2 LVS shorts
      - 
      - signoff.rst
+   * - release run 8
+     - c233040, eco-12
+     - ``signoff run --release``: 26 passed, failed routing, lvs, slack and electrical (the open items)
+     - +15.1 (sign-off, SS)
+     - 0
+     - -4.1 (FF)
+     - 0
+     - 9, 2 LVS shorts
+     - 7,141.8
+     - signoff.rst

@@ -263,7 +263,7 @@ gated clocks of the store skid, the load pipes' stages and three tag lines.
 The ECO stage repairs these.
 
 Run eco-1: a routed ECO that rerouted the whole block
-----------------------------------------------------
+-----------------------------------------------------
 
 The first ECO stage (now flow/eco_route.tcl, ``make eco-route``) read
 route-5's final database and SPEF, removed the fill, buffered the nine scan

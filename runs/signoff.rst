@@ -559,4 +559,12 @@ within 15 ps).
 On route-9 the layers were within 1.6% as well, and the global route's slack
 was 38.6 ps from extracted. With resistance-aware layer assignment at global
 route (grt-14) the two agree within the 25 ps.
-RELEASE_LINE
+
+``signoff run signoff/tcu.toml --release -j 6`` then ran on the same build at
+commit c233040 (eco-12) and read::
+
+    SIGNOFF FAIL tcu (not signed off): 26 passed; failed: routing, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults
+
+The release judges open items as failures, so the four classes with pending
+rows fail: the router violations, the two LVS shorts, hold at FF and the
+slew of 3 pins. Release 1.0 is not made.

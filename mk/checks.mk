@@ -8,11 +8,11 @@ CHECK_TIMEOUT ?= 3600
 CHECK_OPENROAD_PYTHON := $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -python -exit -threads 4
 
 # Inputs, which can be set on the command line
-RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/7_eco.v)
-SCAN_NETLIST ?= $(CHECK_TCU)/7_eco.v
+RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/8_eco_route.v)
+SCAN_NETLIST ?= $(CHECK_TCU)/8_eco_route.v
 SCAN_CHAINS ?= $(CHECK_TCU)/reports/scan_chains.txt
 VT_DATABASE ?= $(lastword $(wildcard $(CHECK_TCU)/4_place.odb $(CHECK_TCU)/5_cts.odb \
-	$(CHECK_TCU)/6_2_route.odb $(CHECK_TCU)/7_eco.odb))
+	$(CHECK_TCU)/6_2_route.odb $(CHECK_TCU)/7_eco.odb $(CHECK_TCU)/8_eco_route.odb))
 CTS_DATABASE ?= $(CHECK_TCU)/5_cts.odb
 ROUTED_DATABASE ?= $(CHECK_TCU)/6_2_route.odb
 TIMING_SETUP ?= flow/timing.tcl

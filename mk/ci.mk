@@ -36,6 +36,6 @@ ci:
 
 # Rebuild every level to GDS, through the ECO and the hand-off views, then run the whole sign-off and the own checks
 .PHONY: signoff
-signoff: eco handoff-views
+signoff: eco-route handoff-views
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks

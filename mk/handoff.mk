@@ -1,8 +1,8 @@
 # Hand-off views for chip integration
 
 # The views are written from the database that sign-off judges, the last ECO
-# stage unless FINAL names another. It must be built first (make eco).
-FINAL ?= 7_eco
+# stage unless FINAL names another. It must be built first (make eco-route).
+FINAL ?= 8_eco_route
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CASES := tests/cases/handoff

@@ -11,9 +11,8 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
-#   8_eco_route.odb    routed ECO with hold and slew buffers that reroutes only
-#                      the nets it changed (make eco-route), not yet part of
-#                      the sign-off chain
+#   8_eco_route.odb    routed ECO with hold buffers that reroutes only the nets
+#                      it changed; the database that sign-off judges
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
 $(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))

@@ -4,7 +4,7 @@ patience = 3
 
 # Stage whose database is judged, the ECO's unless given with -D
 [vars]
-final = "7_eco"
+final = "8_eco_route"
 
 [files]
 synth = "build/tcu/1_synth.v"

@@ -173,5 +173,5 @@ checks-bad-eco-route:
 	@mkdir -p $(CHECKS)/bad
 	DB=$(CHECK_TCU)/8_1_eco_routed.odb NETS=$(CHECK_TCU)/8_eco_route_nets.txt OUT=$(CHECKS)/bad/eco_route_moved_wire.odb \
 	    $(CHECK_ENV) openroad -exit -no_init $(CHECK_CASES)/eco_route_moved_wire.tcl > $(CHECKS)/bad/eco_route_moved_wire.log 2>&1
-	$(call check_fails,eco_route_moved_wire,DB=$(CHECKS)/bad/eco_route_moved_wire.odb $(CHECK_ENV) \
+	$(call check_fails,eco_route_moved_wire,DB=$(CHECKS)/bad/eco_route_moved_wire.odb THREADS=2 $(CHECK_ENV) \
 	    openroad -exit -no_init flow/eco_route_check.tcl,FAIL 1 nets outside the changed set)

@@ -9,9 +9,13 @@ place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
 The block is not signed off yet. The committed views in handoff/ come from
-the ECO database of run eco-12, built from an empty build folder at commit
-229fd63, and judged by the sign-off run signoff-8; figures marked
-*signoff-8* come from that run. The flow changed before eco-12 in its
+the routed ECO's database of run eco-route-5 (15 hold buffers on the ECO
+database of run eco-12, which was built from an empty build folder at commit
+229fd63), judged by the sign-off run signoff-9; figures marked *signoff-9*
+come from that run. Figures marked *signoff-8* come from eco-12, which
+differs from eco-route-5 only by those buffers and their 30 nets; signoff-9
+read the same clock arrivals, port skew, IR drop and power. The flow changed
+before eco-12 in its
 floorplan, clock tree and global route stages, and the figures marked
 *signoff-7* (on eco-11), *signoff-6* (on eco-10), *signoff-5* or earlier come
 from the databases of the earlier flow; they have not been measured again on
@@ -23,8 +27,9 @@ Views
 -----
 
 ``make handoff`` writes the views into build/handoff from the database that
-sign-off judges, build/tcu/7_eco.odb (``FINAL=7_eco``, the last ECO stage).
-The database must be built first (``make eco``). Give ``FINAL`` to write the
+sign-off judges, build/tcu/8_eco_route.odb (``FINAL=8_eco_route``, the
+routed ECO, the last stage). The database must be built first (``make
+eco-route``). Give ``FINAL`` to write the
 views of another stage. On two threads the views take about 14 minutes and
 their checks about 6.
 
@@ -50,7 +55,7 @@ their checks about 6.
      - Contents
      - In the repository
    * - ``tcu.gds``
-     - The layout that sign-off judged, a copy of build/tcu/7_eco.gds
+     - The layout that sign-off judged, a copy of build/tcu/8_eco_route.gds
      - No
    * - ``tcu.v``
      - Netlist without taps and fill, for timing and equivalence
@@ -352,9 +357,10 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-12 database every model passes, over 1,514 ports in ``func``
-and 1,516 in ``shift`` (``make check-handoff`` after signoff-8). The table
-gives the figures of eco-10 and has not been redone for eco-12.
+On the eco-route-5 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-9), as
+on eco-12. The table gives the figures of eco-10 and has not been redone for
+eco-12 or eco-route-5.
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +430,9 @@ stage margins fail at the clock tree stage.
      - 65 ps lost at most
      - 6.4 ps gained
 
-The setup slack at SS of mode ``func`` is +15.1 ps after the ECO, and hold
-is met with +15.1 ps at SS and +6.1 ps at TT but misses by 4.1 ps at FF on
-three scan hops inside the block (*signoff-8*, on eco-12). Hold has little
-margin, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +15.1 ps after the ECOs, and hold
+is met with +15.1 ps at SS, +12.0 ps at TT and +5.3 ps at FF (*signoff-9*, on
+eco-route-5). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

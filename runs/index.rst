@@ -699,3 +699,93 @@ that decided something.
      - 9, 2 LVS shorts
      - 7,141.8
      - signoff.rst
+   * - place-9, cts-12, grt-15
+     - scratch copy, trial of place-8's flow
+     - global route, placement target density 0.750 in place of 0.810 (not committed)
+     - -4.4
+     - -4.4
+     - -8.0
+     - 0
+     - 
+     - 
+     - placement.rst
+   * - eco-route-2
+     - scratch script, eco-12
+     - routed ECO with slew and hold buffers and route-10's violation nets, held wires (4 threads), stopped
+     - 
+     - 
+     - 
+     - 
+     - 108 after 14 iterations
+     - 
+     - route.rst
+   * - eco-route-3
+     - scratch script, eco-12
+     - as eco-route-2 on ten threads, stopped by the stage on an escaped net name after round 1
+     - 
+     - 
+     - 
+     - 
+     - 133 after 8 iterations
+     - 
+     - route.rst
+   * - eco-route-4
+     - scratch script, eco-12
+     - as eco-route-3, held nets released after each round, stopped in round 3
+     - 
+     - 
+     - 
+     - 
+     - 177 after round 2
+     - 
+     - route.rst
+   * - route-10c
+     - scratch script, route-10
+     - more detailed route iterations on the routed database, stopped
+     - 
+     - 
+     - 
+     - 
+     - 9 after each of 4 iterations
+     - 
+     - route.rst
+   * - eco-route-5
+     - b468fa9, eco-12
+     - routed ECO with 15 hold buffers, 30 nets routed again, other wires held, GDS
+     - +13.2 (extracted)
+     - 0
+     - +4.8
+     - 0
+     - 0 new (route-10's 9 kept)
+     - 
+     - route.rst
+   * - so-quick-13
+     - b468fa9, eco-route-5
+     - ``signoff run --only clocks,slack,electrical,routing,lvs`` before the whole sign-off
+     - +15.1 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 9, 2 LVS shorts
+     - 
+     - signoff.rst
+   * - signoff-9
+     - 6a1291b, eco-route-5
+     - whole sign-off, SIGNOFF OPEN, 26 passed, open routing, lvs and electrical, recorded
+     - +15.1 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 9 (sign-off routing), drc passed, 2 LVS shorts
+     - 7,143.4
+     - signoff.rst
+   * - release run 9
+     - 6a1291b, eco-route-5
+     - ``signoff run --release``: 27 passed, failed routing, lvs and electrical (the open items)
+     - +15.1 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 9, 2 LVS shorts
+     - 7,143.4
+     - signoff.rst

@@ -228,3 +228,62 @@ endpoint below zero.
    * - Global route wire length at placement (um)
      - 572,859
      - 572,832
+
+Run place-9: a lower placement density in a trial
+-------------------------------------------------
+
+Route-10's violations, eco-route-2 to eco-route-4 and the slew misses all lie
+in the crowded region west of the notch (runs/route.rst). Place-9 asks
+whether a lower target density spreads that region. It is place-8's flow
+with the global placement target at the uniform density plus 0.04 (0.750)
+in place of plus 0.10 (0.810), run in a scratch copy of the clean build on
+four threads through CTS (cts-12) and global route (grt-15). The change is
+not committed. The region is x 30 to 64 um, y 62 to 126 um; its figures come
+from the placed database and the global route's guides (a scratch script).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-8, cts-11, grt-14
+     - place-9, cts-12, grt-15
+   * - Cells in the region, share of all placed cells
+     - 9,910, 23.6%
+     - 9,083, 21.5%
+   * - Cell area in the region, density of the region
+     - 1,390.2 um2, 63.9%
+     - 1,266.3 um2, 58.2%
+   * - Global placement setup WNS, TNS at SS (ps)
+     - -58.0, -1,494.5
+     - -97.3, -12,426.7
+   * - CTS setup WNS, hold WNS (ps)
+     - +6.9, +15.5
+     - +36.6, +14.2
+   * - Hold buffers; insertion, skew (ps)
+     - 5,338; 395.2, 105.1
+     - 5,698; 383.1, 89.6
+   * - Port registers beyond 30 ps; SRAM offsets (ps)
+     - 29; -75.0 to -58.7
+     - 176; -76.3 to -40.7
+   * - Global route setup WNS, TNS, hold WNS (ps)
+     - -1.8, -3.2, -13.2
+     - -4.4, -4.4, -8.0
+   * - Pins over the slew limit at global route; overflow
+     - 45; 0
+     - 47; 0
+   * - Guides per gcell in the region, M2 to M7
+     - 12.80, 14.47, 9.64, 9.91, 6.49, 6.07
+     - 12.12, 13.90, 9.27, 9.82, 5.98, 5.83
+   * - Guides in the block (gcells)
+     - 1,493,529
+     - 1,518,729
+
+The region's cell density falls by 5.7 points, but its routing demand by
+only 1 to 8% a layer, while the block's grows by 1.7%: the demand there is
+mostly nets that cross the region between the notch's west edge and the
+logic south of the notch, not the region's own cells. Setup after global
+route is 2.6 ps worse, the port registers lose their balance (176 beyond 30
+ps against 29) and one SRAM moves to 40.7 ps ahead, against 60 to 80 ps. So
+the density alone is not the fix, and the flow keeps plus 0.10. The crossing
+nets are the cause to work on: where the store data logic sits relative to
+the notch's west edge pins. No detailed route was run on place-9.

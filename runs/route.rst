@@ -827,14 +827,105 @@ SI pins (worst ``u_store_pipe.s2_line_addr[7]`` to
 ``lsu_st_data[60]`` net above (428.7 ps in the stage's timing); both need the
 routed ECO's buffers.
 
+Runs eco-route-2 to eco-route-4: the routed ECO on eco-12
+----------------------------------------------------------
+
+The routed ECO (``make eco-route``, flow/eco_route.tcl) ran on eco-12's
+database in a copy of the clean build, to add the hold and slew buffers that
+the threshold voltage ECO cannot give and to route again the nets of
+route-10's nine violations. It repairs slew with a 10% margin and hold at FF
+with a 5 ps margin on the ECO's extracted parasitics, legalizes the new cells
+with every other cell locked, and holds every other wire as FIXED.
+
+.. code-block:: text
+
+   eco_route: routed, setup WNS 13.3 ps, TNS 0.0 ps, hold WNS -4.7 ps, 3 slew and 0 capacitance misses
+   [INFO RSZ-0038] Inserted 12 buffers in 14 nets.
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   eco_route: 30 cells added, removed, moved or resized, 59 nets changed
+   eco_route: 10 signal nets of the routing stage's violations routed again: _05184_ _05299_ _11464_ _12753_ _16787_ _25302_ net10884 net7104 net8598 net8717
+   eco_route: 49761 nets held with FIXED wires, 0 of them restored after the global router
+   eco_route: 69 changed nets to route, listed with the others in build/tcu/8_eco_route_nets.txt
+
+Pin access covers every cell of the block: 19 min 34 s on four threads, 7
+min 38 s on ten. The violations by iteration were the same at both thread
+counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Violations by iteration
+     - End
+   * - eco-route-2, 4 threads
+     - 1,878 549 379 256 198 177 161 149 133 130 113 109 109 108
+     - Stopped in iteration 14, not converging
+   * - eco-route-3, 10 threads
+     - Round 1: 1,878 to 133 in 8 iterations (24 min)
+     - Stopped by the stage: ``FLW-0056`` on the escaped net name
+       ``clknet_0_u_tags.g_line\[8\].tag_clk`` in the router's report,
+       which the stage now looks up with and without the escapes
+   * - eco-route-4, 10 threads
+     - Round 1 as eco-route-3; 791 held nets released (86 named by a
+       violation, the rest with a guide in a violation's gcell and layer).
+       Round 2, 860 nets: 2,158 936 619 350 275 219 196 186 185 183 179 177
+     - Stopped in round 3 (1,095 nets), not converging
+
+After round 1, 125 of the 133 violations lay in the crowded region west of
+the notch (x 30 to 70 um, y 60 to 130 um); after round 2, 169 of 177: 113
+shorts, 27 end-of-line keep-outs, 13 cut spacings, 12 metal spacings, 9
+end-of-line spacings and 3 cut shorts. The slew buffers that repair_design
+placed all lie in or beside that region (x 43 to 86 um, y 68 to 127 um),
+since the slew misses are on the long nets that cross it. The changed nets'
+guides pass through gcells that route-10 had already filled, and the held
+wires leave no track there; releasing the held nets in the marked gcells
+gave the router more nets to place in the same space, and round 2 ended
+above round 1. The cause is the crowding of that region, not the ECO's own steps.
+
+A continuation of route-10's detailed route was also tried on the routed
+database (``detailed_route -droute_end_iter 20`` with every net routed, ten
+threads, a scratch script): the router kept the nine violations through each
+of the four iterations read before it was stopped (9, 9, 9, 9, about 25 s an
+iteration after 8 min of pin access).
+
+Run eco-route-5: hold buffers only, in the sign-off chain
+---------------------------------------------------------
+
+The stage now repairs hold only and leaves the route's violation nets as
+they are (commit b468fa9, ``make eco-route THREADS=10`` on eco-12's database
+in the same copy of the clean build). Slew stays with the threshold voltage
+ECO.
+The hold buffers all land south of the notch and east of the crowded region
+(x 70 to 107 um, y 11 to 59 um), beside the scan hops of the store pipe:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   eco_route: 15 cells added, removed, moved or resized, 30 nets changed
+   eco_route: 49788 nets held with FIXED wires, 0 of them restored after the global router
+   eco_route: round 1 left 0 violations after 1149 s
+   eco_route: 49788 nets outside the changed set kept their wires exactly
+   eco_route: 30 changed nets routed again
+   eco_route: extracted, setup WNS 13.2 ps, TNS 0.0 ps, hold WNS 4.8 ps, 3 slew and 0 capacitance misses
+
+The router went from 53 violations after iteration 0 to 1 and then 0, in 19
+min with pin access (8 min 22 s). Every other wire is unchanged, shape for
+shape, and the check fails when one kept wire moves (``make
+checks-bad-eco-route``). Hold at FF went from -4.7 ps to +4.8 ps in the
+stage's own timing, at 13.2 ps of setup. The route's nine violations stay in
+their held wires. The routed ECO is now the last stage of the chain:
+sign-off, the hand-off views and the own checks read build/tcu/8_eco_route.
+
 Open
 ----
 
-- The new flow's detailed route (route-10) has not been through finishing,
-  the ECO stage or sign-off; its router violations sit in the crowded region
-  west of the notch, which the store data ports' nets cross.
-- The slew of long nets that the global route detours and that no stage
-  buffers: 45 pins over the limit on grt-14, worst on ``lsu_st_data[60]``'s
-  net; on eco-11, 5 pins at sign-off (signoff-7).
+- Route-10's nine router violations, in the crowded region west of the
+  notch, which the store data ports' nets cross; neither the routed ECO
+  (eco-route-2 to eco-route-4) nor more iterations of the detailed route
+  cleared them.
+- The slew of long nets that the global route detours across that region:
+  3 pins at sign-off on eco-route-5, worst on ``lsu_st_data[60]``'s net. Slew
+  buffers there need the region less crowded (runs/placement.rst, place-9).
 - Stage margins: the clock tree stage loses 84.5 ps against placement on
   cts-11 (35 allowed).

@@ -568,3 +568,89 @@ commit c233040 (eco-12) and read::
 The release judges open items as failures, so the four classes with pending
 rows fail: the router violations, the two LVS shorts, hold at FF and the
 slew of 3 pins. Release 1.0 is not made.
+
+Runs so-quick-13 and signoff-9: the routed ECO (eco-route-5)
+------------------------------------------------------------
+
+The routed ECO joined the chain (commit b468fa9) and ran on eco-12 in a copy
+of the clean build (eco-route-5, runs/route.rst); its timing models were
+committed (29593dc). ``signoff run signoff/tcu.toml --only
+clocks,slack,electrical,routing,lvs -j 6`` (run so-quick-13) then read slack
+as failing only on its pending row, with nothing under it::
+
+    FAIL  slack        39 of 40 items passed, 288 s
+            fail pending/hold/*: nothing fails under the pending row tcu:slack:hold/*: remove the row
+
+The row was removed and the others were given the new database (6a1291b).
+Run signoff-9 is ``make signoff SIGNOFF_ARGS=--record THREADS=10
+SIGNOFF_CORES=12`` in the same build at 6a1291b; make found every stage up
+to date and ran ``signoff run signoff/tcu.toml -j 12 --record`` (19 min)::
+
+    SIGNOFF OPEN tcu (not signed off): 26 passed; open: routing, lvs, electrical; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-8 (eco-12)
+     - signoff-9 (eco-route-5)
+   * - Setup WNS at SS, TT, FF (ns)
+     - +0.0151, +0.2286, +0.3049
+     - +0.0151, +0.2271, +0.3049
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0151, +0.0061, -0.0041
+     - +0.0151, +0.0120, +0.0053
+   * - Port skew of ``clk`` at SS, TT, FF (ns)
+     - 0.0529, 0.0415, 0.0349
+     - 0.0529, 0.0415, 0.0349
+   * - Worst register clock edge at TT (ps)
+     - 43.7
+     - 43.7
+   * - Pins over the slew limit at SS
+     - 3, worst 424.9 ps (``wire11361/A``)
+     - 3, worst 424.9 ps (``wire11361/A``)
+   * - Router violations; LVS shorts
+     - 9; 2
+     - 9; 2
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 1.85%
+     - 1.91%, 1.85%
+   * - Cell area (um2)
+     - 7,141.8
+     - 7,143.4
+   * - Signal wire (um)
+     - 526,914
+     - 527,088
+   * - Power at TT (mW)
+     - 69.3
+     - 69.3
+
+Setup in mode ``shift`` is +0.4692, +0.7251 and +0.8628 ns at SS, TT and FF,
+and hold is as in ``func``. The 15 hold buffers moved hold at FF by 9.4 ps
+and cost no setup at SS. The slew, routing and LVS items are the same nets
+as on eco-12, each on its pending row.
+
+Make went on to ``make checks`` on the same build, since the verdict was not
+FAIL: 4 passed and 2 failed, with the figures of signoff-8. The reset
+simulation (RTL, synthesized and routed ECO netlists), the scan shift of
+all nine chains (6,791 flops, routed ECO netlist), the Vt mix (8.6% SLVT on
+the routed ECO's database) and the RC correlation (route-10) pass; the stage
+margins fail at the clock tree stage (84.5 ps lost against placement, 35
+allowed) and the clock check on insertion (395.2 ps), skew (105.1 ps) and
+``u_data_bank3``'s offset (58.7 ps), both on cts-11, which the routed ECO
+does not change. ``make check-handoff`` then passed all six timing models of
+eco-route-5 against flat timing (1,514 ports in ``func``, 1,516 in
+``shift``, within 15 ps), and ``make checks-bad-eco-route`` showed the routed
+ECO's wire check failing on one kept wire moved on this database::
+
+    checks-bad: eco_route_moved_wire failed as it should: [ERROR FLW-0052] FAIL 1 nets outside the changed set have another wire than before the ECO: _00000_
+
+``signoff run signoff/tcu.toml --release --out build/signoff/release -j 10``
+then ran on the same build at commit 6a1291b (eco-route-5, 20 min) and read::
+
+    SIGNOFF FAIL tcu (not signed off): 27 passed; failed: routing, lvs, electrical; not applicable: frozen, antenna, levels, faults
+
+The release judges open items as failures, so the three classes with
+pending rows fail: the router violations, the two LVS shorts and the slew of
+3 pins. Its record check passes 17 of 17, with signoff-9's figures in
+runs/signoff.csv. Release 1.0 is not made.

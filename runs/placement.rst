@@ -279,11 +279,17 @@ from the placed database and the global route's guides (a scratch script).
      - 1,518,729
 
 The region's cell density falls by 5.7 points, but its routing demand by
-only 1 to 8% a layer, while the block's grows by 1.7%: the demand there is
-mostly nets that cross the region between the notch's west edge and the
-logic south of the notch, not the region's own cells. Setup after global
+only 1 to 8% a layer, while the block's grows by 1.7%. Setup after global
 route is 2.6 ps worse, the port registers lose their balance (176 beyond 30
 ps against 29) and one SRAM moves to 40.7 ps ahead, against 60 to 80 ps. So
-the density alone is not the fix, and the flow keeps plus 0.10. The crossing
-nets are the cause to work on: where the store data logic sits relative to
-the notch's west edge pins. No detailed route was run on place-9.
+the density alone is not the fix, and the flow keeps plus 0.10. No detailed
+route was run on place-9.
+
+What fills the region was then read from grt-14's guides and place-8's
+cells (scratch scripts). Of the 12,094 signal nets with a guide in the
+region, 9,224 have every pin inside it, 2,801 some, and 69 none, so the
+demand is the region's own logic, not nets that cross it. Its 9,982 cells
+include 665 of the tag registers, 2,257 XOR2x2, 1,105 OR4x1 and 241 OR5x1:
+the tag compare of the load and store pipes' lookups, where each tag bit
+fans out to every compare. Spreading that logic (padding or a density limit
+on those cells) is the next placement change to judge at global route.

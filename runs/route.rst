@@ -921,7 +921,7 @@ Open
 ----
 
 - Route-10's nine router violations, in the crowded region west of the
-  notch, which the store data ports' nets cross; neither the routed ECO
+  notch, which the tag compare logic fills (runs/placement.rst); neither the routed ECO
   (eco-route-2 to eco-route-4) nor more iterations of the detailed route
   cleared them.
 - The slew of long nets that the global route detours across that region:

@@ -292,4 +292,10 @@ demand is the region's own logic, not nets that cross it. Its 9,982 cells
 include 665 of the tag registers, 2,257 XOR2x2, 1,105 OR4x1 and 241 OR5x1:
 the tag compare of the load and store pipes' lookups, where each tag bit
 fans out to every compare. Spreading that logic (padding or a density limit
-on those cells) is the next placement change to judge at global route.
+on those cells) is the next placement change to judge at global route. A
+first trial padded the XOR2x2, OR4x1 and OR5x1 masters by one site on each
+side with ``set_placement_padding`` before global placement (ten threads,
+scratch copy): the placed database had place-8's figures exactly (45,151
+instances, 8,281.1 um2, 9,910 cells and 63.9% in the region), so the global
+placer does not read that padding, and the run was stopped at the clock
+tree stage.

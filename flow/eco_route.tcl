@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/final_report.tcl
 source [file dirname [info script]]/eco_route_wires.tcl
+source [file dirname [info script]]/route_violations.tcl
 set block [ord::get_db_block]
 
 # Time on the routed parasitics
@@ -182,34 +183,6 @@ puts "eco_route: $routable changed nets to route, listed with the others in $bui
 # released (its wire destroyed) and joins the changed nets, and the next
 # round routes all changed nets again. Each round's violations are read from
 # the router's report, which must give the router's own count.
-proc find_net {block name} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-    }
-    return $net
-}
-
-proc violation_report {report count} {
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set pattern {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-    set markers {}
-    foreach {- srcs x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
-        set names {}
-        foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
-            lappend names $name
-        }
-        lappend markers [list $names $layer $x1 $y1 $x2 $y2]
-    }
-    set blocks [regexp -all {violation type:} $text]
-    if {[llength $markers] != $blocks || $blocks != $count} {
-        utl::error FLW 55 "$report lists $blocks violations and parses [llength $markers] of them, the router counted $count"
-    }
-    return $markers
-}
-
 set gcell 570
 set route_start [clock seconds]
 set released [dict create]

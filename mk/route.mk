@@ -8,6 +8,8 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   5_cts.odb          clock trees, SRAM clock branch, setup and hold repair
 #   6_1_grt.odb        global route with its guides
 #   6_2_route.odb      detailed route
+#   6_2_mend.odb       detailed route again with the places of its violations
+#                      closed (make mend; not yet read by the finishing stage)
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
@@ -17,16 +19,18 @@ $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
 $(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
 $(eval $(call stamp,drt,flow/detail_route.tcl $(PNR)/6_1_grt.odb))
+$(eval $(call stamp,mend,flow/route_mend.tcl flow/route_violations.tcl $(PNR)/6_2_route.odb))
 $(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_route.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
 $(eval $(call stamp,eco,flow/eco.tcl scripts/eco_apply.py flow/eco_report.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
-$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_wires.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_wires.tcl flow/route_violations.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
 $(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
 $(BUILD)/stamps/cts.sha: $(PNR)/4_scan_stitch.odb
 $(BUILD)/stamps/grt.sha: $(PNR)/5_cts.odb
 $(BUILD)/stamps/drt.sha: $(PNR)/6_1_grt.odb
+$(BUILD)/stamps/mend.sha: $(PNR)/6_2_route.odb
 $(BUILD)/stamps/finish.sha: $(PNR)/6_2_route.odb
 $(BUILD)/stamps/gds.sha: $(PNR)/6_final.def $(BUILD)/tech/tech.json
 $(BUILD)/stamps/eco.sha: $(PNR)/6_final.odb
@@ -44,6 +48,9 @@ $(PNR)/6_1_grt.odb: $(BUILD)/stamps/grt.sha
 
 $(PNR)/6_2_route.odb: $(BUILD)/stamps/drt.sha
 	$(OPENROAD) -log $(LOGS)/6_2_drt.log flow/detail_route.tcl
+
+$(PNR)/6_2_mend.odb: $(BUILD)/stamps/mend.sha
+	$(OPENROAD) -log $(LOGS)/6_2_mend.log flow/route_mend.tcl
 
 # The finishing stage writes the final database, DEF, netlists and SPEF
 $(PNR)/6_final.odb $(PNR)/6_final.def: $(BUILD)/stamps/finish.sha
@@ -66,11 +73,12 @@ $(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/8_eco_route.def \
 	    --out $(PNR)/8_eco_route.gds --log $(LOGS)/8_gds.log
 
-.PHONY: scan-stitch cts grt drt route gds eco eco-route layout
+.PHONY: scan-stitch cts grt drt mend route gds eco eco-route layout
 scan-stitch: $(PNR)/4_scan_stitch.odb
 cts: $(PNR)/5_cts.odb
 grt: $(PNR)/6_1_grt.odb
 drt: $(PNR)/6_2_route.odb
+mend: $(PNR)/6_2_mend.odb
 route: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 eco: $(PNR)/7_eco.odb

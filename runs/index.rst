@@ -789,3 +789,103 @@ that decided something.
      - 9, 2 LVS shorts
      - 7,143.4
      - signoff.rst
+   * - place-10
+     - scratch copy, trial of place-8's flow
+     - placement, partial blockage holding the tag compare region to 75% of its sites (not committed); stopped in the placement's global route
+     - +98.0 (placement)
+     - 
+     - -9.4
+     - still overflowing after 32 extra iterations
+     - 
+     - 
+     - placement.rst
+   * - grt-16
+     - scratch copy, trial on cts-11
+     - global route with M2 and M3 adjustments of 0.55 and 0.45 over the tag compare region (not committed), stopped
+     - 
+     - 
+     - 
+     - still overflowing after 26 extra iterations
+     - 
+     - 
+     - route.rst
+   * - eco-route-6
+     - scratch script, eco-12
+     - routed ECO with hold buffers and route-10's violation nets, held wires (7 threads), stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - 9 after round 1
+     - 
+     - route.rst
+   * - eco-route-7
+     - scratch script, eco-12
+     - as eco-route-6 with the resizer's slew buffers, stopped
+     - 
+     - 
+     - 
+     - 
+     - 88 after 6 iterations
+     - 
+     - route.rst
+   * - eco-route-8
+     - scratch script, eco-12
+     - as eco-route-6 with the cells beside the violations padded, stopped
+     - 
+     - 
+     - 
+     - 
+     - 217 after 5 iterations
+     - 
+     - route.rst
+   * - eco-route-9
+     - scratch script, eco-12
+     - as eco-route-6 with the places beside supply via stacks closed, stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - 13 after round 1
+     - 
+     - route.rst
+   * - eco-route-10
+     - scratch script, eco-12
+     - as eco-route-9 with the slew repaired by size or one buffer, stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - 49 after round 1, 82 in round 2
+     - 
+     - route.rst
+   * - eco-route-11
+     - scratch script, eco-12
+     - eco-route-5's stage with the slew repaired by size or one buffer, stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - 18 after round 1, 23 in round 2
+     - 
+     - route.rst
+   * - route-10d
+     - scratch script, route-10
+     - detailed route again with the 7 places beside supply via stacks closed (10 iterations)
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - route.rst
+   * - route-10e
+     - scratch copy, route-10
+     - mending stage (flow/route_mend.tcl), round 1 of up to 3
+     - 
+     - 
+     - 
+     - 
+     - 2 after round 1
+     - 
+     - route.rst

@@ -299,3 +299,52 @@ scratch copy): the placed database had place-8's figures exactly (45,151
 instances, 8,281.1 um2, 9,910 cells and 63.9% in the region), so the global
 placer does not read that padding, and the run was stopped at the clock
 tree stage.
+
+Run place-10: a density limit on the tag compare region
+--------------------------------------------------------
+
+Place-10 holds the tag compare region alone to a lower density, where
+place-9 lowered the target of the whole block. Before global placement a
+partial blockage over x 30 to 70 um, y 62 to 128 um lets the global placer
+fill 75% of the region's sites (it fills the rest with its own fixed
+dummies); the target density stays at 0.810, read before the blockage, and
+the blockage is removed before legalization. The same change offered the
+global route less M2 and M3 in that box (adjustments 0.55 and 0.45 against
+0.4 and 0.3), but this run did not reach that stage. The run is a trial in a scratch copy of the clean build, from place-8's
+scan database on ten threads; the change is not committed. Region figures
+come from a scratch script over the box above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-8
+     - place-10
+   * - Global placement setup WNS, TNS at SS (ps)
+     - -58.0, -1,494.5
+     - -289.5, -129,583.9
+   * - Placement area growth in the routability passes
+     - 
+     - +8.54%
+   * - Instances, cell area and utilization after placement
+     - 45,151, 8,281.1 um2, 58.4%
+     - 46,483, 8,418.2 um2, 59.4%
+   * - Worst setup, hold after placement (ps)
+     - +91.4, -9.2
+     - +98.0, -9.4
+   * - Cell density of the region
+     - 63.0%
+     - 54.7%
+   * - Global route at placement (flat 0.25 on M2 to M7)
+     - no overflow after 11 extra iterations
+     - still overflowing after 32 extra iterations; stopped
+
+The region's density fell by 8.3 points. The cells that left it crowded
+their neighbours: the placement's global route still overflowed after 32
+extra iterations where place-8 needed 11, and the setup repair resized
+1,104 cells (946 of them to a lower threshold voltage) to reach its margin.
+The run was stopped at that point, and no clock tree or detailed route was
+run on it. The same region adjustment of the global route alone, on cts-11's
+database (run grt-16, runs/route.rst), also kept overflowing. A density
+limit on the region moves its congestion into the rest of the block, so it
+is not the fix either.

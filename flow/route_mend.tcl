@@ -1,0 +1,85 @@
+# Mend the detailed route's last violations
+
+set build $::env(BUILD)/tcu
+set reports $build/reports
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+read_db $build/6_2_route.odb
+source [file dirname [info script]]/route_violations.tcl
+set block [ord::get_db_block]
+
+# Read the detailed route's violations
+set file [open $reports/detailed_route_drc.txt]
+if {![regexp -line {^drc (\d+)$} [read $file] -> route_drc]} {
+    utl::error FLW 57 "$reports/detailed_route_drc.txt gives no violation count"
+}
+close $file
+
+# Close the places where the route broke a rule
+# Route-10 ended with 9 violations after 30 iterations, and 4 more
+# iterations did not move them (route-10c); routing their nets again against
+# held wires did not clear them either (eco-route-6 to eco-route-10). Seven
+# of them are a signal wire on the M3 track beside the landing of an
+# M2-to-M5 supply via stack, 3 to 15 nm from it against the 18 nm spacing,
+# where a net crosses a rail beside an M5 strap. A routing obstruction over
+# that gap and the track beside it, 0.1 um along the track, keeps the router
+# off that track there. Every other violation on a metal layer gets an
+# obstruction over its own box and 0.05 um around it. The detailed router
+# then runs again on the whole routed database, free to move every net, and
+# the obstructions are removed after it. With the supply obstructions alone
+# (run route-10d), 2 of the 9 stayed: a short of two signal nets on M2 and a
+# wire within spacing of the notch's obstruction on M4.
+# Close the places named by a router's report
+proc close_places {block markers} {
+    set obstructions {}
+    set supply 0
+    foreach marker $markers {
+        lassign $marker names layer x1 y1 x2 y2
+        if {![regexp {^M\d$} $layer]} {
+            continue
+        }
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {[lsearch $names VDD] >= 0 || [lsearch $names VSS] >= 0} {
+            incr supply
+            if {[$tech_layer getDirection] eq "VERTICAL"} {
+                set box [list [expr {$x1 - 0.04}] [expr {$y1 - 0.05}] [expr {$x2 + 0.04}] [expr {$y2 + 0.05}]]
+            } else {
+                set box [list [expr {$x1 - 0.05}] [expr {$y1 - 0.04}] [expr {$x2 + 0.05}] [expr {$y2 + 0.04}]]
+            }
+        } else {
+            set box [list [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}]]
+        }
+        lappend obstructions [odb::dbObstruction_create $block $tech_layer \
+            {*}[lmap value $box {ord::microns_to_dbu $value}]]
+    }
+    return [list $obstructions $supply]
+}
+
+# Route again in detail, in up to three rounds
+# Each round closes the places of the last report's violations, keeps those
+# of the rounds before, and routes the whole database again in detail.
+set violations $route_drc
+set report $reports/drt_violations.rpt
+set obstructions {}
+set round_violations {}
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+    lassign [close_places $block [violation_report $report $violations]] closed supply
+    lappend obstructions {*}$closed
+    puts "route_mend: round $round, [llength $closed] places closed, $supply of them beside supply via stacks"
+    set report $reports/route_mend_violations_$round.rpt
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    lappend round_violations $violations
+    puts "route_mend: round $round left $violations violations after [expr {[clock seconds] - $start}] s"
+}
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+if {$violations > 0} {
+    file copy -force $report $reports/route_mend_violations.rpt
+}
+puts "route_mend: $violations violations left in [expr {[clock seconds] - $start}] s"
+write_db $build/6_2_mend.odb
+set file [open $reports/route_mend_drc.txt w]
+puts $file "drc $violations\nrouted_drc $route_drc\nround_violations [join $round_violations /]\nplaces_closed [llength $obstructions]\nruntime_s [expr {[clock seconds] - $start}]"
+close $file

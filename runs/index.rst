@@ -881,11 +881,11 @@ that decided something.
      - route.rst
    * - route-10e
      - scratch copy, route-10
-     - mending stage (flow/route_mend.tcl), round 1 of up to 3
+     - mending stage (flow/route_mend.tcl), three rounds
      - 
      - 
      - 
      - 
-     - 2 after round 1
+     - 2, 4 and 6 after rounds 1 to 3, all at the notch's west edge
      - 
      - route.rst

@@ -889,3 +889,23 @@ that decided something.
      - 2, 4 and 6 after rounds 1 to 3, all at the notch's west edge
      - 
      - route.rst
+   * - eco-13, eco-route-12
+     - scratch copy, route-10e
+     - threshold voltage ECO (103 swaps) and routed ECO (13 hold buffers) on the mended route, finishing stage reading it (not committed)
+     - +13.3
+     - 0
+     - +4.8
+     - 0
+     - 0 new
+     - 
+     - route.rst
+   * - signoff-10
+     - scratch copy, eco-route-12
+     - whole sign-off on the mended route: SIGNOFF FAIL, 25 passed, failed lvs (stale pending row, no short), open routing and electrical
+     - +15.1 (sign-off, SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 1 (sign-off routing), no LVS short
+     - 
+     - route.rst

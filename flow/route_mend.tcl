@@ -23,12 +23,13 @@ close $file
 # M2-to-M5 supply via stack, 3 to 15 nm from it against the 18 nm spacing,
 # where a net crosses a rail beside an M5 strap. A routing obstruction over
 # that gap and the track beside it, 0.1 um along the track, keeps the router
-# off that track there. Every other violation on a metal layer gets an
-# obstruction over its own box and 0.05 um around it. The detailed router
-# then runs again on the whole routed database, free to move every net, and
-# the obstructions are removed after it. With the supply obstructions alone
-# (run route-10d), 2 of the 9 stayed: a short of two signal nets on M2 and a
-# wire within spacing of the notch's obstruction on M4.
+# off that track there. The detailed router then runs again on the whole
+# routed database, free to move every net, and the obstructions are removed
+# after it. With these obstructions alone (run route-10d), 7 of route-10's 9
+# violations cleared. Other places are left to the router's new iterations
+# and not closed: an obstruction over the box of each (0.05 um around it) on
+# route-11 took its 52 violations to 186 in one round (route-11a), and at the
+# notch's west edge it moved the jog of a wire to the next place (route-10e).
 # Places named by a router's report: layer and box of each obstruction
 proc close_places {markers} {
     set places {}
@@ -46,10 +47,8 @@ proc close_places {markers} {
             } else {
                 set box [list [expr {$x1 - 0.05}] [expr {$y1 - 0.04}] [expr {$x2 + 0.05}] [expr {$y2 + 0.04}]]
             }
-        } else {
-            set box [list [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}]]
+            lappend places [list $layer $box]
         }
-        lappend places [list $layer $box]
     }
     return [list $places $supply]
 }
@@ -82,8 +81,13 @@ set round_violations {}
 for {set round 1} {$round <= 3 && $best > 0} {incr round} {
     lassign [close_places [violation_report $report [expr {$round == 1 ? $route_drc : $violations}]]] \
         closed supply
+    puts "route_mend: round $round, $supply places beside supply via stacks closed"
+    if {$supply == 0} {
+        # Nothing new to close: more iterations alone did not move route-10's
+        # nine violations (route-10c).
+        break
+    }
     lappend places {*}$closed
-    puts "route_mend: round $round, [llength $closed] places closed, $supply of them beside supply via stacks"
     set obstructions [obstruct $block $places]
     set report $reports/route_mend_violations_$round.rpt
     detailed_route -output_drc $report -droute_end_iter 20 -verbose 1

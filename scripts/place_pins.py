@@ -179,3 +179,20 @@ odb.dbObstruction_create(block, tech.getDB().getTech().findLayer("M2"), half - s
 print(f"place_pins: M2 kept {strip / dbu} um off the notch's west edge")
 
 design.writeDb(target)
+
+# Keep the last vertical tracks off the notch's west edge
+# route-11 left ten violations at the notch's west edge (x 70.16 to 70.19 um,
+# y 72.4 to 123.3 um): V3 vias on the last M3 track before the edge, whose M4
+# landing then breaks spacing and end-of-line rules against the notch's
+# obstruction. M3 and M5 run along this edge; the last track of each lies
+# within one spacing of the edge (M5's wire touches it). Obstructing each
+# layer from that track's wire edge to the die edge takes the track out; the
+# track before it keeps its minimum spacing to the obstruction, and the M4 and
+# M6 pins (0.084 and 0.072 um deep) still lie over one free M3 and M5 track.
+for name in ("M3", "M5"):
+    layer = tech.getDB().getTech().findLayer(name)
+    last = max(t for t in tracks(layer, False) if t < half)
+    edge = last - layer.getWidth() // 2
+    odb.dbObstruction_create(block, layer, edge, half, half, side)
+    print(f"place_pins: {name} track at {last / dbu:.3f} um kept off the notch's west edge "
+          f"(obstruction from {edge / dbu:.3f} um)")

@@ -178,7 +178,6 @@ strip = dbu // 2
 odb.dbObstruction_create(block, tech.getDB().getTech().findLayer("M2"), half - strip, half, half, side)
 print(f"place_pins: M2 kept {strip / dbu} um off the notch's west edge")
 
-design.writeDb(target)
 
 # Keep the last vertical tracks off the notch's west edge
 # route-11 left ten violations at the notch's west edge (x 70.16 to 70.19 um,
@@ -196,3 +195,5 @@ for name in ("M3", "M5"):
     odb.dbObstruction_create(block, layer, edge, half, half, side)
     print(f"place_pins: {name} track at {last / dbu:.3f} um kept off the notch's west edge "
           f"(obstruction from {edge / dbu:.3f} um)")
+
+design.writeDb(target)

@@ -939,3 +939,33 @@ that decided something.
      - 
      - 
      - route.rst
+   * - grt-18, route-12
+     - ac7045b, clean build, ten threads
+     - detailed route, stopped after iteration 21 of 30; the pin placement wrote its database before the notch strips, so this route had none (fixed in 18d3d29); placement, clock tree and global route repeated cts-11 and grt-17 exactly
+     - +4.6 (global route)
+     - 0
+     - -11.9
+     - 0
+     - 117 after iteration 21
+     - 
+     - route.rst
+   * - cts-13b
+     - scratch copy, five threads
+     - clock tree trial: wires buffered beyond 50 um in place of 100 um; global route stopped at its 40th extra iteration against overflow
+     - -15.0 (clock tree)
+     - -53.3
+     - +13.7
+     - 
+     - 
+     - 
+     - route.rst
+   * - grt-19
+     - 18d3d29, scratch copy, five threads
+     - global route with the M3 and M5 strips along the notch's west edge; grt-14's figures to the last digit, also at ten threads
+     - -1.8 (global route)
+     - -3.2
+     - -13.2
+     - 0
+     - 
+     - 
+     - route.rst

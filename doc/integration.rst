@@ -9,17 +9,16 @@ place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
 The block is not signed off yet. The committed views in handoff/ come from
-the routed ECO's database of run eco-route-5 (15 hold buffers on the ECO
-database of run eco-12, which was built from an empty build folder at commit
-229fd63), judged by the sign-off run signoff-9; figures marked *signoff-9*
-come from that run. Figures marked *signoff-8* come from eco-12, which
-differs from eco-route-5 only by those buffers and their 30 nets; signoff-9
-read the same clock arrivals, port skew, IR drop and power. The flow changed
-before eco-12 in its
-floorplan, clock tree and global route stages, and the figures marked
-*signoff-7* (on eco-11), *signoff-6* (on eco-10), *signoff-5* or earlier come
-from the databases of the earlier flow; they have not been measured again on
-eco-12 unless a *signoff-8* figure stands beside them. Figures marked with
+the routed ECO's database of run eco-route-12 (the chain route-13, eco-14,
+eco-route-12 on the placement and clock tree of runs place-8 and cts-11,
+flow at commit d035bca), judged by the sign-off run signoff-11; figures
+marked *signoff-11* come from that run. Earlier views came from eco-route-5
+(*signoff-9*) and eco-12 (*signoff-8*), which share that placement and clock
+tree but not the route; the figures marked *signoff-8* or *signoff-9* have
+not been measured again on eco-route-12 unless a *signoff-11* figure stands
+beside them. The figures marked *signoff-7* (on eco-11), *signoff-6* (on
+eco-10), *signoff-5* or earlier come from the databases of the earlier
+flow. Figures marked with
 another run name come from that run of the flow. Every figure that rests on
 the typical-only SRAM model is an estimate and says so.
 
@@ -357,10 +356,10 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-route-5 database every model passes, over 1,514 ports in
-``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-9), as
-on eco-12. The table gives the figures of eco-10 and has not been redone for
-eco-12 or eco-route-5.
+On the eco-route-12 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-11),
+as on eco-12 and eco-route-5. The table gives the figures of eco-10 and has
+not been redone since.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +400,9 @@ Flow correlation
 
 The flow fits its layer RC to extraction and holds each stage to a setup
 margin, and its own checks hold both against extraction. On the final route
-(route-10) the layer capacitance and the global route's slack hold, and the
-stage margins fail at the clock tree stage.
+(route-13, ``make checks`` after signoff-11) the layer capacitance and the
+global route's slack hold, and the stage margins fail at the clock tree
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -410,13 +410,13 @@ stage margins fail at the clock tree stage.
 
    * - Figure
      - Target
-     - Measured (run route-10)
+     - Measured (run route-13)
    * - Layer capacitance, estimated against extracted
      - within 10% on M2 to M7
-     - M2 -1.5%, M3 -1.2%, M4 -1.3%, M5 +0.3%, M6 +0.0%, M7 +2.3%
+     - M2 -1.3%, M3 -1.2%, M4 -1.3%, M5 +0.3%, M6 -0.0%, M7 +2.3%
    * - Worst slack at global route against extracted
      - within 25 ps
-     - 15.0 ps below
+     - 11.0 ps below
    * - CTS against placement
      - 35 ps lost at most
      - 84.5 ps lost
@@ -425,14 +425,14 @@ stage margins fail at the clock tree stage.
      - 8.7 ps lost
    * - Detailed route against global route
      - 25 ps lost at most
-     - 15.1 ps gained
+     - 11.2 ps gained
    * - Extracted WNS against post-CTS WNS
      - 65 ps lost at most
-     - 6.4 ps gained
+     - 2.5 ps gained
 
-The setup slack at SS of mode ``func`` is +15.1 ps after the ECOs, and hold
-is met with +15.1 ps at SS, +12.0 ps at TT and +5.3 ps at FF (*signoff-9*, on
-eco-route-5). Hold has little margin, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +11.8 ps after the ECOs, and hold
+is met with +18.5 ps at SS, +12.1 ps at TT and +4.3 ps at FF (*signoff-11*,
+on eco-route-12). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

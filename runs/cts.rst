@@ -496,3 +496,100 @@ No clock gate was over 40 ps, so none was sized.
 The tree still misses the specification's insertion (300 ps) and skew
 (60 ps), and one SRAM clock pin is 58.7 ps ahead against 60 to 80 ps
 (clock_tree in signoff/pending).
+
+Trials cts-14a and cts-14b: leaf buffers beyond the data banks
+--------------------------------------------------------------
+
+The arrivals of cts-11's tree were read again on the clock tree database of
+the grt-19 build (``make check-clock``: placement parasitics, fitted clock
+RC, SS): 6,720 registers from 290.1 to 395.2 ps, mean 335.5 ps. A script in
+a scratch folder (not committed) split each register's arrival at its first
+clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree
+     - Registers
+     - Min, mean, max (ps)
+   * - Port to the clock gate's clock pin
+     - 5,524
+     - 199.0, 244.0, 281.1
+   * - Clock gate and the subtree below it
+     - 5,524
+     - 61.6, 93.3, 182.4
+   * - Port to an ungated register
+     - 1,196
+     - 290.1, 327.4, 340.5
+
+The ungated registers hang below six delay buffers of the tree builder
+(``delaybuf_43_clk`` to ``delaybuf_48_clk``, about 100 ps), which balance
+them against the gated branches. 189 registers arrive later than 355 ps; 166
+of them hang on the stage's ``clock_split`` buffers, 17 on leaf copies and 6
+on a tree leaf. Those leaves were placed on the far side of the data banks
+from their registers, for example ``clkbuf_4_6_0_u_store_skid.head_clk`` at
+(121.8, 58.0) um with its 24 registers around (94.6, 9.2) um. The leaf split
+then put a buffer halfway along the wire, a whole stage in front of them.
+
+Two trials on the same placement, in a scratch copy at five threads (flow
+d035bca with the change, not committed):
+
+- cts-14a moves a tree buffer all of whose registers are far (over 40 um or
+  over 55 ps of edge) to their centre, in place of the halfway buffer. 17
+  leaves moved, no buffer was added (cts-11: 21 buffers).
+- cts-14b adds to cts-14a the two port register steps (a buffer in front of
+  an early register, the leaf of a late one fed one stage earlier), run twice
+  on every clk register at 28 ps from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-11
+     - cts-14a
+     - cts-14b
+   * - Insertion, skew (ps)
+     - 395.2, 105.1
+     - 381.0, 90.7
+     - 390.3, 82.1
+   * - Registers later than 360 ps
+     - 143
+     - 37
+     - 65
+   * - Port registers beyond 30 ps of the mean
+     - 29
+     - 0
+     - 0
+   * - SRAM clock pins ahead of the register mean (ps)
+     - 58.7 to 75.0
+     - 58.4 to 74.6
+     - 58.4 to 74.6
+   * - Setup WNS, TNS at SS after repair (ps)
+     - +6.9, 0
+     - -20.3, -30.1
+     - -4.5, -4.5
+   * - Hold WNS after repair (ps), hold buffers
+     - +15.5, 5,338
+     - +13.7, 5,254
+     - +12.4, 5,271
+
+The global route of cts-14a (grt-20, five threads) read setup -0.0 ps, TNS
+-0.0 ps, hold -12.5 ps and 72 pins over the slew limit, on 621,955 um of
+wire (grt-19: -1.8 ps, -3.2 ps, -13.2 ps, 45 pins, 621,753 um). Its worst
+slews are long data nets around the notch's west edge, such as the net from
+``input397`` at (68, 119) um to its load at (94, 47) um with 55.5 fF of wire.
+
+Moving the leaves takes the late tail from 143 registers over 360 ps to 37,
+but the registers that sat late on those leaves and closed setup by it now
+arrive earlier: ``store_head_data[33]`` at 357.4 ps where cts-11 had 386.8
+ps (late arrivals, as above). It ends the worst path of both runs, from
+``store_head_addr[21]`` through a 131 ps hold buffer of the repair, whose
+capture clock the setup report reads at 308.7 ps in cts-14a and 334.9 ps in
+cts-11. The clock tree stage's margin
+would then be further from its target, so neither trial is kept. The tail
+left in cts-14b is one gate's subtree, ``u_load_pipe1.u_s3_gate`` (70
+registers from the west of the notch to the data banks, 367.5 to 390.3 ps);
+feeding its late leaves one stage earlier slowed their siblings. The
+insertion target needs the gated branches shorter as a whole: the path to
+the gate pins (mean 244.0 ps) holds the centre of the die 70 um from the
+port, two levels, a leaf and the balancing buffers before each gate.

@@ -969,3 +969,53 @@ that decided something.
      - 
      - 
      - route.rst
+   * - route-13
+     - d035bca (flow of 18d3d29), main build from grt-19's databases, ten threads
+     - detailed route: 6 violations after 30 iterations (2 h 19 min), all M3 signal wires beside VSS via stacks; the mending stage's first round left none; finishing stage on extracted parasitics
+     - +9.4
+     - 0
+     - -18.4
+     - 0
+     - 0 after mending
+     - 
+     - route.rst
+   * - eco-14, eco-route-12
+     - d035bca, same build
+     - 169 threshold voltage swaps, then 21 cells and 42 nets of the routed ECO routed again with every other wire held; no router violation
+     - +9.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 
+     - route.rst
+   * - cts-14a, grt-20
+     - d035bca with a change, scratch copy, five threads
+     - clock tree trial: a leaf buffer whose registers are all far moves to them in place of a halfway buffer; insertion 381.0 ps, skew 90.7 ps; not kept
+     - -20.3 (clock tree), -0.0 (global route)
+     - -30.1, -0.0
+     - +13.7, -12.5
+     - 0
+     - 
+     - 
+     - cts.rst
+   * - cts-14b
+     - d035bca with a change, scratch copy, five threads
+     - clock tree trial: cts-14a and the register tails trimmed at 28 ps; insertion 390.3 ps, skew 82.1 ps; not kept
+     - -4.5 (clock tree)
+     - -4.5
+     - +12.4
+     - 
+     - 
+     - 
+     - cts.rst
+   * - signoff-11
+     - this commit, views and pending rows; database of eco-route-12 at d035bca
+     - sign-off, both modes, three corners: SIGNOFF OPEN, 28 passed, open electrical (slew of 2 pins); routing and LVS pass
+     - +11.8 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,144
+     - signoff.rst

@@ -654,3 +654,93 @@ The release judges open items as failures, so the three classes with
 pending rows fail: the router violations, the two LVS shorts and the slew of
 3 pins. Its record check passes 17 of 17, with signoff-9's figures in
 runs/signoff.csv. Release 1.0 is not made.
+
+Run signoff-11: the chain of route-13
+-------------------------------------
+
+``make eco-route handoff-views`` (route-13, eco-14, eco-route-12 and the
+views, runs/route.rst) ended at ten threads in the main build, at commit
+d035bca. The views' LEF and Liberty models were copied into handoff/, and
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` ran the sign-off on
+eco-route-12's database. It read::
+
+    SIGNOFF FAIL tcu (not signed off): 26 passed; failed: routing, lvs; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Routing and LVS failed only on their pending rows, which named nothing that
+failed any more::
+
+    fail pending/*: nothing fails under the pending row tcu:routing:*: remove the row
+    fail pending/shorts: nothing fails under the pending row tcu:lvs:shorts: remove the row
+
+The two rows were removed from signoff/pending, the slew row took the new
+figures, and ``signoff run signoff/tcu.toml -j 12 --record`` ran again on the
+same build (signoff-11, about 18 min)::
+
+    SIGNOFF OPEN tcu (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9 (eco-route-5)
+     - signoff-11 (eco-route-12)
+   * - Setup WNS at SS, TT, FF in ``func`` (ns)
+     - +0.0151, +0.2271, +0.3049
+     - +0.0118, +0.2307, +0.3070
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0151, +0.0120, +0.0053
+     - +0.0185, +0.0121, +0.0043
+   * - Setup WNS at SS, TT, FF in ``shift`` (ns)
+     - +0.4692, +0.7251, +0.8628
+     - +0.4718, +0.7269, +0.8641
+   * - Port skew of ``clk`` at SS, TT, FF (ns)
+     - 0.0529, 0.0415, 0.0349
+     - 0.0530, 0.0420, 0.0356
+   * - Worst register clock edge at TT (ps)
+     - 43.7
+     - 43.2
+   * - Pins over the slew limit at SS
+     - 3, worst 424.9 ps (``wire11361/A``)
+     - 2, worst 472.2 ps (``wire11361/A``)
+   * - Router violations; LVS shorts; opens
+     - 9; 2; 0
+     - 0; 0; 0
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 1.85%
+     - 1.91%, 1.85%
+   * - Cell area (um2)
+     - 7,143.4
+     - 7,144.0
+   * - Signal wire (um)
+     - 527,088
+     - 527,208
+   * - Power at TT (mW)
+     - 69.3
+     - 69.3
+
+DRC passes (258 rules of the deck), and so do the port buffers and every
+capacitance limit (worst 18.5 fF against 23.0 fF). The one open class is
+the slew of 2 pins at SS and 1 at TT and FF, worst ``wire11361/A``, the net
+of ``lsu_st_data[60]`` across the crowded region west of the notch, as on
+eco-route-5 (tcu:electrical:slew/* in signoff/pending).
+
+The first ``make signoff`` stopped at the sign-off's failure, so ``make
+checks`` ran by itself on the same build before the second sign-off
+finished: 4 passed and 2 failed. The reset simulation, the scan shift of all
+nine chains (6,791 flops), the Vt mix (8.6% SLVT) and the RC correlation on
+route-13 pass::
+
+    check_rc_correlation: worst setup slack at global route -1.7 ps
+    check_rc_correlation: worst setup slack extracted 9.3 ps
+    check_rc_correlation: M2 -1.3, M3 -1.2, M4 -1.3, M5 +0.3, M6 -0.0, M7 +2.3 (error %)
+    check_rc_correlation: slack at global route is -11.0 ps from extracted
+
+The stage margins fail at the clock tree stage (placement +91.4, CTS +6.9,
+global route -1.8, detailed route +9.4 ps: CTS loses 84.5 ps against 35
+allowed; detailed route gains 11.2 ps and the extracted WNS is 2.5 ps above
+post-CTS) and the clock check fails on cts-11 as before (insertion 395.2 ps,
+skew 105.1 ps, ``u_data_bank3`` 58.7 ps ahead).
+
+``make check-handoff`` then passed all six timing models of eco-route-12
+against flat timing (1,514 ports in ``func``, 1,516 in ``shift``, within 15
+ps).

@@ -1010,8 +1010,18 @@ that decided something.
      - 
      - cts.rst
    * - signoff-11
-     - this commit, views and pending rows; database of eco-route-12 at d035bca
+     - 35a9325 (views and pending rows), database of eco-route-12 at d035bca
      - sign-off, both modes, three corners: SIGNOFF OPEN, 28 passed, open electrical (slew of 2 pins); routing and LVS pass
+     - +11.8 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 7,144
+     - signoff.rst
+   * - release run
+     - 35a9325, same build
+     - ``signoff run --release``: SIGNOFF FAIL, 29 passed, failed electrical (the open slew row); record 17 of 17
      - +11.8 (sign-off)
      - 0
      - +4.3 (FF)

@@ -744,3 +744,13 @@ skew 105.1 ps, ``u_data_bank3`` 58.7 ps ahead).
 ``make check-handoff`` then passed all six timing models of eco-route-12
 against flat timing (1,514 ports in ``func``, 1,516 in ``shift``, within 15
 ps).
+
+``signoff run signoff/tcu.toml --release --out build/signoff/release -j 10``
+ran on the same build at commit 35a9325 (eco-route-12, about 25 min beside
+other runs) and read::
+
+    SIGNOFF FAIL tcu (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+The release judges the open slew row as a failure; everything else passes,
+routing and LVS included. Its record check passes 17 of 17, with
+signoff-11's figures in runs/signoff.csv. Release 1.0 is not made.

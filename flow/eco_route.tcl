@@ -10,6 +10,8 @@ source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/final_report.tcl
 source [file dirname [info script]]/eco_route_wires.tcl
 source [file dirname [info script]]/route_violations.tcl
+source [file dirname [info script]]/eco_slew_split.tcl
+source [file dirname [info script]]/eco_route_rounds.tcl
 set block [ord::get_db_block]
 
 # Time on the routed parasitics
@@ -55,13 +57,26 @@ foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1} {
 }
 global_route -start_incremental
 
+# Repair slew
+# Each net with a load over the 320 ps limit at SS gets a buffer on its
+# routed wire from the driver to the farthest such load, at the point from
+# 30 to 70% of that wire's length with the most free row area round it, and
+# the buffer drives those loads (flow/eco_slew_split.tcl). The misses left
+# after the threshold voltage ECO are on nets whose routes detour round the
+# crowded region west of the notch (lsu_st_data[60]'s port buffer's net runs
+# 209 um for 67 um of half perimeter on eco-14). The resizer's own slew
+# buffers went by the pins' places, into that region, where their routes did
+# not converge against held wires (runs eco-route-2 to eco-route-4 and
+# eco-route-10 to eco-route-11). On the old wire, the two new nets can take
+# its tracks again. Halfway along it, the detailed placer moved a buffer
+# 5.7 um, among cells at 87% of the row area, and the first round of the
+# route left 11 violations there (run eco-route-13).
+set slew_buffers [split_slew_nets 320 BUFx4f_ASAP7_75t_L eco_slew]
+puts "eco_route: [llength $slew_buffers] slew buffers inserted"
+
 # Repair hold
 # Setup is met by only a few ps, so the hold buffers keep 5 ps of setup slack
-# for the wires that they will get. Slew is not repaired here: its misses
-# are on long nets across the crowded region west of the notch, and there
-# the new nets' routes did not converge against held wires (runs eco-route-2
-# to eco-route-4, with 12 slew buffers placed at x 43 to 86 um, y 68 to
-# 127 um).
+# for the wires that they will get.
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 5
 
 # Legalize only the new and resized cells
@@ -139,6 +154,7 @@ foreach name [dict keys $changed] {
 # Congestion is allowed because the incremental router otherwise also routes
 # again every net through a congested cell and drops its wire.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_route_congestion.rpt
+restore_split_guides
 
 # Hold every other wire as it was
 # The detailed router rips up any routed net near a violation from its fourth
@@ -175,99 +191,16 @@ close $file
 puts "eco_route: $routable changed nets to route, listed with the others in $build/8_eco_route_nets.txt"
 
 # Route the changed nets in detail, releasing held nets where the router fails
-# The changed nets' guides pass through full gcells, and against held wires
-# the router may not clear every violation there, since it cannot move a held
-# net. Round 1 stops after 8 iterations and round 2 after 12. After a round
-# with violations, every held signal net that a violation names, and every
-# held signal net with a guide on the violation's layer in its gcell, is
-# released (its wire destroyed) and joins the changed nets, and the next
-# round routes all changed nets again. Each round's violations are read from
-# the router's report, which must give the router's own count.
-set gcell 570
-set route_start [clock seconds]
-set released [dict create]
-set round_violations {}
-foreach {round iterations} {1 8 2 12 3 30} {
-    detailed_route -output_drc $reports/eco_route_violations_$round.rpt -droute_end_iter $iterations -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    lappend round_violations $violations
-    puts "eco_route: round $round left $violations violations after [expr {[clock seconds] - $route_start}] s"
-    if {$violations == 0 || $round == 3} {
-        break
-    }
-    set release [dict create]
-    set spots [dict create]
-    foreach marker [violation_report $reports/eco_route_violations_$round.rpt $violations] {
-        lassign $marker names layer x1 y1 x2 y2
-        foreach name $names {
-            set net [find_net $block $name]
-            if {$net eq "NULL"} {
-                utl::error FLW 56 "net $name of round $round's violations is not in the database"
-            }
-            if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
-                dict set release [$net getName] 1
-            }
-        }
-        if {[regexp {^V(\d)$} $layer -> level]} {
-            set layers [list M$level M[expr {$level + 1}]]
-        } else {
-            set layers [list $layer]
-        }
-        set gx [expr {int(($x1 + $x2) * 500.0 / $gcell)}]
-        set gy [expr {int(($y1 + $y2) * 500.0 / $gcell)}]
-        foreach layer $layers {
-            dict set spots $layer,$gx,$gy 1
-        }
-    }
-    set by_name [dict size $release]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} {
-            continue
-        }
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set layer [[$guide getLayer] getName]
-            set hit 0
-            for {set gx [expr {[$box xMin] / $gcell}]} {$gx * $gcell < [$box xMax]} {incr gx} {
-                for {set gy [expr {[$box yMin] / $gcell}]} {$gy * $gcell < [$box yMax]} {incr gy} {
-                    if {[dict exists $spots $layer,$gx,$gy]} {
-                        set hit 1
-                    }
-                }
-            }
-            if {$hit} {
-                dict set release [$net getName] 1
-                break
-            }
-        }
-    }
-    foreach name [dict keys $release] {
-        dict set released $name 1
-        dict set changed $name 1
-    }
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco_route: round $round released [dict size $release] held nets, $by_name named by its violations\
-        and the rest with a guide at [dict size $spots] of their layers and gcells;\
-        [dict size $changed] changed nets go to round [expr {$round + 1}]"
-}
-file copy -force $reports/eco_route_violations_$round.rpt $reports/eco_route_violations.rpt
-set route_seconds [expr {[clock seconds] - $route_start}]
-puts "eco_route: detailed route left $violations violations in $route_seconds s,\
-    [dict size $released] held nets released"
-
-# List the changed nets, released ones included
-set file [open $build/8_eco_route_nets.txt w]
-puts $file [join [lsort [dict keys $changed]] "\n"]
-close $file
-write_db $build/8_1_eco_routed.odb
-write_summary $reports/eco_route_edit.txt [list setup_wns_before_ps $setup_wns setup_tns_before_ps $setup_tns \
+# Round 1 routes the changed nets here; rounds 2 and 3 each run in a session
+# of their own (flow/eco_route_round.tcl), since the detailed router keeps
+# its own copy of the design from its first run in a session and does not
+# see wires destroyed after it: in run eco-route-14 the nets released after
+# round 1 were not routed again, rounds 2 and 3 reported round 1's two
+# violations on their old wires, and the stage ended with 24 nets without a
+# wire. The rounds and the release of held nets are in
+# flow/eco_route_rounds.tcl.
+set figures [list setup_wns_before_ps $setup_wns setup_tns_before_ps $setup_tns \
     hold_wns_before_ps $hold_wns hold_wns_ss_before_ps $hold_wns_ss slew_misses_before $slew_misses \
-    cap_misses_before $cap_misses changed_cells $changed_cells changed_nets [dict size $changed] \
-    routable_nets $routable released_nets [dict size $released] \
-    round_violations [join $round_violations /] restored_wires $restored held_nets $kept drc $violations route_runtime_s $route_seconds \
-    runtime_s [expr {[clock seconds] - $start}]]
+    cap_misses_before $cap_misses changed_cells $changed_cells routable_nets $routable \
+    restored_wires $restored held_nets $kept]
+route_round $block $build $reports 1 $changed {} {} 0 $figures $start

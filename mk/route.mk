@@ -13,8 +13,8 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   6_final.odb        fill; also 6_final.def, 6_final.v and 6_final.spef
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
-#   8_eco_route.odb    routed ECO with hold buffers that reroutes only the nets
-#                      it changed; the database that sign-off judges
+#   8_eco_route.odb    routed ECO with slew and hold buffers that reroutes only
+#                      the nets it changed; the database that sign-off judges
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
 $(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
@@ -23,7 +23,7 @@ $(eval $(call stamp,mend,flow/route_mend.tcl flow/route_violations.tcl $(PNR)/6_
 $(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_mend.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
 $(eval $(call stamp,eco,flow/eco.tcl scripts/eco_apply.py flow/eco_report.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
-$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_wires.tcl flow/route_violations.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_round.tcl flow/eco_route_rounds.tcl flow/eco_slew_split.tcl flow/eco_route_wires.tcl flow/route_violations.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
 $(BUILD)/stamps/scan_stitch.sha: $(PNR)/4_place.odb
@@ -67,8 +67,16 @@ $(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/7_eco.def --out $(PNR)/7_eco.gds \
 	    --log $(LOGS)/7_gds.log
 
+# Rounds 2 and 3 of its detailed route run each in a session of their own
+# when the round before leaves violations (flow/eco_route_rounds.tcl)
 $(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
 	$(OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl
+	for round in 2 3; do \
+	    if grep -qx "set next $$round" $(PNR)/8_eco_route_state.tcl; then \
+	        ROUND=$$round $(OPENROAD) -log $(LOGS)/8_eco_route_$$round.log flow/eco_route_round.tcl || exit 1; \
+	    fi; \
+	done
+	grep -qx "set next 0" $(PNR)/8_eco_route_state.tcl
 	$(OPENROAD) -log $(LOGS)/8_eco_route_check.log flow/eco_route_check.tcl
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/8_eco_route.def \
 	    --out $(PNR)/8_eco_route.gds --log $(LOGS)/8_gds.log

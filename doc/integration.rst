@@ -8,19 +8,19 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is not signed off yet. The committed views in handoff/ come from
-the routed ECO's database of run eco-route-12 (the chain route-13, eco-14,
-eco-route-12 on the placement and clock tree of runs place-8 and cts-11,
-flow at commit d035bca), judged by the sign-off run signoff-11; figures
-marked *signoff-11* come from that run. Earlier views came from eco-route-5
-(*signoff-9*) and eco-12 (*signoff-8*), which share that placement and clock
-tree but not the route; the figures marked *signoff-8* or *signoff-9* have
-not been measured again on eco-route-12 unless a *signoff-11* figure stands
-beside them. The figures marked *signoff-7* (on eco-11), *signoff-6* (on
-eco-10), *signoff-5* or earlier come from the databases of the earlier
-flow. Figures marked with
-another run name come from that run of the flow. Every figure that rests on
-the typical-only SRAM model is an estimate and says so.
+The block is signed off: the committed views in handoff/ come from the
+routed ECO's database of run eco-route-17 (the chain route-13, eco-14,
+eco-route-17 on the placement and clock tree of runs place-8 and cts-11,
+flow at commit eeeedef), judged by the sign-off run signoff-12, which
+printed SIGNOFF PASS; figures marked *signoff-12* come from that run. The
+database before it, eco-route-12 (*signoff-11*), differs only by the two
+slew buffers and the 46 nets that the routed ECO routed again; figures
+marked *signoff-11* have not been measured again on eco-route-17 unless a
+*signoff-12* figure stands beside them. The figures marked *signoff-9*,
+*signoff-8* or earlier come from earlier databases of the flow (eco-route-5,
+eco-12 and before). Figures marked with another run name come from that
+run of the flow. Every figure that rests on the typical-only SRAM model is
+an estimate and says so.
 
 Views
 -----
@@ -356,9 +356,9 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-route-12 database every model passes, over 1,514 ports in
-``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-11),
-as on eco-12 and eco-route-5. The table gives the figures of eco-10 and has
+On the eco-route-17 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-12),
+as on eco-12, eco-route-5 and eco-route-12. The table gives the figures of eco-10 and has
 not been redone since.
 
 .. list-table::
@@ -430,9 +430,9 @@ stage.
      - 65 ps lost at most
      - 2.5 ps gained
 
-The setup slack at SS of mode ``func`` is +11.8 ps after the ECOs, and hold
-is met with +18.5 ps at SS, +12.1 ps at TT and +4.3 ps at FF (*signoff-11*,
-on eco-route-12). Hold has little margin, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +11.7 ps after the ECOs, and hold
+is met with +18.5 ps at SS, +11.5 ps at TT and +3.9 ps at FF (*signoff-12*,
+on eco-route-17). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

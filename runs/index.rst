@@ -1029,3 +1029,83 @@ that decided something.
      - 0
      - 7,144
      - signoff.rst
+   * - eco-route-13
+     - cfee3ed with a change, scratch copy, five threads
+     - routed ECO trial: slew buffers halfway along the routed wire; round 1 left 11 violations, stopped in round 2
+     - 
+     - 
+     - 
+     - 
+     - 11
+     - 
+     - route.rst
+   * - eco-route-14
+     - cfee3ed with a change, scratch copy, five threads
+     - routed ECO trial: slew buffers at the freest point from 30 to 70% of the wire; 2 violations after three rounds, 24 released nets left without a wire (the router kept its copy of their old wires)
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - route.rst
+   * - eco-route-15
+     - cfee3ed with a change, scratch copy, five threads
+     - routed ECO trial: eco-route-14 with a wider release; stopped in round 1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - eco-route-16
+     - cfee3ed with a change, scratch copy, ten threads
+     - routed ECO trial: eco-route-14 with each later round in a session of its own; 0 violations after round 2, but ``_06483_`` routed again with 322 um, 7 slew misses
+     - -110.3
+     - -294.9
+     - +5.0
+     - 
+     - 0
+     - 
+     - route.rst
+   * - eco-route-17
+     - eeeedef, scratch copy of the main build, ten threads
+     - routed ECO with slew buffers on the routed wire and the old guides for both nets of each split: 23 cells and 46 nets routed again, every other wire held; 0 violations in round 1, 0 slew misses
+     - +9.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 
+     - route.rst
+   * - rebuild-14
+     - cfee3ed, clean clone with an empty build folder, five threads to global route, then ten
+     - ``make grt`` and ``make signoff SIGNOFF_ARGS=--record``, ended at 09:59 after about 4 h 40 min: placement database equal to the byte, detailed route violations by iteration and the finishing, eco-14 and eco-route-12 summaries equal to the main build's to the digit; SIGNOFF OPEN, 28 passed, open electrical, as signoff-11; ``make checks`` 4 passed, 2 failed (stage margins, clock tree), as signoff-11
+     - +9.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 
+     - route.rst
+   * - signoff-12
+     - eeeedef, database of eco-route-17
+     - sign-off, both modes, three corners: SIGNOFF PASS, 29 passed
+     - +11.7 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,144
+     - signoff.rst
+   * - release 1.0
+     - eeeedef, same build
+     - ``signoff run --release``: SIGNOFF PASS, 30 passed, record included
+     - +11.7 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 7,144
+     - signoff.rst

@@ -754,3 +754,84 @@ other runs) and read::
 The release judges the open slew row as a failure; everything else passes,
 routing and LVS included. Its record check passes 17 of 17, with
 signoff-11's figures in runs/signoff.csv. Release 1.0 is not made.
+
+Run signoff-12: the routed ECO with slew buffers (eco-route-17)
+---------------------------------------------------------------
+
+Eco-route-17 (runs/route.rst) was copied into the main build with its
+content stamp, ``make handoff-views THREADS=10`` wrote the views from it,
+their LEF and Liberty models were copied into handoff/, the slew row was
+removed from signoff/pending, and ``signoff run signoff/tcu.toml -j 12
+--record`` ran on the build at commit eeeedef (about 20 min beside other
+runs)::
+
+    SIGNOFF PASS tcu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-11 (eco-route-12)
+     - signoff-12 (eco-route-17)
+   * - Setup WNS at SS, TT, FF in ``func`` (ns)
+     - +0.0118, +0.2307, +0.3070
+     - +0.0117, +0.2303, +0.3066
+   * - Hold WNS at SS, TT, FF (ns)
+     - +0.0185, +0.0121, +0.0043
+     - +0.0185, +0.0115, +0.0039
+   * - Setup WNS at SS, TT, FF in ``shift`` (ns)
+     - +0.4718, +0.7269, +0.8641
+     - +0.4718, +0.7269, +0.8641
+   * - Port skew of ``clk`` at SS (ns)
+     - 0.0530
+     - 0.0530
+   * - Worst register clock edge at TT (ps)
+     - 43.2
+     - 43.2
+   * - Electrical (slew, capacitance, port buffers)
+     - open, 2 pins over the slew limit at SS
+     - 13 of 13 pass
+   * - Router violations
+     - 0
+     - 0
+   * - Static IR drop, worse rail
+     - 1.91%
+     - 1.91% (13.4 mV)
+   * - Placed cells; cell area (um2)
+     - 48,690; 7,144.0
+     - 48,692; 7,144.2
+   * - Signal wire (um)
+     - 527,208
+     - 527,235
+   * - Power at TT (mW)
+     - 69.3
+     - 69.3
+
+``make checks THREADS=2`` ran on the same build beside the sign-off: 4
+passed and 2 failed, as on signoff-11. The reset simulation, the scan shift
+of all nine chains (6,791 flops), the Vt mix (8.6% SLVT) and the RC
+correlation pass; the stage margins fail at the clock tree stage (CTS loses
+84.5 ps against 35 allowed) and the clock check fails on cts-11 (insertion
+395.2 ps, skew 105.1 ps, ``u_data_bank3`` 58.7 ps ahead). Both stay in
+signoff/pending.
+
+Run rebuild-14 (runs/index.rst) is ``make grt THREADS=5`` and ``make
+signoff THREADS=10 SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` in a clean clone
+at commit cfee3ed with an empty build folder. It read SIGNOFF OPEN with 28
+passed, open electrical, as signoff-11, its record left runs/signoff.csv as
+committed, and its ``make checks`` gave 4 passed and 2 failed, as above.
+
+``make check-handoff THREADS=3`` then passed all six timing models of
+eco-route-17 against flat timing (1,514 ports in ``func``, 1,516 in
+``shift``, within 15 ps).
+
+Release run: ``signoff run signoff/tcu.toml --release --out
+build/signoff/release -j 12`` on the same build, with the files of commit
+eeeedef (about 22 min beside other runs), read::
+
+    SIGNOFF PASS tcu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check passes with signoff-12's figures in runs/signoff.csv. This
+is release 1.0 of ``tcu``: the flow, views and pending rows of commit
+eeeedef and this record. The own checks of the stage margins and the clock
+tree still fail on this build (above); they stay in signoff/pending.

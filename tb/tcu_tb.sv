@@ -2143,12 +2143,40 @@ module tcu_tb;
   // APB master
   int apb_count = 0;
   int pclk_reset_edges = 0;
-  int clk_reset_pclk_edges = 0;
+  bit clk_reset_at_edge = 1'b0;
   int apb_transfers = 0;
 
   always @(posedge pclk) begin
     pclk_reset_edges <= presetn ? 0 : pclk_reset_edges + 1;
-    clk_reset_pclk_edges <= rst_n ? 0 : clk_reset_pclk_edges + 1;
+    clk_reset_at_edge <= !rst_n || !unit_up;
+  end
+
+  // response of the transfer in progress if its access was performed just before the clk reset
+  bit before_reset_known = 1'b0;
+  logic [31:0] before_reset_rdata = '0;
+  bit before_reset_error = 1'b0;
+  int reset_ends = 0;
+
+  // Predict the response of an access performed now, where the register model can tell it
+  function automatic bit predict_response(bit write, logic [11:0] addr, output logic [31:0] rdata, output bit err);
+    logic [11:0] word = {addr[11:2], 2'b00};
+    bit mapped = word[11:10] == 2'b10 || word inside {REG_CTRL, REG_STATUS, REG_ERROR, REG_INJECT, REG_LFSR, REG_COMMITS0,
+                                                     REG_COMMITS1, REG_ABORTS0, REG_ABORTS1, REG_RETRIES};
+    rdata = '0;
+    err = !mapped;
+    if (write || !mapped) return 1'b1;
+    case (word)
+      REG_CTRL: rdata = {24'h0, 4'(backoff_limit()), ctrl[3:0]};
+      REG_ERROR: rdata = {31'h0, error_bit};
+      REG_INJECT: rdata = {30'h0, inject_drain, inject_armed};
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Take the prediction before the model is reset, which happens at the next clk sample
+  always @(negedge rst_n) begin
+    before_reset_known = apb_psel && predict_response(apb_pwrite, apb_paddr, before_reset_rdata, before_reset_error);
   end
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit now,
@@ -2233,6 +2261,7 @@ module tcu_tb;
       #1.0;
       if (!presetn) begin
         apb_count = 0;
+        before_reset_known = 1'b0;
         if (pclk_reset_edges >= 2 && (apb_pready || apb_pslverr || apb_prdata != 0))
           fail("an APB output is not low while presetn is low");
         continue;
@@ -2245,7 +2274,18 @@ module tcu_tb;
       if (apb_pready) begin
         if (!(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
         if (apb_count < 4) fail($sformatf("APB transfer ended after %0d pclk cycles", apb_count));
-        if (clk_reset_pclk_edges >= 3) fail("APB transfer ended while the clk domain was in reset");
+
+        // A transfer whose access was done before a clk reset may end during it, but only with that access's response.
+        if (clk_reset_at_edge || !rst_n || !unit_up) begin
+          if (!before_reset_known)
+            fail($sformatf("APB transfer to %h ended while the clk domain was in reset", apb_paddr));
+          if (apb_prdata != before_reset_rdata || apb_pslverr != before_reset_error)
+            fail($sformatf("APB transfer to %h (write %b) ended in a clk reset with data %h and pslverr %b, not %h and %b %s",
+                           apb_paddr, apb_pwrite, apb_prdata, apb_pslverr, before_reset_rdata, before_reset_error,
+                           "from before the reset"));
+          reset_ends++;
+        end
+        before_reset_known = 1'b0;
       end
     end
   end
@@ -3729,6 +3769,35 @@ module tcu_tb;
     settle();
   endtask
 
+  // Eight full lines drain while the L2 returns each credit a fixed number of cycles after its beat. The drain
+  // must keep one beat a cycle for every delay up to six cycles.
+  task automatic run_late_credits();
+    int first;
+    int span;
+    string slow = "";
+    for (int delay = 1; delay <= 6; delay++) begin
+      tx_begin(0);
+      for (int n = 0; n < 8; n++) fill_line(0, line_addr(1700 + n));
+      wait_stores();
+
+      // commit with the acknowledge right after the list
+      credit_delay = delay;
+      ack_delay = 1;
+      first = beat_cycles.size();
+      commit(0);
+      credit_delay = 2;
+      ack_delay = 4;
+
+      // count from the first drain beat to the last, both included
+      if (beat_cycles.size() - first != 32) fail($sformatf("late_credits: %0d drain beats for 8 lines", beat_cycles.size() - first));
+      span = int'(beat_cycles[beat_cycles.size() - 1] - beat_cycles[first] + 1);
+      say($sformatf("credits %0d cycles after each beat: 32 drain beats in %0d cycles", delay, span));
+      if (span != 32) slow = {slow, $sformatf(" %0d cycles with credits %0d cycles late,", span, delay)};
+      settle(4);
+    end
+    if (slow != "") fail($sformatf("late_credits: 32 drain beats took%s expected 32", slow));
+  endtask
+
   // abort a constrained transaction of thread t and wait for its retry
   task automatic constrained_abort(int t, logic [7:0] code);
     tx_begin(t, 16'h0003, 1'b1);
@@ -4359,6 +4428,92 @@ module tcu_tb;
     wait_capture(0);
     commit(0);
     check_counters();
+    settle();
+  endtask
+
+  // clk cycles that rst_n is held low at each point of the sweep
+  int apb_reset_cycles = 24;
+
+  // One transfer with rst_n falling a number of clk cycles after its setup edge. A transfer may end with an access
+  // from before the reset, or be held and performed on the reset state, and nothing else.
+  task automatic apb_reset_point(int kind, int offset, output bit ended_first, output bit held);
+    logic [11:0] addr = (kind == 1) ? 12'h100 : REG_CTRL;
+    logic [31:0] data;
+
+    // leave CTRL away from its reset value
+    if (kind != 1) apb_write(REG_CTRL, 32'h21);
+
+    // start the transfer and drop rst_n at the offset
+    background_transfer(kind == 2, addr, 32'h37);
+    @(posedge pclk);
+    step(1 + offset);
+    ended_first = side_done;
+    rst_n = 1'b0;
+    step(apb_reset_cycles);
+    rst_n = 1'b1;
+    while (!unit_up) step();
+    for (int waited = 0; !side_done; waited++) begin
+      if (waited > 400) fail($sformatf("apb_clk_reset: transfer to %h did not end after the reset at offset %0d", addr, offset));
+      step();
+    end
+    if (side_abandoned) fail($sformatf("apb_clk_reset: transfer to %h abandoned at offset %0d", addr, offset));
+
+    // judge the outcome
+    held = 1'b0;
+    case (kind)
+      0: begin
+        if (side_err || !(side_data == 32'h21 || (side_data == 32'h84 && !ended_first)))
+          fail($sformatf("apb_clk_reset: CTRL read with rst_n falling %0d cycles after setup returned %h pslverr %b, expected 21%s",
+                         offset, side_data, side_err, ended_first ? "" : " or 84"));
+        held = side_data == 32'h84;
+      end
+      1: begin
+        if (!side_err || side_data != 0)
+          fail($sformatf("apb_clk_reset: read of unmapped 100 with rst_n falling %0d cycles after setup ended with pslverr %b data %h",
+                         offset, side_err, side_data));
+      end
+      default: begin
+        if (side_err) fail($sformatf("apb_clk_reset: CTRL write with rst_n falling %0d cycles after setup ended with pslverr", offset));
+        apb_read(REG_CTRL, data);
+        if (!(data == 32'h84 || (data == 32'h37 && !ended_first)))
+          fail($sformatf("apb_clk_reset: CTRL reads %h after a write of 37 with rst_n falling %0d cycles after setup, expected 84%s",
+                         data, offset, ended_first ? "" : " or 37"));
+        held = data == 32'h37;
+        ctrl = data[7:0];
+      end
+    endcase
+  endtask
+
+  // Sweep rst_n over every clk cycle of an APB transfer, from its setup edge until a pclk cycle after it has ended
+  task automatic run_apb_clk_reset();
+    string names [3] = '{"CTRL read", "unmapped read", "CTRL write"};
+    bit ended_first;
+    bit held;
+    int past_end;
+    int total;
+    int held_count;
+    int ends_before;
+    settle();
+    cycle_limit += 60000;
+    for (int kind = 0; kind < 3; kind++) begin
+      say($sformatf("rst_n swept over the %s", names[kind]));
+      past_end = 0;
+      total = 0;
+      held_count = 0;
+      ends_before = reset_ends;
+      for (int offset = 0; past_end < 8; offset++) begin
+        if (offset > 120) fail($sformatf("apb_clk_reset: %s still running %0d cycles after setup", names[kind], offset));
+        apb_reset_point(kind, offset, ended_first, held);
+        if (ended_first) past_end++;
+        total++;
+        held_count += held;
+      end
+      say($sformatf("%s: %0d reset points, %0d before the transfer ended, %0d ended inside the reset", names[kind], total,
+                    total - past_end, reset_ends - ends_before));
+      if (kind != 1) say($sformatf("%s: %0d held and performed on the reset state", names[kind], held_count));
+    end
+    apb_write(REG_CTRL, 32'h21);
+    apb_expect(REG_CTRL, 32'h21, "CTRL after the reset sweep");
     settle();
   endtask
 
@@ -5244,8 +5399,8 @@ module tcu_tb;
 
   // each run in its own process, started once the unit is out of reset
   // The sign-off bench allows twelve runs, so the sequences of the second review
-  // also run inside store_lookup, aborts, commit and retry. Each can still be run
-  // alone by its own name.
+  // also run inside store_lookup, aborts, commit, retry and reset_clk. Each can still
+  // be run alone by its own name.
   bit started = 1'b0;
   int core_choice = 6;
 
@@ -5257,7 +5412,7 @@ module tcu_tb;
     if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity",
                            "reset_clk", "reset_pclk", "stale_after_abort", "late_ack", "line_list", "lfsr_seed",
                            "sibling_commit", "store_after_end", "committed_lines", "nest_held_store",
-                           "cancel_in_line"}))
+                           "cancel_in_line", "late_credits", "apb_clk_reset"}))
       fail($sformatf("unknown run %s", run_name));
     startup();
     started = 1'b1;
@@ -5320,6 +5475,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "commit") begin
       run_commit();
+      run_late_credits();
       run_late_ack();
       run_line_list();
       run_store_after_end();
@@ -5357,6 +5513,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "reset_clk") begin
       run_reset_clk();
+      run_apb_clk_reset();
       finish_run();
     end
   end
@@ -5438,6 +5595,22 @@ module tcu_tb;
     wait (started);
     if (run_name == "cancel_in_line") begin
       run_cancel_in_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "late_credits") begin
+      run_late_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "apb_clk_reset") begin
+      run_apb_clk_reset();
       finish_run();
     end
   end

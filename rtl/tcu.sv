@@ -137,7 +137,7 @@ module tcu
   logic [1:0][SEQUENCE_BITS-1:0]  port_sequence;
   logic [1:0][SEQUENCE_BITS-1:0]  handled_sequence;
   logic [1:0][SEQUENCE_BITS-1:0]  open_sequence;
-  logic [1:0]                     nest_open;
+  logic [1:0]                     abortable;
 
   assign begin_taken[0] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & !cmp_ev_thread;
   assign begin_taken[1] = cmp_ev_valid & cmp_ev_ready & (cmp_ev_type == EVENT_BEGIN) & cmp_ev_thread;
@@ -690,12 +690,12 @@ module tcu
                         & store_current(store_tail_sequence, open_sequence[store_tail_thread],
                                         handled_sequence[store_tail_thread]);
 
-  // Snoop stores behind a waiting begin too, while the thread is open
+  // Snoop stores behind a waiting begin too, while the thread can abort
   assign head_snooped = head_current
-                        | (head_kept & nest_open[store_head_thread]
+                        | (head_kept & abortable[store_head_thread]
                            & store_later(store_head_sequence, handled_sequence[store_head_thread]));
   assign tail_snooped = tail_current
-                        | (tail_kept & nest_open[store_tail_thread]
+                        | (tail_kept & abortable[store_tail_thread]
                            & store_later(store_tail_sequence, handled_sequence[store_tail_thread]));
 
   // Match snoops against stores not yet in the tags
@@ -845,7 +845,7 @@ module tcu
     .store_window          (store_window),
     .handled_sequence      (handled_sequence),
     .open_sequence         (open_sequence),
-    .nest_open             (nest_open),
+    .abortable             (abortable),
     .open                  (thread_open),
     .committed             (committed),
     .retry_count           (retry_count),

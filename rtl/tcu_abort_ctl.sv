@@ -63,7 +63,7 @@ module tcu_abort_ctl
   // Begins handled, to place stores
   output logic [1:0][SEQUENCE_BITS-1:0] handled_sequence,
   output logic [1:0][SEQUENCE_BITS-1:0] open_sequence,
-  output logic [1:0]                 nest_open,
+  output logic [1:0]                 abortable,
 
   // Status
   output logic [1:0]                 open,
@@ -112,7 +112,7 @@ module tcu_abort_ctl
   logic [1:0] event_here;
   logic [1:0] event_live;
   logic [1:0] take;
-  logic [1:0] abortable;
+  logic [1:0] nest_open;
   logic [1:0] explicit_abort;
   logic [1:0] nest_abort;
   logic [1:0] yield_abort;
@@ -121,6 +121,7 @@ module tcu_abort_ctl
   logic [1:0][2:0] cause;
   logic [1:0] timer_done;
   logic [1:0] wants_single;
+  logic [1:0] begin_waiting;
   logic [1:0] raise_single;
   logic [1:0] retry_fire;
   logic [1:0] commit_empty;
@@ -202,7 +203,11 @@ module tcu_abort_ctl
     // End the backoff
     assign timer_done[thread] = (current == STATE_BACKOFF) & (backoff_timer[thread] == 16'd0);
     assign wants_single[thread] = retry_count[thread] > retry_threshold;
-    assign retry_fire[thread] = timer_done[thread] & (!wants_single[thread] | raise_single[thread]);
+    // Retry without the request while an own begin waits at the head of the port, since the
+    // other thread's request can only fall through events that queue behind that begin.
+    assign begin_waiting[thread] = event_live[thread] & is_begin;
+    assign retry_fire[thread] = timer_done[thread]
+                                & (!wants_single[thread] | raise_single[thread] | begin_waiting[thread]);
 
     // Build the backoff mask from count and limit
     logic [3:0]  limit;

@@ -133,6 +133,8 @@ module tcu_drain
   logic [LINES-1:0]            thread_lines;
   logic                        last_beat;
   logic [3:0]                  credits;
+  logic                        credit_ready;
+  logic                        room;
   logic                        abort_thread;
   logic                        walking;
   logic                        line_listed;
@@ -148,7 +150,7 @@ module tcu_drain
   assign verify_banks = cur_written[4*beat +: 4];
   assign verify_request = walking & (state == ENGINE_VERIFY) & cur_valid & line_listed & |verify_banks;
   assign verify_entry = {cur_index, beat};
-  assign drain_request = walking & (state == ENGINE_DRAIN) & cur_valid & (credits != 4'd0);
+  assign drain_request = walking & (state == ENGINE_DRAIN) & cur_valid & room;
   assign drain_entry = {cur_index, beat};
   assign drain_mask_entry = cur_index;
 
@@ -165,7 +167,7 @@ module tcu_drain
   logic list_beat;
   logic list_last;
 
-  assign list_beat = walking & (state == ENGINE_VERIFY) & cur_valid & !cur_listed & (credits != 4'd0);
+  assign list_beat = walking & (state == ENGINE_VERIFY) & cur_valid & !cur_listed & credit_ready;
   assign list_last = !next_valid & !(|remaining);
   assign line_listed = cur_listed | list_beat;
 
@@ -353,12 +355,16 @@ module tcu_drain
 
   assign commit_complete = (state == ENGINE_WAIT_DONE) & done_q;
 
-  // Count beat credits
+  // Count beat credits at the port, a landed credit being usable in its own cycle
+  logic send;
+
+  assign credit_ready = (credits != 4'd0) | credit_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(L2_CREDITS);
     end else begin
-      credits <= credits - {3'b000, drain_request | list_beat} + {3'b000, credit_q};
+      credits <= credits - {3'b000, send} + {3'b000, credit_q};
     end
   end
 
@@ -388,30 +394,84 @@ module tcu_drain
 
   assign beat_valid = check_valid & check_drain;
 
+  // Send the held beat first, else the checked one, each only with a credit.
+  // Reads run one beat ahead of the credits, so a checked beat without one
+  // waits in the hold register, and no read is granted while it would stay full.
+  logic         hold_valid;
+  logic         send_hold;
+  logic         send_check;
+  logic         park;
+  logic         hold_next;
+  logic [46:0]  hold_addr;
+  logic [255:0] hold_data;
+  logic [31:0]  hold_be;
+  logic         hold_last;
+  logic         hold_poison;
+  logic         hold_clk;
+  logic         beat_poison;
+
+  assign send_hold = hold_valid & credit_ready;
+  assign send_check = beat_valid & !hold_valid & credit_ready;
+  assign park = beat_valid & !send_check;
+  assign hold_next = (hold_valid & !send_hold) | park;
+  assign room = !hold_next;
+  assign send = send_hold | send_check | list_beat;
+
   // Fail one beat on request
   assign drain_inject_used = drain_inject_armed & beat_valid & |check_written;
   assign beat_line_mask = line_mask(mask_read_data);
   assign beat_enables = beat_line_mask[32*check_beat +: 32];
+  assign beat_poison = |check_error | drain_inject_used;
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
     assign beat_data[8*lane +: 8] = bank_read_data[lane / 8][8*(lane % 8) +: 8] & {8{beat_enables[lane]}};
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_next;
+    end
+  end
+
+  tcu_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (park),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr <= {check_tag, check_beat};
+    hold_data <= beat_data;
+    hold_be <= beat_enables;
+    hold_last <= check_last;
+    hold_poison <= beat_poison;
+  end
+
   tcu_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (beat_valid | list_beat | l2_valid | !rst_n),
+    .enable    (beat_valid | hold_valid | list_beat | l2_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    if (rst_n & beat_valid) begin
+    if (rst_n & send_hold) begin
+      l2_valid <= 1'b1;
+      l2_addr <= hold_addr;
+      l2_data <= hold_data;
+      l2_be <= hold_be;
+      l2_last <= hold_last;
+      l2_poison <= hold_poison;
+    end else if (rst_n & send_check) begin
       l2_valid <= 1'b1;
       l2_addr <= {check_tag, check_beat};
       l2_data <= beat_data;
       l2_be <= beat_enables;
       l2_last <= check_last;
-      l2_poison <= |check_error | drain_inject_used;
+      l2_poison <= beat_poison;
     end else if (rst_n & list_beat) begin
       l2_valid <= 1'b1;
       l2_addr <= {cur_tag, 2'b00};

@@ -53,9 +53,11 @@ module tcu_regs (
 
   logic request_sync;
 
+  // Keep sampling the request through a clk reset, so that an acknowledge held
+  // across the reset falls only with the request
   tcu_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -111,13 +113,19 @@ module tcu_regs (
   end
 
   // Answer each request once
+  // Hold a raised acknowledge and its response through a clk reset until the request falls,
+  // because the bridge may already have taken the acknowledge into its synchronizer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= REGS_IDLE;
-      acknowledge_q <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
       snap_read_request <= 1'b0;
+      if ((state == REGS_ACK) & acknowledge_q & request_sync) begin
+        state <= REGS_ACK;
+      end else begin
+        state <= REGS_IDLE;
+        acknowledge_q <= 1'b0;
+        response_rdata <= '0;
+        response_error <= 1'b0;
+      end
     end else begin
       unique case (state)
         REGS_IDLE: begin

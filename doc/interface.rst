@@ -229,8 +229,8 @@ held, and is otherwise high. The port has a two-entry buffer, so a store
 offered while ready is high is never lost.
 
 A store of thread ``t`` is written only while ``t`` has an open transaction
-that has not reached its end event. A store sent after the begin event of its
-transaction was taken at the completion port is held until that begin has been
+that has not reached its end event. A store sent after a begin event of its thread,
+nested or not, was taken at the completion port is held until that begin has been
 handled, and is then written. A store on the store port in the same cycle in
 which its begin is taken counts as sent after that begin. The load-store unit
 must not send stores of a thread outside a transaction or after the end event
@@ -300,9 +300,9 @@ each cycle in this order:
 4. the two load pipes, in turn.
 
 A lookup takes all the read ports it needs in one cycle, or none. If both load
-pipes need a common read port, the one that was not granted last time wins.
-A load pipe whose hit has been refused four times in a row is granted ahead of
-the store's merge read once. Two lookups of the same line on different ports
+pipes need a common read port, the pipe other than the one last granted alone
+wins. A load pipe whose hit has been refused four times in a row is granted
+ahead of the store's merge read and the verify pass once. Two lookups of the same line on different ports
 that need a common bank therefore answer one with its bytes and the other with
 ``rsp_retry``. Lookups that need different banks are both granted.
 
@@ -332,7 +332,7 @@ commit point. A lookup with a parity error answers as a miss. A parity error in 
 and the error status bit (register ``ERROR``).
 
 A write of 1 to bit 0 of register ``INJECT`` flips the parity of the next
-doubleword written by a store. That store's later reads then find a parity
+doubleword written by a store (the lower one of a store that writes two). That store's later reads then find a parity
 error. A write of 1 to bit 1 makes the next drain beat that holds a written
 doubleword fail its parity check, so that the poison path can be tested. The
 stored parity is not changed by bit 1.
@@ -490,8 +490,9 @@ An abort of an unconstrained transaction ends in state idle after the restore.
 An abort of a constrained transaction increments the thread's retry count and
 enters backoff after the restore. The backoff lasts ``1 + (lfsr & mask)``
 cycles, where ``lfsr`` is the 16-bit LFSR of register ``LFSR`` and ``mask`` has
-``min(count + 1, limit)`` low bits set (``limit`` from register ``CTRL``). The
-delay therefore at most doubles with each abort.
+``min(count + 1, limit)`` low bits set, where ``count`` is the retry count
+after this abort and ``limit`` comes from register ``CTRL``. The delay therefore
+at most doubles with each abort.
 
 At the end of the backoff the unit pulses ``cmp_retry[t]`` and returns to idle.
 If the retry count is above the threshold in ``CTRL``, the unit also raises
@@ -501,7 +502,17 @@ verify. Only one thread's request is raised at a time. A thread whose count is
 above the threshold waits in backoff while the other thread's request is
 raised. The request falls when the thread's next transaction commits or aborts.
 
-The retry count clears when a transaction of the thread commits.
+That wait ends early when a begin of the waiting thread reaches the head of the
+completion port. Such a begin holds the port, and the store port behind it,
+against every later event, so the other thread's transaction could never end
+and lower its request. The thread then pulses ``cmp_retry[t]`` and returns to
+idle at once without raising its own request, takes the begin, and runs its
+transaction beside the other thread's. Its count stays above the threshold,
+so it raises the request at a later retry if the transaction aborts again.
+Every other wait in restore or backoff ends after a bounded number of cycles.
+
+The retry count clears when a transaction of the thread commits, and stops at
+15.
 
 Commit
 ~~~~~~
@@ -513,7 +524,8 @@ store of the thread that was sent after a later begin waits in the port buffer
 until that begin is handled, and does not delay the commit (it would otherwise
 wait for itself). Then:
 
-- A thread that holds no line commits at once. ``cmp_commit_done[t]`` pulses
+- A thread that holds no line commits at once, even while a cancelled request
+  waits for its done. ``cmp_commit_done[t]`` pulses
   and the thread returns to idle without an L2 handshake.
 - Otherwise the unit pulses ``l2_commit_req`` and starts the verify pass, which
   reads every written doubleword of the thread's lines, four cycles a line.
@@ -536,8 +548,8 @@ line of the thread, in line order, with ``l2_addr`` set to ``{line address,
 2'b00}``, ``l2_data``, ``l2_be`` and ``l2_poison`` zero, and ``l2_last`` on the
 last line. The verify pass sends a line's list beat when it reaches the line,
 and reads the line only after that beat. List beats are therefore at least four
-cycles apart, and exactly four with credits available and no merge reads. Each
-list beat takes a credit like a drain beat. A beat on the drain signals between
+cycles apart, and exactly four with credits available, no merge read and no
+such load. Each list beat takes a credit like a drain beat. A beat on the drain signals between
 ``l2_commit_req`` and the commit point is always a list beat, and one after the
 commit point a drain beat. A cancel stops the list. A list beat can still be on
 the port in the cycle of ``l2_commit_cancel``, and none follows it. The L2 then
@@ -552,9 +564,10 @@ every access to those lines.
 After the commit point the drain pass sends four beats for each line of the
 thread, in line order. Beat ``b`` of a line has address ``{line, b}``, the data
 of doublewords ``4b`` to ``4b+3``, and byte enables from the line's byte mask.
-Bytes whose enable is clear are sent as zero. Each beat takes a credit. The unit starts with eight credits and gets one back
-for each ``l2_credit`` pulse. With credits available the drain sends one beat a
-cycle. ``l2_last`` marks the last beat of the commit.
+Bytes whose enable is clear are sent as zero. Each beat takes a credit. The
+unit starts with eight credits and gets one back for each ``l2_credit`` pulse.
+With credits available the drain sends one beat a cycle, and it keeps that rate
+while the L2 returns each credit within six cycles of the beat. ``l2_last`` marks the last beat of the commit.
 
 When ``l2_commit_done`` is on the port in cycle 0 for a thread in wait_done,
 the thread's lines are freed at the end of cycle 1, its retry count and
@@ -610,7 +623,8 @@ Offset Name        Type Reset   Fields
 ====== =========== ==== ======= ===============================================
 0x000  CTRL        RW   0x0084  3:0 retry threshold, 7:4 backoff limit (1 to
                                 15, 0 reads as 1)
-0x004  STATUS      RO   0       1:0 open transaction of each thread, 3:2
+0x004  STATUS      RO   0       1:0 open transaction of each thread
+                                (states capture to wait_done), 3:2
                                 single-thread request, 9:4 lines allocated
 0x008  ERROR       W1C  0       0 a beat was sent with ``l2_poison``
 0x00C  INJECT      RW   0       0 store armed: flip the parity of the next
@@ -654,7 +668,8 @@ eight credits, and the registers hold their reset values.
 
 A reset of the ``clk`` domain alone, during an APB transfer, holds the transfer
 with ``apb_pready`` low. The access is performed after the reset ends, on the
-reset state of the registers.
+reset state of the registers. A transfer whose access was performed before the
+reset can still end during the reset, with the result of that access.
 
 A reset of the ``pclk`` domain alone abandons the APB transfer in progress. The
 ``clk`` domain is not reset: a write that was already handed to it may still

@@ -239,8 +239,10 @@ phases.
    * - drain
      - Beat ``b`` of line ``L`` reads entry ``{L, b}`` of all four banks, which
        is doublewords ``4b`` to ``4b+3``, with byte enables from the line's
-       mask. One beat leaves each cycle while credits last. A parity error sets
-       ``l2_poison`` on its beat.
+       mask. One beat leaves each cycle while credits last. A credit counts
+       in the cycle in which it lands in its port flop, and the banks are read
+       one beat ahead of the credits. A checked beat that finds no credit
+       waits in a hold register and leaves ahead of the beats behind it. A parity error sets ``l2_poison`` on its beat.
    * - wait_done
      - All beats are sent. From the commit point until ``l2_commit_done`` the
        lines answer the lookups of both threads, so that the sibling thread
@@ -828,7 +830,7 @@ drains at 32 bytes a cycle, counted over the cycles from the first beat to the
 last, both included. With eight credits the drain keeps one beat a cycle as
 long as the L2 returns each credit within about six cycles of receiving its
 beat, since the beat and the credit each spend a cycle in a port flop. A full
-commit spends 128 cycles in the verify pass before the commit point and 128 in
+commit spends at least 128 cycles in the verify pass before the commit point and 128 in
 the drain.
 
 A lookup without a bank conflict is answered in cycle 5, against the limit of

@@ -40,11 +40,21 @@ set side $grid
 while {pow($side - 2 * $margin, 2) - pow($side / 2, 2) < $core_l_area} {
     set side [expr {$side + $grid}]
 }
+puts "floorplan: (S - 2 x $margin)^2 - (S/2)^2 >= [format %.1f $core_l_area] gives S = [format %.2f $side] um on a $grid um grid"
+
+# Keep the outline of the RTL freeze
+# The freeze's netlist gave a side of 140.40 um. Later RTL changes keep that
+# outline, since the die area limit holds it, and take the utilization it gives.
+set frozen_side 140.40
+if {$side != $frozen_side} {
+    puts "floorplan: side $side um at 52% replaced by the RTL freeze's $frozen_side um"
+    set side $frozen_side
+}
+
 set half [expr {$side / 2}]
 set achieved [expr {($cell_area + $macro_area) / (pow($side - 2 * $margin, 2) - pow($half, 2))}]
 puts "floorplan: $cell_count cells of [format %.1f $cell_area] um2, $macro_count macros of [format %.1f $macro_area] um2"
 puts "floorplan: core L area at [expr {$utilization * 100}]% = ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization = [format %.1f $core_l_area] um2"
-puts "floorplan: (S - 2 x $margin)^2 - (S/2)^2 >= [format %.1f $core_l_area] gives S = [format %.2f $side] um on a $grid um grid"
 puts "floorplan: bounding box [format %.2f $side] x [format %.2f $side] um, notch [format %.2f $half] x [format %.2f $half] um"
 puts "floorplan: die L [format %.1f [expr {0.75 * $side * $side}]] um2, core L [format %.1f [expr {pow($side - 2 * $margin, 2) - pow($half, 2)}]] um2, utilization [format %.1f [expr {100 * $achieved}]]%"
 

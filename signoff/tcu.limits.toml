@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# reference for the size check, twice the planned 50,000 placed cells
-cells = 100000
+# planned size: about 50,000 placed cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0

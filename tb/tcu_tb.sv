@@ -656,6 +656,13 @@ module tcu_tb;
     return 1'b0;
   endfunction
 
+  // a store of the thread held behind its waiting begin writes this line
+  function automatic bit held_line(int t, logic [44:0] line);
+    foreach (stores[i])
+      if (stores[i].thread == t && stores[i].held && !stores[i].dropped && stores[i].addr[51:7] == line) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // take a store into the model
   function automatic void take_store();
     store_t item;
@@ -2094,7 +2101,7 @@ module tcu_tb;
     // snoop compared in the next cycle
     if (snp_valid) begin
       for (int t = 0; t < 2; t++) begin
-        if (!snp_threads[t] || !image[t].exists(snp_addr)) continue;
+        if (!snp_threads[t] || !(image[t].exists(snp_addr) || held_line(t, snp_addr))) continue;
         case (state[t])
           T_CAPTURE, T_ACTIVE, T_FLUSH:
             expect_abort(t, CAUSE_SNOOP, cycle + 2, cycle + 2, 1'b1, {12'h0, snp_addr, 7'h0});
@@ -5206,6 +5213,174 @@ module tcu_tb;
     settle();
   endtask
 
+  // A begin of thread 0 waits in restore and backoff while thread 1 holds its single-thread request, with stores and
+  // its end behind it. That request falls only when thread 1's next transaction ends, so the begin of that
+  // transaction must get past them. The second case raises the request while thread 0 is still in restore.
+  task automatic run_begin_in_backoff();
+    longint start;
+    int waited;
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 0) begin
+        say("begin waits in backoff behind a yield, threshold 0");
+        apb_write(REG_CTRL, 32'h10);
+        tx_begin(0, '0, 1'b1);
+        st(0, line_addr(1680), 15, random_data());
+        wait_stores();
+        tx_begin(1, '0, 1'b1);
+        st(1, line_addr(1681), 15, random_data());
+        push_event(EV_ABORT, 1, '0, 1'b0, 8'h61);
+        wait_state(1, T_RESTORE, 40);
+        wait_state(0, T_RESTORE, 200);
+        if (!single_req[1] || last_cause[0] != CAUSE_YIELD)
+          fail("begin_in_backoff: thread 1 did not raise its request and yield thread 0");
+      end else begin
+        say("begin waits in restore while the other thread raises its request, threshold 1");
+        apb_write(REG_CTRL, 32'h11);
+        while (retry_count[0] < 1) constrained_abort(0, 8'h62);
+        while (retry_count[1] < 1) constrained_abort(1, 8'h63);
+        tx_begin(1, '0, 1'b1);
+        tx_begin(0, '0, 1'b1);
+        push_event(EV_ABORT, 1, '0, 1'b0, 8'h64);
+        wait_state(1, T_RESTORE, 40);
+        push_event(EV_ABORT, 0, '0, 1'b0, 8'h65);
+        wait_state(0, T_RESTORE, 40);
+      end
+
+      // send thread 0's next transaction right behind its abort-taken event, then thread 1's
+      start = cycle;
+      push_event(EV_BEGIN, 0, '0, 1'b1);
+      st(0, line_addr(1682), 15, random_data());
+      st(0, line_addr(1683), 15, random_data());
+      tx_end(0);
+      push_event(EV_BEGIN, 1, '0, 1'b1);
+      st(1, line_addr(1684), 15, random_data());
+      tx_end(1);
+      waited = 0;
+      while (!single_req[1]) begin
+        step();
+        if (++waited > 200) fail("begin_in_backoff: thread 1 did not raise its single-thread request");
+      end
+      if (state[0] != T_RESTORE && state[0] != T_BACKOFF)
+        fail($sformatf("begin_in_backoff: thread 0 in %s with thread 1's request raised, expected restore or backoff",
+                       state_name(state[0])));
+
+      // wait for thread 1's commit, then for thread 0's retry
+      waited = 0;
+      while (commit_done_seen[1] < start) begin
+        step();
+        if (++waited > 2000)
+          fail($sformatf("begin_in_backoff: thread 1's next transaction did not commit in 2000 cycles, %0d events and %0d stores not taken",
+                         ev_q.size(), st_q.size()));
+      end
+      if (single_req[1]) fail("begin_in_backoff: thread 1's request still raised after its commit");
+      if (retry_cycle[0] >= start) fail("begin_in_backoff: thread 0 retried while thread 1's request was raised");
+      say("thread 1 committed and dropped its request");
+      waited = 0;
+      while (retry_cycle[0] < commit_done_seen[1]) begin
+        step();
+        if (++waited > 200) fail("begin_in_backoff: thread 0 did not retry after thread 1's commit");
+      end
+
+      // wait for thread 0's waiting transaction to commit
+      waited = 0;
+      while (commit_done_seen[0] < retry_cycle[0]) begin
+        step();
+        if (++waited > 2000) fail("begin_in_backoff: thread 0's transaction did not commit after its retry");
+      end
+      say("thread 0 retried and committed");
+    end
+    settle();
+  endtask
+
+  // A store sent after the begin of the thread's next transaction waits behind that begin while the thread is in
+  // verify or flush. A snoop of its line still aborts the thread, and the abort drops the begin and the store.
+  task automatic run_snoop_held_store();
+    logic [51:0] x;
+    logic [51:0] y;
+    longint when;
+    int reports;
+    int waited;
+    x = line_addr(1690);
+    y = line_addr(1691);
+
+    say("snoop of a store behind the next begin, thread in verify");
+    tx_begin(0);
+    st(0, x, 15, random_data());
+    wait_stores();
+    ack_auto = 1'b0;
+    tx_end(0);
+    wait_events();
+    wait_state(0, T_VERIFY);
+    waited = 0;
+    while (!list_done) begin
+      step();
+      if (++waited > 100) fail("snoop_held_store: the line list did not end");
+    end
+
+    // send the next begin and its store, which both wait
+    push_event(EV_BEGIN, 0);
+    while (ev_q.size() > 0) step();
+    reports = st_done_count[0];
+    st(0, y, 15, random_data());
+    while (st_q.size() > 0) step();
+    step(4);
+    if (state[0] != T_VERIFY) fail($sformatf("snoop_held_store: thread 0 in %s before the snoop, expected verify", state_name(state[0])));
+
+    // snoop the waiting store's line, then let the L2 acknowledge
+    when = cycle;
+    snoop(y, 2'b01);
+    ack_due.push_back(when + 5);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop of a store behind the next begin in verify");
+    ack_auto = 1'b1;
+    wait_restful(0);
+    wait_window(0);
+    while (commit_open) step();
+    step(4);
+    if (state[0] != T_IDLE || st_done_count[0] != reports)
+      fail($sformatf("snoop_held_store: after the abort in verify thread 0 is in %s with %0d store reports, expected idle and none",
+                     state_name(state[0]), st_done_count[0] - reports));
+    apb_expect(REG_STATUS, status_now(), "STATUS after the abort in verify");
+
+    say("snoop of a store behind the next begin, thread in flush behind the other thread's commit");
+    tx_begin(1);
+    st(1, line_addr(1692), 15, random_data());
+    wait_stores();
+    ack_auto = 1'b0;
+    tx_end(1);
+    wait_events();
+    wait_state(1, T_VERIFY);
+    tx_begin(0);
+    st(0, x, 15, random_data());
+    wait_stores();
+    tx_end(0);
+    wait_events();
+    push_event(EV_BEGIN, 0);
+    while (ev_q.size() > 0) step();
+    reports = st_done_count[0];
+    st(0, y, 15, random_data());
+    while (st_q.size() > 0) step();
+    step(4);
+    if (state[0] != T_FLUSH) fail($sformatf("snoop_held_store: thread 0 in %s before the snoop, expected flush", state_name(state[0])));
+
+    // snoop the waiting store's line, then finish thread 1's commit
+    when = cycle;
+    snoop(y, 2'b01);
+    step(3);
+    expect_abort_seen(0, when + 2, CAUSE_SNOOP, "snoop of a store behind the next begin in flush");
+    ack_due.push_back(cycle + 1);
+    ack_auto = 1'b1;
+    wait_state(1, T_IDLE);
+    wait_restful(0);
+    wait_window(0);
+    step(4);
+    if (state[0] != T_IDLE || st_done_count[0] != reports)
+      fail($sformatf("snoop_held_store: after the abort in flush thread 0 is in %s with %0d store reports, expected idle and none",
+                     state_name(state[0]), st_done_count[0] - reports));
+    apb_expect(REG_STATUS, status_now(), "STATUS after the abort in flush");
+    settle();
+  endtask
+
   // start-up and the end of a run
   // hold both resets over four pclk edges, so that flops without a reset of their own have settled
   task automatic startup();
@@ -5257,7 +5432,7 @@ module tcu_tb;
     if (!(run_name inside {"workload", "store_lookup", "merge", "conflicts", "snoop", "aborts", "commit", "retry", "snapshot", "parity",
                            "reset_clk", "reset_pclk", "stale_after_abort", "late_ack", "line_list", "lfsr_seed",
                            "sibling_commit", "store_after_end", "committed_lines", "nest_held_store",
-                           "cancel_in_line"}))
+                           "cancel_in_line", "snoop_held_store", "begin_in_backoff"}))
       fail($sformatf("unknown run %s", run_name));
     startup();
     started = 1'b1;
@@ -5301,6 +5476,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "snoop") begin
       run_snoop();
+      run_snoop_held_store();
       finish_run();
     end
   end
@@ -5332,6 +5508,7 @@ module tcu_tb;
     wait (started);
     if (run_name == "retry") begin
       run_retry();
+      run_begin_in_backoff();
       run_lfsr_seed();
       finish_run();
     end
@@ -5438,6 +5615,22 @@ module tcu_tb;
     wait (started);
     if (run_name == "cancel_in_line") begin
       run_cancel_in_line();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "snoop_held_store") begin
+      run_snoop_held_store();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "begin_in_backoff") begin
+      run_begin_in_backoff();
       finish_run();
     end
   end

@@ -122,6 +122,7 @@ module tcu_abort_ctl
   logic [1:0] timer_done;
   logic [1:0] wants_single;
   logic [1:0] begin_waiting;
+  logic [1:0] refuse;
   logic [1:0] raise_single;
   logic [1:0] retry_fire;
   logic [1:0] commit_empty;
@@ -152,7 +153,7 @@ module tcu_abort_ctl
           STATE_CAPTURE: take[thread] = !is_end;
           STATE_ACTIVE:  take[thread] = 1'b1;
           STATE_RESTORE: take[thread] = !is_begin;
-          STATE_BACKOFF: take[thread] = !is_begin;
+          STATE_BACKOFF: take[thread] = !is_begin | refuse[thread];
           default:       take[thread] = 1'b0;
         endcase
       end
@@ -187,9 +188,10 @@ module tcu_abort_ctl
                          : nest_abort[thread] ? CAUSE_NEST
                          : CAUSE_YIELD;
 
-    assign abort_now[thread] = abortable[thread] & (parity_any[thread] | snoop_hit[thread] | overflow[thread]
-                                                    | explicit_abort[thread] | nest_abort[thread]
-                                                    | yield_abort[thread]);
+    assign abort_now[thread] = (abortable[thread] & (parity_any[thread] | snoop_hit[thread] | overflow[thread]
+                                                     | explicit_abort[thread] | nest_abort[thread]
+                                                     | yield_abort[thread]))
+                               | refuse[thread];
 
     // Decide commits
     assign flush_ready[thread] = (current == STATE_FLUSH) & !store_busy[thread] & holds_lines[thread];
@@ -203,11 +205,14 @@ module tcu_abort_ctl
     // End the backoff
     assign timer_done[thread] = (current == STATE_BACKOFF) & (backoff_timer[thread] == 16'd0);
     assign wants_single[thread] = retry_count[thread] > retry_threshold;
-    // Retry without the request while an own begin waits at the head of the port, since the
-    // other thread's request can only fall through events that queue behind that begin.
+    assign retry_fire[thread] = timer_done[thread] & (!wants_single[thread] | raise_single[thread]);
+
+    // Refuse an own begin that would wait for the other thread's request, with an abort of cause
+    // yield and no restore. Held at the head of the port, it would stop the events that the other
+    // thread needs to commit and lower that request. Completion sends the begin again later.
     assign begin_waiting[thread] = event_live[thread] & is_begin;
-    assign retry_fire[thread] = timer_done[thread]
-                                & (!wants_single[thread] | raise_single[thread] | begin_waiting[thread]);
+    assign refuse[thread] = timer_done[thread] & wants_single[thread] & single_request[1 - thread]
+                            & begin_waiting[thread];
 
     // Build the backoff mask from count and limit
     logic [3:0]  limit;

@@ -406,8 +406,11 @@ verify      waits      waits         waits         abort, ``l2_commit_cancel``
 drain       waits      waits         waits         no abort
 wait_done   waits      waits         waits         no abort
 restore     waits      discarded     discarded     none
-backoff     waits      discarded     discarded     none
+backoff     waits (1)  discarded     discarded     none
 =========== ========== ============= ============= ============================
+
+(1) Refused with an abort of cause yield while the thread waits for the other
+thread's single-thread request (see Retry and single-thread mode).
 
 An end or abort event of a thread that has no open transaction is discarded,
 because completion may send one in the cycle in which the unit aborts. An event
@@ -427,6 +430,10 @@ An abort of thread ``t`` in cycle ``n``:
 - writes the diagnostic record of ``t``, then sends each pair of the save mask
   to ``rf_wr`` in ascending order, one pair a cycle at most.
 - opens the discard window of ``t``.
+
+A refused begin in backoff (see Retry and single-thread mode) has no transaction
+to end, so its abort only drops the stores, raises ``cmp_abort[t]`` and opens
+the discard window.
 
 The load-store unit and completion learn of the abort only from
 ``cmp_abort[t]``, so stores and events of the aborted transaction can still
@@ -467,8 +474,8 @@ Code  Cause    Raised by
 Diagnostic record
 ~~~~~~~~~~~~~~~~~
 
-The record has 32 doublewords and is written for every abort, before the
-restore. Doublewords 5 to 31 are written as zero.
+The record has 32 doublewords and is written for every abort that has a
+restore, before the restore. Doublewords 5 to 31 are written as zero.
 
 ===== =========================================================================
 DW    Contents
@@ -502,14 +509,16 @@ verify. Only one thread's request is raised at a time. A thread whose count is
 above the threshold waits in backoff while the other thread's request is
 raised. The request falls when the thread's next transaction commits or aborts.
 
-That wait ends early when a begin of the waiting thread reaches the head of the
-completion port. Such a begin holds the port, and the store port behind it,
-against every later event, so the other thread's transaction could never end
-and lower its request. The thread then pulses ``cmp_retry[t]`` and returns to
-idle at once without raising its own request, takes the begin, and runs its
-transaction beside the other thread's. Its count stays above the threshold,
-so it raises the request at a later retry if the transaction aborts again.
-Every other wait in restore or backoff ends after a bounded number of cycles.
+A begin of the waiting thread at the head of the completion port would hold
+the port, and the store port behind it, against the other thread's events, so
+that transaction could never end and lower its request. The unit therefore
+refuses such a begin. It takes the begin and aborts the thread with cause
+yield, without a restore or a diagnostic record and with the retry count
+unchanged, and the thread stays in backoff. The discard window drops the begin
+and the stores and events behind it, and completion sends the begin again after
+the abort-taken event, as after any abort. A begin that waits in restore, or in
+backoff before the delay has run out, is not refused, since that wait ends by
+itself.
 
 The retry count clears when a transaction of the thread commits, and stops at
 15.

@@ -258,6 +258,11 @@ module tcu_tb;
   longint commit_done_due [2] = '{-1, -1};
   longint retry_cycle [2] = '{-100, -100};
   longint backoff_start [2] = '{-1, -1};
+  longint backoff_done [2] = '{-1, -1};
+  longint refusal_due [2] = '{-1, -1};
+  longint refused_cycle [2] = '{-100, -100};
+  int begins_refused [2] = '{0, 0};
+  int rf_wr_count [2] = '{0, 0};
   longint rd_first [2] = '{-1, -1};
   longint rd_last [2] = '{-1, -1};
   logic [15:0] commits [2] = '{default: '0};
@@ -362,6 +367,13 @@ module tcu_tb;
 
   // store-ready holds, judged a few cycles later
   longint hold_cycles [$];
+
+  // snapshot engine, which times the record and restore of each abort
+  int engine_phase = 0;
+  int engine_thread = 0;
+  int engine_entry = 0;
+  logic [15:0] engine_left = '0;
+  longint engine_end [2] = '{-1, -1};
 
   // register model
   logic [7:0] ctrl = 8'h84;
@@ -486,6 +498,11 @@ module tcu_tb;
     return (ctrl[7:4] == 0) ? 1 : int'(ctrl[7:4]);
   endfunction
 
+  function automatic logic [15:0] backoff_mask(int t);
+    int bits = (retry_count[t] + 1 < backoff_limit()) ? retry_count[t] + 1 : backoff_limit();
+    return 16'((32'h1 << bits) - 1);
+  endfunction
+
   // commit windows, in which a verify or drain pass may hold the banks
   function automatic bit window_near(longint first, longint last);
     if (commit_reading && commit_req_cycle - 3 <= last) return 1'b1;
@@ -533,6 +550,9 @@ module tcu_tb;
       done_cycle[t] = -100;
       commit_done_due[t] = -1;
       backoff_start[t] = -1;
+      backoff_done[t] = -1;
+      refusal_due[t] = -1;
+      engine_end[t] = -1;
       rd_first[t] = -1;
       rd_last[t] = -1;
       event_abort_due[t] = 1'b0;
@@ -547,6 +567,7 @@ module tcu_tb;
       ld_q[t].delete();
     end
     for (int i = 0; i < LINES; i++) slot_owner[i] = -1;
+    engine_phase = 0;
     slot_doubt = 1'b0;
     alloc_pending.delete();
     stores.delete();
@@ -1164,6 +1185,11 @@ module tcu_tb;
     if (constrained[t]) begin
       state[t] = T_BACKOFF;
       backoff_start[t] = restore_end[t];
+
+      // The timer loads the LFSR of the last restore cycle and counts it down to zero.
+      backoff_done[t] = -1;
+      if (restore_end[t] >= 0 && lfsr_known)
+        backoff_done[t] = restore_end[t] + longint'(lfsr_after(restore_end[t] - 1 - up_cycle) & backoff_mask(t));
       if (retry_count[t] > int'(ctrl[3:0])) expect_abort(1 - t, CAUSE_YIELD, cycle, cycle + 100000, 1'b0);
     end else begin
       state[t] = T_IDLE;
@@ -1225,6 +1251,12 @@ module tcu_tb;
                      cause_name(cause), state_name(state[t])));
     if (cause_rank(cause) > best)
       fail($sformatf("thread %0d aborted with cause %s while a cause of higher priority met it", t, cause_name(cause)));
+    if (state[t] == T_BACKOFF) begin
+      if (refusal_due[t] != cycle)
+        fail($sformatf("cmp_abort of thread %0d in backoff, with no begin of its own at the head of the port to refuse", t));
+      observe_refusal(t);
+      return;
+    end
     say($sformatf("thread %0d aborted, cause %s, in %s", t, cause_name(cause), state_name(state[t])));
 
     // cancel of an open request, which the L2 answers with done after any late acknowledge
@@ -1288,6 +1320,37 @@ module tcu_tb;
       single_req[t] = 1'b0;
       single_fall[t] = cycle;
     end
+  endfunction
+
+  // A refused begin counts as an abort and opens both discard windows, but the thread stays in backoff with its
+  // retry count, record and snapshot as they were.
+  function automatic void observe_refusal(int t);
+    say($sformatf("thread %0d refused a begin in backoff, cause yield", t));
+    refusal_due[t] = -1;
+    refused_cycle[t] = cycle;
+    begins_refused[t]++;
+    aborts[t] = aborts[t] + 1;
+    abort_total++;
+    last_cause[t] = CAUSE_YIELD;
+    last_abort_state[t] = T_BACKOFF;
+    workload_abort(t, CAUSE_YIELD);
+    abort_cycle[t] = cycle;
+    if (single_req[t]) fail($sformatf("thread %0d refused a begin with its own request raised", t));
+    if (l2_commit_cancel && l2_commit_thread == t) fail($sformatf("l2_commit_cancel with the refusal of thread %0d", t));
+
+    // drop the stores held behind the refused begin
+    foreach (stores[i]) begin
+      if (stores[i].thread != t || !stores[i].held) continue;
+      stores[i].held = 1'b0;
+      stores[i].dropped = 1'b1;
+      stale_dropped[t]++;
+    end
+    foreach (expects[t][i])
+      if (expects[t][i].cause == CAUSE_YIELD && expects[t][i].first == cycle && expects[t][i].last == cycle) begin
+        expects[t].delete(i);
+        break;
+      end
+    open_discard(t);
   endfunction
 
   // a commit of thread t completes
@@ -1593,6 +1656,7 @@ module tcu_tb;
     // restore pairs in ascending order
     if (rf_wr_valid) begin
       t = rf_wr_thread;
+      rf_wr_count[t]++;
       if (state[t] != T_RESTORE || restore_left[t] == 0)
         fail($sformatf("rf_wr of thread %0d in state %s with nothing to restore", t, state_name(state[t])));
       if (capture_left[t] != 0 || cycle <= capture_end[t])
@@ -1603,6 +1667,9 @@ module tcu_tb;
         fail($sformatf("rf_wr pair %0d of thread %0d: data %h, expected %h", low, t, rf_wr_data, snapshot[t][low]));
       restore_left[t][low] = 1'b0;
       if (restore_left[t] == 0) begin
+        if (engine_end[t] != cycle)
+          fail($sformatf("restore of thread %0d ended in cycle %0d, the snapshot engine model ends it in cycle %0d", t, cycle,
+                         engine_end[t]));
         restore_end[t] = cycle;
         end_restore(t);
       end
@@ -1612,7 +1679,7 @@ module tcu_tb;
           && cycle > ((abort_cycle[i] > capture_end[i]) ? abort_cycle[i] : capture_end[i]) + 80)
         fail($sformatf("restore of thread %0d did not finish", i));
       if (state[i] == T_RESTORE && !restore_known[i] && cycle >= restore_limit[i]) begin
-        restore_end[i] = -1;
+        restore_end[i] = (engine_end[i] == cycle) ? cycle : -1;
         end_restore(i);
       end
     end
@@ -1717,19 +1784,68 @@ module tcu_tb;
       if (cmp_single_thread_req[i] != single_req[i])
         if (!(cmp_single_thread_req[i] && !single_req[i] && cycle <= single_fall[i] + 1))
           fail($sformatf("cmp_single_thread_req[%0d] is %b, expected %b", i, cmp_single_thread_req[i], single_req[i]));
+
+    for (int i = 0; i < 2; i++) predict_refusal(i);
+    step_engine();
+  endfunction
+
+  // Advance the snapshot engine by this cycle. It serves thread 0 first, writes the 16 record entries in cycles
+  // without a landing capture pair, waits for the thread's own capture and then reads one pair a cycle.
+  function automatic void step_engine();
+    bit pending;
+    case (engine_phase)
+      0: begin
+        if (state[0] == T_RESTORE || state[1] == T_RESTORE) begin
+          engine_phase = 1;
+          engine_thread = (state[0] == T_RESTORE) ? 0 : 1;
+          engine_entry = 0;
+        end
+      end
+      1: begin
+        if (!rf_cap_valid) begin
+          if (engine_entry == 15) engine_phase = 2;
+          engine_entry++;
+        end
+      end
+      2: begin
+        pending = capture_left[engine_thread] != 0 || (rf_cap_valid && rf_cap_thread == engine_thread);
+        if (!pending) begin
+          engine_phase = 3;
+          engine_left = save_mask[engine_thread];
+        end
+      end
+      default: begin
+        if (engine_left != 0) begin
+          engine_left[lowest_bit(engine_left)] = 1'b0;
+        end else begin
+          engine_phase = 0;
+          engine_end[engine_thread] = cycle + 1;
+          if (state[engine_thread] == T_RESTORE && !restore_known[engine_thread]) restore_limit[engine_thread] = cycle + 1;
+        end
+      end
+    endcase
+  endfunction
+
+  // A thread above the threshold whose backoff timer has run out refuses a begin of its own at the head of the
+  // event buffer while the other thread's request is raised, so that the begin does not hold the port.
+  function automatic void predict_refusal(int t);
+    if (state[t] != T_BACKOFF || backoff_done[t] < 0 || cycle < backoff_done[t]) return;
+    if (retry_count[t] <= int'(ctrl[3:0]) || !single_req[1 - t] || discard[t]) return;
+    if (ev_inside.size() == 0 || ev_inside[0].kind != EV_BEGIN || ev_inside[0].thread != t || ev_inside[0].stale) return;
+    void'(ev_inside.pop_front());
+    refusal_due[t] = cycle + 1;
+    expect_abort(t, CAUSE_YIELD, cycle + 1, cycle + 1, 1'b1);
   endfunction
 
   // end of a backoff
   function automatic void handle_retry(int t);
-    int bits;
     logic [15:0] mask;
     longint delay;
     bit match;
     int other = 1 - t;
     if (!(state[t] == T_BACKOFF || (state[t] == T_RESTORE && !restore_known[t] && constrained[t])))
       fail($sformatf("cmp_retry of thread %0d in state %s", t, state_name(state[t])));
-    bits = (retry_count[t] + 1 < backoff_limit()) ? retry_count[t] + 1 : backoff_limit();
-    mask = 16'((32'h1 << bits) - 1);
+    mask = backoff_mask(t);
     // a thread above the threshold waits out the other thread's request, so its backoff has no bound then
     if (state[t] == T_BACKOFF && backoff_start[t] >= 0 && single_high[other] < backoff_start[t]) begin
       delay = cycle - backoff_start[t];
@@ -1743,6 +1859,8 @@ module tcu_tb;
             if (delay == 1 + longint'(lfsr_after(k - up_cycle) & mask) + o) match = 1'b1;
         if (!match) fail($sformatf("backoff of thread %0d (%0d cycles) does not follow the LFSR", t, delay));
       end
+      if (backoff_done[t] >= 0 && cycle != backoff_done[t] + 1)
+        fail($sformatf("thread %0d retried in cycle %0d, its backoff timer ran out in cycle %0d", t, cycle, backoff_done[t]));
     end
     if (retry_count[t] > int'(ctrl[3:0])) begin
       if (single_req[other]) fail($sformatf("thread %0d retried above the threshold while thread %0d holds its request", t, other));
@@ -5371,9 +5489,36 @@ module tcu_tb;
   // A begin of thread 0 waits in restore and backoff while thread 1 holds its single-thread request, with stores and
   // its end behind it. That request falls only when thread 1's next transaction ends, so the begin of that
   // transaction must get past them. The second case raises the request while thread 0 is still in restore.
+  // thread 0's transaction that waits behind its abort, sent again by completion after each refusal
+  task automatic send_waiting_transaction();
+    push_event(EV_BEGIN, 0, '0, 1'b1);
+    st(0, line_addr(1682), 15, random_data());
+    st(0, line_addr(1683), 15, random_data());
+    tx_end(0);
+  endtask
+
+  // Step once, and send thread 0's transaction again once the abort-taken event of a refusal and the rest of the
+  // refused transaction have gone out. An end waits for the thread's queued stores, so new stores must not go
+  // ahead of an old end.
+  int resent = 0;
+
+  task automatic step_resending();
+    bit queued = 1'b0;
+    step();
+    foreach (ev_q[i]) if (ev_q[i].thread == 0) queued = 1'b1;
+    if (begins_refused[0] > resent && !discard[0] && !queued) begin
+      resent = begins_refused[0];
+      say("completion sends thread 0's transaction again");
+      send_waiting_transaction();
+    end
+  endtask
+
   task automatic run_begin_in_backoff();
     longint start;
     int waited;
+    int refused_before;
+    int restored;
+    int reported;
     for (int variant = 0; variant < 2; variant++) begin
       if (variant == 0) begin
         say("begin waits in backoff behind a yield, threshold 0");
@@ -5389,12 +5534,14 @@ module tcu_tb;
         if (!single_req[1] || last_cause[0] != CAUSE_YIELD)
           fail("begin_in_backoff: thread 1 did not raise its request and yield thread 0");
       end else begin
+        // Thread 0 saves two pairs here, so a restore at the refusal would show on the register file port.
         say("begin waits in restore while the other thread raises its request, threshold 1");
         apb_write(REG_CTRL, 32'h11);
         while (retry_count[0] < 1) constrained_abort(0, 8'h62);
         while (retry_count[1] < 1) constrained_abort(1, 8'h63);
         tx_begin(1, '0, 1'b1);
-        tx_begin(0, '0, 1'b1);
+        tx_begin(0, 16'h0003, 1'b1);
+        wait_capture(0);
         push_event(EV_ABORT, 1, '0, 1'b0, 8'h64);
         wait_state(1, T_RESTORE, 40);
         push_event(EV_ABORT, 0, '0, 1'b0, 8'h65);
@@ -5403,26 +5550,38 @@ module tcu_tb;
 
       // send thread 0's next transaction right behind its abort-taken event, then thread 1's
       start = cycle;
-      push_event(EV_BEGIN, 0, '0, 1'b1);
-      st(0, line_addr(1682), 15, random_data());
-      st(0, line_addr(1683), 15, random_data());
-      tx_end(0);
+      refused_before = begins_refused[0];
+      resent = begins_refused[0];
+      send_waiting_transaction();
       push_event(EV_BEGIN, 1, '0, 1'b1);
       st(1, line_addr(1684), 15, random_data());
       tx_end(1);
       waited = 0;
       while (!single_req[1]) begin
-        step();
+        step_resending();
         if (++waited > 200) fail("begin_in_backoff: thread 1 did not raise its single-thread request");
       end
       if (state[0] != T_RESTORE && state[0] != T_BACKOFF)
         fail($sformatf("begin_in_backoff: thread 0 in %s with thread 1's request raised, expected restore or backoff",
                        state_name(state[0])));
 
+      // the begin at the head is refused, and thread 0 stays in backoff
+      waited = 0;
+      while (begins_refused[0] == refused_before) begin
+        step_resending();
+        if (++waited > 400) fail("begin_in_backoff: thread 0's begin was not refused while thread 1's request was raised");
+      end
+      if (last_cause[0] != CAUSE_YIELD || abort_cycle[0] != refused_cycle[0] || state[0] != T_BACKOFF)
+        fail($sformatf("begin_in_backoff: refusal in cycle %0d left thread 0 in %s with last cause %s", refused_cycle[0],
+                       state_name(state[0]), cause_name(last_cause[0])));
+      say($sformatf("thread 0's begin refused in cycle %0d with cause yield, thread 0 stays in backoff", refused_cycle[0]));
+      restored = rf_wr_count[0];
+      reported = st_done_count[0];
+
       // wait for thread 1's commit, then for thread 0's retry
       waited = 0;
       while (commit_done_seen[1] < start) begin
-        step();
+        step_resending();
         if (++waited > 2000)
           fail($sformatf("begin_in_backoff: thread 1's next transaction did not commit in 2000 cycles, %0d events and %0d stores not taken",
                          ev_q.size(), st_q.size()));
@@ -5432,17 +5591,28 @@ module tcu_tb;
       say("thread 1 committed and dropped its request");
       waited = 0;
       while (retry_cycle[0] < commit_done_seen[1]) begin
-        step();
+        step_resending();
         if (++waited > 200) fail("begin_in_backoff: thread 0 did not retry after thread 1's commit");
       end
+      if (rf_wr_count[0] != restored)
+        fail($sformatf("begin_in_backoff: %0d restore pairs of thread 0 between the refusal and the retry",
+                       rf_wr_count[0] - restored));
+      if (st_done_count[0] != reported)
+        fail("begin_in_backoff: a store held behind the refused begin was reported");
+      say($sformatf("thread 0 retried after %0d refusals", begins_refused[0] - refused_before));
 
       // wait for thread 0's waiting transaction to commit
       waited = 0;
       while (commit_done_seen[0] < retry_cycle[0]) begin
-        step();
+        step_resending();
         if (++waited > 2000) fail("begin_in_backoff: thread 0's transaction did not commit after its retry");
       end
       say("thread 0 retried and committed");
+
+      // the refusals left the record of the last abort and counted on ABORTS0
+      settle();
+      check_record(0, 10);
+      check_counters();
     end
     settle();
   endtask

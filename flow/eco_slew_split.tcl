@@ -270,7 +270,9 @@ proc split_slew_nets {threshold cell prefix} {
 # new buffer and -110.3 ps of setup (run eco-route-16). Each net of a split
 # gets back the guides of the net before the split, which reach every one of
 # its pins but the buffer's, and the gcells from the buffer to the point of
-# the old wire where it was put, on M1 to M4.
+# the old wire where it was put, on M1 to M7. On M1 to M4 alone, that box did
+# not meet the old guides where the wire ran on M5 or above, and the detailed
+# router stopped with DRT-0218 (run eco-route-18).
 proc restore_split_guides {} {
     set block [ord::get_db_block]
     set tech [[$block getDb] getTech]
@@ -302,7 +304,7 @@ proc restore_split_guides {} {
             set y1 [expr {(min([$box yMin], $y) / $gcell - 1) * $gcell}]
             set x2 [expr {(max([$box xMax], $x) / $gcell + 2) * $gcell}]
             set y2 [expr {(max([$box yMax], $y) / $gcell + 2) * $gcell}]
-            foreach level {1 2 3 4} {
+            foreach level {1 2 3 4 5 6 7} {
                 set layer [$tech findLayer M$level]
                 odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
             }

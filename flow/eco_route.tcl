@@ -144,6 +144,43 @@ dict for {name place} $places {
 }
 puts "eco_route: $changed_cells cells added, removed, moved or resized, [dict size $changed] nets changed"
 
+# Route again the nets of the detailed route's last violations
+# Route-14 left 3 M4 spacings to the notch's obstruction, at the landings of
+# V3 vias on the last free M3 track before the notch's west edge, and the
+# mending stage's route of the whole database stopped with DRT-1231 on a pin
+# far from them. Their two nets are routed again here with the changed ones,
+# against the held wires.
+set file [open $reports/route_mend_drc.txt]
+if {![regexp -line {^drc (\d+)$} [read $file] -> mend_drc]} {
+    utl::error FLW 73 "$reports/route_mend_drc.txt gives no violation count"
+}
+close $file
+if {$mend_drc > 0} {
+    foreach marker [violation_report $reports/route_mend_violations.rpt $mend_drc] {
+        foreach name [lindex $marker 0] {
+            set net [find_net $block $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+                puts "eco_route: [$net getName] routed again for a violation of the detailed route on [lindex $marker 1]"
+            }
+        }
+    }
+}
+
+# Route again the nets of pins without an access point in an earlier attempt
+if {[file exists $build/8_eco_route_access.txt]} {
+    set file [open $build/8_eco_route_access.txt]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 74 "pin $pin of DRT-1231 has no net"
+        }
+        dict set changed [[$iterm getNet] getName] 1
+        puts "eco_route: [[$iterm getNet] getName] routed again, since $pin had no access point"
+    }
+    close $file
+}
+
 # Destroy the changed wires and route those nets globally
 foreach name [dict keys $changed] {
     set net [$block findNet $name]

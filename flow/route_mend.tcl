@@ -30,35 +30,17 @@ close $file
 # and not closed: an obstruction over the box of each (0.05 um around it) on
 # route-11 took its 52 violations to 186 in one round (route-11a), and at the
 # notch's west edge it moved the jog of a wire to the next place (route-10e).
-#
-# Route-14 ended with 3 M4 spacings 43 nm from the notch's west edge: the M4
-# landing of a V3 via on the last free M3 track before the edge, which the
-# floorplan leaves open beside the obstructed one. Such a marker closes that
-# M3 track along the whole edge, so that the vias move one track further in.
 # Places named by a router's report: layer and box of each obstruction
 proc close_places {markers} {
     set places {}
     set supply 0
-    set block [ord::get_db_block]
-    set half [expr {[[$block getDieArea] xMax] / 2}]
     foreach marker $markers {
         lassign $marker names layer x1 y1 x2 y2
         if {![regexp {^M\d$} $layer]} {
             continue
         }
         set tech_layer [[ord::get_db_tech] findLayer $layer]
-        if {$layer eq "M4" && [ord::microns_to_dbu $x2] == $half && [ord::microns_to_dbu $y1] >= $half} {
-            incr supply
-            set m3 [[ord::get_db_tech] findLayer M3]
-            set free [lmap x [[$block findTrackGrid $m3] getGridX] {expr {$x < $half - [$m3 getWidth] ? $x : [continue]}}]
-            set track [lindex [lsort -integer $free] end-1]
-            set edge [ord::dbu_to_microns [expr {$track - [$m3 getWidth] / 2}]]
-            set top [ord::dbu_to_microns [[$block getDieArea] yMax]]
-            set place [list M3 [list $edge [ord::dbu_to_microns $half] [ord::dbu_to_microns $half] $top]]
-            if {[lsearch -exact $places $place] < 0} {
-                lappend places $place
-            }
-        } elseif {[lsearch $names VDD] >= 0 || [lsearch $names VSS] >= 0} {
+        if {[lsearch $names VDD] >= 0 || [lsearch $names VSS] >= 0} {
             incr supply
             if {[$tech_layer getDirection] eq "VERTICAL"} {
                 set box [list [expr {$x1 - 0.04}] [expr {$y1 - 0.05}] [expr {$x2 + 0.04}] [expr {$y2 + 0.05}]]
@@ -99,7 +81,7 @@ set round_violations {}
 for {set round 1} {$round <= 3 && $best > 0} {incr round} {
     lassign [close_places [violation_report $report [expr {$round == 1 ? $route_drc : $violations}]]] \
         closed supply
-    puts "route_mend: round $round, $supply places beside supply via stacks or the notch's west edge closed"
+    puts "route_mend: round $round, $supply places beside supply via stacks closed"
     if {$supply == 0} {
         # Nothing new to close: more iterations alone did not move route-10's
         # nine violations (route-10c).

@@ -68,9 +68,19 @@ $(PNR)/7_eco.odb: $(BUILD)/stamps/eco.sha
 	    --log $(LOGS)/7_gds.log
 
 # Rounds 2 and 3 of its detailed route run each in a session of their own
-# when the round before leaves violations (flow/eco_route_rounds.tcl)
+# when the round before leaves violations (flow/eco_route_rounds.tcl). Its
+# first round can stop with DRT-1231 on a pin that the held wires leave without
+# an access point (run eco-route-18, tag_written[391]/SE); the stage then starts
+# again with the nets of such pins among the changed ones, up to four times.
 $(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
-	$(OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl
+	rm -f $(PNR)/8_eco_route_access.txt
+	for attempt in 1 2 3 4; do \
+	    $(OPENROAD) -log $(LOGS)/8_eco_route.log flow/eco_route.tcl && break; \
+	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/8_eco_route.log > $(PNR)/8_eco_route_pins.txt; \
+	    test -s $(PNR)/8_eco_route_pins.txt -a $$attempt -lt 4 || exit 1; \
+	    cat $(PNR)/8_eco_route_pins.txt >> $(PNR)/8_eco_route_access.txt; \
+	    echo "eco_route: attempt $$attempt stopped with DRT-1231 on $$(cat $(PNR)/8_eco_route_pins.txt), started again"; \
+	done
 	for round in 2 3; do \
 	    if grep -qx "set next $$round" $(PNR)/8_eco_route_state.tcl; then \
 	        ROUND=$$round $(OPENROAD) -log $(LOGS)/8_eco_route_$$round.log flow/eco_route_round.tcl || exit 1; \

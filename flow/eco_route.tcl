@@ -171,7 +171,10 @@ if {$mend_drc > 0} {
 if {[file exists $build/8_eco_route_access.txt]} {
     set file [open $build/8_eco_route_access.txt]
     foreach pin [split [string trim [read $file]] "\n"] {
-        set iterm [$block findITerm [string map {\\ ""} $pin]]
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ ""} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             utl::error FLW 74 "pin $pin of DRT-1231 has no net"
         }

@@ -155,8 +155,14 @@ if {![regexp -line {^drc (\d+)$} [read $file] -> mend_drc]} {
     utl::error FLW 73 "$reports/route_mend_drc.txt gives no violation count"
 }
 close $file
+set notch_edge 0
 if {$mend_drc > 0} {
     foreach marker [violation_report $reports/route_mend_violations.rpt $mend_drc] {
+        lassign $marker - layer x1 y1 x2 y2
+        set half [expr {[[$block getDieArea] xMax] / 2}]
+        if {$layer eq "M4" && [ord::microns_to_dbu $x2] == $half && [ord::microns_to_dbu $y1] >= $half} {
+            incr notch_edge
+        }
         foreach name [lindex $marker 0] {
             set net [find_net $block $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -165,6 +171,23 @@ if {$mend_drc > 0} {
             }
         }
     }
+}
+
+# Close the last free M3 track before the notch's west edge while routing
+# Routed again against the held wires in round 1 of eco-route-18, both nets
+# put V3 vias on that track again, at other places along the edge, with the
+# same spacing of their M4 landings to the notch's obstruction. No held wire
+# uses the track there. The obstruction is removed by the wire check
+# (flow/eco_route_check.tcl), so that the views keep the floorplan's.
+if {$notch_edge > 0} {
+    set m3 [[ord::get_db_tech] findLayer M3]
+    set free [lsort -integer [lmap x [[$block findTrackGrid $m3] getGridX] \
+        {expr {$x < $half - [$m3 getWidth] ? $x : [continue]}}]]
+    set track [lindex $free end-1]
+    set die [$block getDieArea]
+    odb::dbObstruction_create $block $m3 [expr {$track - [$m3 getWidth] / 2}] $half $half [$die yMax]
+    puts "eco_route: M3 track at [ord::dbu_to_microns $track] um closed along the notch's west edge\
+        for $notch_edge violations of the detailed route there"
 }
 
 # Route again the nets of pins without an access point in an earlier attempt

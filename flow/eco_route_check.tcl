@@ -16,6 +16,24 @@ set block [ord::get_db_block]
 set original [odb::dbDatabase_create]
 odb::read_db $original $build/7_eco.odb
 set original_block [[$original getChip] getBlock]
+
+# Remove the obstructions that the stage added for its route
+# Each obstruction that 7_eco.odb does not have goes, so that the views keep
+# the floorplan's (the M3 track at the notch's west edge, flow/eco_route.tcl).
+set before_obstructions {}
+foreach obstruction [$original_block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend before_obstructions [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $before_obstructions $key] < 0} {
+        odb::dbObstruction_destroy $obstruction
+        puts "eco_route: routing obstruction $key removed"
+    }
+}
+
 set changed [dict create]
 set file [open $build/8_eco_route_nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {

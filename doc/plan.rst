@@ -852,32 +852,32 @@ been made and its record is in ``runs/``.
      - Filled by
    * - Standard-cell area after synthesis
      - 6,300 um2
-     - 5,332 um2 (7,230 um2 with the macros)
-     - synth-2
+     - 5,631 um2 (7,529 um2 with the macros)
+     - synth-5
    * - Side ``S`` of the outline
      - 147.96 um
-     - 140.40 um
-     - place-3
+     - 140.40 um, kept from the RTL freeze
+     - place-11
    * - Placed cells
      - 50,000
-     - 41,896 standard cells, before the clock tree
-     - place-3
+     - 47,026 standard cells, before the clock tree
+     - place-11
    * - ``LINES``
      - 32
      - 32
-     - synth-2 and place-3
+     - synth-5 and place-11
    * - Utilization of the core L after placement
      - 52%
-     - 51.7% at floorplan, 57.3% after placement
-     - place-3
+     - 53.1% at floorplan, 60.1% after placement
+     - place-11
    * - Flops in the longest ``clk`` chain
      - 1,000
-     - not yet run
-     - First scan stitch
+     - 882
+     - place-11
    * - Hold buffers after the clock tree
      - far below 5,900
-     - not yet run
-     - First clock tree
+     - 6,072
+     - cts-15
    * - Drain bytes a cycle
      - 32
      - 32

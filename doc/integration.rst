@@ -8,19 +8,18 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The block is signed off: the committed views in handoff/ come from the
-routed ECO's database of run eco-route-17 (the chain route-13, eco-14,
-eco-route-17 on the placement and clock tree of runs place-8 and cts-11,
-flow at commit eeeedef), judged by the sign-off run signoff-12, which
-printed SIGNOFF PASS; figures marked *signoff-12* come from that run. The
-database before it, eco-route-12 (*signoff-11*), differs only by the two
-slew buffers and the 46 nets that the routed ECO routed again; figures
-marked *signoff-11* have not been measured again on eco-route-17 unless a
-*signoff-12* figure stands beside them. The figures marked *signoff-9*,
-*signoff-8* or earlier come from earlier databases of the flow (eco-route-5,
-eco-12 and before). Figures marked with another run name come from that
-run of the flow. Every figure that rests on the typical-only SRAM model is
-an estimate and says so.
+The committed views in handoff/ come from the routed ECO's database of run
+eco-route-18 (the chain synth-5, place-11, cts-15, grt-20, route-14, eco-15
+and eco-route-18, built from the RTL and flow of commit c89bc05), judged by
+the sign-off run signoff-13. The block is not signed off: signoff-13 left
+three router markers, one of them a short that LVS also finds, in the crowded
+region west of the notch's inner corner (README). Figures marked
+*signoff-13* come from that run. Figures marked *signoff-12* or earlier come
+from the databases of release 1.0 and before, built from the RTL before its
+last change, and have not been measured again on eco-route-18 unless a
+*signoff-13* figure stands beside them. Figures marked with another run name come from that run of the flow.
+Every figure that rests on the typical-only SRAM model is an estimate and
+says so.
 
 Views
 -----
@@ -356,9 +355,8 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-route-17 database every model passes, over 1,514 ports in
-``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-12),
-as on eco-12, eco-route-5 and eco-route-12. The table gives the figures of eco-10 and has
+On the eco-route-18 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-13). The table gives the figures of eco-10 and has
 not been redone since.
 
 .. list-table::
@@ -430,9 +428,9 @@ stage.
      - 65 ps lost at most
      - 2.5 ps gained
 
-The setup slack at SS of mode ``func`` is +11.7 ps after the ECOs, and hold
-is met with +18.5 ps at SS, +11.5 ps at TT and +3.9 ps at FF (*signoff-12*,
-on eco-route-17). Hold has little margin, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +25.5 ps after the ECOs, and hold
+is met with +18.9 ps at SS, +11.7 ps at TT and +5.5 ps at FF (*signoff-13*,
+on eco-route-18). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

@@ -1109,3 +1109,93 @@ that decided something.
      - 0
      - 7,144
      - signoff.rst
+   * - synth-5
+     - d3c2791, mended RTL
+     - synthesis: 40,990 cells, 7,437.9 um2 with the macros
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,438
+     - mend.rst
+   * - place-11
+     - 6a079ff (flow), d3c2791 (RTL), main build, ten threads
+     - placement in the RTL freeze's outline: 46,987 instances, 60.1% of the core L
+     - +93.1
+     - 0
+     - 
+     - 
+     - 
+     - 8,522
+     - mend.rst
+   * - cts-15
+     - same build
+     - clock tree: 6,072 hold buffers, insertion 421.6 ps, skew 119.9 ps
+     - +17.2
+     - 0
+     - +16.0
+     - 
+     - 
+     - 
+     - mend.rst
+   * - grt-20
+     - same build
+     - global route
+     - -1.8
+     - -1.8
+     - -14.7
+     - 0
+     - 
+     - 
+     - mend.rst
+   * - route-14
+     - ccc8279, same build, twelve threads
+     - detailed route: 3 M4 spacings to the notch's obstruction after 30 iterations (35 min); mending stage closed nothing
+     - +15.6
+     - 0
+     - -15.5
+     - 
+     - 3
+     - 
+     - mend.rst
+   * - eco-15
+     - same build
+     - 149 threshold voltage swaps
+     - +15.6
+     - 0
+     - +0.4
+     - 
+     - 3
+     - 
+     - mend.rst
+   * - eco-route-18
+     - 2e54609, same build, twelve threads
+     - routed ECO: 4 slew buffers, 132 nets routed again in 3 rounds (6, 5, 1 violations); sign-off's router check reads 3
+     - +13.6
+     - 0
+     - +5.1
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - signoff-13
+     - c89bc05, database of eco-route-18
+     - sign-off, both modes, three corners: SIGNOFF FAIL, 27 passed, failed lvs (1 short), open routing (3 markers)
+     - +25.5 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 3
+     - 7,472
+     - mend.rst
+   * - signoff-14
+     - c89bc05 with the pending rows of routing and LVS, same database
+     - sign-off without ``--record``: SIGNOFF OPEN, 28 passed, open routing and lvs
+     - +25.5 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 3
+     - 7,472
+     - mend.rst

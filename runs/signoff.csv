@@ -1,16 +1,16 @@
 name,figure,value
 tcu,bench_drain_bytes_per_cycle,32
 tcu,bench_load_latency_cycles,5
-tcu,cell_area_um2,7144.2
+tcu,cell_area_um2,7472.45
 tcu,core_area_um2,19110.3
 tcu,die_area_um2,19712.2
 tcu,excepted_endpoints,456
 tcu,exceptions,14
-tcu,hold_slack_ns,0.003858
+tcu,hold_slack_ns,0.005476
 tcu,max_delays_ns,11.25
 tcu,period_ns,1.25
-tcu,power_mw,69.2981
-tcu,setup_slack_ns,0.01169
-tcu,synth_cells,39630
-tcu,timed_endpoints,30613
-tcu,wire_length_um,527235
+tcu,power_mw,69.4987
+tcu,setup_slack_ns,0.025478
+tcu,synth_cells,40990
+tcu,timed_endpoints,31967
+tcu,wire_length_um,559219

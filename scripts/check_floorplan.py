@@ -53,10 +53,12 @@ floorplan = read(args.floorplan)
 block = floorplan.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 core_area = polygon_area(block.getCoreAreaPolygon().getPoints()) / dbu ** 2
+# Count cells and macros as the floorplan sizes the L, without the tap cells
+# that it adds after sizing
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-           for inst in block.getInsts()) / dbu ** 2
+           for inst in block.getInsts() if not inst.getMaster().getName().startswith("TAPCELL")) / dbu ** 2
 utilization = 100 * used / core_area
-print(f"check_floorplan: {used:.1f} um2 of cells, taps and macros in a core L of {core_area:.1f} um2, "
+print(f"check_floorplan: {used:.1f} um2 of cells and macros in a core L of {core_area:.1f} um2, "
       f"{utilization:.1f}%")
 if abs(utilization - 52) > 1.5:
     fail(f"utilization of the L is {utilization:.1f}%, not 52%")

@@ -88,7 +88,10 @@ The mended RTL synthesizes to 40,990 cells and 7,437.9 um2 (synth-5), against
 utilization the floorplan script would have drawn a 142.56 um bounding box
 (20,323 um2), beyond the die area limit of 19,713 um2, so the floorplan now
 keeps the RTL freeze's 140.40 um outline and takes 53.1% utilization of the
-core L at floorplan (commit 6a079ff).
+core L at floorplan (commit 6a079ff), 53.7% with the tap cells. The floorplan
+check of CI counted the tap cells and failed on 4262049 (53.7% against 52 +/-
+1.5); it now counts cells and macros as the floorplan sizes the L, with the
+same bound (commit 5668967).
 
 Layout of the mended RTL
 ------------------------

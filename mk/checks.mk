@@ -8,11 +8,11 @@ CHECK_TIMEOUT ?= 3600
 CHECK_OPENROAD_PYTHON := $(CHECK_ENV) timeout $(CHECK_TIMEOUT) openroad -python -exit -threads 4
 
 # Inputs, which can be set on the command line
-RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/8_eco_route.v)
-SCAN_NETLIST ?= $(CHECK_TCU)/8_eco_route.v
+RESET_DESIGNS ?= rtl/files.f $(wildcard $(CHECK_TCU)/1_synth.v $(CHECK_TCU)/9_route_fix.v)
+SCAN_NETLIST ?= $(CHECK_TCU)/9_route_fix.v
 SCAN_CHAINS ?= $(CHECK_TCU)/reports/scan_chains.txt
 VT_DATABASE ?= $(lastword $(wildcard $(CHECK_TCU)/4_place.odb $(CHECK_TCU)/5_cts.odb \
-	$(CHECK_TCU)/6_2_route.odb $(CHECK_TCU)/7_eco.odb $(CHECK_TCU)/8_eco_route.odb))
+	$(CHECK_TCU)/6_2_route.odb $(CHECK_TCU)/7_eco.odb $(CHECK_TCU)/8_eco_route.odb $(CHECK_TCU)/9_route_fix.odb))
 CTS_DATABASE ?= $(CHECK_TCU)/5_cts.odb
 ROUTED_DATABASE ?= $(CHECK_TCU)/6_2_route.odb
 TIMING_SETUP ?= flow/timing.tcl
@@ -175,3 +175,15 @@ checks-bad-eco-route:
 	    $(CHECK_ENV) openroad -exit -no_init $(CHECK_CASES)/eco_route_moved_wire.tcl > $(CHECKS)/bad/eco_route_moved_wire.log 2>&1
 	$(call check_fails,eco_route_moved_wire,DB=$(CHECKS)/bad/eco_route_moved_wire.odb THREADS=2 $(CHECK_ENV) \
 	    openroad -exit -no_init flow/eco_route_check.tcl,FAIL 1 nets outside the changed set)
+
+# Show that the route fix's wire check fails when a held wire moves
+# It needs the route fix's databases, so it is not part of checks-bad.
+.PHONY: checks-bad-route-fix
+checks-bad-route-fix:
+	@mkdir -p $(CHECKS)/bad
+	cat $(CHECK_TCU)/9_route_fix_nets.txt $(CHECK_TCU)/9_route_fix_released_*.txt $(CHECK_TCU)/9_route_fix_free_*.txt \
+	    > $(CHECKS)/bad/route_fix_free.txt
+	DB=$(CHECK_TCU)/9_route_fix.odb NETS=$(CHECKS)/bad/route_fix_free.txt OUT=$(CHECKS)/bad/route_fix_moved_wire.odb \
+	    $(CHECK_ENV) openroad -exit -no_init $(CHECK_CASES)/eco_route_moved_wire.tcl > $(CHECKS)/bad/route_fix_moved_wire.log 2>&1
+	$(call check_fails,route_fix_moved_wire,DB=$(CHECKS)/bad/route_fix_moved_wire.odb STEP=finish PASS=0 THREADS=2 \
+	    $(CHECK_ENV) openroad -exit -no_init flow/route_fix.tcl,FAIL 1 held nets have another wire)

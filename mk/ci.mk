@@ -34,8 +34,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Rebuild every level to GDS, through the ECO and the hand-off views, then run the whole sign-off and the own checks
+# Rebuild every level to GDS, through the ECO, the route fix and the hand-off views, then run the whole sign-off and the own checks
 .PHONY: signoff
-signoff: eco-route handoff-views
+signoff: route-fix handoff-views
 	signoff run signoff/tcu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks

@@ -1,8 +1,8 @@
 # Hand-off views for chip integration
 
 # The views are written from the database that sign-off judges, the last ECO
-# stage unless FINAL names another. It must be built first (make eco-route).
-FINAL ?= 8_eco_route
+# stage unless FINAL names another. It must be built first (make route-fix).
+FINAL ?= 9_route_fix
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CASES := tests/cases/handoff

@@ -14,7 +14,10 @@ ROUTE_SDC := flow/timing.tcl $(SDC) $(wildcard constraints/*.sdc)
 #   6_final.gds        streamed with the kit's cell layouts
 #   7_eco.odb          threshold voltage ECO on the routed database, with 7_eco.gds
 #   8_eco_route.odb    routed ECO with slew and hold buffers that reroutes only
-#                      the nets it changed; the database that sign-off judges
+#                      the nets it changed
+#   9_route_fix.odb    the routed ECO's last violations routed again, found by
+#                      the router's check of the whole database; the database
+#                      that sign-off judges
 $(eval $(call stamp,scan_stitch,scripts/scan_stitch.py $(PNR)/4_place.odb))
 $(eval $(call stamp,cts,flow/cts.tcl $(ROUTE_SDC) $(PNR)/4_scan_stitch.odb,$(SDC)))
 $(eval $(call stamp,grt,flow/global_route.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/5_cts.odb,$(SDC)))
@@ -23,6 +26,7 @@ $(eval $(call stamp,mend,flow/route_mend.tcl flow/route_violations.tcl $(PNR)/6_
 $(eval $(call stamp,finish,flow/finish.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/6_2_mend.odb,$(SDC)))
 $(eval $(call stamp,gds,scripts/gds.py $(PNR)/6_final.def $(BUILD)/tech/tech.json,$(FLOW_HOME)))
 $(eval $(call stamp,eco,flow/eco.tcl scripts/eco_apply.py flow/eco_report.tcl $(ROUTE_SDC) $(PNR)/6_final.odb,$(SDC)))
+$(eval $(call stamp,route_fix,flow/route_fix.tcl flow/eco_route_wires.tcl flow/route_violations.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/8_eco_route.odb $(PNR)/8_eco_route_nets.txt,$(SDC)))
 $(eval $(call stamp,eco_route,flow/eco_route.tcl flow/eco_route_round.tcl flow/eco_route_rounds.tcl flow/eco_slew_split.tcl flow/eco_route_wires.tcl flow/route_violations.tcl flow/eco_route_check.tcl flow/final_report.tcl $(ROUTE_SDC) $(PNR)/7_eco.odb,$(SDC)))
 
 # Each stamp needs its inputs built first
@@ -35,6 +39,7 @@ $(BUILD)/stamps/finish.sha: $(PNR)/6_2_mend.odb
 $(BUILD)/stamps/gds.sha: $(PNR)/6_final.def $(BUILD)/tech/tech.json
 $(BUILD)/stamps/eco.sha: $(PNR)/6_final.odb
 $(BUILD)/stamps/eco_route.sha: $(PNR)/7_eco.odb
+$(BUILD)/stamps/route_fix.sha: $(PNR)/8_eco_route.odb
 
 $(PNR)/4_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -91,7 +96,26 @@ $(PNR)/8_eco_route.odb: $(BUILD)/stamps/eco_route.sha
 	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/8_eco_route.def \
 	    --out $(PNR)/8_eco_route.gds --log $(LOGS)/8_gds.log
 
-.PHONY: scan-stitch cts grt drt mend route gds eco eco-route layout
+# Route fix: passes of release and route until one has nothing to
+# release (at most four), and the finish, each step in a session of its own
+# (flow/route_fix.tcl)
+ROUTE_FIX = STEP=$(1) PASS=$(2) $(OPENROAD) -log $(LOGS)/9_route_fix_$(1)_$(2).log flow/route_fix.tcl
+$(PNR)/9_route_fix.odb: $(BUILD)/stamps/route_fix.sha
+	rm -f $(PNR)/9_*_route_fix*.odb $(PNR)/9_route_fix_*.txt $(REPORTS)/route_fix_*
+	$(call ROUTE_FIX,release,1)
+	$(call ROUTE_FIX,route,1)
+	last=1; \
+	for pass in 2 3 4; do \
+	    $(call ROUTE_FIX,again,$$pass) || exit 1; \
+	    grep -q . $(PNR)/9_route_fix_released_$$pass.txt || break; \
+	    $(call ROUTE_FIX,route,$$pass) || exit 1; \
+	    last=$$pass; \
+	done; \
+	$(call ROUTE_FIX,finish,$$last)
+	$(PYTHON) scripts/gds.py --tech $(BUILD)/tech/tech.json --def $(PNR)/9_route_fix.def \
+	    --out $(PNR)/9_route_fix.gds --log $(LOGS)/9_gds.log
+
+.PHONY: scan-stitch cts grt drt mend route gds eco eco-route route-fix layout
 scan-stitch: $(PNR)/4_scan_stitch.odb
 cts: $(PNR)/5_cts.odb
 grt: $(PNR)/6_1_grt.odb
@@ -101,6 +125,7 @@ route: $(PNR)/6_final.odb
 gds: $(PNR)/6_final.gds
 eco: $(PNR)/7_eco.odb
 eco-route: $(PNR)/8_eco_route.odb
+route-fix: $(PNR)/9_route_fix.odb
 layout: $(PNR)/6_final.gds
 
 # Own static IR drop of the final database

@@ -2,9 +2,9 @@ include = "signoff/tcu.limits.toml"
 design = "design.json"
 patience = 3
 
-# Stage whose database is judged, the ECO's unless given with -D
+# Stage whose database is judged, the route fix's unless given with -D
 [vars]
-final = "8_eco_route"
+final = "9_route_fix"
 
 [files]
 synth = "build/tcu/1_synth.v"

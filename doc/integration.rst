@@ -8,16 +8,15 @@ L1 data array of the core in its notch. This guide gives you what you need to
 place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
-The committed views in handoff/ come from the routed ECO's database of run
-eco-route-18 (the chain synth-5, place-11, cts-15, grt-20, route-14, eco-15
-and eco-route-18, built from the RTL and flow of commit c89bc05), judged by
-the sign-off run signoff-13. The block is not signed off: signoff-13 left
-three router markers, one of them a short that LVS also finds, in the crowded
-region west of the notch's inner corner (README). Figures marked
-*signoff-13* come from that run. Figures marked *signoff-12* or earlier come
-from the databases of release 1.0 and before, built from the RTL before its
-last change, and have not been measured again on eco-route-18 unless a
-*signoff-13* figure stands beside them. Figures marked with another run name come from that run of the flow.
+The committed views in handoff/ come from the route fix's database of run
+route-fix-6 (the chain synth-5, place-11, cts-15, grt-20, route-14, eco-15,
+eco-route-18 and route-fix-6, built from the RTL of commit c89bc05 and the
+flow of commit 77188ad), signed off by the sign-off run signoff-18 (SIGNOFF
+PASS). Figures marked *signoff-18* come from that run. Figures marked
+*signoff-12* or earlier come from the databases of release 1.0 and before,
+built from the RTL before its last change, and have not been measured again
+on route-fix-6 unless a *signoff-18* figure stands beside them. Figures
+marked with another run name come from that run of the flow.
 Every figure that rests on the typical-only SRAM model is an estimate and
 says so.
 
@@ -25,9 +24,9 @@ Views
 -----
 
 ``make handoff`` writes the views into build/handoff from the database that
-sign-off judges, build/tcu/8_eco_route.odb (``FINAL=8_eco_route``, the
-routed ECO, the last stage). The database must be built first (``make
-eco-route``). Give ``FINAL`` to write the
+sign-off judges, build/tcu/9_route_fix.odb (``FINAL=9_route_fix``, the
+route fix, the last stage). The database must be built first (``make
+route-fix``). Give ``FINAL`` to write the
 views of another stage. On two threads the views take about 14 minutes and
 their checks about 6.
 
@@ -53,7 +52,7 @@ their checks about 6.
      - Contents
      - In the repository
    * - ``tcu.gds``
-     - The layout that sign-off judged, a copy of build/tcu/8_eco_route.gds
+     - The layout that sign-off judged, a copy of build/tcu/9_route_fix.gds
      - No
    * - ``tcu.v``
      - Netlist without taps and fill, for timing and equivalence
@@ -355,8 +354,8 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the eco-route-18 database every model passes, over 1,514 ports in
-``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-13). The table gives the figures of eco-10 and has
+On the route-fix-6 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-18). The table gives the figures of eco-10 and has
 not been redone since.
 
 .. list-table::
@@ -429,8 +428,8 @@ stage.
      - 2.5 ps gained
 
 The setup slack at SS of mode ``func`` is +25.5 ps after the ECOs, and hold
-is met with +18.9 ps at SS, +11.7 ps at TT and +5.5 ps at FF (*signoff-13*,
-on eco-route-18). Hold has little margin, so time hold flat at the top.
+is met with +18.9 ps at SS, +11.7 ps at TT and +5.5 ps at FF (*signoff-18*,
+on route-fix-6). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

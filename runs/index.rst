@@ -1199,3 +1199,103 @@ that decided something.
      - 3
      - 7,472
      - mend.rst
+   * - route-fix-1
+     - 29d5b00 with a trial flow/route_fix.tcl (not committed), database of eco-route-18, eight threads
+     - route fix trial: 14 nets of 9 violations and 98 guide neighbours released, all else held; stopped before its finish
+     - 
+     - 
+     - 
+     - 
+     - 40
+     - 
+     - mend.rst
+   * - route-fix-2
+     - 29d5b00 with a trial flow/route_fix.tcl, same
+     - route fix trial: 14 nets released, the ECO's 125 other nets free; router count 2, sign-off's routing check 1 (signoff-15)
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - route-fix-3
+     - 29d5b00 with a trial flow/route_fix.tcl, same
+     - route fix trial: as route-fix-2 with the last M3 track at the notch closed; 6 shorts south of the notch's corner
+     - 
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - mend.rst
+   * - route-fix-4
+     - 29d5b00 with a trial flow/route_fix.tcl, same
+     - route fix: pass 1 as route-fix-2; pass 2 on 2 nets, router count 0, 4 M2 shorts with held wires (signoff-16)
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
+     - mend.rst
+   * - route-fix-5
+     - 29d5b00 with a trial flow/route_fix.tcl, pass 1 of route-fix-4
+     - route fix trial: passes 2 to 4 with every other wire held; an M2 short left
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - route-fix-6
+     - 77188ad, on pass 1 of route-fix-4 (the same code but for one list file's name)
+     - route fix: passes 2 and 3 with guide neighbours free (73 and 459 nets); 76 nets with another wire, 51,890 held wires kept
+     - +13.6
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 
+     - mend.rst
+   * - signoff-15
+     - 29d5b00 with the route fix's database of route-fix-2
+     - ``--only routing``: 1 marker (M4 spacing of lsu_st_addr[1] to the notch)
+     - 
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - signoff-16
+     - 29d5b00 with the route fix's database of route-fix-4
+     - ``--only routing,lvs``: 4 M2 shorts, 2 in LVS
+     - 
+     - 
+     - 
+     - 
+     - 4
+     - 
+     - mend.rst
+   * - signoff-17
+     - 77188ad, database of route-fix-6
+     - ``--only routing,lvs``: both pass, nothing under their pending rows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - mend.rst
+   * - signoff-18
+     - 77188ad with the views and pending rows of its records, database of route-fix-6
+     - sign-off, both modes, three corners: SIGNOFF PASS, 29 passed
+     - +25.5 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 7,472
+     - mend.rst

@@ -149,6 +149,93 @@ an M4 spacing of ``lsu_st_addr[1]`` to the notch's obstruction at the notch's
 inner corner. Sign-off's router check found two more there that the router's
 own count did not include (signoff-13, below).
 
+Route fix
+---------
+
+The router's count after the routed ECO missed two of sign-off's three
+markers on eco-route-18. The router's own check of the whole database
+(``drt::check_drc``, 62 s at eight threads) finds all three, among 428
+violations. Nine of them name a net that the routed ECO routed again or an
+obstruction; the other 419 lie on wires held since route-14, and sign-off's
+routing check of the same database reports none of them. Those that sign-off
+does not report lie within 50 nm of a line at (7 j + 3.5) gcells in x or in
+y, where the check's regions meet. A new last stage, the route fix (``make
+route-fix``, flow/route_fix.tcl, build/tcu/9_route_fix), routes the nets of
+those nine violations again against held wires. While it routes it closes M4
+within two tracks of the notch's inner corner and, after its first pass, the
+last free M3 track along the notch's west edge. It fails when a held wire
+moves, and sign-off now judges its database. All trials ran at eight
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Result
+   * - route-fix-1
+     - Trial, stopped before its finish. The 14 nets of the nine violations
+       and every net with a guide on a violation's layer in its gcell, 112 in
+       all, released, every other wire held: 40 violations after 30
+       iterations (51 min). West of the notch's inner corner the held wires
+       leave no room to route so many nets again.
+   * - route-fix-2
+     - Trial. Only the 14 named nets released; the routed ECO's other 125
+       nets free to be routed again from their wires: the router counts 2
+       (21 min). Sign-off's routing check alone (``signoff run
+       signoff/tcu.toml -j 6 --only routing -D final=9_route_fix``, run
+       signoff-15) finds one marker: ``lsu_st_addr[1]`` now takes the last
+       free M3 track before the notch's west edge, and its V3 via at 73.16 um
+       has an M4 landing 43 nm from the notch's obstruction. The short and
+       the corner spacing of eco-route-18 are gone.
+   * - route-fix-3
+     - Trial. As route-fix-2, with that M3 track closed from the start: the
+       router counts 6, all shorts south of the notch's inner corner.
+   * - route-fix-4
+     - Pass 1 as route-fix-2, the same counts in every iteration. Pass 2
+       routes only the two nets of pass 1's last violations, with that track
+       closed and every other wire held: the router counts 0, and its check
+       of the result finds 4 M2 shorts of those two nets with two held wires
+       (``net13467``, ``net11829``), which sign-off's routing and LVS
+       checks also find (``--only routing,lvs``, run signoff-16). The flow
+       then took later passes, each on the router's own last violations and
+       on its check's violations of the nets that the pass before routed.
+   * - route-fix-5
+     - Trial. Passes 2 to 4 on route-fix-4's first pass, each on the
+       router's own last violations and on the check's violations of the
+       nets released in the pass before, every other wire held. Pass 3
+       routed the two nets and the two held nets of pass 2's shorts (router
+       count 3, all against the square closed at the corner); pass 4 routed
+       two of them again, and the check then found an M2 short of
+       ``net11829`` with the held wire of ``net7231``. Not kept.
+   * - route-fix-6
+     - The flow's stage, on route-fix-4's first pass (the same database).
+       A pass now takes only the check's violations of the nets released or
+       free in the pass before, and leaves every net with a guide on a layer
+       and gcell of a released net's guides free to be routed again, with
+       ROUTED wires. Pass 2 released ``lsu_st_addr[1]`` with 73 nets free
+       (router count 2, 16 min); its result had 5 violations on free nets
+       (an M3 spacing and three end-of-line keep-outs of
+       ``scan_chain7_repeater19_out`` and ``net16408``, an
+       M2 short of ``net7230`` and ``net11829``). Pass 3 released those 4
+       nets with 459 free (router count 0, 18 min), and pass 4 found nothing
+       to release. At the finish, 51,890 held wires are as on eco-route-18,
+       76 of the 590 released or free nets have another wire, and each of
+       the check's 422 violations lies on a boundary of its regions. Setup
+       +13.6 ps, hold +5.1 ps on the stage's own extraction, no slew or
+       capacitance miss.
+
+Pass 1 of route-fix-4 repeated route-fix-2 in every iteration's count, at
+eight threads. Passes 2 and 3 and the finish of route-fix-6 were started by
+hand with make's commands for them, on the database of that pass 1; make's
+whole stage has not run from the start with that rule. The stage's first
+run of pass 4 (the same run) routed a pass that had nothing to release,
+because the make loop tested the list file for size and it held an empty
+line; the loop now tests for a line, and the finish was run again from pass
+3. Sign-off's routing and LVS checks alone on route-fix-6 (``--only
+routing,lvs``, run signoff-17) found nothing under their pending rows, which
+were then removed.
+
 Sign-off
 --------
 
@@ -208,3 +295,43 @@ routed ECO netlists), the scan shift simulation (9 chains, 7,129 flops), the
 Vt mix (8.8% SLVT) and the RC correlation pass; the stage margins (CTS loses
 75.9 ps) and the clock check (insertion 421.6 ps, skew 119.9 ps) fail.
 ``make check-handoff`` passes all six timing models within 15 ps.
+
+Sign-off of the route fix
+-------------------------
+
+Run signoff-18 is ``signoff run signoff/tcu.toml -j 12 --record`` on
+route-fix-6, with the flow of commit 77188ad, the hand-off views written
+from route-fix-6 by ``make handoff-views THREADS=4`` and the pending rows
+of routing and LVS removed (10 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 166 s
+    PASS  routing      6 of 6 items passed, 330 s
+    PASS  drc          3 of 3 items passed, 409 s
+    SIGNOFF PASS tcu: 29 passed; not applicable: frozen, antenna, levels,
+    faults, record
+
+Routing reads 0 violations, 0 shorts and 0 opens of 52,523 signal nets, and
+731,804 vias. Every other figure of signoff-13 stands within rounding: setup
++25.5 ps at SS (the path from ``load_head_addr[73]`` to
+``u_load_pipe1.s2_hit``), +194.6 ps at TT and +272.7 ps at FF; hold +18.9,
++11.7 and +5.5 ps; mode ``shift`` setup +497.0, +742.7 and +876.6 ps; port
+skew of ``clk`` 22.4 ps at SS; IR drop 1.91% (13.4 mV); 69.5 mW at TT;
+51,343 placed cells and 7,472.5 um2; wire length 559,245 um (559,219 on
+signoff-13). Mutants 29 of 30 and 19 of 20, coverage 786 of 786 lines and
+374 of 374 branches.
+
+Runs signoff-15, signoff-16 and signoff-17 ran the routing check (and LVS)
+alone with ``--only``, on trials route-fix-2 and route-fix-4 and on
+route-fix-6 (the route fix table above).
+
+``make checks`` on the same build: the reset simulation (RTL, synthesized and
+route fix netlists), the scan shift simulation (9 chains, 7,129 flops), the
+Vt mix (8.8% SLVT of 51,343 cells) and the RC correlation pass; the stage
+margins (CTS loses 75.9 ps) and the clock check (insertion 421.6 ps, skew
+119.9 ps) fail, as on signoff-13, since the route fix changes neither.
+``make check-handoff`` passes all six timing models of route-fix-6 within
+15 ps (1,514 ports in ``func``, 1,516 in ``shift``). ``make
+checks-bad-route-fix`` shows the route fix's wire check failing on a held
+wire moved by one M2 track (``FAIL 1 held nets have another wire than in
+8_eco_route.odb: _00000_``). ``make model`` passes its three models after
+the mend (commit 80,550 states, abort window 86, store pipeline 2,672,689).

@@ -9,8 +9,8 @@ tcu,exceptions,14
 tcu,hold_slack_ns,0.005476
 tcu,max_delays_ns,11.25
 tcu,period_ns,1.25
-tcu,power_mw,69.4987
-tcu,setup_slack_ns,0.025478
+tcu,power_mw,69.4988
+tcu,setup_slack_ns,0.025534
 tcu,synth_cells,40990
 tcu,timed_endpoints,31967
-tcu,wire_length_um,559219
+tcu,wire_length_um,559245

@@ -23,7 +23,7 @@ ci-vt: place-ci
 ci:
 	@passed=0; failed=0; \
 	for step in signoff-function place-ci ci-early check-floorplan check-floorplan-bad place-ci-bad \
-	    ci-vt check-reset-sim checks-bad; do \
+	    ci-vt check-reset-sim checks-bad sim-faults sim-faults-bad; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: $$step passed"; \

@@ -8,7 +8,7 @@ SIM_CASES := tests/cases/workload_ops.hex tests/cases/workload_image.hex
 SIM_RUNS ?= workload store_lookup merge conflicts snoop aborts commit retry snapshot parity reset_clk reset_pclk
 SIM_PERIOD ?= 1.25
 
-.PHONY: sim sim-random cases
+.PHONY: sim sim-random sim-faults sim-faults-bad cases
 
 $(SIM)/tcu_tb: rtl/files.f $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM)
@@ -69,6 +69,51 @@ sim-random: $(SIM)/tcu_tb_random $(SIM_CASES)
 	done; \
 	echo "sim-random: $$failed failed"; \
 	test $$failed -eq 0
+
+# Seeded RTL faults (tests/cases/faults): the bench passes each case's run on the
+# RTL and fails it, with a BENCH FAIL line, on a scratch copy of the RTL that
+# carries the fault. The RTL itself is not changed.
+SIM_FAULTS := $(wildcard tests/cases/faults/*.txt)
+
+sim-faults: $(SIM)/tcu_tb $(SIM_CASES) scripts/seed_fault.py
+	@test -n "$(SIM_FAULTS)" || { echo "sim-faults: no cases in tests/cases/faults" >&2; exit 1; }
+	@failed=0; \
+	for case in $(SIM_FAULTS); do \
+	    name=$$(basename $$case .txt); dir=$(SIM)/faults/$$name; \
+	    if ! run=$$($(PYTHON) scripts/seed_fault.py $$case --out $$dir); then \
+	        echo "sim-faults: $$name could not be seeded"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    $(SIM)/tcu_tb +test=$$run +period_ns=$(SIM_PERIOD) > $$dir/good.log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$dir/good.log | tail -n 1); \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$dir/good.log; then \
+	        echo "sim-faults: $$name: run $$run fails on the RTL itself"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    if ! verilator --binary --timing -Wno-fatal --top-module tcu_tb -j 4 --output-split 4000 --output-split-cfuncs 4000 \
+	        --Mdir $$dir/obj -o tcu_tb $$(cat $$dir/files.f) $(SIM_MODELS) $(SIM_BENCH) > $$dir/build.log 2>&1; then \
+	        echo "sim-faults: $$name: the bench does not build on the faulty RTL"; tail -n 5 $$dir/build.log; \
+	        failed=$$((failed + 1)); continue; \
+	    fi; \
+	    $$dir/obj/tcu_tb +test=$$run +period_ns=$(SIM_PERIOD) > $$dir/fault.log 2>&1; \
+	    if grep -q 'BENCH FAIL' $$dir/fault.log; then \
+	        echo "sim-faults: $$name: run $$run passes on the RTL and fails on the fault: $$(grep -m 1 'BENCH FAIL' $$dir/fault.log)"; \
+	    else \
+	        echo "sim-faults: $$name: run $$run does not fail on the fault"; tail -n 3 $$dir/fault.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "sim-faults: $$failed failed"; \
+	test $$failed -eq 0
+
+# Bad input of sim-faults: a fault that no run can show must make it fail
+sim-faults-bad:
+	@mkdir -p $(SIM)
+	@if $(MAKE) --no-print-directory sim-faults SIM_FAULTS=tests/cases/faults_bad/comment_only.txt > $(SIM)/faults_bad.log 2>&1; then \
+	    echo "sim-faults-bad: comment_only passed the check" >&2; exit 1; \
+	elif grep -q "comment_only: run address_bits does not fail on the fault" $(SIM)/faults_bad.log; then \
+	    echo "sim-faults-bad: comment_only failed as it should: $$(grep -m 1 'does not fail' $(SIM)/faults_bad.log)"; \
+	else \
+	    echo "sim-faults-bad: comment_only failed for another reason, see $(SIM)/faults_bad.log" >&2; exit 1; \
+	fi
 
 # Regenerate the workload program and the model's images
 cases:

@@ -5706,6 +5706,101 @@ module tcu_tb;
     settle();
   endtask
 
+  // Every bit of the line address, at both values, through each path that compares or carries it:
+  // the stores' tag compare, the lookups, the snoop compare, the drain's beat addresses, and the
+  // conflict address in the diagnostic record of a snoop abort and of an overflow. The base lines
+  // are all ones and all zeros, and each neighbour differs from its base in one bit.
+  function automatic logic [51:0] flip_line(logic [51:0] base, int b);
+    return base ^ (52'h1 << (b + 7));
+  endfunction
+
+  task automatic run_address_bits();
+    logic [51:0] base;
+    logic [51:0] other;
+    logic [127:0] data;
+    longint when;
+    int drained;
+    for (int v = 0; v < 2; v++) begin
+      base = (v == 0) ? {{45{1'b1}}, 7'h0} : 52'h0;
+
+      say($sformatf("lookups and snoops of the 45 lines one bit away from line %h", base[51:7]));
+      tx_begin(0);
+      data = random_data();
+      st(0, base + 52'h10, 15, data);
+      wait_stores();
+      step(2);
+      answers.delete();
+      for (int b = 0; b < 45; b++) begin
+        other = flip_line(base, b);
+        snoop(other, 2'b01);
+        ld(b % 2, 0, other + 52'h10, 15);
+        step();
+      end
+      ld(0, 0, base + 52'h10, 15);
+      wait_loads();
+      settle();
+      if (state[0] != T_ACTIVE) fail("address_bits: a snoop of a line one bit away ended the transaction");
+      foreach (answers[i]) begin
+        if (answers[i].retry) continue;
+        if (answers[i].addr[51:7] != base[51:7] && answers[i].hit != 0)
+          fail($sformatf("address_bits: lookup of line %h hit %h, only line %h holds a store", answers[i].addr[51:7],
+                         answers[i].hit, base[51:7]));
+        if (answers[i].addr[51:7] == base[51:7] && (answers[i].hit != 16'hFFFF || answers[i].data != data))
+          fail($sformatf("address_bits: lookup of line %h gave hit %h data %h, expected the store's bytes %h",
+                         base[51:7], answers[i].hit, answers[i].data, data));
+      end
+      beat_log.delete();
+      commit(0);
+      drained = 0;
+      foreach (beat_log[i]) if (beat_log[i].addr[46:2] == base[51:7]) drained++;
+      if (beat_log.size() != 4 || drained != 4)
+        fail($sformatf("address_bits: drained %0d beats, %0d of them of line %h, expected the four beats of that line",
+                       beat_log.size(), drained, base[51:7]));
+
+      for (int g = 0; g < 45; g += 15) begin
+        say($sformatf("stores to line %h and to the lines one bit away in bits %0d to %0d, each in a line of its own",
+                      base[51:7], g, g + 14));
+        tx_begin(0);
+        st(0, base, 15, random_data());
+        for (int b = g; b < g + 15; b++) st(0, flip_line(base, b) + 52'(b % 8) * 52'h10, 15, random_data());
+        wait_stores();
+        apb_expect(REG_STATUS, status_now(), "STATUS with sixteen lines one bit apart");
+        beat_log.delete();
+        commit(0);
+        if (beat_log.size() != 64)
+          fail($sformatf("address_bits: sixteen lines drained %0d beats, expected 64", beat_log.size()));
+        foreach (beat_log[i]) begin
+          other = {beat_log[i].addr[46:2], 7'h0} ^ base;
+          if (other != 0 && !($onehot(other) && other >= (52'h1 << (g + 7)) && other <= (52'h1 << (g + 21))))
+            fail($sformatf("address_bits: beat address %h is not a line of the transaction", beat_log[i].addr));
+        end
+      end
+
+      say($sformatf("snoop abort on line %h and its conflict address", base[51:7]));
+      tx_begin(0);
+      st(0, base + 52'h70, 15, random_data());
+      wait_stores();
+      step(2);
+      when = cycle;
+      snoop(base, 2'b01);
+      step(3);
+      expect_abort_seen(0, when + 2, CAUSE_SNOOP, "address_bits: snoop of the stored line");
+      wait_restful(0);
+      check_record(0, 5);
+
+      say($sformatf("overflow on line %h and its conflict address", base[51:7]));
+      tx_begin(0);
+      for (int n = 0; n < 32; n++) st(0, line_addr(1700 + n), 0, random_data());
+      wait_stores();
+      st(0, base + 52'h40, 15, random_data());
+      wait_state(0, T_RESTORE, 40);
+      if (last_cause[0] != CAUSE_OVERFLOW) fail("address_bits: the 33rd line did not overflow");
+      wait_restful(0);
+      check_record(0, 5);
+    end
+    settle();
+  endtask
+
   // start-up and the end of a run
   // hold both resets over four pclk edges, so that flops without a reset of their own have settled
   task automatic startup();
@@ -5758,7 +5853,7 @@ module tcu_tb;
                            "reset_clk", "reset_pclk", "stale_after_abort", "late_ack", "line_list", "lfsr_seed",
                            "sibling_commit", "store_after_end", "committed_lines", "nest_held_store",
                            "cancel_in_line", "late_credits", "apb_clk_reset", "snoop_held_store",
-                           "begin_in_backoff"}))
+                           "begin_in_backoff", "address_bits"}))
       fail($sformatf("unknown run %s", run_name));
     startup();
     started = 1'b1;
@@ -5803,6 +5898,7 @@ module tcu_tb;
     if (run_name == "snoop") begin
       run_snoop();
       run_snoop_held_store();
+      run_address_bits();
       finish_run();
     end
   end
@@ -5975,6 +6071,14 @@ module tcu_tb;
     wait (started);
     if (run_name == "begin_in_backoff") begin
       run_begin_in_backoff();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (run_name == "address_bits") begin
+      run_address_bits();
       finish_run();
     end
   end

@@ -9,13 +9,14 @@ place, connect, time and power the block in the chip. What you see at the
 ports and in the registers is specified in the interface specification.
 
 The committed views in handoff/ come from the route fix's database of run
-route-fix-6 (the chain synth-5, place-11, cts-15, grt-20, route-14, eco-15,
-eco-route-18 and route-fix-6, built from the RTL of commit c89bc05 and the
-flow of commit 77188ad), signed off by the sign-off run signoff-18 (SIGNOFF
-PASS). Figures marked *signoff-18* come from that run. Figures marked
-*signoff-12* or earlier come from the databases of release 1.0 and before,
-built from the RTL before its last change, and have not been measured again
-on route-fix-6 unless a *signoff-18* figure stands beside them. Figures
+route-fix-7 (the chain synth-5, place-12, cts-16, grt-21, route-15, eco-16,
+eco-route-19 and route-fix-7, built by make from a clean clone of commit
+5590c5c), signed off by the sign-off run signoff-20 (SIGNOFF PASS). Figures
+marked *signoff-20* come from that run. Figures marked *signoff-18* come
+from the earlier layout of the same RTL and flow (route-fix-6), and figures
+marked *signoff-12* or earlier from the databases of release 1.0 and before,
+built from the RTL before its last change; neither has been measured again
+on route-fix-7 unless a *signoff-20* figure stands beside it. Figures
 marked with another run name come from that run of the flow.
 Every figure that rests on the typical-only SRAM model is an estimate and
 says so.
@@ -354,8 +355,8 @@ In mode ``shift`` both sides hold the scan flops' ``SE`` pins at 1 instead
 of ``scan_en``, because OpenSTA passes no clock edge through a clock gate
 whose ``SE`` is held at 1 and would leave the gated registers untimed.
 
-On the route-fix-6 database every model passes, over 1,514 ports in
-``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-18). The table gives the figures of eco-10 and has
+On the route-fix-7 database every model passes, over 1,514 ports in
+``func`` and 1,516 in ``shift`` (``make check-handoff`` after signoff-20). The table gives the figures of eco-10 and has
 not been redone since.
 
 .. list-table::
@@ -427,9 +428,9 @@ stage.
      - 65 ps lost at most
      - 2.5 ps gained
 
-The setup slack at SS of mode ``func`` is +25.5 ps after the ECOs, and hold
-is met with +18.9 ps at SS, +11.7 ps at TT and +5.5 ps at FF (*signoff-18*,
-on route-fix-6). Hold has little margin, so time hold flat at the top.
+The setup slack at SS of mode ``func`` is +31.2 ps after the ECOs, and hold
+is met with +16.6 ps at SS, +10.3 ps at TT and +5.2 ps at FF (*signoff-20*,
+on route-fix-7). Hold has little margin, so time hold flat at the top.
 
 Estimates from the SRAM model
 -----------------------------

@@ -1299,3 +1299,103 @@ that decided something.
      - 0
      - 7,472
      - mend.rst
+   * - fn-3
+     - tree of 5590c5c
+     - ``--only lock,design,bench,coverage,mutants`` with the address_bits sequence: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench.rst
+   * - place-12
+     - clean clone of 5590c5c, empty build folder, ten threads
+     - placement, the same figures as place-11: 46,987 instances, 60.1% of the core L
+     - +93.1
+     - 0
+     - 
+     - 
+     - 
+     - 8,522
+     - mend.rst
+   * - cts-16
+     - same build
+     - clock tree, the same figures as cts-15: 6,072 hold buffers, insertion 421.6 ps, skew 119.9 ps
+     - +17.2
+     - 0
+     - +16.0
+     - 
+     - 
+     - 
+     - mend.rst
+   * - grt-21
+     - same build
+     - global route; differs from grt-20 on the same inputs
+     - -6.0
+     - -6.0
+     - -15.1
+     - 0
+     - 
+     - 
+     - mend.rst
+   * - route-15
+     - same build, twelve threads
+     - detailed route: 1 violation
+     - -2.2
+     - -2.2
+     - -13.6
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - eco-16
+     - same build
+     - 119 threshold voltage swaps
+     - +7.8
+     - 0
+     - -4.2
+     - 
+     - 1
+     - 
+     - mend.rst
+   * - eco-route-19
+     - same build, twelve threads
+     - routed ECO: 150 nets routed again in 3 rounds (5, 5, 7 violations), 52,333 other nets kept exactly
+     - +8.1
+     - 0
+     - +5.0
+     - 
+     - 7
+     - 
+     - mend.rst
+   * - route-fix-7
+     - same build, eight threads, ``make route-fix`` from start to finish
+     - route fix: 4 passes (14, 1, 6 and 2 nets released; router 2, 1, 3, 0); 70 nets with another wire, 51,448 kept
+     - +8.1
+     - 0
+     - +4.9
+     - 
+     - 0
+     - 
+     - mend.rst
+   * - signoff-19
+     - 5590c5c, database of route-fix-7
+     - sign-off: SIGNOFF FAIL, 29 passed, rebuilt failed (committed timing models of route-fix-6)
+     - +31.2 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 7,473
+     - mend.rst
+   * - signoff-20
+     - cbc8d1a (timing models of route-fix-7), database of route-fix-7
+     - sign-off, both modes, three corners, ``--record``: SIGNOFF PASS, 29 passed
+     - +31.2 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 7,473
+     - mend.rst

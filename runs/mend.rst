@@ -335,3 +335,81 @@ checks-bad-route-fix`` shows the route fix's wire check failing on a held
 wire moved by one M2 track (``FAIL 1 held nets have another wire than in
 8_eco_route.odb: _00000_``). ``make model`` passes its three models after
 the mend (commit 80,550 states, abort window 86, store pipeline 2,672,689).
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of commit 5590c5c (the flow of 77188ad, with the bench's
+address_bits sequence) was built into an empty build folder by make alone:
+``make grt THREADS=10``, ``make eco-route THREADS=12``, ``make route-fix
+THREADS=8`` and ``make handoff-views THREADS=4``, from 09:38 to 13:04 on this
+machine. Every stage ran from the start, the route fix through all its
+passes. Runs place-12 to route-fix-7 in runs/index.rst are its stages.
+
+Placement and the clock tree repeat place-11 and cts-15 in every figure
+(46,987 instances, 8,521.9 um2; +17.2 ps, 6,072 hold buffers, insertion
+421.6 ps, skew 119.9 ps). Global route reads -6.0 ps and hold -15.1 ps
+against grt-20's -1.8 and -14.7 ps on the same inputs at the same thread
+count, and every later stage differs from the chain of route-fix-6. Why the
+global route did not repeat was not found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Run
+     - Setup WNS (ps)
+     - Result
+   * - grt-21
+     - -6.0
+     - no overflow, hold -15.1 ps
+   * - route-15
+     - -2.2
+     - 1 violation, hold -13.6 ps
+   * - eco-16
+     - +7.8
+     - 119 threshold voltage swaps, hold -4.2 ps, 6 slew misses
+   * - eco-route-19
+     - +8.1
+     - 150 nets routed again (101 held nets released) in three rounds of 5,
+       5 and 7 violations; 52,333 other nets kept their wires exactly; hold
+       +5.0 ps, no slew or capacitance miss
+   * - route-fix-7
+     - +8.1
+     - The check before it gave 490 violations, 23 of them on the ECO's nets
+       or an obstruction. Pass 1 released 14 nets (router 2 violations), pass
+       2 one net (router 1), pass 3 six nets (router 3), pass 4 two nets
+       (router 0). 70 nets have another wire and 51,448 kept theirs; hold
+       +4.9 ps, no slew or capacitance miss. The router's check of the result
+       gives 482 violations, 62 of which name a net routed or released in
+       the stage; pass 4 is the stage's last, so the stage did not judge them
+       itself
+
+Run signoff-19, ``signoff run signoff/tcu.toml -j 12`` on that clone, gave
+SIGNOFF FAIL with 29 passed and rebuilt failed: the committed timing models
+were route-fix-6's and differed from the rebuild's in about 3,300 entries
+each (the LEF was the same). Routing reads 0 violations, 0 shorts and 0 opens
+of 52,526 signal nets, so sign-off finds none of the 62 router markers above.
+The six timing models of route-fix-7 were committed (cbc8d1a), and run
+signoff-20, ``signoff run signoff/tcu.toml -j 12 --record`` on the same
+database, printed::
+
+    SIGNOFF PASS tcu: 29 passed; not applicable: frozen, antenna, levels,
+    faults, record
+
+Signoff-20's figures: setup func +31.2 / +192.4 / +271.8 ps at SS / TT /
+FF, hold +16.6 / +10.3 / +5.2 ps; shift setup +498.1 / +743.0 / +876.8 ps;
+clk port skew 27.2 ps at SS (limit 62.5); IR drop 1.91% (13.4 mV) on VDD and
+1.85% on VSS; 69.5 mW at TT on the workload (an estimate); cell area
+7,472.7 um2; wire 558,852 um; LVS and DRC clean; mutants 29 of 30 and 19 of
+20; coverage 786 of 786 lines and 374 of 374 branches.
+
+``make checks THREADS=2`` on the same build: the reset simulation (RTL,
+synthesized and route fix netlists), the scan shift simulation (9 chains,
+7,129 flops), the Vt mix (8.8% SLVT of 51,346 cells) and the RC correlation
+(layer capacitance within 3.2%, global route 3.4 ps below extracted on
+route-15) pass; the stage margins (CTS loses 75.9 ps against placement, 35
+allowed) and the clock check (insertion 421.6 ps, skew 119.9 ps) fail, as
+before.
+``make check-handoff THREADS=4`` passes all six timing models of route-fix-7
+within 15 ps (1,514 ports in ``func``, 1,516 in ``shift``).

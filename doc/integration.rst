@@ -11,7 +11,7 @@ ports and in the registers is specified in the interface specification.
 The committed views in handoff/ come from the route fix's database of run
 route-fix-7 (the chain synth-5, place-12, cts-16, grt-21, route-15, eco-16,
 eco-route-19 and route-fix-7, built by make from a clean clone of commit
-5590c5c), signed off by the sign-off run signoff-20 (SIGNOFF PASS). Figures
+5590c5c), judged by the sign-off run signoff-20 (SIGNOFF PASS). Figures
 marked *signoff-20* come from that run. Figures marked *signoff-18* come
 from the earlier layout of the same RTL and flow (route-fix-6), and figures
 marked *signoff-12* or earlier from the databases of release 1.0 and before,
